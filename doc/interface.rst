@@ -1,0 +1,390 @@
+.. ---------------------------------------------------------------
+.. interface.rst : ports, ring commands and transfer rules
+.. ---------------------------------------------------------------
+
+=======================================
+irsina_ntt interface
+=======================================
+
+irsina_ntt is a two-share arithmetic-masked NTT tile for ML-KEM (q = 3329).
+It loads shared polynomials over the load port, runs forward and inverse
+transforms in place, and returns polynomials as Boolean shares over the
+store port. Commands arrive over the control ring. This document gives what
+is seen at the ports and in the ring-visible registers, with the outcome of
+every case in which requests meet on one address or resource.
+
+1 Ports
+=======
+
+The ports are listed below by interface. All inputs are sampled and all
+outputs are driven by registers at the boundary, except the clocks, the
+resets and the static test inputs.
+
+================  ===  =====  =========  ===========================================
+Port              Dir  Width  Clock      Function
+================  ===  =====  =========  ===========================================
+core_clk          in   1      -          core clock, 72 MHz (75 MHz in the ECO revision)
+core_rst_n        in   1      async      core reset, low active
+load_valid        in   1      core_clk   load beat offered
+load_ready        out  1      core_clk   load beat taken
+load_data         in   96     core_clk   four lanes of two arithmetic shares
+store_valid       out  1      core_clk   store beat offered
+store_ready       in   1      core_clk   store beat taken
+store_data        out  96     core_clk   four lanes of two Boolean shares
+rand_valid        in   1      core_clk   randomness beat offered
+rand_ready        out  1      core_clk   randomness beat taken
+rand_data         in   256    core_clk   fresh random bits
+ring_clk          in   1      -          control ring clock, 25 MHz
+ring_rst_n        in   1      async      ring reset, low active
+ring_in_valid     in   1      ring_clk   ring byte present
+ring_in_data      in   8      ring_clk   ring byte
+ring_out_valid    out  1      ring_clk   ring byte present
+ring_out_data     out  8      ring_clk   ring byte
+test_mode         in   1      static     test mode
+scan_en           in   1      static     scan shift enable
+scan_in           in   16     core_clk   scan chain inputs
+scan_out          out  16     core_clk   scan chain outputs
+================  ===  =====  =========  ===========================================
+
+1.1 Valid/ready transfers
+-------------------------
+
+Load, store and randomness use the same handshake. A beat transfers at a
+rising core_clk edge at which valid and ready are both high. Once valid is
+high, the sender holds it and the data until the beat transfers. Ready may
+rise and fall at any time and does not wait for valid.
+
+1.2 Lanes
+---------
+
+Load and store beats hold four 24-bit lanes. Bus bit 24k + i is bit i of
+lane k. A lane holds share 0 in bits [11:0] and share 1 in bits [23:12].
+Beat j of a polynomial carries coefficients 4j to 4j + 3 in lanes 0 to 3.
+
+On the load port a lane holds two arithmetic shares, x = x0 + x1 mod q. A
+share of q or more (up to 4095) is reduced by one subtraction of q in its
+own share datapath. Nothing records that the reduction happened.
+
+On the store port a lane holds two Boolean shares, x = b0 xor b1, with x in
+[0, q - 1].
+
+The randomness port gives 256 bits a beat. Section 7 lists which bits each
+consumer takes.
+
+2 Clocks and resets
+===================
+
+core_clk and ring_clk are asynchronous to each other. Each clock has its own
+reset, asserted asynchronously and released through a two-flop synchronizer
+in its own domain.
+
+===========  ============  ==============================================
+Reset        Min. length   Clocks that must run while it is asserted
+===========  ============  ==============================================
+core_rst_n   160 ns        core_clk and ring_clk
+ring_rst_n   160 ns        ring_clk
+===========  ============  ==============================================
+
+The minimum core reset is four ring periods. It covers two core_clk edges for
+the synchronous reset of the memory control (section 2.1), the ring-domain
+abort flag (section 4.3), which needs three ring_clk edges to reach the ring
+logic, and the fall of a pending ring request as seen by the core. The
+minimum ring reset is four ring periods, for the reset synchronizer and the
+two-stage ring forwarding path.
+
+2.1 Core reset
+--------------
+
+While the core reset is asserted:
+
+* load_ready, rand_ready and store_valid are low, so no beat transfers;
+* the running and the queued command are aborted;
+* the ring node refuses commands and records the abort (section 4.3).
+
+The registers that drive the memory macros' address, data, write enable and
+chip select pins, and the command and address control ahead of them, are
+reset synchronously by a copy of core_rst_n that is synchronized on
+assertion as well as on release. They stop within two core_clk edges of the
+fall of core_rst_n, and until then they keep issuing the accesses that the
+running command would issue. A core reset therefore never writes a slot or
+a twiddle word that the running command does not write. Because
+asynchronous reset assertion can reach the address and enable registers at
+different times, this rule keeps a reset in mid-transform from damaging
+another slot.
+
+After the core reset ends, the contents of the slot that a command was
+writing are undefined. Other slots and the twiddle banks keep their
+contents, except that a LOAD_TWIDDLE that was cut leaves the twiddle banks
+undefined. The load source and the message decoder share core_rst_n with the
+tile, so a cut polynomial transfer ends on all sides.
+
+2.2 Ring reset
+--------------
+
+While the ring reset is asserted, ring_out_valid is low and ring input is
+ignored. A ring reset alone does not touch the core: a running command
+finishes and a queued one runs. The ring node's sticky flags are cleared.
+After the release the ring node parses and forwards nothing until it has
+seen one ring cycle with ring_in_valid low, so that a frame cut by the reset
+is dropped whole.
+
+3 Control ring
+==============
+
+3.1 Frames and forwarding
+-------------------------
+
+The ring carries bytes at one a ring_clk cycle. A frame is a run of
+consecutive valid bytes. Frames are separated by at least one idle cycle.
+Byte 0 of a frame is its header: bit 7 is the reply flag and bits 6:0 the
+node number. This tile is node 0x21 (parameter NODE_ID).
+
+Every byte passes two register stages: a byte sampled on ring_in at ring
+edge t is driven on ring_out from edge t + 1 until edge t + 2, and
+ring_out_valid follows ring_in_valid with the same delay. A frame whose
+header is not 0x21 (another node, or any reply) is forwarded unchanged. A
+frame whose header is 0x21 is a request for this tile. The tile overwrites
+its bytes in place with the reply, with the same delay, so a reply is
+exactly as long as its request and never collides with a frame behind it.
+The requester pads each request with filler bytes (any value) to its full
+length.
+
+3.2 Requests and replies
+------------------------
+
+A request frame has the layout below. Bytes past the listed length are
+forwarded unchanged.
+
+=================  ======  ==========================  ============================================
+Request            Length  Request bytes 1..n          Reply bytes 0..n
+=================  ======  ==========================  ============================================
+LOAD slot          4       0x01, slot, filler          0xA1, 0x01, slot, result
+LOAD_TWIDDLE       4       0x02, 0x00, filler          0xA1, 0x02, 0x00, result
+NTT slot           4       0x03, slot, filler          0xA1, 0x03, slot, result
+INTT slot          4       0x04, slot, filler          0xA1, 0x04, slot, result
+STORE slot         4       0x05, slot, filler          0xA1, 0x05, slot, result
+STATUS             6       0x06, filler x4             0xA1, 0x06, flags, queue, count[15:8], count[7:0]
+=================  ======  ==========================  ============================================
+
+The reply header is 0xA1 (the request header with bit 7 set). Byte 1 and
+byte 2 are echoed. The command is decided when byte 3 is sampled. A request
+frame that ends before byte 3 is not executed, and a STATUS frame that ends
+early gives a shortened reply.
+
+=======  =================================================================
+Result   Meaning
+=======  =================================================================
+0x01     accepted: the command will run
+0x02     refused: the queue is full, or the previous command is still
+         crossing to the core
+0x03     refused: the core is in reset, or its reset has not yet been seen
+         to end
+0x04     refused: unknown opcode, slot above 7, or a LOAD_TWIDDLE argument
+         other than 0
+=======  =================================================================
+
+A refused command sets the flag refused (0x02, 0x03) or bad (0x04).
+
+3.3 STATUS
+----------
+
+STATUS is answered by the ring node at any time, from ring-domain copies of
+the core's state, and never counts as a command. The reply's bytes are:
+
+=========  ====  ===========================================================
+Byte       Bit   Meaning
+=========  ====  ===========================================================
+flags      0     busy: the core holds at least one command
+flags      1     full: the core holds two commands (one running, one queued)
+flags      2     refused: a command was refused for 0x02 or 0x03 (sticky)
+flags      3     aborted: a core reset aborted or refused commands (sticky)
+flags      4     bad: a request had result 0x04 (sticky)
+flags      5     in reset: the core is in reset now
+flags      7:6   0
+queue      1:0   commands held by the core: 0, 1 or 2
+queue      7:2   0
+count      15:0  core cycles of the last finished NTT or INTT, from its first
+                 group issue to the capture of its last write (0 after reset)
+=========  ====  ===========================================================
+
+The sticky flags are cleared when the flags byte of a STATUS reply that
+carries them is driven on ring_out. The copies lag the core by up to three
+ring cycles.
+
+4 Commands
+==========
+
+4.1 Queue
+---------
+
+The core holds at most two commands: one running and one queued. A command
+crosses from the ring node to the core through a request/acknowledge
+handshake (section 4.3). The ring node accepts a command when all of the
+following hold, and refuses it otherwise:
+
+* the opcode and argument are legal;
+* the core is not in reset, as the ring sees it;
+* the previous command has finished crossing (its four-phase handshake is
+  back at rest);
+* the core holds fewer than two commands, as the ring sees it.
+
+Commands run in the order accepted. The queued command starts in the core
+cycle after the running command finishes, so a queued transform starts
+without waiting for the ring. The ring's copy of the command count lags the
+core by up to three ring cycles. It can therefore refuse a command for a
+queue that has just emptied, but never accepts one for a full queue,
+because the count rises before the acknowledge that ends the crossing.
+
+4.2 Commands
+------------
+
+============  ============  ==============================================
+Command       Uses          Finishes when
+============  ============  ==============================================
+LOAD s        load port,    the 64th beat's words are written to slot s
+              bank port 0
+LOAD_TWIDDLE  load port,    the 256th beat's word is written to both
+              twiddle       twiddle banks
+              port 0
+NTT s         banks,        the last write of layer 7 is captured
+              twiddles,
+              randomness
+INTT s        as NTT        as NTT
+STORE s       bank port 1,  the 64th beat has transferred on the store port
+              randomness,
+              store port
+============  ============  ==============================================
+
+LOAD s takes 64 beats (section 1.2) and writes beat j's lanes 0 and 1 to
+word 2j and lanes 2 and 3 to word 2j + 1 of slot s, after the load share
+reduction. LOAD_TWIDDLE takes 256 beats, and beat i's load_data[31:0] is
+written to word i of both twiddle banks (section 8). The other 64 bits of a
+twiddle beat are ignored. load_ready is high only while a LOAD or
+LOAD_TWIDDLE runs and beats remain.
+
+NTT s runs the FIPS 203 NTT (Algorithm 9) on slot s in place. INTT s runs
+FIPS 203 NTT^-1 (Algorithm 10), including the factor 3303. Each output
+coefficient is refreshed with a fresh mask. STORE s returns slot s as
+Boolean shares, beat j carrying coefficients 4j to 4j + 3 in order.
+
+4.3 Core reset and the command crossing
+---------------------------------------
+
+The crossing is a four-phase request/acknowledge handshake through two-flop
+synchronizers. The ring node raises the request with the opcode, the slot
+and a toggle tag, and holds them until it sees the acknowledge. The core
+acknowledges with the tag echoed, and the ring node takes an acknowledge
+only when the echoed tag equals its own. After its reset the core accepts a
+request only once it has seen the request low.
+
+A core reset sets a flag in the ring domain. The flag is caught by a flop
+that core_rst_n sets asynchronously and is then passed through two plain
+ring_clk flops before any ring logic reads it, so every ring register sees
+one consistent value. While the flag is set the ring node drops its request,
+refuses commands with result 0x03, and sets the sticky flag aborted. The
+flag falls three ring edges after core_rst_n rises.
+
+5 Load port
+===========
+
+A LOAD or LOAD_TWIDDLE beat is written to the banks in the cycle after it
+transfers, so the load port never applies back-pressure inside a command.
+Between commands load_ready is low and load_valid is ignored.
+
+6 Store port
+============
+
+STORE s reads two words a share each cycle and passes them through the DOM
+converter, which turns arithmetic shares into Boolean shares. The store
+port's valid and data come from registers. When store_ready is low, the
+store pipeline stops and holds every beat in flight, and none is lost or
+repeated. The converter also stops in any cycle in which no randomness beat
+is held, because each step of the converter consumes one beat.
+
+7 Randomness
+============
+
+Each consumer takes whole beats. Bits that a consumer does not use are
+dropped with the beat.
+
+7.1 Transform
+-------------
+
+Each issued group of a transform takes one beat. Bits [24k + 23 : 24k],
+k = 0..7, are reduced mod q to the mask of output k of the group, where
+butterfly j (0..3) produces outputs 2j (first output) and 2j + 1 (second
+output). In the first group of a layer, bits [196:192] set the layer's
+start index. Bits [255:197] are not used. A group is issued only with its
+beat in hand, so a stop of the randomness port pauses issue but never
+stalls a group between read and write-back.
+
+7.2 Store
+---------
+
+Each step of the store pipeline takes one beat. Section 7.2 of the
+specification lists which bits each converter stage takes.
+
+8 Memory map
+============
+
+Each share has four coefficient banks, and each bank has 256 words. A
+polynomial fills one slot: 128 words a share, eight slots in all. Word w
+(0 to 127) holds coefficient 2w in bits [11:0] and coefficient 2w + 1 in
+bits [27:16]. The other bits are written as 0.
+
+=================  ================================================
+Item               Rule
+=================  ================================================
+bank of word w     {parity of w[1], w[3], w[5] ; parity of w[0], w[2], w[4], w[6]}
+address of word w  {slot[2:0], w[6:2]}
+=================  ================================================
+
+The two twiddle banks hold the same 256 words. Word k (1 to 127) holds the
+forward twiddle zeta^BitRev7(k), and word 128 + k the inverse twiddle
+zeta^BitRev7(k) / 2 mod q, with zeta = 17. A word holds the twiddle w in bits
+[11:0] and the reduction constant floor(w * 2^16 / q) in bits [31:16]. Words
+0 and 128 are not read by a transform. After power-up or a scan session the
+twiddle banks must be loaded with LOAD_TWIDDLE before a transform.
+
+9 Requests that meet
+====================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource.
+
+===========================================  ====================================================
+Case                                         Outcome
+===========================================  ====================================================
+read and write on one bank address           Never issued. Commands run one at a time, and in a
+                                             transform the next layer's first read reaches the
+                                             banks one cycle after the last write of the layer
+                                             is captured.
+command with the queue full                  Refused with result 0x02, flag refused set.
+command while the previous one crosses       Refused with result 0x02, flag refused set. The
+                                             requester retries.
+STATUS during a command                      Answered from ring-domain copies, never refused.
+STATUS while another frame follows            The reply fills the request's own length, so the
+one idle cycle later                         following frame is forwarded untouched.
+ring frames during a ring reset              Dropped, including the rest of the frame that was
+                                             cut, until an idle cycle is seen.
+load or store cut by a core reset            The transfer ends, the slot is undefined, and the
+                                             neighbours are reset by the same core_rst_n.
+randomness stops in mid-transform            Issue pauses. Groups in flight complete. The
+                                             transform takes longer, and its result is the same.
+randomness stops in mid-store                The store pipeline stops, and no beat is lost.
+store back-pressure                          The store pipeline stops, and no beat is lost.
+load shares of q or more                     Each share is reduced by one subtraction of q.
+two commands on one slot                     Run in the order accepted.
+load_valid while no LOAD runs                Ignored (load_ready is low).
+===========================================  ====================================================
+
+10 Test mode
+============
+
+test_mode and scan_en are held by the tester. test_mode changes only while
+both resets are asserted. With test_mode = 1 the reset synchronizers are
+bypassed, the clock gates are forced on, and the ring domain is clocked from
+core_clk through the test clock mux. scan_en may change at any time while
+test_mode = 1 and the resets are released, so that a pattern can be
+shifted in, captured and shifted out. The tile leaves test mode from reset,
+and the twiddle banks are loaded again after any scan session.
