@@ -85,8 +85,8 @@ core_rst_n   160 ns        core_clk and ring_clk
 ring_rst_n   160 ns        ring_clk
 ===========  ============  ==============================================
 
-The minimum core reset is four ring periods. It covers two core_clk edges for
-the synchronous reset of the memory control (section 2.1), the ring-domain
+The minimum core reset is four ring periods. It covers the four core_clk
+edges that the synchronous reset of the memory control needs (section 2.1), the ring-domain
 abort flag (section 4.3), which needs three ring_clk edges to reach the ring
 logic, and the fall of a pending ring request as seen by the core. The
 minimum ring reset is four ring periods, for the reset synchronizer and the
@@ -104,9 +104,9 @@ While the core reset is asserted:
 The registers that drive the memory macros' address, data, write enable and
 chip select pins, and the command and address control ahead of them, are
 reset synchronously by a copy of core_rst_n that is synchronized on
-assertion as well as on release. They stop within two core_clk edges of the
-fall of core_rst_n, and until then they keep issuing the accesses that the
-running command would issue. A core reset therefore never writes a slot or
+assertion as well as on release. They stop at the third core_clk edge after
+the fall of core_rst_n (the fourth if the fall meets an edge), and until
+then they keep issuing the accesses that the running command would issue. A core reset therefore never writes a slot or
 a twiddle word that the running command does not write. Because
 asynchronous reset assertion can reach the address and enable registers at
 different times, this rule keeps a reset in mid-transform from damaging
@@ -126,7 +126,8 @@ ignored. A ring reset alone does not touch the core: a running command
 finishes and a queued one runs. The ring node's sticky flags are cleared.
 After the release the ring node parses and forwards nothing until it has
 seen one ring cycle with ring_in_valid low, so that a frame cut by the reset
-is dropped whole.
+is dropped whole. A command still crossing when the ring reset asserts runs
+only if the core has already taken it.
 
 3 Control ring
 ==============
@@ -183,7 +184,8 @@ Result   Meaning
          other than 0
 =======  =================================================================
 
-A refused command sets the flag refused (0x02, 0x03) or bad (0x04).
+Results are checked in the order 0x04, 0x03, 0x02. A refused command sets
+the flag refused (0x02, 0x03) or bad (0x04).
 
 3.3 STATUS
 ----------
@@ -204,12 +206,13 @@ flags      7:6   0
 queue      1:0   commands held by the core: 0, 1 or 2
 queue      7:2   0
 count      15:0  core cycles of the last finished NTT or INTT, from its first
-                 group issue to the capture of its last write (0 after reset)
+                 group issue to the capture of its last write (0 after a
+                 core reset; a ring reset alone keeps it)
 =========  ====  ===========================================================
 
 The sticky flags are cleared when the flags byte of a STATUS reply that
 carries them is driven on ring_out. The copies lag the core by up to three
-ring cycles.
+ring cycles, and the cycle count by up to five.
 
 4 Commands
 ==========
@@ -233,7 +236,8 @@ cycle after the running command finishes, so a queued transform starts
 without waiting for the ring. The ring's copy of the command count lags the
 core by up to three ring cycles. It can therefore refuse a command for a
 queue that has just emptied, but never accepts one for a full queue,
-because the count rises before the acknowledge that ends the crossing.
+because the count rises with the acknowledge, and the crossing comes to rest
+only after the acknowledge has fallen again.
 
 4.2 Commands
 ------------
@@ -281,8 +285,9 @@ A core reset sets a flag in the ring domain. The flag is caught by a flop
 that core_rst_n sets asynchronously and is then passed through two plain
 ring_clk flops before any ring logic reads it, so every ring register sees
 one consistent value. While the flag is set the ring node drops its request,
-refuses commands with result 0x03, and sets the sticky flag aborted. The
-flag falls three ring edges after core_rst_n rises.
+refuses commands with result 0x03, and sets the sticky flag aborted if the
+core held a command or a command was crossing. The flag falls three ring
+edges after core_rst_n rises.
 
 5 Load port
 ===========
@@ -384,7 +389,8 @@ load_valid while no LOAD runs                Ignored (load_ready is low).
 test_mode and scan_en are held by the tester. test_mode changes only while
 both resets are asserted. With test_mode = 1 the reset synchronizers are
 bypassed, the clock gates are forced on, and the ring domain is clocked from
-core_clk through the test clock mux. scan_en may change at any time while
+core_clk through the test clock mux, and the ring-domain core-reset flag
+follows core_rst_n directly. scan_en may change at any time while
 test_mode = 1 and the resets are released, so that a pattern can be
 shifted in, captured and shifted out. The tile leaves test mode from reset,
 and the twiddle banks are loaded again after any scan session.
