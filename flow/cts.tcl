@@ -1,0 +1,103 @@
+# ---------------------------------------------------------------
+# cts.tcl : clock trees, timing repair after the tree
+# ---------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] settings_late.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+read_db $::LAYOUT_DIR/2_place.odb
+read_constraints $::FLOW_SDC
+set_routing_layers -signal $::SIGNAL_LAYERS -clock $::CLOCK_LAYERS
+
+# ---------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------
+
+# core_clk enters at the west pin and reaches the flops, the SRAM clock
+# pins, the butterfly and converter clock gates and, through the test clock
+# mux, the ring domain. ring_clk reaches the ring domain through that mux.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+clock_tree_synthesis -buf_list $::CLOCK_BUFFERS \
+                     -root_buf $::CLOCK_ROOT \
+                     -max_slew $::CLOCK_MAX_SLEW \
+                     -max_skew $::CLOCK_MAX_SKEW
+
+# The tree builder can leave a clock of ten registers or fewer hanging on
+# its port, mux or gate. Such a net gets one buffer, so every register is
+# reached through a built tree.
+set bare_nets {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clk* [[[$driver getInst] getMaster] getName]]} {
+        dict set bare_nets [$net getName] $net
+    }
+}
+foreach name [dict keys $bare_nets] {
+    puts "clock net $name has no tree: buffered"
+    insert_buffer -net [get_nets [string map {[ \\[ ] \\]} $name]] -buffer_cell $::CLOCK_LEAF \
+                  -buffer_name clock_leaf_buffer -net_name clock_leaf_net
+}
+
+# ---------------------------------------------------------------
+# Constraints on the built tree
+# ---------------------------------------------------------------
+
+# Port budgets now count from the tree's mean arrival at the registers.
+set ::clock_tree_built 1
+read_constraints $::FLOW_SDC
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The tree builder balances the SRAM clock pins coarsely and leaves some
+# early. Each pin that leads the flops' mean by more than the allowance at
+# the slow corner gets a clock buffer of its own, which delays it.
+set delayed 0
+foreach {pin offset} [macro_clock_offsets core_clk slow] {
+    if {$offset < -$::SRAM_CLOCK_LEAD} {
+        puts [format "SRAM clock pin %s leads by %.3f ns: delayed" [get_full_name $pin] [expr {-$offset}]]
+        insert_buffer -load_pins [list $pin] -buffer_cell $::SRAM_CLOCK_DELAY \
+                      -buffer_name sram_clock_delay -net_name sram_clock_delay
+        incr delayed
+    }
+}
+if {$delayed} {
+    estimate_parasitics -placement
+}
+
+# A tree that still clocks the SRAMs far from the flops that they exchange
+# data with stops the stage here.
+set macro_offset [dict get [report_clock_arrivals core_clk] macros]
+if {$macro_offset > $::CLOCK_MAX_SKEW} {
+    error [format "cts: SRAM clock pins lie %.3f ns from the flops' mean arrival, over %.3f ns" \
+               $macro_offset $::CLOCK_MAX_SKEW]
+}
+
+check_port_arrivals $::PORT_SKEW_SHARE
+report_corner_slack tree
+
+# ---------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------
+
+repair_timing -setup -setup_margin $::SETUP_MARGIN
+repair_timing -hold -hold_margin $::HOLD_MARGIN
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------
+
+estimate_parasitics -placement
+check_port_arrivals $::PORT_SKEW_SHARE
+report_corner_slack cts
+report_checks -path_delay max -group_path_count 3 -format end -scenes slow
+report_checks -path_delay min -group_path_count 3 -format end -scenes fast
+report_design_area
+
+write_db  $::LAYOUT_DIR/3_cts.odb
+write_def $::LAYOUT_DIR/3_cts.def

@@ -1,0 +1,108 @@
+# ---------------------------------------------------------------
+# settings.tcl : layout settings by stage
+# ---------------------------------------------------------------
+
+# Each setting may be overridden by an environment variable of the same name.
+proc setting {name value} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set value $::env($name)
+    }
+    set ::$name $value
+}
+
+# ---------------------------------------------------------------
+# Design and kit
+# ---------------------------------------------------------------
+
+setting DESIGN          irsina_ntt
+setting NETLIST         build/synth/irsina_ntt.synth.v
+setting FLOW_SDC        constraints/irsina_ntt_flow.sdc
+setting LAYOUT_DIR      build/layout
+setting THREADS         8
+
+setting PLATFORM_DIR    $::env(FLOW_HOME)/platforms/sky130hd
+setting CELL_LIB_DIR    $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+setting SRAM_DIR        $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+setting SRAM_CELL       sky130_sram_1kbyte_1rw1r_32x256_8
+
+setting TECH_LEF        $::PLATFORM_DIR/lef/sky130_fd_sc_hd.tlef
+setting CELL_LEF        $::PLATFORM_DIR/lef/sky130_fd_sc_hd_merged.lef
+setting SRAM_LEF        $::SRAM_DIR/lef/$::SRAM_CELL.lef
+
+# Slow corner for setup, fast corner for hold. The SRAM has a typical
+# view only, and the constraints derate it by 10% each way.
+setting SLOW_LIB        $::CELL_LIB_DIR/sky130_fd_sc_hd__ss_100C_1v60.lib
+setting FAST_LIB        $::CELL_LIB_DIR/sky130_fd_sc_hd__ff_n40C_1v95.lib
+setting SRAM_LIB        $::SRAM_DIR/lib/${::SRAM_CELL}_TT_1p8V_25C.lib
+
+setting DONT_USE        {*probe* *lpflow* *macro_sparecell* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+
+# ---------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------
+
+# Core size: from the netlist's area with scan twins, unless fixed here
+setting CORE_UTILIZATION 0.45
+setting CORE_ASPECT      1.5
+setting CORE_WIDTH       ""
+setting CORE_HEIGHT      ""
+setting CORE_MARGIN      5.0
+setting SITE             unithd
+setting SITE_WIDTH       0.46
+setting ROW_HEIGHT       2.72
+
+# Macro field
+setting MACRO_COLUMNS     5
+setting MIN_CHANNEL       60.0
+setting NORTH_BAND_SHARE  0.27
+setting SOUTH_BAND_SHARE  0.22
+setting MACRO_HALO        4.0
+
+# The global router's tiles are 6.9 um tall. Macro top edges 0.8 um above a
+# tile boundary routed on this kit; 2.5 and 3.6 um left overflow at the pins.
+setting GCELL_PITCH       6.9
+setting MACRO_TOP_OFFSET  0.8
+
+# Taps
+setting TAP_CELL          sky130_fd_sc_hd__tapvpwrvgnd_1
+setting ENDCAP_CELL       sky130_fd_sc_hd__decap_3
+setting TAP_DISTANCE      14
+
+# ---------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------
+
+setting PIN_LAYER_VERTICAL   met2
+setting PIN_LAYER_HORIZONTAL met3
+setting PIN_EDGE_SPARE       40.0
+
+# ---------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------
+
+setting POWER_NET        VPWR
+setting GROUND_NET       VGND
+setting RAIL_WIDTH       0.48
+setting STRAP_WIDTH      1.6
+setting MET4_PITCH       27.14
+setting MET4_OFFSET      13.57
+setting MET5_PITCH       27.2
+setting MET5_OFFSET      13.6
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+
+setting SCAN_CHAINS      16
+setting SCAN_ENABLE      scan_en
+setting SCAN_IN          scan_in
+setting SCAN_OUT         scan_out
+setting SCAN_BUFFER      sky130_fd_sc_hd__buf_2
+
+# ---------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------
+
+setting SIGNAL_LAYERS    met1-met4
+setting CLOCK_LAYERS     met3-met4
+setting PLACE_DENSITY    0.60

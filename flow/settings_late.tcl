@@ -1,0 +1,76 @@
+# ---------------------------------------------------------------
+# settings_late.tcl : clock tree, routing, hand-off and ECO settings
+# ---------------------------------------------------------------
+
+# The same rule as settings.tcl: an environment variable of the same name
+# overrides each value.
+
+# ---------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------
+
+setting CLOCK_BUFFERS    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+setting CLOCK_ROOT       sky130_fd_sc_hd__clkbuf_16
+setting CLOCK_LEAF       sky130_fd_sc_hd__clkbuf_4
+setting CLOCK_MAX_SLEW   0.15
+setting CLOCK_MAX_SKEW   0.25
+setting CLOCK_PIN_SLEW   0.15
+
+# SRAM clock pins that lead the flops by more than this get a delay
+setting SRAM_CLOCK_LEAD  0.12
+setting SRAM_CLOCK_DELAY sky130_fd_sc_hd__clkbuf_2
+
+# Port registers may sit 3% of the period from the mean clock arrival
+setting PORT_SKEW_SHARE  0.03
+
+# ---------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------
+
+setting HOLD_MARGIN      0.15
+setting SETUP_MARGIN     0.05
+
+# ---------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------
+
+setting SRAM_GATE_AREA   0.06
+setting DIODE_CELL       sky130_fd_sc_hd__diode_2
+setting ANTENNA_MARGIN   30
+setting FILL_CELLS       {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Share of each layer's tracks held back from global routing
+setting LAYER_ADJUSTMENT {met1 0.45 met2 0.35 met3 0.15 met4 0.10}
+
+# ---------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------
+
+setting TYP_LIB          $::CELL_LIB_DIR/sky130_fd_sc_hd__tt_025C_1v80.lib
+setting RC_RULES_DIR     $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+setting PHYSICAL_CELLS   {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_*}
+
+# ---------------------------------------------------------------
+# Clock ECO
+# ---------------------------------------------------------------
+
+setting ECO_PERIOD       13.333
+setting ECO_ROUND        1
+setting ECO_INPUT        $::LAYOUT_DIR/4_route.odb
+setting ECO_SLOW_SPEF    $::LAYOUT_DIR/final.slow.spef
+setting ECO_FAST_SPEF    $::LAYOUT_DIR/final.fast.spef
+setting ECO_FROZEN       $::LAYOUT_DIR/eco_frozen.txt
+setting ECO_LIMIT_SHARE  0.03
+
+# Extracted parasitics leave less to allow for than the estimates before
+# routing, and each hold buffer counts against the disturbance.
+setting ECO_HOLD_MARGIN  0.05
+
+# ---------------------------------------------------------------
+# Stage databases
+# ---------------------------------------------------------------
+
+# The ECO sends its own routed database through the hand-off stage.
+setting FINISH_INPUT     $::LAYOUT_DIR/4_route.odb
+setting FINISH_OUTPUT    $::LAYOUT_DIR/final
+setting VIEW_CORNER      slow
