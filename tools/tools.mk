@@ -1,0 +1,86 @@
+# ---------------------------------------------------------------
+# tools.mk : tool commands, synthesis and equivalence rules
+# ---------------------------------------------------------------
+
+BUILD   ?= build
+THREADS ?= 4
+
+# ---------------------------------------------------------------
+# Tool commands
+# ---------------------------------------------------------------
+
+SYNTH = gatesyn
+PNR_THREADS ?= 8
+PNR   = laypnr -threads $(PNR_THREADS) -no_init -no_splash
+SIM   = poppy
+EQUIV = eqcheck
+
+# Thread options of the simulator go after its subcommand (poppy sim ...).
+SIM_THREADS = --threads $(THREADS) --build-threads $(THREADS)
+
+# ---------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------
+
+RTL_LIST      ?= rtl/files.f
+SYNTH_SDC     ?= constraints/irsina_ntt_func.sdc
+SYNTH_DIR     ?= $(BUILD)/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/irsina_ntt.synth.v
+
+RTL_SOURCES = $(shell sed -e 's/[\#].*//' -e 's|//.*||' $(RTL_LIST) 2>/dev/null)
+SDC_SOURCES = $(wildcard constraints/*.sdc)
+
+.PHONY: FORCE synth equiv equiv-fault
+
+synth: $(SYNTH_NETLIST)
+
+SYNTH_INPUTS = tools/synth.tcl $(RTL_LIST) $(RTL_SOURCES) $(SDC_SOURCES)
+
+# The stamp changes only when the inputs' content changes, so synthesis is
+# not redone for a new date alone.
+$(BUILD)/synth.stamp: $(SYNTH_INPUTS) FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $(SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The stages folder guides eqcheck, so it is written afresh with each netlist.
+$(SYNTH_NETLIST): $(BUILD)/synth.stamp
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(RTL_LIST) $(SYNTH_SDC) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/cells_by_unit.txt
+
+# ---------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------
+
+# make equiv proves the synthesized netlist; the layout passes its own, with
+# the scan chains stitched, as EQUIV_NETLIST. Only exit 0 of eqcheck passes.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR     ?= $(BUILD)/equiv
+EQUIV_BUDGET  ?= 3600
+
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)
+	$(SYNTH) tools/equiv.tcl $(EQUIV_DIR) $(RTL_LIST) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(THREADS) $(EQUIV_BUDGET) \
+	    > $(EQUIV_DIR)/prepare.log 2>&1 || { tail -40 $(EQUIV_DIR)/prepare.log; exit 1; }
+	cd $(EQUIV_DIR) && cd "$$(pwd -P)" && $(EQUIV) --config job.yaml > run.log 2>&1; \
+	    status=$$?; grep -E 'Verdict' run.log || tail -20 run.log; \
+	    test $$status -eq 0 || { echo "equivalence failed: eqcheck exit $$status"; exit 1; }
+
+# The equivalence job must find the difference in a netlist with one gate swapped.
+EQUIV_FAULT_DIR = $(BUILD)/equiv_fault
+
+equiv-fault: $(SYNTH_NETLIST)
+	mkdir -p $(EQUIV_FAULT_DIR)
+	sed -f tests/cases/eq_swapped_gate.sed $(SYNTH_NETLIST) > $(EQUIV_FAULT_DIR)/irsina_ntt.fault.v
+	! cmp -s $(SYNTH_NETLIST) $(EQUIV_FAULT_DIR)/irsina_ntt.fault.v
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equiv EQUIV_NETLIST=$(EQUIV_FAULT_DIR)/irsina_ntt.fault.v \
+	    EQUIV_DIR=$(EQUIV_FAULT_DIR)/job; then \
+	    echo "equivalence passed a faulty netlist"; exit 1; \
+	fi
+	grep -q 'NOT-EQUIVALENT (exit 1)' $(EQUIV_FAULT_DIR)/job/run.log
+	echo "equivalence caught the swapped gate"
