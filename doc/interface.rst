@@ -18,7 +18,10 @@ every case in which requests meet on one address or resource.
 
 The ports are listed below by interface. All inputs are sampled and all
 outputs are driven by registers at the boundary, except the clocks, the
-resets and the static test inputs.
+resets and the static test inputs. store_ready also drives the load enables
+of the store output and skid registers, so that a beat taken is never
+repeated. In the RTL scan_out is tied low and scan_in and scan_en are not
+read. The layout flow stitches the chains to them.
 
 ================  ===  =====  =========  ===========================================
 Port              Dir  Width  Clock      Function
@@ -262,7 +265,9 @@ STORE s       bank port 1,  the 64th beat has transferred on the store port
 LOAD s takes 64 beats (section 1.2) and writes beat j's lanes 0 and 1 to
 word 2j and lanes 2 and 3 to word 2j + 1 of slot s, after the load share
 reduction. LOAD_TWIDDLE takes 256 beats, and beat i's load_data[31:0] is
-written to word i of both twiddle banks (section 8). The other 64 bits of a
+written to word i of both twiddle banks (section 8). These bits are public
+twiddle data, captured in a register of their own that loads only during
+LOAD_TWIDDLE. The other 64 bits of a
 twiddle beat are ignored. load_ready is high only while a LOAD or
 LOAD_TWIDDLE runs and beats remain.
 
@@ -293,7 +298,9 @@ edges after core_rst_n rises.
 ===========
 
 A LOAD or LOAD_TWIDDLE beat is written to the banks in the cycle after it
-transfers, so the load port never applies back-pressure inside a command.
+transfers. load_ready is registered and treats every cycle as a possible
+transfer, so it can fall for one cycle before the last beat of a command,
+and rises again if that beat has not transferred.
 Between commands load_ready is low and load_valid is ignored.
 
 6 Store port
@@ -304,7 +311,9 @@ converter, which turns arithmetic shares into Boolean shares. The store
 port's valid and data come from registers. When store_ready is low, the
 store pipeline stops and holds every beat in flight, and none is lost or
 repeated. The converter also stops in any cycle in which no randomness beat
-is held, because each step of the converter consumes one beat.
+is held, because each step of the converter consumes one beat. The steps
+that drain the converter take beats too, so a STORE takes 64 + 14 = 78
+beats.
 
 7 Randomness
 ============
@@ -326,8 +335,10 @@ stalls a group between read and write-back.
 7.2 Store
 ---------
 
-Each step of the store pipeline takes one beat. Section 7.2 of the
-specification lists which bits each converter stage takes.
+Each step of the store pipeline takes one beat. Lane k of the DOM
+converter takes bits [49k + 45 : 49k], and the converter chapter (irsina_ntt
+DOM converter, section 5) lists which stage takes each of them. Bits
+[49k + 48 : 49k + 46] and [255:196] are not used.
 
 8 Memory map
 ============

@@ -119,3 +119,16 @@ require_constrained $::LAYOUT_DIR/check_setup_place.rpt ""
 
 write_db  $::LAYOUT_DIR/2_place.odb
 write_def $::LAYOUT_DIR/2_place.def
+
+# Logic netlist with the chains stitched, for the equivalence proof
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        foreach pattern $::PHYSICAL_CELLS {
+            if {[string match $pattern [$master getName]]} {
+                lappend physical_only [$master getName]
+            }
+        }
+    }
+}
+write_verilog -remove_cells [lsort -unique $physical_only] $::LAYOUT_DIR/2_place.v

@@ -106,3 +106,6 @@ setting SCAN_BUFFER      sky130_fd_sc_hd__buf_2
 setting SIGNAL_LAYERS    met1-met4
 setting CLOCK_LAYERS     met3-met4
 setting PLACE_DENSITY    0.60
+
+# Cells without logic, left out of the logic netlists
+setting PHYSICAL_CELLS   {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_*}

@@ -48,7 +48,6 @@ setting LAYER_ADJUSTMENT {met1 0.45 met2 0.35 met3 0.15 met4 0.10}
 
 setting TYP_LIB          $::CELL_LIB_DIR/sky130_fd_sc_hd__tt_025C_1v80.lib
 setting RC_RULES_DIR     $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-setting PHYSICAL_CELLS   {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_*}
 
 # ---------------------------------------------------------------
 # Clock ECO

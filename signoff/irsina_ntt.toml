@@ -13,6 +13,7 @@ gds   = "build/layout/final.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/layout/sky130_sram_1kbyte_1rw1r_32x256_8.antenna.lef"
 
 # ---------------------------------------------------------------
 # Modes

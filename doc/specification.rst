@@ -1,0 +1,263 @@
+.. ---------------------------------------------------------------
+.. specification.rst : irsina_ntt datasheet and implementation plan
+.. ---------------------------------------------------------------
+
+==========================================
+irsina_ntt specification
+==========================================
+
+1 Overview
+==========
+
+irsina_ntt is a number-theoretic-transform tile for ML-KEM in a
+root-of-trust chip. Every coefficient (mod q = 3329) is held as two
+arithmetic shares, x = x0 + x1 mod q. The tile loads shared polynomials,
+runs the FIPS 203 forward transform (Cooley-Tukey) or inverse transform
+(Gentleman-Sande) in place, and stores polynomials as Boolean shares
+(x = b0 xor b1) for the message decoder downstream. No share-0 value is
+combined with a share-1 value outside a registered cross-domain product of
+the DOM converter.
+
+The tile is one flat hardened level, ``irsina_ntt``, in sky130hd with ten
+sky130_sram_1kbyte_1rw1r_32x256_8 macros. It has no hardened partitions,
+so there is no hierarchy to time flat. The base revision signs off at
+72 MHz. The ECO revision is a second sign-off configuration of the same
+level at 75 MHz, built by a script on the base's routed database.
+
+The ports, commands and transfer rules are in the interface document
+(irsina_ntt interface). The DOM converter is described in its own chapter
+(irsina_ntt DOM converter).
+
+1.1 Targets
+-----------
+
+The targets are the specification's and are listed below.
+
+=====================================  ============================================
+Target                                 Value
+=====================================  ============================================
+Corners                                ss_100C_1v60 max RC (setup, hold);
+                                       ff_n40C_1v95 min RC (hold); 5% OCV
+core_clk, func                         13.889 ns (72 MHz) base, 13.333 ns (75 MHz) ECO
+ring_clk, func                         40 ns (25 MHz), asynchronous
+core_clk, shift                        50 ns (20 MHz)
+Uncertainty                            setup 3% of period, hold 50 ps
+Load and store port delay              40% of the core period
+Randomness port delay                  50% of the core period
+Ring port delay                        35% of the ring period
+Transform, start to start              300 core cycles at most
+Butterfly read-to-writeback            10 cycles at most
+Converter latency                      14 cycles at most
+Outline                                rectangle, 1.5:1, 45% utilization
+Signal layers                          met1 to met4
+Supply layers                          met4 and met5
+Static IR drop                         3% per rail, 5 mW per SRAM macro
+ECO disturbance                        3% of logic instances over all rounds
+=====================================  ============================================
+
+2 Units
+=======
+
+The units and their planned sizes are listed below. The sizing parameter is
+``NUM_BUTTERFLIES`` (2 or 4, planned 4). Butterflies work in pairs, because
+one pair consumes one word pair a cycle. At 2 the transform bound becomes
+600 cycles.
+
+==========================  =========  ======================================  ========
+Unit                        Instances  Function                                Planned
+==========================  =========  ======================================  ========
+Butterfly                   4          Two share datapaths with Shoup          18,400
+                                       (Barrett) multiply, add/subtract,
+                                       halving, mask refresh, clock gate
+Mask generator and buffer   8          24 random bits mod q, carried with       4,300
+                                       the group to the refresh stage
+Read crossbar               2          Bank port 1 to butterflies and store     1,600
+Write crossbar              2          Butterflies and load to bank port 0      1,800
+Address unit                1          Layer and group walk, addresses,           600
+                                       twiddle addresses, layer barrier
+DOM converter               4 lanes    Arithmetic to Boolean shares, clock      8,400
+                                       gate
+Port interfaces             1          Registered load, store, randomness       2,000
+                                       ports, load share reduction
+Controller                  1          Ring node, command queue, crossing,      1,100
+                                       reset synchronizers, test clock mux
+Total                                                                          38,200
+==========================  =========  ======================================  ========
+
+3 Transform
+===========
+
+3.1 Words, groups and layers
+----------------------------
+
+A polynomial is 128 words a share, two coefficients a word (interface,
+section 8). Layer l (0 to 6 forward) has word partner bit m = 6 - l, and
+the inverse runs m = 0 to 6. A word pair is two words that differ in bit m,
+and it carries two radix-2 butterflies, one on the low and one on the high
+coefficients. A group is two word pairs: the four words that differ only in
+bit m and in the neighbour bit n (n = m + 1, or n = 5 at m = 6). The bank
+map puts the four words of every group in four different banks at every
+layer and start index, so a group is read and written in one cycle. The
+reference model checks this exhaustively.
+
+Each layer issues its 32 groups one a cycle, in the order
+g = (s + i) mod 32, where s is a random start index drawn for the layer.
+The forward butterfly computes (a + wb, a - wb). The inverse butterfly
+computes ((a + b)/2, w'(b - a)) with w' = w/2 mod q stored in the twiddle
+banks. Halving is linear mod q, so each share is halved on its own, and
+the seven halvings give the factor 3303 = 128^-1 of FIPS 203 without an
+eighth pass.
+
+3.2 Pipeline
+------------
+
+The group pipeline is given below. Edge k is the rising edge at the end of
+cycle k.
+
+=====  ==================================================================
+Cycle  Stage
+=====  ==================================================================
+0      Address registers launch bank and twiddle addresses (edge 0)
+1      Banks capture the address (edge 1). Data appears after the falling
+       edge and passes the read crossbar into the butterfly input
+       register within half a cycle (edge 2)
+2-5    Shoup multiply: w*b and c*b in parallel, quotient times q,
+       correction (edges 3 to 6). In inverse mode the add, subtract and
+       halve come first, with operands steered at cycle 2
+6      Add and subtract mod q (edge 7)
+7      Mask refresh, output register (edge 8)
+8      Write crossbar to bank pins, banks capture the write (edge 9)
+=====  ==================================================================
+
+The read-to-writeback latency L, from the address launch to the write
+capture, is 9 cycles (limit 10).
+
+3.3 Throughput
+--------------
+
+Within a layer every word is read once and written once, in place. The
+next layer issues its first read only after the last write of the current
+layer has been captured, so a read never meets a write to one address.
+The next layer's first address is launched at the edge that captures the
+last write, and the banks take it one edge later. A layer then takes
+32 + L - 1 = 40 cycles, and a transform 7 x 40 = 280 cycles from its first
+group issue to its last write, plus a start overhead of three cycles. The sequencer holds one queued command and starts
+it in the cycle after the running transform's last write, so the command
+turnaround over the 25 MHz ring (about 14 core cycles) is hidden. The
+bound of 300 cycles is counted from one transform's first group issue to
+the next one's, on the sustained workload.
+
+4 Memories
+==========
+
+All ten macros are sky130_sram_1kbyte_1rw1r_32x256_8 behind one wrapper.
+Port 0 (read-write, used only to write) has its pins on the macro's bottom
+edge, and port 1 (read-only) on its top edge. Only a typical Liberty view
+exists, so timing through the macros carries a 10% derate, and every
+figure that depends on it is an estimate.
+
+================================  =========================  =========================
+Macros                            Port 1 (read)              Port 0 (write)
+================================  =========================  =========================
+4 share-0 and 4 share-1 banks     transform and store reads  transform and load writes
+Twiddle banks A and B             A: word pair 0, B: word    LOAD_TWIDDLE only
+                                  pair 1, to both shares
+================================  =========================  =========================
+
+5 Randomness
+============
+
+A transform group takes one 256-bit beat: 8 masks of 24 bits, each reduced
+mod q to 12 bits (statistical distance from uniform 4.0e-5, below 2^-14),
+and 5 bits of start index in a layer's first group. The masks travel with
+the group to the refresh stage, so a group is issued only with its masks in
+hand and never stalls between read and write-back. A store step takes one
+beat for the converter's 196 fresh bits. The exact bits are given in the
+interface document, section 7, and in the converter chapter.
+
+6 Clocks, resets and modes
+==========================
+
+The clock and mode names below are those of the constraints and of the
+sign-off configuration.
+
+=====  ===============================  =================================  ========================
+Mode   core_clk                         ring_clk                           Case analysis
+=====  ===============================  =================================  ========================
+func   13.889 ns base, 13.333 ns ECO    40 ns, asynchronous to core_clk    test_mode = 0,
+                                                                           scan_en = 0
+shift  50 ns                            not used: the ring domain is       test_mode = 1,
+                                        clocked from core_clk through      scan_en = 1
+                                        the test clock mux
+=====  ===============================  =================================  ========================
+
+Setup uncertainty is 3% of each period (0.417 ns at 72 MHz, 1.2 ns for
+ring_clk, 1.5 ns in shift) and hold uncertainty 50 ps. The ECO keeps the
+base's 0.417 ns, which is 17 ps above 3% of 13.333 ns, because both
+revisions share the locked limits.
+
+Each domain has its own reset, asserted asynchronously and released through
+a two-flop synchronizer. The registers that drive the macros' pins, and the
+control ahead of them, take a copy of the core reset that is synchronized
+on assertion too. The resets' minimum lengths and their effects are given in
+the interface document, section 2. The command and status crossings are
+described in its section 4.3.
+
+All flops are scanned in 16 chains. A chain holds share-0 flops only,
+share-1 flops only, or public flops only, so that no scan mux joins the
+shares. In test mode the reset synchronizers are bypassed and the clock
+gates' test enables are forced on.
+
+7 Timing budgets
+================
+
+Each port is registered at the boundary, so the inside path is a wire and
+one buffer chain. The outside budgets are the specification's: 40% of the
+core period for load and store (5.56 ns at 72 MHz, 5.33 ns at 75 MHz), 50%
+for randomness (6.94 ns and 6.67 ns), 35% of 40 ns for the ring ports
+(14 ns), and in shift mode the same fractions of 50 ns, with 40% for
+scan_in and scan_out. The resets are asynchronous inputs bounded by a
+maximum delay into their synchronizers.
+
+The half-cycle read leaves 6.94 - 0.42 (uncertainty) - 0.45 (typical macro
+access, derated) - 0.2 (setup) = 5.9 ns at 72 MHz for the read crossbar
+and its wire, and 5.6 ns at 75 MHz. The read crossbar is a two-level mux
+with its select registered a cycle ahead. The write path has a whole cycle
+from the butterfly output register through the write crossbar to the bank
+pins. Every pipeline stage is planned for 75 MHz, so that the ECO only
+repairs what placement and routing move. The base is synthesized and
+repaired at its own 72 MHz clock.
+
+8 Floorplan
+===========
+
+Utilization is the area of standard cells and macros over the core area,
+as the floorplanner counts it. The ten macros are 479.78 um x 397.5 um each,
+1.907 mm2 in all.
+
+The macros stand in two rows of five, share 0 on the west and share 1 on the
+east, so that each share's datapath sits beside its own banks.
+
+==============  ========================  ========================
+Column          North row (MX)            South row (R0)
+==============  ========================  ========================
+0, 1            share-0 banks 0, 1        share-0 banks 2, 3
+2               twiddle bank A            twiddle bank B
+3, 4            share-1 banks 0, 1        share-1 banks 2, 3
+==============  ========================  ========================
+
+Both rows face their read ports into the middle band between them, where
+the read crossbar, the butterflies and the converter sit. The write ports
+face the north band (ports, interfaces, north-row writes) and the south
+band (south-row writes, scan pins). The write crossbar reaches them through
+the channels between macro columns, at least 60 um wide. The outer columns
+are flush with the west and east core edges, so that no short row goes
+without taps. Signals route on met1 to met4, and the macros block met1 to
+met4, so every bus crosses the macro field through the channels.
+
+The power grid uses met1 rails, met4 vertical straps and met5 horizontal
+straps, with met5 straps over each macro joined to its met4 vccd1 and
+vssd1 pins. The supplies enter on met5 pins at the west and east edges. The
+core_clk tree starts at its west-edge pin and balances the macros' clock
+pins with the flops. The ring_clk tree serves the ring node beside the west
+edge.

@@ -1,0 +1,61 @@
+# ---------------------------------------------------------------
+# irsina_ntt_eco.toml : sign-off of the 75 MHz timing ECO
+# ---------------------------------------------------------------
+
+include  = "signoff/irsina_ntt.limits.toml"
+name     = "irsina_ntt-eco"
+design   = "designs/irsina_ntt_eco.json"
+patience = 3
+
+[files]
+synth = "build/synth/irsina_ntt.synth.v"
+def   = "build/layout/eco.def"
+gds   = "build/layout/eco.gds"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/layout/sky130_sram_1kbyte_1rw1r_32x256_8.antenna.lef"
+
+# ---------------------------------------------------------------
+# Frozen base
+# ---------------------------------------------------------------
+
+# The ECO only resizes cells and adds buffers on the base's routed database.
+[frozen]
+start  = "build/layout/final.def"
+keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "timing ECO after netlist freeze: RTL, macros, pins, outline, grid and clock root unchanged"
+
+# ---------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/irsina_ntt_func.sdc"]
+vars = { CORE_PERIOD = "13.333" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/irsina_ntt_shift.sdc"]
+
+# ---------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# ---------------------------------------------------------------
+# Targets of the ECO
+# ---------------------------------------------------------------
+
+# Logic instances resized, added or moved over the frozen netlist's logic
+# instances, at most 3% over all rounds.
+[[goal]]
+figure = "eco_disturbance_pct"
+value  = "100.0 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+max    = 3.0
