@@ -318,7 +318,9 @@ beats.
 7 Randomness
 ============
 
-Each consumer takes whole beats. Bits that a consumer does not use are
+The tile holds up to two beats in a buffer behind the port, and rand_ready
+is high whenever the buffer has room, between commands too. Each consumer
+takes whole beats from the buffer. Bits that a consumer does not use are
 dropped with the beat.
 
 7.1 Transform
