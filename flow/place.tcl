@@ -50,7 +50,14 @@ global_connect
 # ---------------------------------------------------------------
 
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
+
+# The flow constraints hold test_mode constant, which keeps its net out of
+# the electrical repair, so the case analysis is lifted while its tree is
+# built.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 
 # conb_1 abutting some cells breaks npc.2 on this kit
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -2,7 +2,7 @@
 # irsina_ntt_eco.toml : sign-off of the 75 MHz timing ECO
 # ---------------------------------------------------------------
 
-include  = "signoff/irsina_ntt.limits.toml"
+include  = ["signoff/irsina_ntt.limits.toml", "signoff/irsina_ntt_common.toml"]
 name     = "irsina_ntt-eco"
 design   = "designs/irsina_ntt_eco.json"
 patience = 3
@@ -11,10 +11,6 @@ patience = 3
 synth = "build/synth/irsina_ntt.synth.v"
 def   = "build/layout/eco.def"
 gds   = "build/layout/eco.gds"
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef  = "build/layout/sky130_sram_1kbyte_1rw1r_32x256_8.antenna.lef"
 
 # ---------------------------------------------------------------
 # Frozen base
@@ -38,16 +34,6 @@ vars = { CORE_PERIOD = "13.333" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/irsina_ntt_shift.sdc"]
-
-# ---------------------------------------------------------------
-# Scan
-# ---------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops and chains are added by the layout flow after synthesis"
 
 # ---------------------------------------------------------------
 # Targets of the ECO
