@@ -18,6 +18,10 @@ EQUIV = eqcheck
 # Thread options of the simulator go after its subcommand (poppy sim ...).
 SIM_THREADS = --threads $(THREADS) --build-threads $(THREADS)
 
+# Scripts outside tools/ run the event-driven simulator through this variable.
+SIM_RUN = $(SIM) sim $(SIM_THREADS)
+export SIM_RUN
+
 # ---------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------
@@ -84,3 +88,28 @@ equiv-fault: $(SYNTH_NETLIST)
 	fi
 	grep -q 'NOT-EQUIVALENT (exit 1)' $(EQUIV_FAULT_DIR)/job/run.log
 	echo "equivalence caught the swapped gate"
+
+# ---------------------------------------------------------------
+# Testbench in the event-driven simulator
+# ---------------------------------------------------------------
+
+KIT_CELLS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+KIT_SRAM   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+EVENTS_DIR = $(BUILD)/bench_events
+
+.PHONY: bench-events
+
+bench-events:
+	rm -rf $(EVENTS_DIR)
+	mkdir -p $(EVENTS_DIR)
+	failed=0; for run in $(BENCH_RUNS); do \
+	    $(SIM) sim $(SIM_THREADS) --cache $(EVENTS_DIR)/cache --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+	        -v $(KIT_CELLS)/primitives.v -v $(KIT_CELLS)/sky130_fd_sc_hd.v -v $(KIT_SRAM) \
+	        -f $(RTL_LIST) tb/irsina_ntt_tb.sv --top irsina_ntt_tb --seed 1 \
+	        $$(echo $$run | tr ',' ' ') +period_ns=13.889 > $(EVENTS_DIR)/$$run.log 2> $(EVENTS_DIR)/$$run.err; \
+	    status=$$?; \
+	    verdict=$$(tail -n 1 $(EVENTS_DIR)/$$run.log); \
+	    echo "$$run: $$verdict (exit $$status)"; \
+	    test $$status -eq 0 && test "$$verdict" = "BENCH PASS" || failed=1; \
+	done; test $$failed -eq 0
