@@ -8,13 +8,15 @@ PYTHON ?= python3
 include tools/tools.mk
 include flow/flow.mk
 include flow/stages_late.mk
+include tools/xstate.mk
 
 SIGNOFF      ?= signoff
 BASE_CONFIG   = signoff/irsina_ntt.toml
 ECO_CONFIG    = signoff/irsina_ntt_eco.toml
 
-.PHONY: ci model-check bench bench-signoff equiv-placed early unit-tests probing \
-        signoff signoff-base signoff-eco own-checks
+.PHONY: ci model-check bench bench-signoff equiv-placed early probing signoff \
+        signoff-base signoff-eco own-checks check-shares check-shares-cases scan-shift \
+        scan-shift-cases check-latency check-latency-cases
 
 # ---------------------------------------------------------------
 # Reference model
@@ -49,3 +51,66 @@ early: $(LAYOUT_DIR)/2_place.odb
 
 ci: model-check bench-signoff place equiv-placed early check-floorplan check-floorplan-cases
 	@echo "ci: all checks passed"
+
+# ---------------------------------------------------------------
+# Own checks: what the sign-off command does not measure
+# ---------------------------------------------------------------
+
+CHECKS_DIR = $(BUILD)/checks
+
+check-shares: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.v
+	$(PYTHON) scripts/check_shares.py --work $(CHECKS_DIR)/shares_synth $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_shares.py --work $(CHECKS_DIR)/shares_final $(LAYOUT_DIR)/final.v
+
+check-shares-cases: $(SYNTH_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/cases
+	$(PYTHON) tests/cases/share_joined_gate.py $(SYNTH_NETLIST) $(CHECKS_DIR)/cases/share_joined_gate.v
+	$(PYTHON) scripts/check_shares.py --work $(CHECKS_DIR)/shares_joined --expect-fail "joins share 0" $(CHECKS_DIR)/cases/share_joined_gate.v
+	$(PYTHON) scripts/check_shares.py --work $(CHECKS_DIR)/shares_no_remask --variant tests/cases/dom_no_remask.patch --expect-fail "two unremasked"
+
+scan-shift: $(LAYOUT_DIR)/final.v
+	$(PYTHON) scripts/scan_shift.py --netlist $(LAYOUT_DIR)/final.v --chains $(LAYOUT_DIR)/scan_chains.txt \
+	    --work $(CHECKS_DIR)/scan --threads $(THREADS)
+
+scan-shift-cases: $(LAYOUT_DIR)/final.v
+	@mkdir -p $(CHECKS_DIR)/cases
+	$(PYTHON) tests/cases/scan_skipped_flop.py $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains.txt $(CHECKS_DIR)/cases/scan_skipped_flop.v
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_DIR)/cases/scan_skipped_flop.v --chains $(LAYOUT_DIR)/scan_chains.txt \
+	    --work $(CHECKS_DIR)/scan_skipped --threads $(THREADS) --expect-fail "measured length"
+
+check-latency: $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_latency.py --netlist $(SYNTH_NETLIST) --work $(CHECKS_DIR)/latency
+
+check-latency-cases: $(SYNTH_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/cases
+	$(PYTHON) scripts/check_latency.py --variant tests/cases/lat_writeback_stages.patch --only bench \
+	    --work $(CHECKS_DIR)/latency_writeback --expect-fail latency_butterfly_cycles
+	$(PYTHON) scripts/check_latency.py --variant tests/cases/lat_converter_step.patch --only bench \
+	    --work $(CHECKS_DIR)/latency_converter --expect-fail latency_converter_steps
+	$(PYTHON) tests/cases/lat_write_stage.py $(SYNTH_NETLIST) $(CHECKS_DIR)/cases/lat_write_stage.v
+	$(PYTHON) scripts/check_latency.py --netlist $(CHECKS_DIR)/cases/lat_write_stage.v --only netlist \
+	    --work $(CHECKS_DIR)/latency_write_stage --expect-fail write_path_registers
+
+probing:
+	tests/probing/run_probing.sh
+
+own-checks: model-check check-floorplan check-floorplan-cases check-shares check-shares-cases \
+            check-latency check-latency-cases xstate xstate-cases scan-shift scan-shift-cases probing
+	@echo "own checks: all passed"
+
+# ---------------------------------------------------------------
+# Sign-off: every level from a clean checkout to GDS, ECO included
+# ---------------------------------------------------------------
+
+signoff-base: final
+	$(SIGNOFF) run $(BASE_CONFIG) -j $(PNR_THREADS) --out $(BUILD)/signoff/irsina_ntt
+
+signoff-eco: eco
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(PNR_THREADS) --out $(BUILD)/signoff/irsina_ntt-eco
+
+signoff: final eco
+	status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status

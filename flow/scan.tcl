@@ -303,44 +303,42 @@ proc is_tie {inst} {
     return [string match *__conb_* [[$inst getMaster] getName]]
 }
 
-# The netlist ties each scan output low behind a port buffer; that buffer
-# now takes the chain's last flop, or a new one is made where a tie cell
-# drives the port directly.
+# The netlist ties each scan output low, behind a port buffer or directly.
+# That driver is taken off, and an AND gate with test_mode drives the port,
+# so that scan_out stays low in functional mode instead of showing a flop
+# that has no reset.
 proc drive_scan_out {port last} {
     set block [ord::get_db_block]
     set net [port_net $port]
     set source [output_net $last Q]
-    set driver NULL
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
+        if {![$iterm isOutputSignal]} {
+            continue
         }
-    }
-    if {$driver ne "NULL" && ![is_tie [$driver getInst]]} {
-        set buffer [$driver getInst]
-        set input [$buffer findITerm A]
+        set driver [$iterm getInst]
+        if {[is_tie $driver]} {
+            $iterm disconnect
+            continue
+        }
+        set input [$driver findITerm A]
         if {$input eq "NULL"} {
-            error "scan: $port is driven by [$buffer getName], not a tie or a buffer"
+            error "scan: $port is driven by [$driver getName], not a tie or a buffer"
         }
-        set old [$input getNet]
-        foreach iterm [$old getITerms] {
-            if {[$iterm isOutputSignal] && ![is_tie [$iterm getInst]]} {
-                error "scan: $port carries logic through [$buffer getName]"
+        foreach feed [[$input getNet] getITerms] {
+            if {[$feed isOutputSignal] && ![is_tie [$feed getInst]]} {
+                error "scan: $port carries logic through [$driver getName]"
             }
         }
-        $input disconnect
-        $input connect $source
-        return
+        odb::dbInst_destroy $driver
     }
-    if {$driver ne "NULL"} {
-        $driver disconnect
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::SCAN_BUFFER] "${port}_driver"]
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm X] connect $net
+    set name [string map {[ _ ] {}} $port]_gate
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::SCAN_OUT_GATE] $name]
+    [$gate findITerm A] connect $source
+    [$gate findITerm B] connect [port_net $::TEST_MODE_PORT]
+    [$gate findITerm X] connect $net
     set location [$last getLocation]
-    $buffer setLocation [lindex $location 0] [lindex $location 1]
-    $buffer setPlacementStatus PLACED
+    $gate setLocation [lindex $location 0] [lindex $location 1]
+    $gate setPlacementStatus PLACED
 }
 
 proc remove_idle_ties {} {

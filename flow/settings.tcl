@@ -97,7 +97,8 @@ setting SCAN_CHAINS      16
 setting SCAN_ENABLE      scan_en
 setting SCAN_IN          scan_in
 setting SCAN_OUT         scan_out
-setting SCAN_BUFFER      sky130_fd_sc_hd__buf_2
+setting SCAN_OUT_GATE    sky130_fd_sc_hd__and2_2
+setting TEST_MODE_PORT   test_mode
 
 # ---------------------------------------------------------------
 # Placement

@@ -437,7 +437,8 @@ proc scan_successors {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD" && [is_scan_flop $inst]} {
                 lappend found [list flop $inst]
-            } elseif {[regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {__(buf|clkbuf|and2)_} [[$inst getMaster] getName]]} {
+                # buffers, and the gate that holds scan_out low outside test mode
                 set output [[$inst findITerm X] getNet]
                 if {$output ne "NULL"} {
                     lappend queue $output

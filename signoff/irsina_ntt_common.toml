@@ -51,13 +51,6 @@ modes  = ["func"]
 from   = ["core_rst_n"]
 reason = "core reset into the core's reset synchronizer, and into the ring-domain abort flag, whose catch flop is followed by two plain ring flops"
 
-[[crossing]]
-scheme = "other"
-modes  = ["func"]
-from   = ["u_controller.*"]
-to     = ["scan_out"]
-reason = "the ring chain's last flop, wherever the stitching ends it, drives scan_out, which carries data only in shift mode, where the ring domain runs on core_clk"
-
 # ---------------------------------------------------------------
 # Timing
 # ---------------------------------------------------------------

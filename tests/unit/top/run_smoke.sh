@@ -54,7 +54,8 @@ fi
 # ---------------------------------------------------------------
 
 echo "=== event-driven simulator"
-poppy sim --threads 2 --build-threads 2 --timescale 1ns/1ps --top tb_top_smoke \
+: "${SIM_RUN:?the event-driven simulator command comes from make (tools/tools.mk)}"
+$SIM_RUN --timescale 1ns/1ps --top tb_top_smoke \
     -DFUNCTIONAL -DUNIT_DELAY= -v $KIT/sky130_fd_sc_hd/verilog/primitives.v -v $KIT/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v -v $SRAM \
     -f $FILES tests/unit/top/tb_top_smoke.sv \
     +dump=$BUILD/simulator/dump.txt "$@" > $BUILD/simulator/run.log 2>&1
