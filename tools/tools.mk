@@ -11,6 +11,10 @@ THREADS ?= 4
 
 SYNTH = gatesyn
 PNR_THREADS ?= 8
+
+# Options of the layout tool's own, which the stage scripts read
+PNR_HOOKS = tools/pnr_hooks.tcl
+export PNR_HOOKS
 PNR   = laypnr -threads $(PNR_THREADS) -no_init -no_splash
 SIM   = poppy
 EQUIV = eqcheck
