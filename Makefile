@@ -16,7 +16,7 @@ ECO_CONFIG    = signoff/irsina_ntt_eco.toml
 
 .PHONY: ci model-check bench bench-signoff equiv-placed early probing signoff \
         signoff-base signoff-eco own-checks check-shares check-shares-cases scan-shift \
-        scan-shift-cases check-latency check-latency-cases
+        scan-shift-cases check-latency check-latency-cases check-macro-resets check-macro-resets-cases
 
 # ---------------------------------------------------------------
 # Reference model
@@ -91,11 +91,22 @@ check-latency-cases: $(SYNTH_NETLIST)
 	$(PYTHON) scripts/check_latency.py --netlist $(CHECKS_DIR)/cases/lat_write_stage.v --only netlist \
 	    --work $(CHECKS_DIR)/latency_write_stage --expect-fail write_path_registers
 
+check-macro-resets: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.v
+	$(PYTHON) scripts/check_macro_resets.py $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_macro_resets.py $(LAYOUT_DIR)/final.v
+
+check-macro-resets-cases: $(SYNTH_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/cases
+	$(PYTHON) tests/cases/reset_async_address.py $(SYNTH_NETLIST) $(CHECKS_DIR)/cases/reset_async_address.v
+	$(PYTHON) scripts/check_macro_resets.py $(CHECKS_DIR)/cases/reset_async_address.v \
+	    --expect-fail "asynchronous reset behind memory control"
+
 probing:
 	tests/probing/run_probing.sh
 
 own-checks: model-check check-floorplan check-floorplan-cases check-shares check-shares-cases \
-            check-latency check-latency-cases xstate xstate-cases scan-shift scan-shift-cases probing
+            check-latency check-latency-cases check-macro-resets check-macro-resets-cases xstate xstate-cases \
+            scan-shift scan-shift-cases probing
 	@echo "own checks: all passed"
 
 # ---------------------------------------------------------------

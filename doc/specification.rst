@@ -58,31 +58,46 @@ ECO disturbance                        3% of logic instances over all rounds
 2 Units
 =======
 
-The units and their planned sizes are listed below. The sizing parameter is
-``NUM_BUTTERFLIES`` (2 or 4, planned 4). Butterflies work in pairs, because
-one pair consumes one word pair a cycle. At 2 the transform bound becomes
-600 cycles.
+The units and their sizes are listed below. The sizing parameter is
+``NUM_BUTTERFLIES``. Butterflies work in pairs, because one pair consumes
+one word pair a cycle, so its legal values are 2 and 4. Only 4 is built: the
+top level stops elaboration for any other value, and a build at 2 (600-cycle
+bound) would need a group issued over two cycles, which the address unit
+does not have.
 
-==========================  =========  ======================================  ========
-Unit                        Instances  Function                                Planned
-==========================  =========  ======================================  ========
-Butterfly                   4          Two share datapaths with Shoup          18,400
+The planned column is the plan's estimate. The measured column is the
+first synthesis of the full RTL (before scan, at 13.889 ns, slow corner),
+counted by top-level instance.
+
+==========================  =========  =====================================  =======  ========
+Unit                        Instances  Function                               Planned  Measured
+==========================  =========  =====================================  =======  ========
+Butterfly                   4          Two share datapaths with Shoup          18,400    11,314
                                        (Barrett) multiply, add/subtract,
                                        halving, mask refresh, clock gate
-Mask generator and buffer   8          24 random bits mod q, carried with       4,300
+Mask generator and buffer   8          24 random bits mod q, carried with       4,300     2,520
                                        the group to the refresh stage
-Read crossbar               2          Bank port 1 to butterflies and store     1,600
-Write crossbar              2          Butterflies and load to bank port 0      1,800
-Address unit                1          Layer and group walk, addresses,           600
+Read crossbar and port      2          Bank port 1 to butterflies and store     1,600       641
+Write crossbar and port     2          Butterflies and load to bank port 0      1,800       840
+Address unit                1          Layer and group walk, addresses,           600       622
                                        twiddle addresses, layer barrier
-DOM converter               4 lanes    Arithmetic to Boolean shares, clock      8,400
+DOM converter               4 lanes    Arithmetic to Boolean shares, clock      8,400     4,766
                                        gate
-Port interfaces             1          Registered load, store, randomness       2,000
-                                       ports, load share reduction
-Controller                  1          Ring node, command queue, crossing,      1,100
+Port interfaces             1          Registered load, store, randomness       2,000     3,382
+                                       ports, load share reduction, store
+                                       engine, randomness buffer
+Controller                  1          Ring node, command queue, crossing,      1,100       432
                                        reset synchronizers, test clock mux
-Total                                                                          38,200
-==========================  =========  ======================================  ========
+Memory wrappers and top     11         Macro pin ties, top-level glue               -       203
+Total                                                                          38,200    24,720
+==========================  =========  =====================================  =======  ========
+
+The measured size is 35% under the plan at the largest legal butterfly
+count, mostly because synthesis maps the butterflies and the converter in
+about 60% of the cells that the plan assumed. The planned size of the tile
+is therefore corrected to 25,000 cells. Scan adds no cells but enlarges
+every flop (7,546 of them), and layout adds port buffers, the clock trees,
+repair buffers, taps and fill.
 
 3 Transform
 ===========

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] settings_late.tcl]
+source [file join [file dirname [info script]] settings_eco.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
 set round  $::ECO_ROUND
@@ -19,6 +19,7 @@ read_spef -corner fast $::ECO_FAST_SPEF
 report_corner_slack eco_$round
 
 set block [ord::get_db_block]
+set ::skewed_flops {}
 
 # ---------------------------------------------------------------
 # Logic instances
@@ -96,9 +97,56 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Few cells at a time, no moves for wire length, no rebuilt logic and no
-# change to the clock tree, so that the disturbance stays small
-repair_timing -setup -setup_margin $::SETUP_MARGIN -few_cells -skip_cell_moves -skip_remap -skip_gate_cloning -skip_last_gasp
+# A tool's own repair options come from its hook file, named by PNR_HOOKS.
+set ::ECO_REPAIR_OPTIONS {}
+set ::ECO_REPAIR_PREPARE {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}
+eval $::ECO_REPAIR_PREPARE
+repair_timing -setup -setup_margin $::SETUP_MARGIN {*}$::ECO_REPAIR_OPTIONS
+
+# ---------------------------------------------------------------
+# Useful skew where sizing falls short
+# ---------------------------------------------------------------
+
+# A capture flop that sizing could not mend gets a later clock from one
+# delay buffer in front of its clock pin, if every path that the flop
+# launches keeps the buffer's delay and a margin in hand. Only leaf clock
+# pins change, so the clock root and the trunks stay as built.
+set skewed 0
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0.0 -sort_by_slack] {
+    set endpoint [get_full_name [$path pin]]
+    set flop [get_cells -of_objects [$path pin]]
+    set clock_pin [get_pins -quiet -of_objects $flop -filter "is_clock == 1"]
+    if {$clock_pin eq "" || [dict exists $::skewed_flops [get_full_name $flop]]} {
+        continue
+    }
+    set launched [find_timing_paths -path_delay max -from $flop -sort_by_slack]
+    if {[llength $launched] == 0} {
+        puts "eco round $round: no useful skew at $endpoint, it launches no timed path"
+        continue
+    }
+    # The timer gives path slack in seconds
+    set launch_slack [expr {[[lindex $launched 0] slack] * 1e9}]
+    if {$launch_slack < $::ECO_SKEW_SLACK} {
+        puts [format "eco round %d: no useful skew at %s, its launched paths keep %.3f ns" $round $endpoint $launch_slack]
+        continue
+    }
+    incr skewed
+    set name eco_skew_${round}_$skewed
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [lmap value [[[ord::get_db_block] findInst [get_full_name $flop]] getLocation] {
+        expr {double($value) / $micron}
+    }]
+    insert_buffer -buffer_cell $::ECO_SKEW_BUFFER -load_pins $clock_pin -location $location \
+        -buffer_name $name -net_name ${name}_clock
+    dict set ::skewed_flops [get_full_name $flop] 1
+    puts "eco round $round: useful skew at $endpoint through $name"
+}
+puts "eco round $round: $skewed clock pins delayed"
+estimate_parasitics -global_routing
+
 repair_timing -hold -hold_margin $::ECO_HOLD_MARGIN
 
 # ---------------------------------------------------------------
@@ -193,6 +241,18 @@ foreach name [concat [dict get $total_counts added] [dict get $total_counts resi
     }
 }
 
+# The clock root is the cells on the clock ports' own nets; none may change.
+set root_changed 0
+foreach port {core_clk ring_clk} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set name [[$iterm getInst] getName]
+        if {[lsearch -exact [concat [dict get $total_counts added] [dict get $total_counts resized] \
+                                 [dict get $total_counts removed]] $name] >= 0} {
+            incr root_changed
+        }
+    }
+}
+
 set lines {}
 lappend lines "round                 $round"
 lappend lines "period_ns             $::ECO_PERIOD"
@@ -201,13 +261,17 @@ foreach kind {resized added moved removed} {
     lappend lines [format "%-21s %d (round) %d (all rounds)" $kind \
                        [llength [dict get $round_counts $kind]] [llength [dict get $total_counts $kind]]]
 }
-lappend lines "clock_cells_changed   $clock_cells"
+lappend lines "clock_cells_changed   $clock_cells (leaf buffers for useful skew)"
+lappend lines "clock_root_changed    $root_changed"
 lappend lines [format "disturbed_share       %.4f (limit %.2f)" $share $::ECO_LIMIT_SHARE]
 set channel [open $::LAYOUT_DIR/eco_round_$round.txt w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
 
+if {$root_changed > 0} {
+    error "eco round $round: the clock root changed"
+}
 if {$share > $::ECO_LIMIT_SHARE} {
     error [format "eco round %d: %.2f%% of the frozen logic cells disturbed, over the limit of %.0f%%" \
                $round [expr {100 * $share}] [expr {100 * $::ECO_LIMIT_SHARE}]]

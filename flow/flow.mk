@@ -13,9 +13,10 @@ LAYOUT_THREADS   ?= 8
 OPENROAD         ?= openroad
 YOSYS            ?= yosys
 
-# Outline fixed at RTL freeze; empty means computed from the netlist
-CORE_WIDTH  ?=
-CORE_HEIGHT ?=
+# Outline fixed at RTL freeze from the frozen netlist with scan twins
+# (45.02% utilization at 1.5:1); empty values compute it from the netlist
+CORE_WIDTH  ?= 2734.24
+CORE_HEIGHT ?= 1822.40
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(LAYOUT_SDC) \
              THREADS=$(LAYOUT_THREADS) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT)

@@ -41,3 +41,36 @@ define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells $::SRAM_CELL
 add_pdn_connect -grid sram_grid -layers {met4 met5}
 
 pdngen
+
+# ---------------------------------------------------------------
+# Supply pins at the strap ends
+# ---------------------------------------------------------------
+
+# The grid makes each met5 strap a pin along its whole length, which would
+# feed the grid everywhere. The chip grid joins the tile at the west and east
+# edges only, so just the short end pieces of each strap stay pins.
+set block [ord::get_db_block]
+set longest [expr {round($::SUPPLY_PIN_LENGTH * [$block getDbUnitsPerMicron])}]
+foreach net_name [list $::POWER_NET $::GROUND_NET] {
+    set bterm [$block findBTerm $net_name]
+    set ends {}
+    set dropped 0
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set width [expr {[$box xMax] - [$box xMin]}]
+            if {$width <= $longest} {
+                lappend ends [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            } else {
+                incr dropped
+            }
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    foreach end $ends {
+        lassign $end layer x0 y0 x1 y1
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+        $bpin setPlacementStatus FIRM
+    }
+    puts "pdn: $net_name keeps [llength $ends] pin shapes at the strap ends, $dropped strap-long shapes dropped"
+}

@@ -50,12 +50,12 @@ global_connect
 # ---------------------------------------------------------------
 
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
 
-# The flow constraints hold test_mode constant, which keeps its net out of
-# the electrical repair, so the case analysis is lifted while its tree is
-# built.
+# The flow constraints hold test_mode constant, which keeps its net, and the
+# scan outputs that it gates, out of the port buffering and the electrical
+# repair, so the case analysis is lifted while they are buffered.
 unset_case_analysis [get_ports test_mode]
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 

@@ -84,6 +84,7 @@ setting POWER_NET        VPWR
 setting GROUND_NET       VGND
 setting RAIL_WIDTH       0.48
 setting STRAP_WIDTH      1.6
+setting SUPPLY_PIN_LENGTH 10.0
 setting MET4_PITCH       27.14
 setting MET4_OFFSET      13.57
 setting MET5_PITCH       27.2

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# settings_late.tcl : clock tree, routing, hand-off and ECO settings
+# settings_late.tcl : clock tree, routing and hand-off settings
 # ---------------------------------------------------------------
 
 # The same rule as settings.tcl: an environment variable of the same name
@@ -48,22 +48,6 @@ setting LAYER_ADJUSTMENT {met1 0.45 met2 0.35 met3 0.15 met4 0.10}
 
 setting TYP_LIB          $::CELL_LIB_DIR/sky130_fd_sc_hd__tt_025C_1v80.lib
 setting RC_RULES_DIR     $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-
-# ---------------------------------------------------------------
-# Clock ECO
-# ---------------------------------------------------------------
-
-setting ECO_PERIOD       13.333
-setting ECO_ROUND        1
-setting ECO_INPUT        $::LAYOUT_DIR/4_route.odb
-setting ECO_SLOW_SPEF    $::LAYOUT_DIR/final.slow.spef
-setting ECO_FAST_SPEF    $::LAYOUT_DIR/final.fast.spef
-setting ECO_FROZEN       $::LAYOUT_DIR/eco_frozen.txt
-setting ECO_LIMIT_SHARE  0.03
-
-# Extracted parasitics leave less to allow for than the estimates before
-# routing, and each hold buffer counts against the disturbance.
-setting ECO_HOLD_MARGIN  0.05
 
 # ---------------------------------------------------------------
 # Stage databases

@@ -17,9 +17,12 @@ gds   = "build/layout/eco.gds"
 # ---------------------------------------------------------------
 
 # The ECO only resizes cells and adds buffers on the base's routed database.
+# The clock tree is not frozen whole: the ECO may put a delay buffer in
+# front of a leaf clock pin, and its own script fails if the clock root
+# changes.
 [frozen]
 start  = "build/layout/final.def"
-keep   = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+keep   = ["ports", "logic", "placement", "pins", "pin_order", "outline"]
 reason = "timing ECO after netlist freeze: RTL, macros, pins, outline, grid and clock root unchanged"
 
 # ---------------------------------------------------------------
