@@ -240,6 +240,10 @@ module irsina_ntt_tb;
   int slot_vector    [8] = '{default: 0};
   bit twiddle_loaded     = 1'b0;
 
+  // Arithmetic shares of a slot that was loaded and not transformed since
+  logic [11:0] slot_share [8][256][2];
+  bit          slot_exact [8] = '{default: 1'b0};
+
   function automatic int vector_value(int kind, int vector, int i);
     case (kind)
       KIND_POLY: return poly_data[vector][i];
@@ -257,6 +261,7 @@ module irsina_ntt_tb;
   function automatic void apply_transform(int op, int slot);
     int kind;
     kind = slot_kind[slot];
+    slot_exact[slot] = 1'b0;
     if (!twiddle_loaded)
       slot_kind[slot] = KIND_UNDEF;
     else if (kind == KIND_POLY)
@@ -267,6 +272,113 @@ module irsina_ntt_tb;
       slot_kind[slot] = KIND_POLY;
     else
       slot_kind[slot] = KIND_UNDEF;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Randomness beats in the order the tile takes them
+  // ---------------------------------------------------------------
+  localparam int STORE_BEATS = 78;
+
+  // Consumers take beats in order, a transform 224 and a store 78. A core reset may leave beats in the
+  // buffer or drop them, so the order is known only up to the first reset after bring-up.
+  logic [255:0] rand_taken [$];
+  bit           rand_exact   = 1'b1;
+  int           rand_owed    = 0;
+  longint       exact_checks = 0;
+
+  // The model may close a transform up to two beats before the tile has taken them; those beats are owed.
+  function automatic void rand_consume(int beats);
+    for (int i = 0; i < beats; i++) begin
+      if (rand_taken.size() > 0)
+        void'(rand_taken.pop_front());
+      else
+        rand_owed++;
+    end
+  endfunction
+
+  function automatic void rand_record(logic [255:0] beat);
+    if (!rand_exact)
+      return;
+    if (rand_owed > 0)
+      rand_owed--;
+    else
+      rand_taken.push_back(beat);
+  endfunction
+
+  // DOM converter lane: carry chains of x0 + x1 and x0 + x1 + 767, then the select of the reduced sum
+  function automatic logic [23:0] convert_lane(logic [11:0] x0, logic [11:0] x1, logic [13:0][48:0] fresh);
+    logic [11:0] mask;
+    logic [11:0] remasked;
+    logic [11:0] biased;
+    logic [12:0] sum_carry0;
+    logic [12:0] sum_carry1;
+    logic [12:0] diff_carry0;
+    logic [12:0] diff_carry1;
+    logic [11:0] sum0;
+    logic [11:0] sum1;
+    logic [11:0] toggle0;
+    logic [11:0] toggle1;
+    logic [11:0] out0;
+    logic [11:0] out1;
+    logic        u0;
+    logic        u1;
+    logic        v0;
+    logic        v1;
+    logic        r;
+
+    mask = fresh[0][11:0];
+    remasked = x0 ^ mask;
+    biased = x1 + 12'd767;
+    sum_carry0 = '0;
+    sum_carry1 = '0;
+    diff_carry0 = '0;
+    diff_carry1 = '0;
+
+    for (int i = 0; i < 12; i++) begin
+      if (i < 11) begin
+        r = fresh[i + 1][12 + i];
+        u0 = remasked[i];
+        u1 = mask[i] ^ x1[i];
+        v0 = sum_carry0[i];
+        v1 = x1[i] ^ sum_carry1[i];
+        sum_carry0[i + 1] = (u0 & v0) ^ (u0 & v1) ^ r;
+        sum_carry1[i + 1] = (u1 & v1) ^ x1[i] ^ (u1 & v0) ^ r;
+      end
+      r = i < 11 ? fresh[i + 1][23 + i] : fresh[12][34];
+      u0 = remasked[i];
+      u1 = mask[i] ^ biased[i];
+      v0 = diff_carry0[i];
+      v1 = biased[i] ^ diff_carry1[i];
+      diff_carry0[i + 1] = (u0 & v0) ^ (u0 & v1) ^ r;
+      diff_carry1[i + 1] = (u1 & v1) ^ biased[i] ^ (u1 & v0) ^ r;
+    end
+
+    sum0 = remasked ^ sum_carry0[11:0];
+    sum1 = mask ^ x1 ^ sum_carry1[11:0];
+    toggle0 = sum_carry0[11:0] ^ diff_carry0[11:0];
+    toggle1 = x1 ^ biased ^ sum_carry1[11:0] ^ diff_carry1[11:0];
+    out0[0] = sum0[0] ^ diff_carry0[12];
+    out1[0] = sum1[0] ^ diff_carry1[12];
+    for (int j = 1; j < 12; j++) begin
+      r = fresh[13][34 + j];
+      out0[j] = (diff_carry0[12] & toggle0[j]) ^ sum0[j] ^ (diff_carry0[12] & toggle1[j]) ^ r;
+      out1[j] = (diff_carry1[12] & toggle1[j]) ^ sum1[j] ^ (diff_carry1[12] & toggle0[j]) ^ r;
+    end
+    return {out1, out0};
+  endfunction
+
+  // Store beat j takes its data at the store's step j and the fresh bits of steps j to j + 13.
+  function automatic logic [95:0] exact_store_beat(int slot, int index);
+    logic [13:0][48:0] fresh;
+    logic [95:0]       beat;
+    int                i;
+    for (int k = 0; k < 4; k++) begin
+      for (int e = 0; e < 14; e++)
+        fresh[e] = rand_taken[index + e][49 * k +: 49];
+      i = 4 * index + k;
+      beat[24 * k +: 24] = convert_lane(slot_share[slot][i][0], slot_share[slot][i][1], fresh);
+    end
+    return beat;
   endfunction
 
   // ---------------------------------------------------------------
@@ -291,6 +403,8 @@ module irsina_ntt_tb;
 
   int       core_reset_count    = 0;
   bit       reset_aborted       = 1'b0;
+  bit       reset_quiet         = 1'b0;
+  int       quiet_resets        = 0;
   longint   recent_write_cycle  = -1000;
   int       recent_write_slot   = -1;
 
@@ -353,6 +467,7 @@ module irsina_ntt_tb;
     last_span_late = core_cycle - head_beat_cycle[2];
     last_stalled = head_stalled;
     apply_transform(head.op, head.slot);
+    rand_consume(TRANSFORM_BEATS);
     transforms_finished++;
     transform_since_reset = 1'b1;
     recent_write_slot = head.slot;
@@ -366,8 +481,10 @@ module irsina_ntt_tb;
   function automatic void spoil_slot(int slot);
     if (slot == 8)
       twiddle_loaded = 1'b0;
-    else if (slot >= 0 && slot < 8)
+    else if (slot >= 0 && slot < 8) begin
       slot_kind[slot] = KIND_UNDEF;
+      slot_exact[slot] = 1'b0;
+    end
   endfunction
 
   // ---------------------------------------------------------------
@@ -506,6 +623,14 @@ module irsina_ntt_tb;
             slot_kind[job.slot] = job.kind;
             slot_vector[job.slot] = job.vector;
             recent_write_slot = job.slot;
+            for (int i = 0; i < 256; i++) begin
+              for (int share = 0; share < 2; share++) begin
+                slot_share[job.slot][i][share] = load_beats[i / 4][24 * (i % 4) + 12 * share +: 12];
+                if (slot_share[job.slot][i][share] >= Q)
+                  slot_share[job.slot][i][share] -= Q;
+              end
+            end
+            slot_exact[job.slot] = 1'b1;
           end
           recent_write_cycle = core_cycle;
           loads_finished++;
@@ -547,6 +672,7 @@ module irsina_ntt_tb;
   int          store_reset_seen  = 0;
   int          store_burst_left  = 0;
   bit          store_burst_ready = 1'b1;
+  bit          store_exact       = 1'b0;
 
   function automatic bit store_ready_next();
     case (store_pace)
@@ -600,6 +726,19 @@ module irsina_ntt_tb;
       if (store_index == 0) begin
         for (int i = 0; i < 256; i++)
           store_expect[i] = expected_coefficient(slot, i);
+        store_exact = slot_exact[slot] && rand_exact;
+      end
+
+      // Shares of a freshly loaded slot follow from the load shares and the beats the store took
+      if (store_exact) begin
+        checks++;
+        exact_checks++;
+        if (rand_owed > 0 || rand_taken.size() < store_index + 14)
+          fail($sformatf("STORE beat %0d left the tile after only %0d randomness beats were taken for it",
+                         store_index, rand_taken.size() - rand_owed));
+        else if (store_data !== exact_store_beat(slot, store_index))
+          fail($sformatf("STORE slot %0d beat %0d: shares %h, expected %h from the load shares and randomness",
+                         slot, store_index, store_data, exact_store_beat(slot, store_index)));
       end
       for (int k = 0; k < 4; k++) begin
         want = store_expect[4 * store_index + k];
@@ -619,6 +758,7 @@ module irsina_ntt_tb;
         stores_finished++;
         pop_head();
         rand_credit = rand_depth;
+        rand_consume(STORE_BEATS);
       end
     end
 
@@ -678,6 +818,7 @@ module irsina_ntt_tb;
     // Beat taken, counted against the running command
     if (transfer && checking) begin
       rand_beats_total++;
+      rand_record(rand_data);
       if (head_is_transform()) begin
         rand_to_transform();
       end else if (head_is(OP_STORE)) begin
@@ -726,6 +867,12 @@ module irsina_ntt_tb;
     if (checking) begin
       core_reset_count++;
       reset_aborted = pending.size() > 0;
+      rand_exact = 1'b0;
+      rand_taken.delete();
+      rand_owed = 0;
+      reset_quiet = pending.size() == 0 && pending_change_edge <= ring_edge - 17 && transform_pop_edge <= ring_edge - 17;
+      if (reset_quiet)
+        quiet_resets++;
       rand_credit = 0;
       if (pending.size() > 0) begin
         case (pending[0].op)
@@ -782,11 +929,13 @@ module irsina_ntt_tb;
   longint     status_span       [FRAMES];
   longint     status_span_late  [FRAMES];
   bit         status_stalled    [FRAMES];
+  bit         status_zero       [FRAMES];
   int         last_flags        = 0;
   int         last_queue        = 0;
   int         last_count        = 0;
   int         flag_checks [3]   = '{default: 0};
   int         stable_replies    = 0;
+  int         zero_replies      = 0;
 
   // Ring and reset history, counted in ring edges
   int     ring_active_edges     = 0;
@@ -796,6 +945,7 @@ module irsina_ntt_tb;
   int     core_low_edges        = 1;
   int     core_high_edges       = 0;
   int     core_assert_seen_ring = 0;
+  longint core_reset_edge       = 0;
 
   always @(negedge ring_rst_n)
     ring_assert_count++;
@@ -896,6 +1046,9 @@ module irsina_ntt_tb;
     if (ring_low_edge == ring_edge)
       frame_cut[id] = 1'b1;
     if (entry.pos == 3 && frame_byte[id][0] == NODE && frame_byte[id][1] != OP_STATUS
+        && (core_low_edges > 0 || core_high_edges <= 4))
+      reset_quiet = 1'b0;
+    if (entry.pos == 3 && frame_byte[id][0] == NODE && frame_byte[id][1] != OP_STATUS
         && !frame_cut[id] && frame_fate[id] == FATE_PASS)
       decide_command(id);
   endfunction
@@ -979,6 +1132,7 @@ module irsina_ntt_tb;
     status_span[id] = last_span;
     status_span_late[id] = last_span_late;
     status_stalled[id] = last_stalled;
+    status_zero[id] = !transform_since_reset && core_reset_edge <= ring_edge - 8;
 
     check(flags[7:6] == 2'b00, $sformatf("STATUS flags %02x has bits 7:6 set", flags));
 
@@ -1016,6 +1170,10 @@ module irsina_ntt_tb;
     last_count = count;
 
     check(queue[7:2] == 0 && queue[1:0] != 2'd3, $sformatf("STATUS queue byte %02x out of range", queue));
+    if (status_zero[id]) begin
+      zero_replies++;
+      check(count == 0, $sformatf("STATUS count %0d after a core reset, with no transform finished since", count));
+    end
     if (status_stable[id]) begin
       stable_replies++;
       check(queue == status_held[id], $sformatf("STATUS queue %0d, expected %0d", queue, status_held[id]));
@@ -1113,6 +1271,8 @@ module irsina_ntt_tb;
     end
     if (core_rst_n !== 1'b1 || core_reset_count != core_assert_seen_ring) begin
       core_low_edges++;
+      if (core_low_edges == 1)
+        core_reset_edge = ring_edge;
       core_high_edges = 0;
       core_assert_seen_ring = core_reset_count;
     end else begin
@@ -1121,11 +1281,12 @@ module irsina_ntt_tb;
     end
 
     // The ring node sets aborted while the core reset flag is set, and a ring reset clears it.
+    // A reset of an idle tile with no command near it aborts nothing, so aborted stays clear.
     if (ring_active_edges < 3)
       last_clear_edge = ring_edge;
-    else if (core_low_edges >= 3)
+    else if (core_low_edges >= 3 && !reset_quiet)
       sticky_event(FLAG_ABORTED, ring_edge, ring_edge + 1, reset_aborted);
-    else if (core_low_edges > 0 || core_high_edges <= 4)
+    else if ((core_low_edges > 0 || core_high_edges <= 4) && !reset_quiet)
       sticky_event(FLAG_ABORTED, ring_edge, ring_edge + 1, 1'b0);
 
     // Input byte, and the output two edges after it
@@ -1460,6 +1621,15 @@ module irsina_ntt_tb;
       load_slot(k, KIND_POLY, (first + k) % 8);
     wait_idle();
 
+    // Freshly loaded slots stored through randomness gaps and back-pressure
+    store_pace = 2;
+    rand_mode = 1;
+    command(OP_STORE, 2);
+    command(OP_STORE, 3);
+    wait_idle();
+    store_pace = 0;
+    rand_mode = 0;
+
     // Reference length of an unstalled transform
     command(OP_NTT, 0);
     wait_idle();
@@ -1704,6 +1874,19 @@ module irsina_ntt_tb;
     load_twiddle();
     load_all_slots(0);
     wait_idle();
+
+    // A reset of an idle tile after two transforms: nothing aborted, and the cycle count reads 0 during and after it
+    command(OP_NTT, 0);
+    command(OP_INTT, 0);
+    wait_idle();
+    settle_and_poll();
+    fork
+      pulse_core_reset(20 * RING_PERIOD);
+    join_none
+    ring_wait(10);
+    poll();
+    ring_wait(20);
+    settle_and_poll();
 
     // A reset in each phase of the command crossing: nothing runs afterwards, and the abort is reported
     for (int i = 0; i < 32; i++) begin
@@ -2089,6 +2272,9 @@ module irsina_ntt_tb;
              test_name, checks, store_checks, transforms_finished, loads_finished, stores_finished, rand_beats_total);
     $display("%s: sticky flags expected clear %0d, set %0d, either %0d times; %0d settled STATUS replies",
              test_name, flag_checks[0], flag_checks[1], flag_checks[2], stable_replies);
+    $display("%s: %0d core resets of an idle tile, %0d STATUS counts read after a reset and before a transform",
+             test_name, quiet_resets, zero_replies);
+    $display("%s: %0d store beats checked share by share", test_name, exact_checks);
     $display("%s: randomness port held up to %0d beats ahead, %0d beats taken by stores",
              test_name, rand_depth, store_rand_beats);
     if (errors == 0) begin

@@ -17,6 +17,9 @@
 //   F_TWIDDLE twiddles lost at a core reset                  core_reset, resets_together
 //   F_COUNT   count kept over a core reset                   core_reset
 //   F_RESULT  refusal in reset answered 0x02                 core_reset
+//   F_IDLE    reset of an idle tile reported as an abort     core_reset
+//   F_CLEAR   count cleared to 16 by a core reset            every run
+//   F_REUSE   store takes one randomness beat twice          load_range, stalls
 module irsina_ntt #(parameter NUM_BUTTERFLIES = 4, parameter NODE_ID = 7'h21) (
     input  wire         core_clk,
     input  wire         core_rst_n,
@@ -45,6 +48,7 @@ module irsina_ntt #(parameter NUM_BUTTERFLIES = 4, parameter NODE_ID = 7'h21) (
 
   // ---------------- core ----------------
   int mem [8][256];
+  int share0 [8][256];
   int tw [256];
   reg crs1, crs2;
   always @(posedge core_clk or negedge core_rst_n)
@@ -54,7 +58,7 @@ module irsina_ntt #(parameter NUM_BUTTERFLIES = 4, parameter NODE_ID = 7'h21) (
   int q_op [2]; int q_slot [2]; int q_n;
   int beats; int layer; int group; int barrier; bit running;
   int count; int cyc; int start_cyc;
-  int store_steps; int store_sent;
+  int store_steps; int store_sent; logic [255:0] store_fresh [78];
   reg req_s1, req_s2; reg [7:0] cmd_s; reg ack; reg seen_low;
   reg [7:0] ring_cmd_op, ring_cmd_slot; reg ring_req;
 
@@ -64,11 +68,34 @@ module irsina_ntt #(parameter NUM_BUTTERFLIES = 4, parameter NODE_ID = 7'h21) (
  assign load_ready = !cr && running && (q_op[0] == 1 || q_op[0] == 2) && beats < (q_op[0] == 2 ? 256 : 64);
 `endif
   assign rand_ready = !cr && running && (((q_op[0] == 3 || q_op[0] == 4) && barrier == 0 && group < 32 && layer < 7)
-                         || (q_op[0] == 5 && store_steps < 64
+                         || (q_op[0] == 5 && store_steps < 78 && (store_steps < 14
 `ifndef F_STORE
- && (!store_valid || store_ready)
+ || !store_valid || store_ready
 `endif
-));
+)));
+
+  // DOM converter of the converter chapter, one lane
+  function automatic logic [23:0] convert(logic [11:0] x0, logic [11:0] x1, logic [13:0][48:0] f);
+    logic [11:0] m, a0, b, s0, s1, t0, t1, o0, o1; logic [12:0] c0, c1, e0, e1; logic r;
+    m = f[0][11:0]; a0 = x0 ^ m; b = x1 + 12'd767; c0 = 0; c1 = 0; e0 = 0; e1 = 0;
+    for (int i = 0; i < 12; i++) begin
+      if (i < 11) begin
+        r = f[i + 1][12 + i];
+        c0[i + 1] = (a0[i] & c0[i]) ^ (a0[i] & (x1[i] ^ c1[i])) ^ r;
+        c1[i + 1] = ((m[i] ^ x1[i]) & (x1[i] ^ c1[i])) ^ x1[i] ^ ((m[i] ^ x1[i]) & c0[i]) ^ r;
+      end
+      r = i < 11 ? f[i + 1][23 + i] : f[12][34];
+      e0[i + 1] = (a0[i] & e0[i]) ^ (a0[i] & (b[i] ^ e1[i])) ^ r;
+      e1[i + 1] = ((m[i] ^ b[i]) & (b[i] ^ e1[i])) ^ b[i] ^ ((m[i] ^ b[i]) & e0[i]) ^ r;
+    end
+    s0 = a0 ^ c0[11:0]; s1 = m ^ x1 ^ c1[11:0]; t0 = c0[11:0] ^ e0[11:0]; t1 = x1 ^ b ^ c1[11:0] ^ e1[11:0];
+    o0[0] = s0[0] ^ e0[12]; o1[0] = s1[0] ^ e1[12];
+    for (int j = 1; j < 12; j++) begin
+      o0[j] = (e0[12] & t0[j]) ^ s0[j] ^ (e0[12] & t1[j]) ^ f[13][34 + j];
+      o1[j] = (e1[12] & t1[j]) ^ s1[j] ^ (e1[12] & t0[j]) ^ f[13][34 + j];
+    end
+    return {o1, o0};
+  endfunction
 
   `ifdef F_R5
  function automatic int red(int s); return s; endfunction
@@ -113,7 +140,10 @@ module irsina_ntt #(parameter NUM_BUTTERFLIES = 4, parameter NODE_ID = 7'h21) (
  foreach (tw[i]) tw[i] = 0;
 `endif
  q_n = 0; running = 0; beats = 0; layer = 0; group = 0; barrier = 0;
-`ifndef F_COUNT
+`ifdef F_CLEAR
+ count = 16;
+`elsif F_COUNT
+`else
  count = 0;
 `endif
 
@@ -139,6 +169,7 @@ module irsina_ntt #(parameter NUM_BUTTERFLIES = 4, parameter NODE_ID = 7'h21) (
             if (q_op[0] == 2) tw[beats] = load_data[31:0];
             else for (int k = 0; k < 4; k++) begin
               begin int sum; sum = red(load_data[24*k +: 12]) + red(load_data[24*k+12 +: 12]); mem[q_slot[0]][4 * beats + k] = sum >= Q ? sum - Q : sum; end
+              share0[q_slot[0]][4 * beats + k] = red(load_data[24*k +: 12]);
             end
             beats++;
             `ifdef F_LOAD
@@ -167,12 +198,22 @@ module irsina_ntt #(parameter NUM_BUTTERFLIES = 4, parameter NODE_ID = 7'h21) (
           5: begin
             if (store_valid && store_ready) begin store_valid <= 0; store_sent++; if (store_sent == 64) running = 0; end
             if (rand_valid && rand_ready) begin
-              logic [95:0] d; logic [11:0] m;
-              for (int k = 0; k < 4; k++) begin
-                m = rand_data[12*k +: 12];
-                d[24*k +: 12] = m; d[24*k+12 +: 12] = m ^ mem[q_slot[0]][4*store_steps+k];
+              logic [95:0] d; logic [13:0][48:0] f; int x; int x0; int j;
+`ifdef F_REUSE
+              store_fresh[store_steps] = store_steps == 20 ? store_fresh[19] : rand_data;
+`else
+              store_fresh[store_steps] = rand_data;
+`endif
+              if (store_steps >= 14) begin
+                j = store_steps - 14;
+                for (int k = 0; k < 4; k++) begin
+                  for (int e = 0; e < 14; e++) f[e] = store_fresh[j + e][49*k +: 49];
+                  x = mem[q_slot[0]][4*j+k] % Q; x0 = share0[q_slot[0]][4*j+k];
+                  d[24*k +: 24] = convert(12'(x0), 12'((x - x0 + Q) % Q), f);
+                end
+                store_data <= d; store_valid <= 1;
               end
-              store_data <= d; store_valid <= 1; store_steps++;
+              store_steps++;
             end
           end
         endcase
@@ -195,7 +236,8 @@ module irsina_ntt #(parameter NUM_BUTTERFLIES = 4, parameter NODE_ID = 7'h21) (
     ack1 <= ack; ack2 <= ack1; cnt1 <= q_n; cnt2 <= cnt1; count1 <= count; count2 <= count1; inr1 <= cr; inr2 <= inr1;
   end
   reg armed; int pos; bit isreq; reg [7:0] op, arg, res; reg v1; reg [7:0] d1;
-  reg s_refused, s_bad, s_aborted; bit crossing;
+  reg s_refused, s_bad, s_aborted; bit crossing; reg held;
+  always @(posedge ring_clk) if (!flag2) held <= cnt2 != 0 || crossing;
   always @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       `ifdef F_R7
@@ -218,8 +260,10 @@ module irsina_ntt #(parameter NUM_BUTTERFLIES = 4, parameter NODE_ID = 7'h21) (
  if (flag2) s_aborted <= 1;
 `elsif F_ABORT
  if (flag2) ring_req <= 0;
-`else
+`elsif F_IDLE
  if (flag2) begin s_aborted <= 1; ring_req <= 0; end
+`else
+ if (flag2) begin if (held || crossing) s_aborted <= 1; ring_req <= 0; end
 `endif
 
       if (crossing && ack2 && ring_req) ring_req <= 0;
@@ -238,7 +282,7 @@ module irsina_ntt #(parameter NUM_BUTTERFLIES = 4, parameter NODE_ID = 7'h21) (
 `elsif F_R8
  s_bad <= 0; s_aborted <= flag2; s_refused <= cnt2 != 0;
 `else
- s_bad <= 0; s_aborted <= flag2; s_refused <= 0;
+ s_bad <= 0; s_aborted <= flag2 && held; s_refused <= 0;
 `endif
  end end
             3: if (op == 6) o = cnt2;
@@ -250,7 +294,11 @@ module irsina_ntt #(parameter NUM_BUTTERFLIES = 4, parameter NODE_ID = 7'h21) (
 `else
  res = 3;
 `endif
- s_refused <= 1; end
+ s_refused <= 1;
+`ifndef F_ABORT
+ s_aborted <= 1;
+`endif
+ end
                  `ifdef F_QUEUE
  else if (crossing) begin
 `else
