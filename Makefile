@@ -5,6 +5,12 @@
 BUILD  ?= build
 PYTHON ?= python3
 
+# The kit's installation and the flow's platform files, where the
+# environment does not name them
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/stages_late.mk

@@ -58,3 +58,35 @@ read_spef -corner fast $output.fast.spef
 read_constraints $::FLOW_SDC
 set_propagated_clock [all_clocks]
 write_sdc $output.sdc
+
+# ---------------------------------------------------------------
+# Pin order as placed
+# ---------------------------------------------------------------
+
+# One line a signal pin, by edge and then west to east or south to north:
+# edge, position along it in um, pin, layer
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die    [$block getDieArea]
+set rows {}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set box [lindex [$bpin getBoxes] 0]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+        set distances [list [expr {[$die yMax] / $micron - $y}] [expr {$y - [$die yMin] / $micron}] \
+                            [expr {$x - [$die xMin] / $micron}] [expr {[$die xMax] / $micron - $x}]]
+        set edge [lindex {north south west east} [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]]
+        set along [expr {$edge in {north south} ? $x : $y}]
+        lappend rows [list $edge [format %.3f $along] [$bterm getName] [[$box getTechLayer] getName]]
+    }
+}
+set channel [open $output.pins w]
+puts $channel "# edge position_um pin layer"
+foreach row [lsort -index 0 [lsort -index 1 -real $rows]] {
+    puts $channel [join $row " "]
+}
+close $channel

@@ -56,7 +56,7 @@ estimate_parasitics -placement
 # repair, so the case analysis is lifted while they are buffered.
 unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $::SLEW_MARGIN
 set_case_analysis 0 [get_ports test_mode]
 
 # conb_1 abutting some cells breaks npc.2 on this kit

@@ -109,5 +109,9 @@ setting SIGNAL_LAYERS    met1-met4
 setting CLOCK_LAYERS     met3-met4
 setting PLACE_DENSITY    0.60
 
+# Slew kept in hand at placement, because test_mode's net is not repaired
+# again after routing: its case analysis hides it from later repairs
+setting SLEW_MARGIN      25
+
 # Cells without logic, left out of the logic netlists
 setting PHYSICAL_CELLS   {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_*}

@@ -34,7 +34,7 @@ define hand_off
 	@grep -hE '^(slack|port registers|clock pin slew)' $(2).slow.log $(2).fast.log $(2).typ.log
 endef
 
-HAND_OFF_VIEWS = odb def v pg.v lef sdc slow.spef fast.spef typ.spef slow.lib fast.lib typ.lib
+HAND_OFF_VIEWS = odb def v pg.v lef sdc pins slow.spef fast.spef typ.spef slow.lib fast.lib typ.lib
 
 .PHONY: cts route final eco layout_pictures
 

@@ -27,10 +27,11 @@ module reset_sync (
     end
 
     // Synchronized assertion and release
-    // The chain samples the catch stage rather than the pin, so that a
-    // reset pulse shorter than a clock period still reaches this output.
+    // The chain samples the release stage rather than the pin, so that a
+    // reset pulse shorter than a clock period still reaches this output,
+    // and the catch stage feeds nothing but the release stage.
     always @(posedge clk) begin
-        sync_first  <= catch_stage;
+        sync_first  <= release_stage;
         sync_second <= sync_first;
     end
 

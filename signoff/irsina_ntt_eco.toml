@@ -17,12 +17,13 @@ gds   = "build/layout/eco.gds"
 # ---------------------------------------------------------------
 
 # The ECO only resizes cells and adds buffers on the base's routed database.
-# The clock tree is not frozen whole: the ECO may put a delay buffer in
-# front of a leaf clock pin, and its own script fails if the clock root
-# changes.
+# Placement and the clock tree are not frozen whole: legalization may move
+# a resized cell by a site, and the ECO may put a delay buffer in front of a
+# leaf clock pin. Both count in the disturbance, and the ECO script fails if
+# the clock root changes.
 [frozen]
 start  = "build/layout/final.def"
-keep   = ["ports", "logic", "placement", "pins", "pin_order", "outline"]
+keep   = ["ports", "logic", "pins", "pin_order", "outline"]
 reason = "timing ECO after netlist freeze: RTL, macros, pins, outline, grid and clock root unchanged"
 
 # ---------------------------------------------------------------
