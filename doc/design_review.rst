@@ -10,39 +10,50 @@ The plan was reviewed before design work by reviewers who had no part in
 it and saw only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets. A second reading of the plan added
 cases S1 to S5. The findings, their fixes and the test or run that covers
-each are listed below. A case whose cover is marked "open" has no passing
-test yet.
+each are listed below. The make targets named in the last column run the
+tests, and the bench runs are those of the top-level testbench.
 
-====  ========================================  ========  ==========================================  ==========================================
-Case  Failing case                              Severity  Fix                                         Covered by
-====  ========================================  ========  ==========================================  ==========================================
-R1    Converter's first product x0[0] AND       high      One operand remasked with 12 fresh bits     open
-      x1[0] separates x = 0 from x = 1                    before the first gadget
-R2    One command at a time: start to start     high      One queued command, started the cycle      open
-      about 306 cycles                                    after the last write
-R3    Core reset during the handshake reruns    high      Ring-domain abort flag, request seen low   open
-      the command                                         after reset, toggle tag
-R4    Core reset in mid-load leaves the         medium    Neighbours share core_rst_n; slot          open
-      neighbours out of step                              undefined
-R5    Counting out-of-range load shares joins   medium    Per-share reduction by one subtraction     open
-      the shares                                          of q, nothing counted
-R6    Share check fails a correct converter     medium    Labelling restarts at a product            open
-                                                          register's output
-R7    Ring reset released in mid-frame parses   medium    Parse nothing until an idle cycle          open
-      a frame with no header
-R8    STATUS refused while a command runs       medium    STATUS answered from ring copies           open
-R9    ECO disturbance counted over all cells    medium    Logic instances only, each round recorded  open
-R10   Leaving scan depends on scanned state     low       Resets asserted around test_mode changes;  open
-                                                          twiddles reloaded
-R11   Cell estimate lacked the mask buffer      low       Masks reduced before buffering; 38,200     open
-S1    One-AND majority carry glitches on the    high      see the converter chapter                  open
-      true carry
-S2    STATUS reply collides with a following    medium    Requests padded to the reply's length,     open
-      frame                                               replies written in place
-S3    Asynchronous reset assertion can write    medium    Memory control reset synchronously         open
-      to another slot
-S4    scan_en may change only in reset, so no   medium    scan_en free while test_mode = 1           open
-      capture is possible
-S5    Core-reset flag reaches ring logic        medium    Flag passes two plain ring flops           open
-      unsynchronized
-====  ========================================  ========  ==========================================  ==========================================
+====  ======================================  ========  ======================================  ==============================================
+Case  Failing case                            Severity  Fix                                     Covered by
+====  ======================================  ========  ======================================  ==============================================
+R1    The converter's first product x0[0]     high      One operand remasked with 12 fresh      Probing test of the converter, secrets 0/1,
+      AND x1[0] separates x = 0 from x = 1              bits before the first gadget            0/254, 1/3328, 2047/2048 (make probing);
+                                                                                                it finds the leak in the unremasked variant,
+                                                                                                and the share check fails on that variant
+                                                                                                (make check-shares-cases)
+R2    One command at a time: about 306        high      One queued command, started the cycle   Bench run workload: 283 cycles start to start
+      cycles start to start                             after the last write
+R3    A core reset during the handshake       high      Ring-domain abort flag, request seen    Controller unit bench (a reset in each phase,
+      reruns the command                                low after reset, toggle tag             both release orders); bench run core_reset
+R4    A core reset in mid-load leaves the     medium    Neighbours share core_rst_n, the slot   Bench run core_reset (mid-load and mid-store,
+      neighbours out of step                            is undefined                            neighbours reset alongside)
+R5    Counting out-of-range load shares       medium    Each share reduced by one subtraction   Bench run load_range; share check on the
+      joins the shares                                  of q, nothing counted                   final netlist (make check-shares)
+R6    The share check fails a correct         medium    Labelling restarts at a product         Share check passes on the synthesized and
+      converter                                         register's output                       final netlists and fails on a joined gate
+                                                                                                (make check-shares-cases)
+R7    A ring reset released in mid-frame      medium    Nothing parsed before an idle cycle     Controller unit bench and bench run
+      parses a frame with no header                                                             ring_reset (release at every byte offset)
+R8    STATUS refused while a command runs     medium    STATUS answered from ring copies        Bench run ring (STATUS during a transform,
+                                                                                                a load and a store)
+R9    ECO disturbance counted over all        medium    Logic instances only, each round        ECO script's round records and the ECO
+      cells is too kind                                 recorded                                configuration's goal eco_disturbance_pct
+R10   Leaving scan depends on scanned state   low       Resets asserted around test_mode        Scan shift simulation ending with the exit
+                                                        changes, twiddles reloaded              sequence and two transforms (make scan-shift)
+R11   The cell estimate lacked the mask       low       Masks reduced before buffering          Cell count by unit at the first synthesis
+      buffer                                                                                    (specification, section 2)
+S1    A one-AND majority carry glitches on    high      Carry written as b ^ (a^b)(b^c), with   Converter chapter, section 3; glitch-extended
+      the true carry, and both planned                  operands whose sharings are             probing test, which passes the converter and
+      checks pass it                                    independent                             finds the leak in the majority variant
+S2    A STATUS reply collides with a frame    medium    Requests padded to their reply's        Controller unit bench and bench run ring
+      forwarded one idle cycle later                    length, replies written in place        (STATUS followed by a foreign frame)
+S3    Asynchronous reset assertion can        medium    Memory control reset synchronously,     Memory-control reset check on both netlists
+      reach address and enable registers at             from a reset synchronized on            (make check-macro-resets), which fails on a
+      different times and write another                 assertion too                           read address flop with an asynchronous reset;
+      slot                                                                                      the race itself cannot be simulated
+S4    scan_en may change only in reset, so    medium    scan_en free while test_mode = 1 and    Load-capture-unload in the scan shift
+      no capture is possible                            the resets are released                 simulation (make scan-shift); a capture
+                                                                                                timing mode is not yet constrained (open)
+S5    The core-reset flag reaches ring        medium    Flag caught, then passed through two    Sign-off crossings check of the reset
+      logic without a synchronizer                      plain ring flops                        schemes; controller unit bench
+====  ======================================  ========  ======================================  ==============================================

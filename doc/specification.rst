@@ -248,7 +248,27 @@ repaired at its own 72 MHz clock.
 
 Utilization is the area of standard cells and macros over the core area,
 as the floorplanner counts it. The ten macros are 479.78 um x 397.5 um each,
-1.907 mm2 in all.
+1.907 mm2 in all. The frozen netlist, with every flop counted as its scan
+twin, has 0.336 mm2 of cells, so 45% gives a core of
+(0.336 + 1.907) / 0.45 = 4.983 mm2. The outline is fixed from it at RTL
+freeze as listed below.
+
+==================  =====================  ===================
+Item                Width x height (um)    Area (mm2)
+==================  =====================  ===================
+Core                2734.24 x 1822.40      4.983
+Die                 2744.36 x 1833.28      5.031
+Macro rows          5 x 479.78 wide        2 rows of 397.5
+Channels            83.7 wide              4 a row
+North band          274 high               above the north row
+Middle band         527 high               between the rows
+South band          226 high               below the south row
+==================  =====================  ===================
+
+The core's aspect ratio is 1.500 and its utilization 45.02%. With the
+outer columns flush with the core edges, the four channels between the
+five columns share 2734.24 - 5 x 479.78 = 335 um, 83.7 um each, above
+the 60 um that the buses need.
 
 The macros stand in two rows of five, share 0 on the west and share 1 on the
 east, so that each share's datapath sits beside its own banks.

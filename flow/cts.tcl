@@ -17,11 +17,16 @@ set_routing_layers -signal $::SIGNAL_LAYERS -clock $::CLOCK_LAYERS
 # core_clk enters at the west pin and reaches the flops, the SRAM clock
 # pins, the butterfly and converter clock gates and, through the test clock
 # mux, the ring domain. ring_clk reaches the ring domain through that mux.
+# A tool's own tree options (slew and skew bounds) come from its hook file,
+# named by PNR_HOOKS.
+set ::CTS_OPTIONS {}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -buf_list $::CLOCK_BUFFERS \
                      -root_buf $::CLOCK_ROOT \
-                     -max_slew $::CLOCK_MAX_SLEW \
-                     -max_skew $::CLOCK_MAX_SKEW
+                     {*}$::CTS_OPTIONS
 
 # The tree builder can leave a clock of ten registers or fewer hanging on
 # its port, mux or gate. Such a net gets one buffer, so every register is
@@ -69,9 +74,9 @@ if {$delayed} {
 # A tree that still clocks the SRAMs far from the flops that they exchange
 # data with stops the stage here.
 set macro_offset [dict get [report_clock_arrivals core_clk] macros]
-if {$macro_offset > $::CLOCK_MAX_SKEW} {
+if {$macro_offset > $::SRAM_CLOCK_SPREAD} {
     error [format "cts: SRAM clock pins lie %.3f ns from the flops' mean arrival, over %.3f ns" \
-               $macro_offset $::CLOCK_MAX_SKEW]
+               $macro_offset $::SRAM_CLOCK_SPREAD]
 }
 
 check_port_arrivals $::PORT_SKEW_SHARE

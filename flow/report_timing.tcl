@@ -10,8 +10,8 @@ read_constraints $::env(REPORT_SDC)
 estimate_parasitics -placement
 
 set report $::env(TIMING_REPORT)
-report_checks -path_delay max -corner slow -group_path_count 5 -format end > $report
-report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 1 -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end > $report
+report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 1 -fields {slew cap fanout} -digits 3 >> $report
 # Setup at the fast corner never binds, so these are the slow corner's
 report_wns -max -digits 3 >> $report
 report_tns -max -digits 3 >> $report

@@ -20,6 +20,11 @@ setting CLOCK_PIN_SLEW   0.15
 setting SRAM_CLOCK_LEAD  0.12
 setting SRAM_CLOCK_DELAY sky130_fd_sc_hd__clkbuf_2
 
+# The stage stops if an SRAM clock pin lies further than this from the
+# flops' mean arrival, the bound that sign-off keeps for registers beside
+# macros; the paths in between are judged by their own setup and hold
+setting SRAM_CLOCK_SPREAD 0.5
+
 # Port registers may sit 3% of the period from the mean clock arrival
 setting PORT_SKEW_SHARE  0.03
 

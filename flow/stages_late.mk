@@ -42,7 +42,7 @@ HAND_OFF_VIEWS = odb def v pg.v lef sdc pins slow.spef fast.spef typ.spef slow.l
 # Clock tree
 # ---------------------------------------------------------------
 
-CTS_INPUTS = $(LATE_SDC) $(LATE_LIBRARY) flow/cts.tcl
+CTS_INPUTS = $(LATE_SDC) $(LATE_LIBRARY) flow/cts.tcl $(PNR_HOOKS)
 
 $(LAYOUT_DIR)/cts.stamp: $(CTS_INPUTS) $(LAYOUT_DIR)/2_place.odb FORCE
 	$(call content_stamp,$@,$(CTS_INPUTS) $(LAYOUT_DIR)/2_place.def,)

@@ -1,0 +1,33 @@
+.. ---------------------------------------------------------------
+.. README.rst : table of layout and sign-off runs
+.. ---------------------------------------------------------------
+
+Runs
+====
+
+Every run that decided something is listed below, with a record of its own
+in this folder. Slacks are in ns at ss_100C_1v60 for setup and
+ff_n40C_1v95 for hold. "Flow" figures are the layout flow's own extracted
+timing; "sign-off" figures are the sign-off command's. Overflow is the
+number of global-routing edges short of tracks. Area is the standard-cell
+area without fill, taps and decap, from the sign-off's placement check
+where it ran. Timing through the SRAMs rests on their typical-only view
+with a 10% derate and is an estimate.
+
+===  ===============================  ============  ==========  =========  =========  ========  =====  ===========  ========
+Run  Stage reached                    Period (ns)   WNS         TNS        Hold WNS   Overflow  DRC    Area (um2)   Commit
+===  ===============================  ============  ==========  =========  =========  ========  =====  ===========  ========
+01   placement, ideal clocks          13.889        0.000       0.000      -          -         -      -            6083af0
+01   placement, ideal clocks          13.333        -0.465      -5.693     -          -         -      -            6083af0
+02   routed base (flow)               13.889        0.443       0.000      0.010      0         0      -            c25abfd
+02   ECO, 2 rounds (flow)             13.333        0.059       0.000      0.039      0         0      -            c25abfd
+03   whole sign-off, base             13.889        0.687       0.000      0.099      0         0      403,735      c25abfd
+04   ECO, 2 rounds (flow)             13.333        -0.070      -0.070     0.127      0         0      -            49e7a2f
+05   routed base (flow)               13.889        0.521       0.000      0.102      0         0      -            86612ec
+05   ECO, 1 round (flow)              13.333        0.010       0.000      0.102      0         0      -            86612ec
+===  ===============================  ============  ==========  =========  =========  ========  =====  ===========  ========
+
+Records: run01_first_placement.rst, run02_first_route.rst,
+run03_first_signoff.rst, run04_eco_near_miss.rst, run05_strap_pins.rst.
+The sign-off command's own figures of the last runs are in signoff.csv,
+which it writes with --record.
