@@ -39,7 +39,7 @@ bench:
 	tb/run_bench.sh
 
 bench-signoff:
-	$(SIGNOFF) run $(BASE_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function
+	$(SIGNOFF) run $(BASE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 
 # ---------------------------------------------------------------
 # Placed design: equivalence and early sign-off

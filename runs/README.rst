@@ -25,6 +25,8 @@ Run  Stage reached                    Period (ns)   WNS         TNS        Hold 
 04   ECO, 2 rounds (flow)             13.333        -0.070      -0.070     0.127      0         0      -            49e7a2f
 05   routed base (flow)               13.889        0.521       0.000      0.102      0         0      -            86612ec
 05   ECO, 1 round (flow)              13.333        0.010       0.000      0.102      0         0      -            86612ec
+05   whole sign-off, base             13.889        0.631       0.000      0.114      0         0      402,783      86612ec
+05   whole sign-off, ECO              13.333        0.069       0.000      0.114      0         0      402,904      86612ec
 ===  ===============================  ============  ==========  =========  =========  ========  =====  ===========  ========
 
 Records: run01_first_placement.rst, run02_first_route.rst,

@@ -8,7 +8,7 @@ Run 03: first whole sign-off of the base
 The sign-off command ran every check on the routed base of run 02 (layout
 from commit c25abfd). Verdict: SIGNOFF FAIL, 22 checks passed. DRC found no
 marker, LVS passed, setup slack was 0.687 ns (func, ss_100C_1v60) and hold
-slack 0.099 ns. The report's failing lines are in excerpts/signoff_base_1.txt.
+slack 0.099 ns. The report's failing lines are in excerpts/signoff_base_run1.txt.
 
 ===============  ===========================================================  =====================================
 Check            Finding                                                      Fix

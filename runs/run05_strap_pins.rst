@@ -17,9 +17,13 @@ and one ECO round met 13.333 ns with 0.010 ns, after resizing 27 and
 adding 22 of 33,705 logic instances (0.15%); no clock pin needed a skew
 buffer.
 
-The sign-off command then ran on both revisions (commit 86612ec). The IR
-check fed from the strap ends found a worst drop of 6.06 mV (0.34%) against
-the 3% limit. Every check passed but these:
+The sign-off command then ran on both revisions (commit 86612ec), with 27
+checks passing on each. It read 0.631 ns of setup slack on the base at
+13.889 ns and 0.069 ns on the ECO at 13.333 ns, 0.114 ns of hold on both,
+an ECO disturbance of 0.17% (22 added, 27 resized, 8 moved), no DRC marker,
+and a worst static drop of 0.37% (6.7 mV) fed from the strap ends, against
+the 3% limit. Excerpts: excerpts/signoff_base_run2.txt and
+excerpts/signoff_eco_run1.txt. Every check passed but these:
 
 ======================  ==================================================  =====================================
 Check                   Finding                                             Fix (commit a4a39ac)

@@ -50,7 +50,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the reference model's checks, the sign-off command's lock, design,
-bench and mutant checks, synthesis and placement with their stage checks,
+bench, coverage and mutant checks, synthesis and placement with their stage checks,
 the equivalence proof of the placed netlist, the sign-off's early check of
 the placed layout, and the floorplan and scan target check with its bad
 inputs.
