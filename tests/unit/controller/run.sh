@@ -37,11 +37,11 @@ run_variant() {
     local module=""
 
     if [ -n "$replacement" ]; then
-        module=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$root/$replacement" | head -n 1)
+        module=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$replacement" | head -n 1)
     fi
     for file in "${sources[@]}"; do
         if [ -n "$module" ] && [ "$file" = "rtl/$module.v" ]; then
-            files+=("$root/$replacement")
+            files+=("$replacement")
         else
             files+=("$root/$file")
         fi
@@ -96,9 +96,18 @@ else
     echo "planted_expectation: NOT CAUGHT"
 fi
 
-for case_file in "$root"/tests/cases/ctl_*.v; do
-    name=$(basename "$case_file" .v)
-    run_variant "$name" "tests/cases/$name.v" ""
+# Each tests/cases/ctl_*.patch spoils a copy of one controller file
+for case_file in "$root"/tests/cases/ctl_*.patch; do
+    name=$(basename "$case_file" .patch)
+    target=$(sed -n 's|^+++ b/\(rtl/[A-Za-z0-9_]*\.v\)$|\1|p' "$case_file")
+    mkdir -p "$build/cases"
+    cp "$root/$target" "$build/cases/$(basename "$target")"
+    if ! patch -s "$build/cases/$(basename "$target")" < "$case_file"; then
+        failed=$((failed + 1))
+        echo "$name: the patch does not apply"
+        continue
+    fi
+    run_variant "$name" "$build/cases/$(basename "$target")" ""
     if [ $? -eq 1 ]; then
         passed=$((passed + 1))
         echo "$name: caught"
