@@ -31,13 +31,8 @@ reason = "a transform group uses randomness bits 196:0 and a store step bits 195
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_controller.u_command_request.request", "u_controller.u_command_request.request_tag", "u_controller.u_command_request.request_opcode", "u_controller.u_command_request.request_slot", "u_controller.u_sequencer.acknowledge", "u_controller.u_sequencer.acknowledge_tag", "u_controller.u_sequencer.queued", "u_controller.u_sequencer.running", "u_controller.u_status_hold.cycles_toggle"]
-reason = "handshake request, acknowledge, tags, the command word (set a ring cycle before the request and held until the acknowledge), the command count and the cycle-count toggle each pass a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_controller.u_status_hold.cycles_held"]
-reason = "cycle count held while its toggle is steady, and copied only then"
+from   = ["u_controller.u_command_request.request", "u_controller.u_command_request.request_tag", "u_controller.u_command_request.request_opcode", "u_controller.u_command_request.request_slot", "u_controller.u_sequencer.acknowledge", "u_controller.u_sequencer.acknowledge_tag", "u_controller.u_sequencer.queued", "u_controller.u_sequencer.running", "u_controller.u_status_hold.cycles_toggle", "u_controller.u_status_hold.cycles_held"]
+reason = "handshake request, acknowledge, tags, the command word (set a ring cycle before the request and held until the acknowledge), the command count, the cycle-count toggle and each bit of the held cycle count (copied only while the toggle is steady) pass a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
