@@ -56,6 +56,15 @@ report_corner_slack global_route
 # ---------------------------------------------------------------
 
 global_route -start_incremental
+
+# test_mode's net sits behind the flow constraints' case analysis, which
+# hides it from repairs; on the global routes its slew grew past the limit
+# at the clock gates' test enables, so it is repaired here once more with
+# the case analysis lifted.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::SLEW_MARGIN
+set_case_analysis 0 [get_ports test_mode]
+
 repair_timing -setup -setup_margin $::SETUP_MARGIN
 repair_timing -hold -hold_margin $::HOLD_MARGIN
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

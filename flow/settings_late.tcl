@@ -33,6 +33,13 @@ setting PORT_SKEW_SHARE  0.03
 # ---------------------------------------------------------------
 
 setting HOLD_MARGIN      0.15
+
+# Shift mode's constraints, and the hold margin of their repair. The
+# margin is wide, because the later repairs see only the functional
+# constraints: a shift path with 0.08 ns at the tree ended 0.011 ns short
+# once routed and extracted.
+setting SHIFT_SDC        constraints/irsina_ntt_shift.sdc
+setting SHIFT_HOLD_MARGIN 0.2
 setting SETUP_MARGIN     0.05
 
 # ---------------------------------------------------------------

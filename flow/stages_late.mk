@@ -42,7 +42,7 @@ HAND_OFF_VIEWS = odb def v pg.v lef sdc pins slow.spef fast.spef typ.spef slow.l
 # Clock tree
 # ---------------------------------------------------------------
 
-CTS_INPUTS = $(LATE_SDC) $(LATE_LIBRARY) flow/cts.tcl $(PNR_HOOKS)
+CTS_INPUTS = $(LATE_SDC) $(LATE_LIBRARY) flow/cts.tcl flow/shift_hold.tcl $(PNR_HOOKS)
 
 $(LAYOUT_DIR)/cts.stamp: $(CTS_INPUTS) $(LAYOUT_DIR)/2_place.odb FORCE
 	$(call content_stamp,$@,$(CTS_INPUTS) $(LAYOUT_DIR)/2_place.def,)
@@ -50,6 +50,8 @@ $(LAYOUT_DIR)/cts.stamp: $(CTS_INPUTS) $(LAYOUT_DIR)/2_place.odb FORCE
 $(LAYOUT_DIR)/3_cts.odb $(LAYOUT_DIR)/3_cts.def &: $(LAYOUT_DIR)/cts.stamp
 	$(call run_measured,$(LATE_ENV) $(PNR) -exit flow/cts.tcl,$(LAYOUT_DIR)/3_cts.log)
 	@grep -E '^(slack|port registers|clock net)' $(LAYOUT_DIR)/3_cts.log
+	$(call run_measured,$(LATE_ENV) $(PNR) -exit flow/shift_hold.tcl,$(LAYOUT_DIR)/3_cts_shift.log)
+	@grep -E '^slack' $(LAYOUT_DIR)/3_cts_shift.log
 
 cts: $(LAYOUT_DIR)/3_cts.odb
 

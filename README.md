@@ -97,7 +97,11 @@ with the sky130A kit in `$PDK_ROOT` and Python 3 with NumPy.
 
 The RTL was frozen at commit 86612ec. The outline from the frozen netlist
 with scan is fixed in `flow/flow.mk`. From then on an RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. One change has followed:
+
+| Commit | Change | Reason |
+|---|---|---|
+| a4a39ac | the synchronous reset chain samples the release stage of the reset synchronizer, not its first stage | sign-off crossings check: a reset synchronizer's first stage fed two flops |
 
 ## Open items
 
