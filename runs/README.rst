@@ -27,9 +27,15 @@ Run  Stage reached                    Period (ns)   WNS         TNS        Hold 
 05   ECO, 1 round (flow)              13.333        0.010       0.000      0.102      0         0      -            86612ec
 05   whole sign-off, base             13.889        0.631       0.000      0.114      0         0      402,783      86612ec
 05   whole sign-off, ECO              13.333        0.069       0.000      0.114      0         0      402,904      86612ec
+06   whole sign-off, base             13.889        0.581       0.000      -0.011     0         0      400,570      731e101
+06   whole sign-off, ECO              13.333        0.093       0.000      -0.011     0         0      400,731      731e101
+07   routed base (flow)               13.889        0.239       0.000      0.137      0         0      -            0ce8b44
+07   ECO, 1 round (flow)              13.333        0.045       0.000      0.137      0         0      -            0ce8b44
 ===  ===============================  ============  ==========  =========  =========  ========  =====  ===========  ========
 
 Records: run01_first_placement.rst, run02_first_route.rst,
-run03_first_signoff.rst, run04_eco_near_miss.rst, run05_strap_pins.rst.
+run03_first_signoff.rst, run04_eco_near_miss.rst, run05_strap_pins.rst,
+run06_shift_hold.rst, run07_signoff.rst. The own checks' output on the
+run-06 layout is in excerpts/own_checks.txt.
 The sign-off command's own figures of the last runs are in signoff.csv,
 which it writes with --record.
