@@ -31,6 +31,8 @@ Run  Stage reached                    Period (ns)   WNS         TNS        Hold 
 06   whole sign-off, ECO              13.333        0.093       0.000      -0.011     0         0      400,731      731e101
 07   routed base (flow)               13.889        0.239       0.000      0.137      0         0      -            0ce8b44
 07   ECO, 1 round (flow)              13.333        0.045       0.000      0.137      0         0      -            0ce8b44
+07   whole sign-off, base: PASS       13.889        0.505       0.000      0.116      0         0      408,604      0ce8b44
+07   whole sign-off, ECO: PASS        13.333        0.123       0.000      0.116      0         0      408,708      0ce8b44
 ===  ===============================  ============  ==========  =========  =========  ========  =====  ===========  ========
 
 Records: run01_first_placement.rst, run02_first_route.rst,

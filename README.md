@@ -12,36 +12,45 @@ moves it to 75 MHz by a scripted timing ECO on the base's routed database.
 
 ![routed layout](runs/layout.png)
 
-**Status: not signed off.** The base and ECO layouts pass the sign-off's
-timing, DRC and LVS, but the whole sign-off has not yet given SIGNOFF PASS
-on one run; the open items are listed in `signoff/pending` and below.
+**Status.** Both revisions give SIGNOFF PASS from the machine's sign-off
+command on the layout of commit 0ce8b44 (run 07): the base at 72 MHz with
+29 checks, the ECO at 75 MHz with 30, and the project's own checks pass on
+that layout. `make signoff`, which rebuilds everything and runs all of this
+in one go, has been run in its parts (layout, each sign-off run, own
+checks) and not end to end from a clean checkout. Three items of the
+project's own stay open in `signoff/pending`.
 
 ## Targets and results
 
-The targets are the specification's. Figures come from the runs named, on
-the commit named; the runs are recorded in `runs/`.
+The targets are the specification's. The figures are the sign-off
+command's unless the run column names another check; runs are recorded in
+`runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Transform, start to start | at most 300 cycles | 283 cycles | bench workload, 4d24c05 |
-| Butterfly read-to-writeback | at most 10 cycles | 9 cycles | `make check-latency`, fd1b4b6 |
-| Converter latency | at most 14 cycles | 14 steps | `make check-latency`, fd1b4b6 |
-| Write path, butterfly register to bank pins | one cycle | 0 registers between | `make check-latency`, fd1b4b6 |
-| Cells (planned) | about 36,000 | 24,720 synthesized (planned size corrected to 25,000) | synthesis, 86612ec |
-| Base setup, ss_100C_1v60, 13.889 ns | slack >= 0 | 0.521 ns (flow, extracted) | run 05, 86612ec |
-| Base hold, ff_n40C_1v95 | slack >= 0 | 0.102 ns (flow, extracted) | run 05, 86612ec |
-| ECO setup, ss_100C_1v60, 13.333 ns | slack >= 0 | 0.010 ns (flow, extracted) | run 05, 86612ec |
-| ECO disturbance | at most 3% of logic instances | 0.15% (one round) | run 05, 86612ec |
-| Outline | rectangle 1.5:1, 45% utilization | 2734.24 x 1822.40 um core, 45.02% | run 05, 86612ec |
-| Pins | load, store, randomness north, lane-interleaved | as placed, checked | `make check-floorplan`, 86612ec |
-| Signal layers | met1 to met4 | met1 to met4 | run 03 |
-| Static IR drop | 3% per rail | pending (run 06) | - |
-| DRC, LVS | clean | clean on the run-02 layout | run 03, c25abfd |
+| Base setup, func, ss_100C_1v60 | 13.889 ns, slack >= 0 | 0.505 ns | run 07, 0ce8b44 |
+| ECO setup, func, ss_100C_1v60 | 13.333 ns, slack >= 0 | 0.123 ns | run 07, 0ce8b44 |
+| Hold, ff_n40C_1v95 (func, shift) | slack >= 0 | 0.148 ns, 0.116 ns (both revisions) | run 07, 0ce8b44 |
+| Shift mode setup | 50 ns | 19.715 ns slack | run 07, 0ce8b44 |
+| ring_clk | 40 ns, asynchronous | met; crossings listed and checked | run 07, 0ce8b44 |
+| Uncertainty, OCV | 3% setup, 50 ps hold, 5% OCV | in the constraints; sdc check passes | run 07, 0ce8b44 |
+| Port budgets | load/store 40%, randomness 50%, ring 35% | sdc and clocks checks pass; port registers within 0.360 ns of the mean | run 07, 0ce8b44 |
+| Transform, start to start | at most 300 cycles | 283 cycles | bench workload, run 07 |
+| Butterfly read-to-writeback | at most 10 cycles | 9 cycles | `make check-latency`, 0ce8b44 |
+| Converter latency | at most 14 cycles | 14 steps | `make check-latency`, 0ce8b44 |
+| Write path to bank pins | one cycle | no register between | `make check-latency`, 0ce8b44 |
+| Outline | rectangle 1.5:1, 45% utilization | 2734.24 x 1822.40 um core, 45.02% at the floorplan | `make check-floorplan`, 0ce8b44 |
+| Pins | wide ports north, lane-interleaved; ring west/east | as placed (`build/layout/final.pins`) | `make check-floorplan`, 0ce8b44 |
+| Signal and supply layers | met1-met4; met4 and met5 | as routed; routing check passes | run 07, 0ce8b44 |
+| Static IR drop | 3% per rail, 5 mW a macro | 0.37% base, 0.38% ECO | run 07, 0ce8b44 |
+| DRC, LVS, antennas | clean | clean | run 07, 0ce8b44 |
+| ECO disturbance | at most 3% of logic instances | 0.17% (11 added, 38 resized, 11 moved), one round | run 07, 0ce8b44 |
+| Size | about 36,000 cells planned | 24,891 synthesized; plan corrected to 25,000 | run 07, 0ce8b44 |
+| Share separation | no cell joins the shares outside DOM products | passes on both netlists | `make check-shares`, 0ce8b44 |
 
-Figures marked "flow" are the layout flow's own extracted timing; the
-sign-off command's figures for the same layout are in `runs/`. Timing
-through the SRAMs rests on their typical-only Liberty view with a 10%
-derate, so every figure on those paths is an estimate.
+Timing through the SRAMs rests on their typical-only Liberty view with a
+10% derate, and power and IR drop on the 5 mW assumed for each macro, so
+every figure on those paths is an estimate.
 
 ## Building and testing
 
@@ -105,12 +114,17 @@ reason from a report, a review or a failing test. One change has followed:
 
 ## Open items
 
-See `signoff/pending` for each miss with its figure. Beyond those:
+`signoff/pending` lists the project's own open items:
 
+- the locked cell count (72,000) states twice the plan's 36,000;
+- no capture timing mode (test_mode = 1, scan_en = 0) is constrained or
+  signed off; load-capture-unload is only simulated on the routed netlist;
 - `NUM_BUTTERFLIES = 2` is not built; the top level stops elaboration for
   any value but 4.
-- A capture timing mode (test_mode = 1, scan_en = 0) is not constrained or
-  signed off; load-capture-unload is simulated on the routed netlist.
-- Mutants that change only internal share distributions (a mask bit, a
-  randomness buffer entry) or only power (an enable of the twiddle capture
-  register) survive the bench, which sees recombined values only.
+
+Two mutants survive the bench, because they change nothing that the ports
+show: a mask bit stuck at 1 (the recombined values stay right) and the
+twiddle capture register loading on every cycle (only power, and share
+data in a public register between beats). The sign-off's mutant bars pass
+with them. The first-order probing test is statistical, one probe at a
+time, on a generic-gate netlist.
