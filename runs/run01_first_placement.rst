@@ -21,9 +21,10 @@ the slow corner)::
     ... fa_2 COUT x 11 ...
     slack 0.09 (MET) at 13.889 ns, ideal clocks
 
-The issue's bar (WNS no worse than -0.69 ns at 13.889 ns) was met. The RTL
-was left as it is, because the stage is one modular addition, and the
-clock tree and repair were expected to close it (they did, run 02).
+The trial placement's bar (WNS no worse than 5% of the period, -0.69 ns at
+13.889 ns) was met. The RTL was left as it is, because the stage is one
+modular addition, and the clock tree and repair were expected to close it
+(they did, run 02).
 
 ==============  ==========  ==========
 Period          WNS (ns)    TNS (ns)
