@@ -296,3 +296,56 @@ vssd1 pins. The supplies enter on met5 pins at the west and east edges. The
 core_clk tree starts at its west-edge pin and balances the macros' clock
 pins with the flops. The ring_clk tree serves the ring node beside the west
 edge.
+
+9 Scan
+======
+
+Every flop is a scan flop on one of 16 chains, stitched by location after a
+first global placement. A chain holds share-0 flops only, share-1 flops
+only, or public flops only, so that no scan mux joins the shares, and the
+ring-domain flops have a chain of their own. No chain ends on a
+synchronizer's first stage. Outside test mode an AND gate with test_mode
+holds each scan_out low. The chains of the signed-off layout are listed
+below.
+
+=========  ======  =============
+Class      Chains  Flops a chain
+=========  ======  =============
+share 0    5       480
+share 1    6       496
+public     4       515 or 516
+ring       1       110
+=========  ======  =============
+
+10 Checks outside the sign-off
+==============================
+
+The sign-off command judges function, logic, timing, layout and the decks.
+The checks that it does not make are the project's own, run by
+``make own-checks`` and listed below with their limits.
+
+=============================  ==============================================
+Check                          Limit
+=============================  ==============================================
+Share separation               no cell joins share 0 and share 1 outside a
+                               registered DOM product; each product has a
+                               fresh bit and at most one unremasked share
+First-order probing            no net of the butterfly or the converter,
+                               and no glitch-extended probe of a product,
+                               differs in distribution between two secrets
+Latencies                      butterfly read-to-writeback at most 10
+                               cycles, converter at most 14 steps, no
+                               register between a butterfly output and the
+                               bank pins
+Memory-control resets          no register behind a macro's address, enable
+                               or mask pin has an asynchronous reset
+Four-state reset               no control output unknown after the resets
+Scan shift                     every chain shifts at its listed length;
+                               load-capture-unload; the exit sequence
+                               followed by correct transforms
+Floorplan and scan targets     utilization, aspect ratio, macro order and
+                               orientation, channels, pin edges and order,
+                               chain classes, routing layers
+=============================  ==============================================
+
+The tile is one flat level, so there is no hierarchy to time flat.
