@@ -22,7 +22,8 @@ ECO_CONFIG    = signoff/irsina_ntt_eco.toml
 
 .PHONY: ci model-check bench bench-signoff equiv-placed early probing signoff \
         signoff-base signoff-eco own-checks check-shares check-shares-cases scan-shift \
-        scan-shift-cases check-latency check-latency-cases check-macro-resets check-macro-resets-cases
+        scan-shift-cases check-latency check-latency-cases check-macro-resets check-macro-resets-cases \
+        capture-timing
 
 # ---------------------------------------------------------------
 # Reference model
@@ -110,9 +111,17 @@ check-macro-resets-cases: $(SYNTH_NETLIST)
 probing:
 	tests/probing/run_probing.sh
 
+# Scan capture is not a mode of the specification's limits, so its timing is
+# judged by the sign-off's slack, electrical and crossings checks alone.
+capture-timing: $(LAYOUT_DIR)/final.def
+	$(SIGNOFF) run signoff/irsina_ntt_capture.toml --only slack,electrical,crossings -j $(PNR_THREADS) \
+	    --out $(BUILD)/signoff/irsina_ntt-capture > $(BUILD)/capture_timing.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|ERROR)|^ +fail' $(BUILD)/capture_timing.log; \
+	    test $$status -eq 0 && ! grep -qE '^(FAIL|ERROR)' $(BUILD)/capture_timing.log
+
 own-checks: model-check check-floorplan check-floorplan-cases check-shares check-shares-cases \
             check-latency check-latency-cases check-macro-resets check-macro-resets-cases xstate xstate-cases \
-            scan-shift scan-shift-cases probing
+            scan-shift scan-shift-cases probing capture-timing
 	@echo "own checks: all passed"
 
 # ---------------------------------------------------------------

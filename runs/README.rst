@@ -37,7 +37,7 @@ Run  Stage reached                    Period (ns)   WNS         TNS        Hold 
 
 Records: run01_first_placement.rst, run02_first_route.rst,
 run03_first_signoff.rst, run04_eco_near_miss.rst, run05_strap_pins.rst,
-run06_shift_hold.rst, run07_signoff.rst. The own checks' output on the
+run06_shift_hold.rst, run07_signoff.rst, run08_capture.rst. The own checks' output on the
 run-07 layout is in excerpts/own_checks.txt.
 The sign-off command's own figures of the last runs are in signoff.csv,
 which it writes with --record.

@@ -69,7 +69,7 @@ Everything else:
 | Command | What it does |
 |---|---|
 | `make signoff` | rebuilds both revisions to GDS, runs the sign-off command on each, then the own checks |
-| `make own-checks` | share separation, scan shift through every chain, four-state reset, latencies, memory-control resets, probing test, floorplan |
+| `make own-checks` | share separation, scan shift through every chain, four-state reset, latencies, memory-control resets, probing test, floorplan, capture-mode timing |
 | `make final eco` | the base to GDS and hand-off views, then the ECO revision |
 | `make bench` / `make bench-events` | the top-level bench in Verilator / in the event-driven simulator |
 
@@ -117,8 +117,11 @@ reason from a report, a review or a failing test. One change has followed:
 `signoff/pending` lists the project's own open items:
 
 - the locked cell count (72,000) states twice the plan's 36,000;
-- no capture timing mode (test_mode = 1, scan_en = 0) is constrained or
-  signed off; load-capture-unload is only simulated on the routed netlist;
+- the scan capture mode (test_mode = 1, scan_en = 0) has no targets in the
+  specification's limits, so the sign-off cannot judge its constraints;
+  `make capture-timing` times it with the sign-off's slack, electrical and
+  crossings checks, which pass on the run-07 layout, and load-capture-unload
+  is simulated on the routed netlist;
 - `NUM_BUTTERFLIES = 2` is not built; the top level stops elaboration for
   any value but 4.
 
