@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] settings_eco.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] frozen_base.tcl]
 
 set round  $::ECO_ROUND
 set output $::LAYOUT_DIR/eco_round_$round
@@ -78,6 +79,13 @@ if {$round == 1} {
 set channel [open $::ECO_FROZEN]
 set frozen [read $channel]
 close $channel
+
+# Grid straps, macros and clock root of the base, recorded by round 1
+if {$round == 1} {
+    set channel [open $::ECO_BASE_RECORD w]
+    puts $channel [join [frozen_record $block] \n]
+    close $channel
+}
 
 # Nets of every instance, so that nets left by a removed cell are rerouted
 set nets_of {}
@@ -272,6 +280,7 @@ puts [join $lines \n]
 if {$root_changed > 0} {
     error "eco round $round: the clock root changed"
 }
+compare_frozen $::ECO_BASE_RECORD $block "eco round $round"
 if {$share > $::ECO_LIMIT_SHARE} {
     error [format "eco round %d: %.2f%% of the frozen logic cells disturbed, over the limit of %.0f%%" \
                $round [expr {100 * $share}] [expr {100 * $::ECO_LIMIT_SHARE}]]

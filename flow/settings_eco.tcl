@@ -16,6 +16,7 @@ setting ECO_INPUT        $::LAYOUT_DIR/4_route.odb
 setting ECO_SLOW_SPEF    $::LAYOUT_DIR/final.slow.spef
 setting ECO_FAST_SPEF    $::LAYOUT_DIR/final.fast.spef
 setting ECO_FROZEN       $::LAYOUT_DIR/eco_frozen.txt
+setting ECO_BASE_RECORD  $::LAYOUT_DIR/eco_base_record.txt
 setting ECO_LIMIT_SHARE  0.03
 
 # Extracted parasitics leave less to allow for than the estimates before
