@@ -60,6 +60,8 @@ setting LAYER_ADJUSTMENT {met1 0.45 met2 0.35 met3 0.15 met4 0.10}
 
 setting TYP_LIB          $::CELL_LIB_DIR/sky130_fd_sc_hd__tt_025C_1v80.lib
 setting RC_RULES_DIR     $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+setting CUT_RESISTANCE_LEF $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+setting EXTRACTOR        [list openroad -no_init -no_splash -threads $::THREADS]
 
 # ---------------------------------------------------------------
 # Stage databases

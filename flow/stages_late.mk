@@ -75,7 +75,7 @@ route: $(LAYOUT_DIR)/4_route.odb
 # Hand-off views of the base
 # ---------------------------------------------------------------
 
-FINAL_INPUTS = $(LATE_SDC) $(LATE_LIBRARY) flow/finish.tcl flow/views.tcl
+FINAL_INPUTS = $(LATE_SDC) $(LATE_LIBRARY) flow/finish.tcl flow/extract.tcl flow/views.tcl
 
 $(LAYOUT_DIR)/final.stamp: $(FINAL_INPUTS) $(LAYOUT_DIR)/4_route.odb FORCE
 	$(call content_stamp,$@,$(FINAL_INPUTS) $(LAYOUT_DIR)/4_route.def,)
@@ -123,7 +123,7 @@ layout_pictures: $(LAYOUT_DIR)/2_place.png $(LAYOUT_DIR)/4_route.png $(LAYOUT_DI
 # parasitics (the base's, or sign-off's where ECO_SLOW_SPEF and
 # ECO_FAST_SPEF name them) and is extracted and timed at once. The rounds
 # stop once both corners meet, and the last one is the ECO's database.
-ECO_INPUTS     = $(LATE_SDC) $(LATE_LIBRARY) flow/settings_eco.tcl flow/eco.tcl flow/finish.tcl flow/views.tcl $(PNR_HOOKS)
+ECO_INPUTS     = $(LATE_SDC) $(LATE_LIBRARY) flow/settings_eco.tcl flow/eco.tcl flow/frozen_base.tcl flow/finish.tcl flow/extract.tcl flow/views.tcl $(PNR_HOOKS)
 ECO_SLOW_SPEF ?= $(LAYOUT_DIR)/final.slow.spef
 ECO_FAST_SPEF ?= $(LAYOUT_DIR)/final.fast.spef
 ECO_ENV        = $(LATE_ENV) ECO_PERIOD=$(ECO_PERIOD) CORE_PERIOD=$(ECO_PERIOD)
