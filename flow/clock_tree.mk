@@ -1,0 +1,103 @@
+# ---------------------------------------------------------------
+# clock_tree.mk : clock tree figures of both revisions
+# ---------------------------------------------------------------
+
+# Included after flow/stages_late.mk, whose routed databases, parasitics and
+# ECO_PERIOD it takes on. PNR and PNR_THREADS come from tools/tools.mk.
+CLOCK_TREE_DIR       ?= $(BUILD)/clock_tree
+CLOCK_TREE_CASES_DIR ?= $(BUILD)/clock_tree_cases
+CLOCK_TREE_LAYOUT    ?= $(LAYOUT_DIR)
+
+CLOCK_TREE_REVISIONS = final eco
+CLOCK_TREE_MODES     = func shift capture
+CLOCK_TREE_CORNERS   = slow fast
+CLOCK_TREE_INPUTS    = scripts/clock_tree_figures.tcl flow/settings.tcl flow/settings_late.tcl flow/reports.tcl \
+                       $(wildcard constraints/*.sdc)
+
+CLOCK_TREE_SESSIONS = $(foreach revision,$(CLOCK_TREE_REVISIONS),$(foreach mode,$(CLOCK_TREE_MODES), \
+                          $(foreach corner,$(CLOCK_TREE_CORNERS),$(CLOCK_TREE_DIR)/$(revision)_$(mode)_$(corner).txt)))
+
+.PHONY: clock-tree clock-tree-cases
+
+# ---------------------------------------------------------------
+# Sessions
+# ---------------------------------------------------------------
+
+# The base reads its functional constraints at their own period and the ECO
+# at ECO_PERIOD. A CORE_PERIOD left in the caller's environment would
+# otherwise retime the base.
+clock_tree_env = env -u CORE_PERIOD $(if $(filter eco,$(1)),CORE_PERIOD=$(ECO_PERIOD)) \
+                 CLOCK_TREE_REVISION=$(1) CLOCK_TREE_MODE=$(2) CLOCK_TREE_CORNER=$(3)
+
+# $(1) revision, $(2) mode, $(3) corner
+define clock_tree_session
+$(CLOCK_TREE_DIR)/$(1)_$(2)_$(3).txt: $(CLOCK_TREE_LAYOUT)/$(1).odb $(CLOCK_TREE_LAYOUT)/$(1).$(3).spef $(CLOCK_TREE_INPUTS)
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@rm -f $$@
+	@echo "clock tree: $(1) $(2) $(3)"
+	@$(call clock_tree_env,$(1),$(2),$(3)) CLOCK_TREE_DB=$(CLOCK_TREE_LAYOUT)/$(1).odb \
+	    CLOCK_TREE_SPEF=$(CLOCK_TREE_LAYOUT)/$(1).$(3).spef CLOCK_TREE_SDC=constraints/irsina_ntt_$(2).sdc \
+	    CLOCK_TREE_REPORT=$$@ $(PNR) -exit scripts/clock_tree_figures.tcl > $(CLOCK_TREE_DIR)/$(1)_$(2)_$(3).log 2>&1 \
+	    || { grep '^FAIL' $(CLOCK_TREE_DIR)/$(1)_$(2)_$(3).log || tail -n 20 $(CLOCK_TREE_DIR)/$(1)_$(2)_$(3).log; \
+	         echo "clock tree: failed, see $(CLOCK_TREE_DIR)/$(1)_$(2)_$(3).log"; exit 1; }
+endef
+
+$(foreach revision,$(CLOCK_TREE_REVISIONS),$(foreach mode,$(CLOCK_TREE_MODES),$(foreach corner,$(CLOCK_TREE_CORNERS), \
+    $(eval $(call clock_tree_session,$(revision),$(mode),$(corner))))))
+
+# ---------------------------------------------------------------
+# Table
+# ---------------------------------------------------------------
+
+$(CLOCK_TREE_DIR)/clock_tree.rst: $(CLOCK_TREE_SESSIONS) scripts/clock_tree_table.py
+	$(PYTHON) scripts/clock_tree_table.py --sessions $(CLOCK_TREE_DIR) --out $@
+
+clock-tree: $(CLOCK_TREE_DIR)/clock_tree.rst
+
+# ---------------------------------------------------------------
+# Bad inputs
+# ---------------------------------------------------------------
+
+# $(1) case, $(2) a command that must fail with the FAIL line that the
+# case names in its expect line
+define clock_tree_case
+	@expect=$$(sed -n 's/^# expect: //p' $(wildcard tests/cases/$(1).*)); \
+	test -n "$$expect" || { echo "$(1): no expect line"; exit 1; }; \
+	if $(2) > $(CLOCK_TREE_CASES_DIR)/$(1).log 2>&1; then \
+	    echo "$(1): the check passed a bad input"; exit 1; \
+	fi; \
+	if ! grep -q "^FAIL .*$$expect" $(CLOCK_TREE_CASES_DIR)/$(1).log; then \
+	    echo "$(1): the check failed without '$$expect'"; tail -n 20 $(CLOCK_TREE_CASES_DIR)/$(1).log; exit 1; \
+	fi; \
+	echo "$(1): failed as expected: $$(grep -m1 "^FAIL .*$$expect" $(CLOCK_TREE_CASES_DIR)/$(1).log)"
+endef
+
+# $(1) the session's database, parasitics and report
+clock_tree_case_session = $(call clock_tree_env,final,func,slow) CLOCK_TREE_SDC=constraints/irsina_ntt_func.sdc \
+                          $(1) $(PNR) -exit scripts/clock_tree_figures.tcl
+
+CLOCK_TREE_CASE_REPORTS = $(addprefix $(CLOCK_TREE_CASES_DIR)/,sram_unclocked.txt clock_cut.txt empty.txt missing_section.rst)
+
+clock-tree-cases: $(CLOCK_TREE_LAYOUT)/final.odb $(CLOCK_TREE_LAYOUT)/final.slow.spef $(CLOCK_TREE_SESSIONS)
+	@mkdir -p $(CLOCK_TREE_CASES_DIR)
+	@rm -f $(CLOCK_TREE_CASE_REPORTS)
+	PNR="$(PNR)" sh tests/cases/clock_tree_sram_unclocked.sh $(CLOCK_TREE_LAYOUT)/final.odb \
+	    $(CLOCK_TREE_CASES_DIR)/sram_unclocked.odb > $(CLOCK_TREE_CASES_DIR)/sram_unclocked_build.log 2>&1 \
+	    || { tail -n 20 $(CLOCK_TREE_CASES_DIR)/sram_unclocked_build.log; exit 1; }
+	$(call clock_tree_case,clock_tree_sram_unclocked,$(call clock_tree_case_session, \
+	    CLOCK_TREE_DB=$(CLOCK_TREE_CASES_DIR)/sram_unclocked.odb CLOCK_TREE_SPEF=$(CLOCK_TREE_LAYOUT)/final.slow.spef \
+	    CLOCK_TREE_REPORT=$(CLOCK_TREE_CASES_DIR)/sram_unclocked.txt))
+	$(PYTHON) tests/cases/clock_tree_spef_clock_cut.py $(CLOCK_TREE_LAYOUT)/final.slow.spef $(CLOCK_TREE_CASES_DIR)/clock_cut.spef
+	$(call clock_tree_case,clock_tree_spef_clock_cut,$(call clock_tree_case_session, \
+	    CLOCK_TREE_DB=$(CLOCK_TREE_LAYOUT)/final.odb CLOCK_TREE_SPEF=$(CLOCK_TREE_CASES_DIR)/clock_cut.spef \
+	    CLOCK_TREE_REPORT=$(CLOCK_TREE_CASES_DIR)/clock_cut.txt))
+	sh tests/cases/clock_tree_spef_empty.sh $(CLOCK_TREE_CASES_DIR)/empty.spef
+	$(call clock_tree_case,clock_tree_spef_empty,$(call clock_tree_case_session, \
+	    CLOCK_TREE_DB=$(CLOCK_TREE_LAYOUT)/final.odb CLOCK_TREE_SPEF=$(CLOCK_TREE_CASES_DIR)/empty.spef \
+	    CLOCK_TREE_REPORT=$(CLOCK_TREE_CASES_DIR)/empty.txt))
+	$(PYTHON) tests/cases/clock_tree_missing_section.py $(CLOCK_TREE_DIR) $(CLOCK_TREE_CASES_DIR)/missing_section
+	$(call clock_tree_case,clock_tree_missing_section,$(PYTHON) scripts/clock_tree_table.py \
+	    --sessions $(CLOCK_TREE_CASES_DIR)/missing_section --out $(CLOCK_TREE_CASES_DIR)/missing_section.rst)
+	@for report in $(CLOCK_TREE_CASE_REPORTS); do \
+	    if [ -e $$report ]; then echo "$$report: written for a bad input"; exit 1; fi; \
+	done
