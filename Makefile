@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/stages_late.mk
 include tools/xstate.mk
+include flow/clock_tree.mk
 
 SIGNOFF      ?= signoff
 BASE_CONFIG   = signoff/irsina_ntt.toml
@@ -23,7 +24,7 @@ ECO_CONFIG    = signoff/irsina_ntt_eco.toml
 .PHONY: ci model-check bench bench-signoff equiv-placed early probing signoff \
         signoff-base signoff-eco own-checks check-shares check-shares-cases scan-shift \
         scan-shift-cases check-latency check-latency-cases check-macro-resets check-macro-resets-cases \
-        capture-timing
+        eco-frozen-cases correlation
 
 # ---------------------------------------------------------------
 # Reference model
@@ -111,32 +112,46 @@ check-macro-resets-cases: $(SYNTH_NETLIST)
 probing:
 	tests/probing/run_probing.sh
 
-# Scan capture is not a mode of the specification's limits, so its timing is
-# judged by the sign-off's slack, electrical and crossings checks alone.
-capture-timing: $(LAYOUT_DIR)/final.def
-	$(SIGNOFF) run signoff/irsina_ntt_capture.toml --only slack,electrical,crossings -j $(PNR_THREADS) \
-	    --out $(BUILD)/signoff/irsina_ntt-capture > $(BUILD)/capture_timing.log 2>&1; \
-	    status=$$?; grep -E '^(PASS|FAIL|ERROR)|^ +fail' $(BUILD)/capture_timing.log; \
-	    test $$status -eq 0 && ! grep -qE '^(FAIL|ERROR)' $(BUILD)/capture_timing.log
+# The ECO's comparison with the base's grid, macros and clock root must stop
+# on a database with one macro moved.
+eco-frozen-cases: $(LAYOUT_DIR)/eco.odb
+	@mkdir -p $(CHECKS_DIR)/cases
+	@if ECO_DB=$(LAYOUT_DIR)/eco.odb ECO_BASE_RECORD=$(LAYOUT_DIR)/eco_base_record.txt \
+	    $(PNR) -exit tests/cases/eco_moved_macro.tcl > $(CHECKS_DIR)/cases/eco_moved_macro.log 2>&1; then \
+	    echo "eco_moved_macro: the comparison passed a moved macro"; exit 1; fi
+	@grep -q 'frozen objects of the base differ' $(CHECKS_DIR)/cases/eco_moved_macro.log || \
+	    { tail -n 20 $(CHECKS_DIR)/cases/eco_moved_macro.log; echo "eco_moved_macro: failed for another reason"; exit 1; }
+	@echo "eco_moved_macro: failed as expected: $$(grep -m1 'base only' $(CHECKS_DIR)/cases/eco_moved_macro.log)"
 
 own-checks: model-check check-floorplan check-floorplan-cases check-shares check-shares-cases \
             check-latency check-latency-cases check-macro-resets check-macro-resets-cases xstate xstate-cases \
-            scan-shift scan-shift-cases probing capture-timing
+            scan-shift scan-shift-cases probing eco-frozen-cases
 	@echo "own checks: all passed"
 
 # ---------------------------------------------------------------
 # Sign-off: every level from a clean checkout to GDS, ECO included
 # ---------------------------------------------------------------
 
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from both runs.
+SIGNOFF_RECORD ?=
+
 signoff-base: final
-	$(SIGNOFF) run $(BASE_CONFIG) -j $(PNR_THREADS) --out $(BUILD)/signoff/irsina_ntt
+	$(SIGNOFF) run $(BASE_CONFIG) -j $(PNR_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/irsina_ntt
 
 signoff-eco: eco
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(PNR_THREADS) --out $(BUILD)/signoff/irsina_ntt-eco
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(PNR_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/irsina_ntt-eco
+
+# The flow's routed slack beside the sign-off's, for both revisions
+correlation:
+	$(PYTHON) scripts/correlation.py \
+	    --revision irsina_ntt $(LAYOUT_DIR)/final $(BUILD)/signoff/irsina_ntt/report.json \
+	    --revision irsina_ntt-eco $(LAYOUT_DIR)/eco $(BUILD)/signoff/irsina_ntt-eco/report.json \
+	    --out $(BUILD)/correlation.txt
 
 signoff: final eco
 	status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory correlation || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status

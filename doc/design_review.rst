@@ -52,10 +52,9 @@ S3    Asynchronous reset assertion can        medium    Memory control reset syn
       different times and write another                 assertion too                           read address flop with an asynchronous reset;
       slot                                                                                      the race itself cannot be simulated
 S4    scan_en may change only in reset, so    medium    scan_en free while test_mode = 1 and    Load-capture-unload in the scan shift
-      no capture is possible                            the resets are released; a capture      simulation (make scan-shift); capture
-                                                        mode in the constraints                 timing by make capture-timing (slack,
-                                                                                                electrical and crossings pass); its
-                                                                                                constraints are not judged (open)
+      no capture is possible                            the resets are released; a capture      simulation (make scan-shift); the
+                                                        mode in the constraints                 capture mode is timed and judged in
+                                                                                                both sign-off runs with func and shift
 S5    The core-reset flag reaches ring        medium    Flag caught, then passed through two    Sign-off crossings check of the reset
       logic without a synchronizer                      plain ring flops                        schemes; controller unit bench
 ====  ======================================  ========  ======================================  ==============================================

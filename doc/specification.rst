@@ -40,7 +40,7 @@ Corners                                ss_100C_1v60 max RC (setup, hold);
                                        ff_n40C_1v95 min RC (hold); 5% OCV
 core_clk, func                         13.889 ns (72 MHz) base, 13.333 ns (75 MHz) ECO
 ring_clk, func                         40 ns (25 MHz), asynchronous
-core_clk, shift                        50 ns (20 MHz)
+core_clk, shift and capture            50 ns (20 MHz)
 Uncertainty                            setup 3% of period, hold 50 ps
 Load and store port delay              40% of the core period
 Randomness port delay                  50% of the core period
@@ -196,18 +196,20 @@ interface document, section 7, and in the converter chapter.
 The clock and mode names below are those of the constraints and of the
 sign-off configuration.
 
-=====  ===============================  =================================  ========================
-Mode   core_clk                         ring_clk                           Case analysis
-=====  ===============================  =================================  ========================
-func   13.889 ns base, 13.333 ns ECO    40 ns, asynchronous to core_clk    test_mode = 0,
-                                                                           scan_en = 0
-shift  50 ns                            not used: the ring domain is       test_mode = 1,
-                                        clocked from core_clk through      scan_en = 1
-                                        the test clock mux
-=====  ===============================  =================================  ========================
+=======  ===============================  =================================  ========================
+Mode     core_clk                         ring_clk                           Case analysis
+=======  ===============================  =================================  ========================
+func     13.889 ns base, 13.333 ns ECO    40 ns, asynchronous to core_clk    test_mode = 0,
+                                                                             scan_en = 0
+shift    50 ns                            not used: the ring domain is       test_mode = 1,
+                                          clocked from core_clk through      scan_en = 1
+                                          the test clock mux
+capture  50 ns                            not used, as in shift              test_mode = 1,
+                                                                             scan_en = 0
+=======  ===============================  =================================  ========================
 
 Setup uncertainty is 3% of each period (0.417 ns at 72 MHz, 1.2 ns for
-ring_clk, 1.5 ns in shift) and hold uncertainty 50 ps. The ECO keeps the
+ring_clk, 1.5 ns in shift and capture) and hold uncertainty 50 ps. The ECO keeps the
 base's 0.417 ns, which is 17 ps above 3% of 13.333 ns, because both
 revisions share the locked limits.
 
@@ -230,8 +232,8 @@ Each port is registered at the boundary, so the inside path is a wire and
 one buffer chain. The outside budgets are the specification's: 40% of the
 core period for load and store (5.56 ns at 72 MHz, 5.33 ns at 75 MHz), 50%
 for randomness (6.94 ns and 6.67 ns), 35% of 40 ns for the ring ports
-(14 ns), and in shift mode the same fractions of 50 ns, with 40% for
-scan_in and scan_out. The resets are asynchronous inputs bounded by a
+(14 ns), and in shift and capture modes the same fractions of 50 ns, with
+40% for scan_in and scan_out. The resets are asynchronous inputs bounded by a
 maximum delay into their synchronizers.
 
 The half-cycle read leaves 6.94 - 0.42 (uncertainty) - 0.45 (typical macro

@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "sky130hd"
-cells = 72000                  # twice the planned 36,000
+cells = 50000                  # twice the planned 25,000
 
 [limits]
 ir_drop_pct = 3                # static drop per rail
@@ -29,6 +29,12 @@ period_ns = 50.0               # 20 MHz scan shift on the core clock pin
 uncertainty_ns = [0.05, 1.5]
 
 [[timing.clock]]
+name = "core_clk"
+modes = ["capture"]
+period_ns = 50.0               # scan capture at the shift rate
+uncertainty_ns = [0.05, 1.5]
+
+[[timing.clock]]
 name = "ring_clk"
 modes = ["func"]
 period_ns = 40.0               # 25 MHz, asynchronous to core_clk
@@ -38,7 +44,7 @@ uncertainty_ns = [0.05, 1.2]
 
 [[timing.port]]
 name = "load_*"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "sky130_fd_sc_hd__buf_4"
@@ -46,7 +52,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "store_*"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "sky130_fd_sc_hd__buf_4"
@@ -54,7 +60,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "rand_*"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 driver = "sky130_fd_sc_hd__buf_4"
@@ -62,33 +68,39 @@ load_ff = 20
 
 [[timing.port]]
 name = "ring_in_*"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_pct = [0, 35]
 driver = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
 name = "ring_out_*"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 output_pct = [0, 35]
 load_ff = 20
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_pct = [0, 40]
 driver = "sky130_fd_sc_hd__buf_4"
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 output_pct = [0, 40]
 load_ff = 10
 
 [[timing.port]]
 name = "*"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+
+# Outline, fixed at RTL freeze from 45% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 5031200                  # 2744.36 x 1833.28 um die
 
 # Throughput
 

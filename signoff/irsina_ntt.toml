@@ -22,3 +22,16 @@ sdc  = ["constraints/irsina_ntt_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/irsina_ntt_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/irsina_ntt_capture.sdc"]
+
+# ---------------------------------------------------------------
+# Committed views
+# ---------------------------------------------------------------
+
+# Both revisions keep the pin order as placed.
+[[rebuilt]]
+committed = "views/irsina_ntt.pins"
+built     = "build/layout/final.pins"

@@ -35,6 +35,12 @@ from   = ["u_controller.u_command_request.request", "u_controller.u_command_requ
 reason = "handshake request, acknowledge, tags, the command word (set a ring cycle before the request and held until the acknowledge), the command count, the cycle-count toggle and each bit of the held cycle count (copied only while the toggle is steady) pass a two-flop synchronizer"
 
 [[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["core_rst_n", "ring_rst_n"]
+reason = "in test mode the reset synchronizers are bypassed; the tester changes the resets only with test_mode, with the clocks stopped, and holds them released through shift and capture"
+
+[[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["ring_rst_n"]

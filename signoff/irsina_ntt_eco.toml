@@ -19,11 +19,14 @@ gds   = "build/layout/eco.gds"
 # The ECO only resizes cells and adds buffers on the base's routed database.
 # Placement and the clock tree are not frozen whole: legalization may move
 # a resized cell by a site, and the ECO may put a delay buffer in front of a
-# leaf clock pin. Both count in the disturbance, and the ECO script fails if
-# the clock root changes.
+# leaf clock pin. Both count in the disturbance. Signals end at met4, so met5
+# and via4 hold the grid alone and are frozen here; the ECO script compares
+# the met4 straps, the macros and the clock root with the base and stops on
+# any difference.
 [frozen]
 start  = "build/layout/final.def"
 keep   = ["ports", "logic", "pins", "pin_order", "outline"]
+layers = ["met5", "via4"]
 reason = "timing ECO after netlist freeze: RTL, macros, pins, outline, grid and clock root unchanged"
 
 # ---------------------------------------------------------------
@@ -38,6 +41,19 @@ vars = { CORE_PERIOD = "13.333" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/irsina_ntt_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/irsina_ntt_capture.sdc"]
+
+# ---------------------------------------------------------------
+# Committed views
+# ---------------------------------------------------------------
+
+# Both revisions keep the pin order as placed.
+[[rebuilt]]
+committed = "views/irsina_ntt.pins"
+built     = "build/layout/eco.pins"
 
 # ---------------------------------------------------------------
 # Targets of the ECO
