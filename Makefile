@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/stages_late.mk
 include tools/xstate.mk
+include flow/handoff.mk
 include flow/clock_tree.mk
 
 SIGNOFF      ?= signoff
@@ -125,11 +126,12 @@ eco-frozen-cases: $(LAYOUT_DIR)/eco.odb
 
 own-checks: model-check check-floorplan check-floorplan-cases check-shares check-shares-cases \
             check-latency check-latency-cases check-macro-resets check-macro-resets-cases xstate xstate-cases \
-            scan-shift scan-shift-cases probing eco-frozen-cases
+            scan-shift scan-shift-cases probing eco-frozen-cases clock-tree clock-tree-cases
 	@echo "own checks: all passed"
 
 # ---------------------------------------------------------------
-# Sign-off: every level from a clean checkout to GDS, ECO included
+# Sign-off: every level from a clean checkout to GDS, ECO included,
+# then the hand-off folders of both revisions
 # ---------------------------------------------------------------
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from both runs.
@@ -154,4 +156,5 @@ signoff: final eco
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -j3 handoff handoff-cases || status=1; \
 	exit $$status

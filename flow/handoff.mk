@@ -1,0 +1,182 @@
+# ---------------------------------------------------------------
+# handoff.mk : hand-off folders of both revisions and their checks
+# ---------------------------------------------------------------
+
+# Included after flow/stages_late.mk, whose routed views and ECO_PERIOD it
+# takes on, so a stale view is rebuilt by its own rule first. PNR comes
+# from tools/tools.mk.
+HANDOFF_DIR       ?= $(BUILD)/handoff
+HANDOFF_CASES_DIR ?= $(BUILD)/handoff_cases
+HANDOFF_CHECKS     = $(HANDOFF_DIR)/checks
+HANDOFF_THREADS   ?= 1
+STA               ?= sta
+
+HANDOFF_REVISIONS = irsina_ntt irsina_ntt-eco
+HANDOFF_MODES     = func shift capture
+HANDOFF_CORNERS   = ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+
+# Each revision: layout prefix, make target, sign-off configuration,
+# core_clk period and title
+HANDOFF_LAYOUT_irsina_ntt     = final
+HANDOFF_TARGET_irsina_ntt     = final
+HANDOFF_CONFIG_irsina_ntt     = signoff/irsina_ntt.toml
+HANDOFF_PERIOD_irsina_ntt     = 13.889
+HANDOFF_TITLE_irsina_ntt      = base revision at 72 MHz
+
+HANDOFF_LAYOUT_irsina_ntt-eco = eco
+HANDOFF_TARGET_irsina_ntt-eco = eco
+HANDOFF_CONFIG_irsina_ntt-eco = signoff/irsina_ntt_eco.toml
+HANDOFF_PERIOD_irsina_ntt-eco = $(ECO_PERIOD)
+HANDOFF_TITLE_irsina_ntt-eco  = ECO revision at 75 MHz
+
+# The flow's corner suffixes by the kit's corner names
+HANDOFF_FLOW_ss_100C_1v60 = slow
+HANDOFF_FLOW_ff_n40C_1v95 = fast
+HANDOFF_FLOW_tt_025C_1v80 = typ
+
+# The base reads its constraints at their own period and the ECO at
+# ECO_PERIOD. A CORE_PERIOD left in the caller's environment would
+# otherwise retime the base.
+handoff_env = env -u CORE_PERIOD $(if $(filter irsina_ntt-eco,$(1)),CORE_PERIOD=$(ECO_PERIOD)) THREADS=$(HANDOFF_THREADS)
+
+HANDOFF_STA = $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+
+define handoff_session
+	@echo "handoff: $(2)"
+	@$(1) > $(2) 2>&1 || { tail -n 20 $(2); echo "handoff: failed, see $(2)"; exit 1; }
+endef
+
+.PHONY: handoff handoff-cases
+
+# ---------------------------------------------------------------
+# One revision
+# ---------------------------------------------------------------
+
+define handoff_revision
+$(1)_FOLDER  = $(HANDOFF_DIR)/$(1)
+$(1)_SOURCE  = $(LAYOUT_DIR)/$(HANDOFF_LAYOUT_$(1))
+$(1)_COPIES  = $$(addprefix $$($(1)_FOLDER)/$(1).,gds lef v pg.v)
+$(1)_VIEWS   = $$($(1)_COPIES) $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_FOLDER)/$(1).$$(corner).spef \
+                   $$($(1)_FOLDER)/$(1).$$(corner).lib)
+$(1)_SDC     = $$(foreach mode,$(HANDOFF_MODES),$$($(1)_FOLDER)/$(1).$$(mode).sdc)
+$(1)_PROJECT = $$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/sdc/$(1).$$(mode).project.txt)
+$(1)_WRITTEN = $$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/sdc/$(1).$$(mode).flat.txt)
+$(1)_FLAT    = $$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/liberty/$(1).$$(corner).flat.txt)
+$(1)_VIEW    = $$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/liberty/$(1).$$(corner).view.txt)
+
+# Views as the flow wrote them
+$$($(1)_COPIES): $$($(1)_FOLDER)/$(1).%: $$($(1)_SOURCE).%
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+# Each mode's constraints, read on the routed database with its parasitics
+# and written out flat
+$$($(1)_SDC): $$($(1)_FOLDER)/$(1).%.sdc: constraints/irsina_ntt_%.sdc $$($(1)_SOURCE).odb \
+        $$(addprefix $$($(1)_SOURCE).,slow.spef fast.spef typ.spef) $(wildcard constraints/*.sdc) \
+        scripts/handoff_sdc.tcl flow/settings.tcl flow/settings_late.tcl
+	@mkdir -p $$(dir $$@) $(HANDOFF_CHECKS)/sdc
+	$$(call handoff_session,$$(call handoff_env,$(1)) HANDOFF_LAYOUT=$$($(1)_SOURCE) HANDOFF_MODE_SDC=$$< \
+	    HANDOFF_SDC=$$@ $$(PNR) -exit scripts/handoff_sdc.tcl,$(HANDOFF_CHECKS)/sdc/$(1).$$*.write.log)
+
+# Each mode timed in a plain timer with the project's SDC and with the
+# written one
+$$($(1)_PROJECT): $(HANDOFF_CHECKS)/sdc/$(1).%.project.txt: constraints/irsina_ntt_%.sdc $$($(1)_VIEWS) \
+        $(wildcard constraints/*.sdc) scripts/handoff_sdc_check.tcl
+	@mkdir -p $$(dir $$@)
+	$$(call handoff_session,$$(call handoff_env,$(1)) HANDOFF_FOLDER=$$($(1)_FOLDER) HANDOFF_REVISION=$(1) \
+	    HANDOFF_MODE=$$* HANDOFF_CHECK_SDC=$$< HANDOFF_CHECK_PROJECT=1 HANDOFF_CHECK_RESULT=$$@ \
+	    $(HANDOFF_STA) scripts/handoff_sdc_check.tcl,$$(basename $$@).log)
+
+$$($(1)_WRITTEN): $(HANDOFF_CHECKS)/sdc/$(1).%.flat.txt: $$($(1)_FOLDER)/$(1).%.sdc $$($(1)_VIEWS) \
+        scripts/handoff_sdc_check.tcl
+	@mkdir -p $$(dir $$@)
+	$$(call handoff_session,env -u CORE_PERIOD THREADS=$(HANDOFF_THREADS) HANDOFF_FOLDER=$$($(1)_FOLDER) \
+	    HANDOFF_REVISION=$(1) HANDOFF_MODE=$$* HANDOFF_CHECK_SDC=$$< HANDOFF_CHECK_RESULT=$$@ \
+	    $(HANDOFF_STA) scripts/handoff_sdc_check.tcl,$$(basename $$@).log)
+
+# Port arcs at each corner, flat and through the view
+$$($(1)_FLAT) $$($(1)_VIEW): $(HANDOFF_CHECKS)/liberty/$(1).%.txt: $$($(1)_VIEWS) $$($(1)_FOLDER)/$(1).func.sdc \
+        scripts/liberty_check.tcl
+	@mkdir -p $$(dir $$@)
+	$$(call handoff_session,env THREADS=$(HANDOFF_THREADS) HANDOFF_FOLDER=$$($(1)_FOLDER) HANDOFF_REVISION=$(1) \
+	    HANDOFF_CORNER=$$(basename $$*) LIBERTY_DESIGN=$$(subst .,,$$(suffix $$*)) LIBERTY_RESULT=$$@ \
+	    $(HANDOFF_STA) scripts/liberty_check.tcl,$$(basename $$@).log)
+
+# README, sign-off configuration and manifest, once both checks pass
+$$($(1)_FOLDER)/MANIFEST.txt: $$($(1)_VIEWS) $$($(1)_SDC) $$($(1)_SOURCE).def $(HANDOFF_CHECKS)/sdc.pass \
+        $(HANDOFF_CHECKS)/liberty.pass $(wildcard signoff/*.toml) scripts/handoff_manifest.py
+	$(PYTHON) scripts/handoff_manifest.py --folder $$($(1)_FOLDER) --revision $(1) \
+	    --title "$(HANDOFF_TITLE_$(1))" --period $(HANDOFF_PERIOD_$(1)) --layout $$($(1)_SOURCE) \
+	    --target $(HANDOFF_TARGET_$(1)) --config $(HANDOFF_CONFIG_$(1)) \
+	    --record $(BUILD)/signoff/$(1)/report.json --checks $(HANDOFF_CHECKS)
+endef
+
+# Parasitics and Liberty views under the kit's corner names
+define handoff_corner
+$$($(1)_FOLDER)/$(1).$(2).spef: $$($(1)_SOURCE).$(HANDOFF_FLOW_$(2)).spef
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$$($(1)_FOLDER)/$(1).$(2).lib: $$($(1)_SOURCE).$(HANDOFF_FLOW_$(2)).lib
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_corner,$(revision),$(corner)))))
+
+# PNR carries the thread count of the layout; these sessions are light.
+$(foreach revision,$(HANDOFF_REVISIONS),$($(revision)_SDC)): PNR_THREADS = $(HANDOFF_THREADS)
+
+# ---------------------------------------------------------------
+# Checks over both revisions
+# ---------------------------------------------------------------
+
+HANDOFF_SDC_RESULTS = $(foreach revision,$(HANDOFF_REVISIONS),$($(revision)_PROJECT) $($(revision)_WRITTEN))
+HANDOFF_LIBERTY_PAIRS = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS), \
+                          $(HANDOFF_CHECKS)/liberty/$(revision).$(corner).flat.txt:$(HANDOFF_CHECKS)/liberty/$(revision).$(corner).view.txt))
+
+# The pass files are written only when a check passes, so that a failed
+# check runs again.
+$(HANDOFF_CHECKS)/sdc.pass: $(HANDOFF_SDC_RESULTS) scripts/handoff_sdc_check.py
+	$(PYTHON) scripts/handoff_sdc_check.py --project $(HANDOFF_CHECKS)/sdc --flat $(HANDOFF_CHECKS)/sdc \
+	    --written $(HANDOFF_DIR) $(addprefix --revision ,$(HANDOFF_REVISIONS)) $(addprefix --mode ,$(HANDOFF_MODES)) \
+	    --report $(HANDOFF_DIR)/sdc_check.rst
+	touch $@
+
+$(HANDOFF_CHECKS)/liberty.pass: $(subst :, ,$(HANDOFF_LIBERTY_PAIRS)) scripts/liberty_check.py
+	$(PYTHON) scripts/liberty_check.py $(HANDOFF_LIBERTY_PAIRS) --report $(HANDOFF_DIR)/liberty_check.rst
+	touch $@
+
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/MANIFEST.txt)
+	@echo "handoff: both revisions written to $(HANDOFF_DIR)"
+
+# ---------------------------------------------------------------
+# Bad inputs
+# ---------------------------------------------------------------
+
+HANDOFF_CASE_LIB = $(HANDOFF_CASES_DIR)/irsina_ntt.ss_100C_1v60.scaled.lib
+HANDOFF_CASE_SDC = $(HANDOFF_CASES_DIR)/irsina_ntt/irsina_ntt.func.sdc
+
+# A view with one setup table scaled must fail the Liberty check, and a
+# written SDC without its late derate must fail the SDC check.
+handoff-cases: $(irsina_ntt_VIEWS) $(irsina_ntt_SDC) $(HANDOFF_CHECKS)/liberty/irsina_ntt.ss_100C_1v60.flat.txt \
+        $(HANDOFF_CHECKS)/sdc/irsina_ntt.func.project.txt
+	@mkdir -p $(HANDOFF_CASES_DIR)/irsina_ntt
+	$(PYTHON) tests/cases/liberty_scaled_arc.py $(irsina_ntt_FOLDER)/irsina_ntt.ss_100C_1v60.lib $(HANDOFF_CASE_LIB)
+	$(call handoff_session,env THREADS=$(HANDOFF_THREADS) HANDOFF_FOLDER=$(irsina_ntt_FOLDER) HANDOFF_REVISION=irsina_ntt \
+	    HANDOFF_CORNER=ss_100C_1v60 LIBERTY_DESIGN=view LIBERTY_VIEW=$(HANDOFF_CASE_LIB) \
+	    LIBERTY_RESULT=$(HANDOFF_CASES_DIR)/irsina_ntt.ss_100C_1v60.view.txt \
+	    $(HANDOFF_STA) scripts/liberty_check.tcl,$(HANDOFF_CASES_DIR)/irsina_ntt.ss_100C_1v60.view.log)
+	$(PYTHON) scripts/liberty_check.py --expect-fail "outside the tolerance" \
+	    $(HANDOFF_CHECKS)/liberty/irsina_ntt.ss_100C_1v60.flat.txt:$(HANDOFF_CASES_DIR)/irsina_ntt.ss_100C_1v60.view.txt \
+	    --report $(HANDOFF_CASES_DIR)/liberty_check.rst
+	$(PYTHON) tests/cases/handoff_sdc_no_derate.py $(irsina_ntt_FOLDER)/irsina_ntt.func.sdc $(HANDOFF_CASE_SDC)
+	$(call handoff_session,env -u CORE_PERIOD THREADS=$(HANDOFF_THREADS) HANDOFF_FOLDER=$(irsina_ntt_FOLDER) \
+	    HANDOFF_REVISION=irsina_ntt HANDOFF_MODE=func HANDOFF_CHECK_SDC=$(HANDOFF_CASE_SDC) \
+	    HANDOFF_CHECK_RESULT=$(HANDOFF_CASES_DIR)/irsina_ntt.func.flat.txt \
+	    $(HANDOFF_STA) scripts/handoff_sdc_check.tcl,$(HANDOFF_CASES_DIR)/irsina_ntt.func.flat.log)
+	$(PYTHON) scripts/handoff_sdc_check.py --expect-fail "slack differs" --project $(HANDOFF_CHECKS)/sdc \
+	    --flat $(HANDOFF_CASES_DIR) --written $(HANDOFF_CASES_DIR) --revision irsina_ntt --mode func \
+	    --report $(HANDOFF_CASES_DIR)/sdc_check.rst

@@ -1,0 +1,60 @@
+# ---------------------------------------------------------------
+# handoff_sdc_check.tcl : slack of one mode from hand-off views
+# ---------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. flow settings_late.tcl]
+
+set folder $::env(HANDOFF_FOLDER)
+set revision $::env(HANDOFF_REVISION)
+set mode $::env(HANDOFF_MODE)
+set sdc $::env(HANDOFF_CHECK_SDC)
+set result $::env(HANDOFF_CHECK_RESULT)
+
+# ---------------------------------------------------------------
+# Netlist, kit Liberty and parasitics
+# ---------------------------------------------------------------
+
+# Corner names as the kit and the hand-off files give them
+set corners [list ss_100C_1v60 $::SLOW_LIB ff_n40C_1v95 $::FAST_LIB tt_025C_1v80 $::TYP_LIB]
+
+define_corners {*}[dict keys $corners]
+dict for {corner library} $corners {
+    read_liberty -corner $corner $library
+    read_liberty -corner $corner $::SRAM_LIB
+}
+read_verilog $folder/$revision.v
+link_design irsina_ntt
+dict for {corner library} $corners {
+    read_spef -corner $corner $folder/$revision.$corner.spef
+}
+
+# ---------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------
+
+# The project's files pick their reference registers only once the tree
+# is marked as built and need propagated clocks. A written file must
+# carry both on its own, so it gets neither here.
+if {[info exists ::env(HANDOFF_CHECK_PROJECT)]} {
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+} else {
+    read_sdc $sdc
+}
+
+# ---------------------------------------------------------------
+# Worst slack a corner, and the constraints as read
+# ---------------------------------------------------------------
+
+set channel [open $result w]
+dict for {corner library} $corners {
+    set scene [sta::find_scene $corner]
+    puts $channel [format "%s %s %s setup %.6f hold %.6f" $revision $mode $corner \
+                       [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
+                       [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+}
+close $channel
+
+write_sdc -no_timestamp -digits 6 [file rootname $result].read.sdc
