@@ -114,15 +114,21 @@ probing:
 	tests/probing/run_probing.sh
 
 # The ECO's comparison with the base's grid, macros and clock root must stop
-# on a database with one macro moved.
+# on a database with a macro moved, a met4 strap shortened or the clock
+# root resized.
+ECO_SPOILS = macro strap root
+
 eco-frozen-cases: $(LAYOUT_DIR)/eco.odb
 	@mkdir -p $(CHECKS_DIR)/cases
-	@if ECO_DB=$(LAYOUT_DIR)/eco.odb ECO_BASE_RECORD=$(LAYOUT_DIR)/eco_base_record.txt \
-	    $(PNR) -exit tests/cases/eco_moved_macro.tcl > $(CHECKS_DIR)/cases/eco_moved_macro.log 2>&1; then \
-	    echo "eco_moved_macro: the comparison passed a moved macro"; exit 1; fi
-	@grep -q 'frozen objects of the base differ' $(CHECKS_DIR)/cases/eco_moved_macro.log || \
-	    { tail -n 20 $(CHECKS_DIR)/cases/eco_moved_macro.log; echo "eco_moved_macro: failed for another reason"; exit 1; }
-	@echo "eco_moved_macro: failed as expected: $$(grep -m1 'base only' $(CHECKS_DIR)/cases/eco_moved_macro.log)"
+	@for spoil in $(ECO_SPOILS); do \
+	    log=$(CHECKS_DIR)/cases/eco_frozen_$$spoil.log; \
+	    if ECO_SPOIL=$$spoil ECO_DB=$(LAYOUT_DIR)/eco.odb ECO_BASE_RECORD=$(LAYOUT_DIR)/eco_base_record.txt \
+	        $(PNR) -exit tests/cases/eco_frozen_spoiled.tcl > $$log 2>&1; then \
+	        echo "eco_frozen_$$spoil: the comparison passed a spoiled database"; exit 1; fi; \
+	    grep -q 'frozen objects of the base differ' $$log || \
+	        { tail -n 20 $$log; echo "eco_frozen_$$spoil: failed for another reason"; exit 1; }; \
+	    echo "eco_frozen_$$spoil: failed as expected: $$(grep -m1 'base only' $$log)"; \
+	done
 
 own-checks: model-check check-floorplan check-floorplan-cases check-shares check-shares-cases \
             check-latency check-latency-cases check-macro-resets check-macro-resets-cases xstate xstate-cases \
