@@ -149,7 +149,7 @@ $(addprefix $(LAYOUT_DIR)/eco.,$(HAND_OFF_VIEWS)) &: $(LAYOUT_DIR)/eco.stamp
 	    if grep -h '^slack routed' $$prefix.slow.log $$prefix.fast.log \
 	        | awk '{ if ($$6 < 0 || $$11 < 0) missed = 1 } END { exit missed }'; then break; fi; \
 	done; \
-	for view in $(HAND_OFF_VIEWS); do cp $$prefix.$$view $(LAYOUT_DIR)/eco.$$view; done
+	for view in $(HAND_OFF_VIEWS) slow.log fast.log typ.log; do cp $$prefix.$$view $(LAYOUT_DIR)/eco.$$view; done
 
 .PHONY: eco_hand_off
 eco_hand_off:
