@@ -6,64 +6,255 @@
 irsina_ntt integration notes
 ==========================================
 
+The tile is one hardened block, ``irsina_ntt``, delivered in two revisions
+of the same netlist, pins and outline: the base at 72 MHz and the ECO
+revision at 75 MHz. Every figure below names the run that made it, and
+the runs are recorded in the repository's ``runs/`` folder. Run 10 is the
+release run: one ``make signoff`` from a clean checkout of commit
+606093d.
+
 1 Views
 =======
 
-The tile is delivered as one hardened block in two revisions, built by
-``make final eco``. Each revision has the views listed below, under
-``build/layout/final.*`` (base, 72 MHz) and ``build/layout/eco.*`` (ECO,
-75 MHz).
+``make handoff`` builds one folder a revision from the routed layouts:
+``build/handoff/irsina_ntt`` (base, 13.889 ns) and
+``build/handoff/irsina_ntt-eco`` (ECO, 13.333 ns). Each folder reads on
+its own, with the kit's cell and SRAM libraries, and holds the files
+below. ``MANIFEST.txt`` lists them with their sums, and the folder's
+``README.rst`` names the commit and the sign-off report they come from.
 
-==============  =============================================================
-View            Contents
-==============  =============================================================
-``.gds``        layout merged with the kit's cell and SRAM layouts
-``.def``        routed database in DEF, with fill
-``.lef``        abstract of the tile
-``.v``          netlist without fill, taps and decap; ``.pg.v`` with supplies
-``.sdc``        constraints of the layout, with the port budgets as timed
-``.*.spef``     parasitics at maximum, minimum and nominal RC
-``.*.lib``      timing views at the slow, fast and typical corners, each
-                written in a session of its own
-``.pins``       pin order as placed: edge, position, pin and layer
-==============  =============================================================
+==============================  ================================================
+File                            Contents
+==============================  ================================================
+``REV.gds``                     layout merged with the kit's cell and SRAM layouts
+``REV.lef``                     abstract: outline, pins, obstructions on li1 to met5
+``REV.v``, ``REV.pg.v``         netlist without and with supplies (fill, taps and
+                                decap only in the second)
+``REV.CORNER.spef``             parasitics at ss_100C_1v60 (maximum RC),
+                                ff_n40C_1v95 (minimum RC) and tt_025C_1v80 (nominal)
+``REV.CORNER.lib``              timing views at the same corners, each written in a
+                                session with that corner alone
+``REV.MODE.sdc``                constraints of func, shift and capture with every
+                                value written out
+``signoff/``                    the sign-off configuration that passed, with the
+                                files it includes
+==============================  ================================================
 
-2 Connections
-=============
+The written constraints were read in a plain timer with the folder's files
+and gave the same worst setup and hold slack as the project's constraints
+in every mode at every corner, on both revisions. The Liberty views were
+compared with flat timing of the same revision for setup and hold at
+load_data[0], rand_data[0] and ring_in_data[0] and for clock-to-output at
+store_data[0] and ring_out_data[0], rising and falling: every figure lies
+within the tolerance of 20 ps, and the largest difference was 8.4 ps
+(run 10). The views' delay arcs are nominal, while their setup and hold
+arcs already hold the tile's 5% derates, so the chip must apply its own
+derates to the delay arcs only.
 
-The supplies VPWR and VGND enter on met5 pins at the west and east ends of
-the met5 straps. The chip grid must join them there. The macros' vccd1 and
-vssd1 are joined to the same nets inside the tile. The tile's own static
-drop is held to the specification's 3% per rail with 5 mW for each macro,
-so the chip grid's drop up to the tile's edge adds to it, and the chip's
-budget must leave room for both.
+The pin order as placed is committed as ``views/irsina_ntt.pins`` (edge,
+position along it in um, layer, pin) and is the same for both revisions.
+The sign-off compares it with the layout of each run.
 
-Load and store sit against the abutted neighbour on the north edge, in its
-pin order, which interleaves the four lanes bit by bit. The load source and
-the message decoder share core_rst_n with the tile, so a core reset ends a
-polynomial transfer on all three sides at once.
+2 Outline and layers
+====================
 
-3 Clocks and resets
-===================
+The outline is fixed for both revisions. Coordinates are in um from the
+tile's origin, the lower-left corner of the die, in orientation N.
 
-core_clk enters on the west edge and ring_clk beside it. Both are
-asynchronous to each other. The resets are asynchronous inputs with the
-minimum lengths of the interface (160 ns each, with the clocks running).
-test_mode and scan_en are static in functional use and tied low.
+==========================  ==========================================
+Item                        Value
+==========================  ==========================================
+Die                         2744.36 x 1833.28 (5.031 mm2)
+Core                        2734.24 x 1822.40, lower-left at (5.06, 5.44)
+Signal and clock routing    met1 to met4
+Power grid                  met1 rails, met4 straps, met5 straps
+Pins                        met2 on the north and south edges,
+                            met3 on the west and east edges
+==========================  ==========================================
 
-4 After power-up and after scan
-===============================
+The met5 straps cross the whole tile from west to east, so met5 is taken
+everywhere over the tile, and chip wiring may cross it only above met5.
+The LEF obstructs li1 to met5 over the whole core, apart from the pins.
 
-The twiddle banks are not initialized by the tile. The boot code must send
+Pins stand on the edges as listed below. The load and store ports face the
+abutted neighbour on the north edge, their four lanes interleaved bit by
+bit.
+
+=======  =====  =====  ================================================
+Edge     Layer  Pins   Signals
+=======  =====  =====  ================================================
+north    met2   454    load, store and randomness ports
+south    met2   32     scan_in and scan_out
+west     met3   15     core_clk, ring_clk, both resets, ring input,
+                       test_mode, scan_en
+east     met3   9      ring output
+=======  =====  =====  ================================================
+
+3 Supplies
+==========
+
+The tile has one supply, VPWR and VGND at 1.8 V. The SRAMs' vccd1 and
+vssd1 are joined to them inside the tile. Both nets have pins on met5 at
+the west and east ends of the met5 straps.
+
+==========  =====  ================  ====================================
+Net         Layer  Pins a side       Centres (y, um)
+==========  =====  ================  ====================================
+VGND        met5   67 west, 67 east  19.04 + 27.2 k, k = 0 to 66
+VPWR        met5   67 west, 67 east  32.64 + 27.2 k, k = 0 to 66
+==========  =====  ================  ====================================
+
+Each strap is 1.6 um wide, and the two nets alternate every 13.6 um. The
+chip grid must join every strap end on both sides, on met5 or from a met6
+or pad layer above where the chip has one. The sign-off fed the grid at
+these pins alone, with 5 mW for each SRAM and the rest from the
+workload's activity, and found a static drop of 0.37% on the base
+and 0.38% on the ECO revision (run 10). The specification allows 3% a
+rail up to the cells, so at least 2.62% of the supply voltage is
+left for the chip's grid up to the tile's edge.
+
+4 Clocks and port budgets
+=========================
+
+core_clk and ring_clk enter on the west edge and are asynchronous to each
+other. Their insertion delay at the registers that face the ports is given
+below, in ns, from the clock tree figures of run 10 in functional mode.
+"In" registers capture from an input, "out" registers launch to an output.
+The two revisions differ by less than 1 ps.
+
+=========  =========  ======  ======  ======  ======
+Clock      Registers  ss min  ss max  ff min  ff max
+=========  =========  ======  ======  ======  ======
+core_clk   in         3.898   4.435   1.441   1.632
+core_clk   out        4.196   4.396   1.563   1.622
+ring_clk   in         1.663   1.668   0.623   0.626
+ring_clk   out        1.663   1.669   0.623   0.627
+=========  =========  ======  ======  ======  ======
+
+The port budgets below are the outside share of each period. They count
+from the tile's mean clock arrival at its registers, so the abutted
+neighbour and the chip's tree must balance their own clocks to the
+insertion delays above. Inputs are taken as driven by a buf_4 and outputs
+as loaded with the capacitance given.
+
+===========================  =============  ========================  ==========
+Ports                        Clock          Outside budget            Load (pF)
+===========================  =============  ========================  ==========
+load_valid, load_data        core_clk       40%: 5.56 ns / 5.33 ns    -
+load_ready                   core_clk       40%                       0.010
+store_ready                  core_clk       40%                       -
+store_valid, store_data      core_clk       40%                       0.010
+rand_valid, rand_data        core_clk       50%: 6.94 ns / 6.67 ns    -
+rand_ready                   core_clk       50%                       0.020
+ring_in_valid, ring_in_data  ring_clk       35% of 40 ns: 14 ns       -
+ring_out_valid,              ring_clk       35%                       0.020
+ring_out_data
+scan_in, scan_out            core_clk       40% of 50 ns in shift     0.010
+===========================  =============  ========================  ==========
+
+The hold budget is 0 ns on every port: an input may change at the tile's
+mean clock arrival and no earlier.
+
+5 Power
+=======
+
+The table gives the power of each revision at tt_025C_1v80 from run 10,
+averaged over the workload that the sign-off takes from the testbench's
+switching activity (212 us of loads, transforms and stores).
+
+==================  ============  ============
+Figure              Base          ECO
+==================  ============  ============
+Total (mW)          122.2         125.4
+SRAMs (mW)          77.8          79.0
+Clock tree (mW)     8.7           9.1
+Leakage (mW)        0.10          0.10
+==================  ============  ============
+
+The SRAM figure is what their typical view gives for the workload's
+accesses, plus 5 mW for each of the ten macros that the specification
+assumes, because the kit gives no complete power figure for them. Their
+timing rests on the same typical-only view with a 10% derate each way.
+Every figure on a path through them is an estimate.
+
+6 Randomness
+============
+
+The randomness port gives 256 bits a beat. A transform group takes one
+beat and uses its bits 191:0 for eight 24-bit masks, and bits 196:192 for
+the start index in a layer's first group. A transform issues 32 groups a
+layer over 7 layers, so it takes 224 beats, at most one a cycle. A STORE
+takes 78 beats, one for each step of the converter, which uses 46 bits of
+each 49-bit lane in bits 195:0. The interface document, section 7, gives
+every bit.
+
+The tile buffers two beats. If rand_valid stays low, a transform stops
+issuing groups, and groups in flight complete; a store stops its pipeline
+and holds every value in flight. No beat is lost, and the result is the
+same as without the stall. The transform time of 283 cycles holds only
+with a beat offered every cycle.
+
+7 Resets and boot
+=================
+
+Each domain has its own reset, asserted asynchronously and released
+through a two-flop synchronizer in its own domain.
+
+===========  ============  ==============================================
+Reset        Min. length   Clocks that must run while it is asserted
+===========  ============  ==============================================
+core_rst_n   160 ns        core_clk and ring_clk
+ring_rst_n   160 ns        ring_clk
+===========  ============  ==============================================
+
+A core reset ends any command and any polynomial transfer, and never
+writes a memory slot. The load source and the message
+decoder share core_rst_n with the tile, so a transfer ends on all three
+sides at once.
+
+The twiddle banks are not initialized by reset. The boot code must send
 LOAD_TWIDDLE with the 256 twiddle words before the first transform, and
 again after any scan session. The words are given in the interface
 document, section 8.
 
-5 Test
+8 Test
 ======
 
-The tile has 16 scan chains from scan_in[k] to scan_out[k], stitched by
-location, each holding share-0, share-1 or public flops only. The chains
-and their lengths are written to ``build/layout/scan_chains.txt``. Outside
-test mode every scan_out is held low. Test mode is entered and left only
-while both resets are asserted.
+Every flop is on one of 16 scan chains, from scan_in[k] to scan_out[k].
+A chain holds share-0 flops only, share-1 flops only or public flops only.
+
+=========  ======  =============
+Class      Chains  Flops a chain
+=========  ======  =============
+share 0    5       480
+share 1    6       496
+public     4       515 or 516
+ring       1       110
+=========  ======  =============
+
+test_mode and scan_en are tied low in functional use. test_mode changes
+only while both resets are asserted. With test_mode = 1 the reset
+synchronizers are bypassed, the clock gates are forced on and the ring
+domain is clocked from core_clk, so the whole tile shifts and captures on
+core_clk. scan_en may change at any time while test_mode = 1 and the
+resets are released: scan_en = 1 shifts, and one core_clk pulse with
+scan_en = 0 captures. Shift and capture are timed at 50 ns. Outside test
+mode every scan_out is held low. Test mode is left from reset, and
+LOAD_TWIDDLE must follow.
+
+9 Open items and estimates
+==========================
+
+The items below stay open in this release.
+
+* NUM_BUTTERFLIES = 2 is not built. The tile exists with four butterflies
+  only.
+* Two mutants of the RTL survive the testbench, because the ports do not
+  show them: a mask bit stuck at 1, and the twiddle capture register
+  loading on every cycle.
+* The first-order probing test is statistical, one probe at a time, on a
+  generic-gate netlist.
+* Timing through the SRAMs and their power (5 mW each) are estimates.
+* The ECO revision's setup slack at ss_100C_1v60 is 0.018 (run 10),
+  which leaves little room for the chip's own clock uncertainty beyond the
+  0.417 ns already allowed.

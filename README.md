@@ -12,41 +12,50 @@ moves it to 75 MHz by a scripted timing ECO on the base's routed database.
 
 ![routed layout](runs/layout.png)
 
-**Status.** Both revisions give SIGNOFF PASS from the machine's sign-off
-command on the layout of commit 0ce8b44 (run 07): the base at 72 MHz with
-29 checks, the ECO at 75 MHz with 30, and the project's own checks pass on
-that layout. `make signoff`, which rebuilds everything and runs all of this
-in one go, has been run in its parts (layout, each sign-off run, own
-checks) and not end to end from a clean checkout. Three items of the
-project's own stay open in `signoff/pending`.
+**Release 1.0.** Both revisions give SIGNOFF PASS from the machine's
+sign-off command in one `make signoff` from a clean checkout of commit
+606093d (run 10): the base at 72 MHz with 30 checks and the ECO at 75 MHz
+with 31, each timing the func, shift and capture modes. The project's own
+checks, the clock tree figures and the hand-off folders of both revisions
+were built and passed in the same run. One step of that run failed: the
+flow-to-sign-off comparison found no ECO timing log under the name it
+expected, so `make signoff` exited with 2. Commit 67eec0c fixes that step,
+and the comparison was made on run 10's build by hand (0 to 17 ps, see
+`runs/run10_release.rst`). Later commits add the README, the documents,
+the run records and the extended ECO bad inputs only. One item of the
+project's own stays open in `signoff/pending`, and the weaknesses listed
+under Open items below stand.
 
 ## Targets and results
 
-The targets are the specification's. The figures are the sign-off
-command's unless the run column names another check; runs are recorded in
-`runs/`.
+The targets are the specification's. Every figure is from run 10 on
+commit 606093d and is the sign-off command's unless the last column
+names one of the project's own checks. Runs are recorded in `runs/`.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Base setup, func, ss_100C_1v60 | 13.889 ns, slack >= 0 | 0.505 ns | run 07, 0ce8b44 |
-| ECO setup, func, ss_100C_1v60 | 13.333 ns, slack >= 0 | 0.123 ns | run 07, 0ce8b44 |
-| Hold, ff_n40C_1v95 (func, shift) | slack >= 0 | 0.148 ns, 0.116 ns (both revisions) | run 07, 0ce8b44 |
-| Shift mode setup | 50 ns | 19.715 ns slack | run 07, 0ce8b44 |
-| ring_clk | 40 ns, asynchronous | met; crossings listed and checked | run 07, 0ce8b44 |
-| Uncertainty, OCV | 3% setup, 50 ps hold, 5% OCV | in the constraints; sdc check passes | run 07, 0ce8b44 |
-| Port budgets | load/store 40%, randomness 50%, ring 35% | sdc and clocks checks pass; port registers within 0.360 ns of the mean | run 07, 0ce8b44 |
-| Transform, start to start | at most 300 cycles | 283 cycles | bench workload, run 07 |
-| Butterfly read-to-writeback | at most 10 cycles | 9 cycles | `make check-latency`, 0ce8b44 |
-| Converter latency | at most 14 cycles | 14 steps | `make check-latency`, 0ce8b44 |
-| Write path to bank pins | one cycle | no register between | `make check-latency`, 0ce8b44 |
-| Outline | rectangle 1.5:1, 45% utilization | 2734.24 x 1822.40 um core, 45.02% at the floorplan | `make check-floorplan`, 0ce8b44 |
-| Pins | wide ports north, lane-interleaved; ring west/east | as placed (`build/layout/final.pins`) | `make check-floorplan`, 0ce8b44 |
-| Signal and supply layers | met1-met4; met4 and met5 | as routed; routing check passes | run 07, 0ce8b44 |
-| Static IR drop | 3% per rail, 5 mW a macro | 0.37% base, 0.38% ECO | run 07, 0ce8b44 |
-| DRC, LVS, antennas | clean | clean | run 07, 0ce8b44 |
-| ECO disturbance | at most 3% of logic instances | 0.17% (11 added, 38 resized, 11 moved), one round | run 07, 0ce8b44 |
-| Size | about 36,000 cells planned | 24,891 synthesized; plan corrected to 25,000 | run 07, 0ce8b44 |
-| Share separation | no cell joins the shares outside DOM products | passes on both netlists | `make check-shares`, 0ce8b44 |
+| Base setup, func, ss_100C_1v60 | 13.889 ns, slack >= 0 | 0.505 ns | sign-off, base |
+| ECO setup, func, ss_100C_1v60 | 13.333 ns, slack >= 0 | 0.018 ns | sign-off, ECO |
+| Hold, ff_n40C_1v95 | slack >= 0 | func 0.148 ns, shift and capture 0.116 ns (both revisions) | sign-off |
+| Shift and capture setup, ss_100C_1v60 | 50 ns | 19.715 ns slack | sign-off |
+| ring_clk | 40 ns, asynchronous | met; crossings listed and checked | sign-off |
+| Uncertainty, OCV | 3% setup, 50 ps hold, 5% OCV | in the constraints; sdc check passes in all three modes | sign-off |
+| Port budgets | load/store 40%, randomness 50%, ring 35% | sdc and clocks checks pass; port registers within 0.360 ns of the mean | sign-off |
+| Transform, start to start | at most 300 cycles | 283 cycles | sign-off bench |
+| Butterfly read-to-writeback | at most 10 cycles | 9 cycles | `make check-latency` |
+| Converter latency | at most 14 cycles | 14 steps | `make check-latency` |
+| Write path to bank pins | one cycle | no register between | `make check-latency` |
+| Outline | rectangle 1.5:1, 45% utilization | die 2744.36 x 1833.28 um (5,031,180 um2, goal 5,031,200), core 45.02% at the floorplan | sign-off, `make check-floorplan` |
+| Pins | wide ports north, lane-interleaved; ring west/east | as placed, committed in `views/irsina_ntt.pins`; rebuilt check passes on both revisions | sign-off |
+| Signal and supply layers | met1-met4; met4 and met5 | as routed; the ECO leaves met5 and via4 unchanged | sign-off |
+| Static IR drop | 3% per rail, 5 mW a macro | 0.37% base, 0.38% ECO | sign-off |
+| DRC, LVS, antennas | clean | clean | sign-off |
+| ECO disturbance | at most 3% of logic instances | 0.09% (10 added, 13 resized, 8 moved), one round | sign-off |
+| Size | 25,000 cells planned, at most 50,000 | 24,891 synthesized | sign-off |
+| Share separation | no cell joins the shares outside DOM products | passes on both netlists | `make check-shares` |
+| Flow-to-sign-off correlation | within about 30 ps | setup 1 ps base, 0 ps ECO | `make correlation` |
+| Clock tree balance | gated and ungated sinks, macro sides within 0.25 ns | -0.046 ns and -0.103 ns at ss | `make clock-tree` |
+| Power, sustained workload | none | 122.2 mW base, 125.4 mW ECO | sign-off |
 
 Timing through the SRAMs rests on their typical-only Liberty view with a
 10% derate, and power and IR drop on the 5 mW assumed for each macro, so
@@ -68,9 +77,10 @@ Everything else:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | rebuilds both revisions to GDS, runs the sign-off command on each, then the own checks |
-| `make own-checks` | share separation, scan shift through every chain, four-state reset, latencies, memory-control resets, probing test, floorplan, capture-mode timing |
-| `make final eco` | the base to GDS and hand-off views, then the ECO revision |
+| `make signoff` | rebuilds both revisions to GDS, runs the sign-off command on each, compares the flow's slack with the sign-off's, runs the own checks and builds the hand-off; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
+| `make own-checks` | share separation, scan shift through every chain, four-state reset, latencies, memory-control resets, probing test, floorplan, the ECO's frozen grid, macros and clock root, clock tree figures, each with its bad inputs |
+| `make handoff` | the hand-off folders `build/handoff/irsina_ntt` and `build/handoff/irsina_ntt-eco` with their Liberty and constraints checks (see `doc/integration.rst`) |
+| `make final eco` | the base to GDS and its views, then the ECO revision |
 | `make bench` / `make bench-events` | the top-level bench in Verilator / in the event-driven simulator |
 
 Build outputs go to `build/` (a link to a cache folder is fine); nothing
@@ -83,7 +93,9 @@ only SIGNOFF PASS counts as signed off. Synthesis, place and route, the
 event-driven simulator and the equivalence checker are the tools named in
 `tools/README.rst`, which also gives their versions and where their options
 live; nothing outside `tools/` names them. Open tools do the rest: Yosys,
-OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Magic and Netgen,
+OpenROAD (pictures and the parasitic extraction, which the router's own
+extractor did not match, see `runs/run09_correlation.rst`), OpenSTA (the
+hand-off checks), Verilator, Icarus Verilog, KLayout, Magic and Netgen,
 with the sky130A kit in `$PDK_ROOT` and Python 3 with NumPy.
 
 ## Repository
@@ -93,11 +105,12 @@ with the sky130A kit in `$PDK_ROOT` and Python 3 with NumPy.
 | `rtl/` | the RTL, one module a file; `rtl/files.f` lists them in order |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model and its checks; it writes `tests/cases/` |
-| `constraints/` | SDC by mode (func, shift) and for the layout flow |
+| `constraints/` | SDC by mode (func, shift, capture) and for the layout flow |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, hand-off and ECO scripts |
 | `tools/` | the tool layer: make include, synthesis and equivalence scripts, hooks |
 | `signoff/` | sign-off configurations of both revisions, the locked limits and `pending` |
-| `scripts/` | the own checks |
+| `views/` | the pin order as placed, generated by `flow/finish.tcl` and compared by the sign-off |
+| `scripts/` | the own checks, the clock tree and correlation reports, the hand-off checks |
 | `tests/` | unit benches, probing test, scan, four-state and latency benches, bad inputs in `tests/cases/` |
 | `doc/` | specification, interface, DOM converter, design review, integration notes |
 | `runs/` | the run table, a record of each run that decided something, report excerpts and pictures |
@@ -114,20 +127,16 @@ reason from a report, a review or a failing test. One change has followed:
 
 ## Open items
 
-`signoff/pending` lists the project's own open items:
-
-- the locked cell count (72,000) states twice the plan's 36,000;
-- the scan capture mode (test_mode = 1, scan_en = 0) has no targets in the
-  specification's limits, so the sign-off cannot judge its constraints;
-  `make capture-timing` times it with the sign-off's slack, electrical and
-  crossings checks, which pass on the run-07 layout, and load-capture-unload
-  is simulated on the routed netlist;
-- `NUM_BUTTERFLIES = 2` is not built; the top level stops elaboration for
-  any value but 4.
+`signoff/pending` lists the one open item of the project's own:
+`NUM_BUTTERFLIES = 2` is not built, and the top level stops elaboration
+for any value but 4.
 
 Two mutants survive the bench, because they change nothing that the ports
 show: a mask bit stuck at 1 (the recombined values stay right) and the
 twiddle capture register loading on every cycle (only power, and share
 data in a public register between beats). The sign-off's mutant bars pass
 with them. The first-order probing test is statistical, one probe at a
-time, on a generic-gate netlist.
+time, on a generic-gate netlist. The ECO revision's setup slack of
+0.018 ns is thin: its repair stops at the first result that meets
+zero. The Liberty views' delay arcs are nominal while their setup and
+hold arcs hold the tile's 5% derates (see `doc/integration.rst`).
