@@ -348,6 +348,19 @@ Scan shift                     every chain shifts at its listed length;
 Floorplan and scan targets     utilization, aspect ratio, macro order and
                                orientation, channels, pin edges and order,
                                chain classes, routing layers
+ECO frozen base                every ECO round keeps the base's met4 straps,
+                               macro places and orientations and clock root
+                               (checked by the ECO stage itself)
+Clock tree figures             a report: insertion delay by sink group and
+                               the largest skews, gated and ungated flops
+                               and the two macro sides compared with the
+                               tree's skew bound of 0.25 ns
 =============================  ==============================================
+
+``make signoff`` also compares the flow's final slack with the sign-off's
+(``make correlation``) and builds the hand-off folders, whose written
+constraints must give the project's worst slack within 1 ps and whose
+Liberty views must lie within 20 ps of flat timing at the ports
+(``make handoff``).
 
 The tile is one flat level, so there is no hierarchy to time flat.

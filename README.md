@@ -138,5 +138,9 @@ data in a public register between beats). The sign-off's mutant bars pass
 with them. The first-order probing test is statistical, one probe at a
 time, on a generic-gate netlist. The ECO revision's setup slack of
 0.018 ns is thin: its repair stops at the first result that meets
-zero. The Liberty views' delay arcs are nominal while their setup and
-hold arcs hold the tile's 5% derates (see `doc/integration.rst`).
+zero. The clock tree's flops spread over 0.55 ns at ss_100C_1v60 (the
+sign-off's clock skew is 0.558 ns), more than the tree builder's 0.25 ns
+target, and the ECO's worst path loses about 0.49 ns to that spread; it
+was measured and not reduced (`runs/run10_release.rst`, section 4). The
+Liberty views' delay arcs are nominal while their setup and hold arcs
+hold the tile's 5% derates (see `doc/integration.rst`).
