@@ -9,9 +9,9 @@ irsina_ntt integration notes
 The tile is one hardened block, ``irsina_ntt``, delivered in two revisions
 of the same netlist, pins and outline: the base at 72 MHz and the ECO
 revision at 75 MHz. Every figure below names the run that made it, and
-the runs are recorded in the repository's ``runs/`` folder. Run 10 is the
+the runs are recorded in the repository's ``runs/`` folder. Run 11 is the
 release run: one ``make signoff`` from a clean checkout of commit
-606093d.
+67eec0c.
 
 1 Views
 =======
@@ -47,7 +47,7 @@ compared with flat timing of the same revision for setup and hold at
 load_data[0], rand_data[0] and ring_in_data[0] and for clock-to-output at
 store_data[0] and ring_out_data[0], rising and falling: every figure lies
 within the tolerance of 20 ps, and the largest difference was 8.4 ps
-(run 10). The views' delay arcs are nominal, while their setup and hold
+(run 11). The views' delay arcs are nominal, while their setup and hold
 arcs already hold the tile's 5% derates, so the chip must apply its own
 derates to the delay arcs only.
 
@@ -109,7 +109,7 @@ chip grid must join every strap end on both sides, on met5 or from a met6
 or pad layer above where the chip has one. The sign-off fed the grid at
 these pins alone, with 5 mW for each SRAM and the rest from the
 workload's activity, and found a static drop of 0.37% on the base
-and 0.38% on the ECO revision (run 10). The specification allows 3% a
+and 0.38% on the ECO revision (run 11). The specification allows 3% a
 rail up to the cells, so at least 2.62% of the supply voltage is
 left for the chip's grid up to the tile's edge.
 
@@ -118,7 +118,7 @@ left for the chip's grid up to the tile's edge.
 
 core_clk and ring_clk enter on the west edge and are asynchronous to each
 other. Their insertion delay at the registers that face the ports is given
-below, in ns, from the clock tree figures of run 10 in functional mode.
+below, in ns, from the clock tree figures of run 11 in functional mode.
 "In" registers capture from an input, "out" registers launch to an output.
 The two revisions differ by less than 1 ps.
 
@@ -158,7 +158,7 @@ mean clock arrival and no earlier.
 5 Power
 =======
 
-The table gives the power of each revision at tt_025C_1v80 from run 10,
+The table gives the power of each revision at tt_025C_1v80 from run 11,
 averaged over the workload that the sign-off takes from the testbench's
 switching activity (212 us of loads, transforms and stores).
 
@@ -255,6 +255,6 @@ The items below stay open in this release.
 * The first-order probing test is statistical, one probe at a time, on a
   generic-gate netlist.
 * Timing through the SRAMs and their power (5 mW each) are estimates.
-* The ECO revision's setup slack at ss_100C_1v60 is 0.018 (run 10),
+* The ECO revision's setup slack at ss_100C_1v60 is 0.018 (run 11),
   which leaves little room for the chip's own clock uncertainty beyond the
   0.417 ns already allowed.

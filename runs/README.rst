@@ -39,13 +39,15 @@ Run  Stage reached                    Period (ns)   WNS         TNS        Hold 
 09   sign-off timing, ECO             13.333        0.018       0.000      0.116      -         -      -            7ce9814
 10   whole sign-off, base: PASS       13.889        0.505       0.000      0.116      0         0      408,604      606093d
 10   whole sign-off, ECO: PASS        13.333        0.018       0.000      0.116      0         0      408,682      606093d
+11   whole sign-off, base: PASS       13.889        0.505       0.000      0.116      0         0      408,604      67eec0c
+11   whole sign-off, ECO: PASS        13.333        0.018       0.000      0.116      0         0      408,682      67eec0c
 ===  ===============================  ============  ==========  =========  =========  ========  =====  ===========  ========
 
 Records: run01_first_placement.rst, run02_first_route.rst,
 run03_first_signoff.rst, run04_eco_near_miss.rst, run05_strap_pins.rst,
 run06_shift_hold.rst, run07_signoff.rst, run08_capture.rst,
-run09_correlation.rst, run10_release.rst. The own checks' output of the
-release run is in excerpts/own_checks_run10.txt, and the clock tree
-figures in clock_tree.rst.
+run09_correlation.rst, run10_release.rst, run11_release.rst. The own
+checks' output of the release run is in excerpts/own_checks_run11.txt,
+and the clock tree figures in clock_tree.rst.
 The sign-off command's own figures of the last runs are in signoff.csv,
 which it writes with --record.

@@ -14,22 +14,21 @@ moves it to 75 MHz by a scripted timing ECO on the base's routed database.
 
 **Release 1.0.** Both revisions give SIGNOFF PASS from the machine's
 sign-off command in one `make signoff` from a clean checkout of commit
-606093d (run 10): the base at 72 MHz with 30 checks and the ECO at 75 MHz
+67eec0c (run 11): the base at 72 MHz with 30 checks and the ECO at 75 MHz
 with 31, each timing the func, shift and capture modes. The project's own
-checks, the clock tree figures and the hand-off folders of both revisions
-were built and passed in the same run. One step of that run failed: the
-flow-to-sign-off comparison found no ECO timing log under the name it
-expected, so `make signoff` exited with 2. Commit 67eec0c fixes that step,
-and the comparison was made on run 10's build by hand (0 to 17 ps, see
-`runs/run10_release.rst`). Later commits add the README, the documents,
-the run records and the extended ECO bad inputs only. One item of the
-project's own stays open in `signoff/pending`, and the weaknesses listed
-under Open items below stand.
+checks, the clock tree figures, the flow-to-sign-off correlation and the
+hand-off folders of both revisions were built and passed in the same run,
+and `make signoff` exited with 0. Run 10, on commit 606093d, had passed
+every check with the same figures but failed its correlation step on a
+log name, which 67eec0c fixes. Later commits add the README, the
+documents and the run records only. One item of the project's own stays
+open in `signoff/pending`, and the weaknesses listed under Open items
+below stand.
 
 ## Targets and results
 
-The targets are the specification's. Every figure is from run 10 on
-commit 606093d and is the sign-off command's unless the last column
+The targets are the specification's. Every figure is from run 11 on
+commit 67eec0c and is the sign-off command's unless the last column
 names one of the project's own checks. Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Source |
@@ -141,6 +140,7 @@ time, on a generic-gate netlist. The ECO revision's setup slack of
 zero. The clock tree's flops spread over 0.55 ns at ss_100C_1v60 (the
 sign-off's clock skew is 0.558 ns), more than the tree builder's 0.25 ns
 target, and the ECO's worst path loses about 0.49 ns to that spread; it
-was measured and not reduced (`runs/run10_release.rst`, section 4). The
+was measured and not reduced (`runs/run10_release.rst`, section 4, which
+run 11 repeats). The
 Liberty views' delay arcs are nominal while their setup and hold arcs
 hold the tile's 5% derates (see `doc/integration.rst`).
