@@ -40,6 +40,10 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */$sram_cell]
 # this design-wide limit instead, half the standard cells' own 1.5 ns.
 set_max_transition 0.75 [current_design]
 
+# Clock edges are held to a third of the data limit everywhere in the tree
+# (the specification's clock distribution section).
+set_max_transition -clock_path 0.25 [all_clocks]
+
 # ---------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------

@@ -299,8 +299,69 @@ core_clk tree starts at its west-edge pin and balances the macros' clock
 pins with the flops. The ring_clk tree serves the ring node beside the west
 edge.
 
-9 Scan
-======
+9 Clock distribution
+====================
+
+core_clk enters at its west-edge pin, level with the middle band, and
+reaches 7,437 flops, the 20 SRAM clock pins (clk0 of each macro faces the
+north or south band, clk1 the middle band), five clock gates (one for
+each butterfly and one for the converter, 5,059 flops behind them) and, through
+the test clock mux, the 110 flops of the ring domain in test mode. Most
+flops sit in the middle band (butterflies, address unit, read port,
+controller) and in the north band (converter, randomness and store
+buffers), so the distribution is built from the floorplan as listed below.
+
+=================  ==========================================================
+Level              Cells and places
+=================  ==========================================================
+Root               one clkbuf_16 at the west pin, driving the trunk and the
+                   test clock mux
+Trunk              clkbuf_16 stages along the middle band's centre line to a
+                   hub at the core's centre, about 685 um apart
+Branches           from the hub: the middle band at the hub, the north and
+                   south bands through the channel east of twiddle bank A,
+                   with one clkbuf_16 in the channel and one at the band
+Gates              each clock gate beside its region's branch point, on the
+                   same net as the region's root, so that its enable check
+                   sees the branch's latency and not a leaf's
+Leaf trees         built by the tree builder under each region root, each
+                   gate and the test clock mux, then balanced to the latest
+                   region's mean by delay cells at the branch points
+=================  ==========================================================
+
+The insertion delay at ss_100C_1v60 is estimated from the stage delays of
+the release 1.0 tree, measured with extracted parasitics: 0.48 ns from the
+pin through the root buffer, 0.42 ns for a clkbuf_16 stage with 700 um of
+met3 or met4 wire, and 0.33 ns for a leaf level. The path to the north band
+is the longest.
+
+==================================  ===========  =============
+Part of the path to a north sink    Stages       ns
+==================================  ===========  =============
+Pin and root buffer                 1            0.48
+Trunk, 1,370 um to the hub          2            0.84
+Branch, 750 um to the channel and   2            0.82
+490 um to the band
+Leaf tree, up to 1,350 um along     3 or 4       1.00 to 1.33
+the band
+Estimate                                         3.1 to 3.5
+==================================  ===========  =============
+
+The insertion delay must stay at or below 3.6 ns at ss_100C_1v60 in func,
+and the earliest and latest core_clk arrivals over all flop clock pins,
+gated and ungated, and the 20 SRAM clock pins must lie within 0.25 ns,
+the tree's skew bound.
+
+Every pin of the clock network is held to a transition of 0.25 ns by
+``set_max_transition -clock_path`` in each mode's constraints, and the tree
+builder aims the leaves at 0.15 ns. The limit is a third of the data
+paths' 0.75 ns. It lets a clkbuf_16 drive about 700 um of trunk at
+ss_100C_1v60, where a limit of 0.15 ns would allow about 400 um and add
+two stages (0.8 ns) to the longest path, and with them 0.08 ns of
+on-chip-variation pessimism at a 5% derate on each side.
+
+10 Scan
+=======
 
 Every flop is a scan flop on one of 16 chains, stitched by location after a
 first global placement. A chain holds share-0 flops only, share-1 flops
@@ -319,7 +380,7 @@ public     4       515 or 516
 ring       1       110
 =========  ======  =============
 
-10 Checks outside the sign-off
+11 Checks outside the sign-off
 ==============================
 
 The sign-off command judges function, logic, timing, layout and the decks.
