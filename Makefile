@@ -132,7 +132,8 @@ eco-frozen-cases: $(LAYOUT_DIR)/eco.odb
 
 own-checks: model-check check-floorplan check-floorplan-cases check-shares check-shares-cases \
             check-latency check-latency-cases check-macro-resets check-macro-resets-cases xstate xstate-cases \
-            scan-shift scan-shift-cases probing eco-frozen-cases clock-tree clock-tree-cases
+            scan-shift scan-shift-cases probing eco-frozen-cases clock-tree clock-tree-cases \
+            clock-slew clock-slew-cases
 	@echo "own checks: all passed"
 
 # ---------------------------------------------------------------

@@ -232,6 +232,58 @@ if {[llength $unclocked]} {
     fail "[llength $unclocked] register clock pins reached by no clock, first [lindex $unclocked 0]"
 }
 
+# ---------------------------------------------------------------
+# Clock network cells
+# ---------------------------------------------------------------
+
+# Whether a pin carries the clock, by the tags of its rising paths
+proc carries_clock {pin clock} {
+    set carries 0
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ \S+ \S+ (\S+) [v^] \(clock prop\)} [$path tag] -> name] && $name eq $clock} {
+            set carries 1
+            break
+        }
+    }
+    $paths finish
+    return $carries
+}
+
+# The cells whose output carries the clock, found from the clock's source
+# towards the sinks. Cells that the constraints block, such as the test
+# clock mux in func mode, are left out of the clock that they block.
+set sink_cells [dict create]
+foreach pin [concat $flops $macros] {
+    dict set sink_cells [$pin instance] 1
+}
+set network [dict create]
+foreach clock $clocks {
+    set found [dict create]
+    set nets {}
+    foreach source [get_property [get_clocks $clock] sources] {
+        lappend nets {*}[get_nets -quiet -of_objects $source]
+    }
+    while {[llength $nets]} {
+        set net  [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [$load instance]
+            if {[dict exists $found $cell] || [dict exists $sink_cells $cell]} {
+                continue
+            }
+            foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+                if {[carries_clock $output $clock]} {
+                    dict set found $cell [get_property $cell ref_name]
+                    lappend nets {*}[get_nets -quiet -of_objects $output]
+                }
+            }
+        }
+    }
+    dict set network $clock $found
+}
+
 foreach mux $muxes {
     unset_disable_timing -from S -to X $mux
 }
@@ -282,7 +334,7 @@ foreach clock $clocks {
             continue
         }
         set values [dict get $arrivals $pin $clock]
-        set entry [list [dict get $values latency] [dict get $values levels]]
+        set entry [list [dict get $values latency] [dict get $values levels] [get_full_name $pin]]
         dict lappend members [expr {[dict get $values gated] ? "gated" : "ungated"}] $entry
         if {[dict exists $port_in $pin]} {
             dict lappend members port_in $entry
@@ -296,7 +348,7 @@ foreach clock $clocks {
             continue
         }
         set values [dict get $arrivals $pin $clock]
-        set entry [list [dict get $values latency] [dict get $values levels]]
+        set entry [list [dict get $values latency] [dict get $values levels] [get_full_name $pin]]
         dict lappend members sram $entry
         set place unplaced
         if {[dict exists $side $pin]} {
@@ -324,7 +376,46 @@ foreach clock $clocks {
                     [ns [lindex $latencies 0]] [ns $mean] [ns [lindex $latencies end]]]
         record [format "levels %s %s %d %.1f %d" $clock $name [lindex $levels 0] \
                     [expr {double([tcl::mathop::+ {*}$levels]) / [llength $levels]}] [lindex $levels end]]
+        set ordered [lsort -real -index 0 $entries]
+        lassign [lindex $ordered 0] earliest - earliest_pin
+        lassign [lindex $ordered end] latest - latest_pin
+        record [format "extremes %s %s earliest %s %.4f latest %s %.4f" $clock $name \
+                    $earliest_pin [ns $earliest] $latest_pin [ns $latest]]
     }
+
+    # Span over every flop and SRAM clock pin, against the skew bound and
+    # the planned insertion delay
+    set sinks [concat [dict get $members ungated] [dict get $members gated] [dict get $members sram]]
+    set sinks [lsort -real -index 0 $sinks]
+    if {![llength $sinks]} {
+        fail "$clock reaches no sinks"
+        continue
+    }
+    lassign [lindex $sinks 0] earliest - earliest_pin
+    lassign [lindex $sinks end] latest - latest_pin
+    set spread  [ns [expr {$latest - $earliest}]]
+    set largest [ns $latest]
+    set spread_verdict  [expr {$spread <= $::CLOCK_MAX_SKEW ? "within" : "OVER"}]
+    set largest_verdict [expr {$largest <= $::CLOCK_INSERTION_ESTIMATE ? "within" : "OVER"}]
+    record [format "span %s sinks %d earliest %s %.4f latest %s %.4f %s %s" $clock [llength $sinks] \
+                $earliest_pin [ns $earliest] $latest_pin $largest \
+                [format "spread %.4f %s bound %.3f" $spread $spread_verdict $::CLOCK_MAX_SKEW] \
+                [format "largest %.4f %s estimate %.3f" $largest $largest_verdict $::CLOCK_INSERTION_ESTIMATE]]
+
+    # Network size by kind of cell
+    set kinds [dict create buffers 0 delays 0 gates 0 muxes 0 other 0]
+    dict for {cell master} [dict get $network $clock] {
+        switch -glob -- $master {
+            *__clkdlybuf*            {dict incr kinds delays}
+            *dlclkp*                 {dict incr kinds gates}
+            *__mux2*                 {dict incr kinds muxes}
+            *__clkbuf_* - *__clkinv* {dict incr kinds buffers}
+            default                  {dict incr kinds other}
+        }
+    }
+    set depth [tcl::mathfunc::max {*}[lmap entry $sinks {lindex $entry 1}]]
+    record [format "network %s cells %d buffers %d delays %d gates %d muxes %d other %d levels %d" $clock \
+                [dict size [dict get $network $clock]] {*}[dict values $kinds] $depth]
 }
 
 # ---------------------------------------------------------------
