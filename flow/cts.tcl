@@ -14,9 +14,6 @@ set_routing_layers -signal $::SIGNAL_LAYERS -clock $::CLOCK_LAYERS
 # Clock trees
 # ---------------------------------------------------------------
 
-# core_clk enters at the west pin and reaches the flops, the SRAM clock
-# pins, the butterfly and converter clock gates and, through the test clock
-# mux, the ring domain. ring_clk reaches the ring domain through that mux.
 # A tool's own tree options (slew and skew bounds) come from its hook file,
 # named by PNR_HOOKS.
 set ::CTS_OPTIONS {}
@@ -24,9 +21,7 @@ if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
     source $::env(PNR_HOOKS)
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-clock_tree_synthesis -buf_list $::CLOCK_BUFFERS \
-                     -root_buf $::CLOCK_ROOT \
-                     {*}$::CTS_OPTIONS
+source [file join [file dirname [info script]] clock_structure.tcl]
 
 # The tree builder can leave a clock of ten registers or fewer hanging on
 # its port, mux or gate. Such a net gets one buffer, so every register is
@@ -54,22 +49,6 @@ set ::clock_tree_built 1
 read_constraints $::FLOW_SDC
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# The tree builder balances the SRAM clock pins coarsely and leaves some
-# early. Each pin that leads the flops' mean by more than the allowance at
-# the slow corner gets a clock buffer of its own, which delays it.
-set delayed 0
-foreach {pin offset} [macro_clock_offsets core_clk slow] {
-    if {$offset < -$::SRAM_CLOCK_LEAD} {
-        puts [format "SRAM clock pin %s leads by %.3f ns: delayed" [get_full_name $pin] [expr {-$offset}]]
-        insert_buffer -load_pins [list $pin] -buffer_cell $::SRAM_CLOCK_DELAY \
-                      -buffer_name sram_clock_delay -net_name sram_clock_delay
-        incr delayed
-    }
-}
-if {$delayed} {
-    estimate_parasitics -placement
-}
 
 # A tree that still clocks the SRAMs far from the flops that they exchange
 # data with stops the stage here.

@@ -9,16 +9,35 @@
 # Clock tree
 # ---------------------------------------------------------------
 
-setting CLOCK_BUFFERS    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+setting CLOCK_BUFFERS    {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 setting CLOCK_ROOT       sky130_fd_sc_hd__clkbuf_16
 setting CLOCK_LEAF       sky130_fd_sc_hd__clkbuf_4
 setting CLOCK_MAX_SLEW   0.15
 setting CLOCK_MAX_SKEW   0.25
+
+# Largest insertion delay that the distribution was planned for, in ns at
+# ss_100C_1v60 (the specification's clock distribution section)
+setting CLOCK_INSERTION_ESTIMATE 3.6
 setting CLOCK_PIN_SLEW   0.15
 
-# SRAM clock pins that lead the flops by more than this get a delay
-setting SRAM_CLOCK_LEAD  0.12
-setting SRAM_CLOCK_DELAY sky130_fd_sc_hd__clkbuf_2
+# Distribution of core_clk: the port, the cells that the structure finds
+# on its net, the inverter of the trunk and branches and the buffer at the
+# root of each band's leaf tree
+setting CLOCK_PORT           core_clk
+setting CLOCK_GATE_CELLS     sky130_fd_sc_hd__*dlclkp*
+setting CLOCK_MUX_CELLS      sky130_fd_sc_hd__mux2*
+setting CLOCK_TRUNK_CELL     sky130_fd_sc_hd__clkinv_16
+setting CLOCK_LEAF_ROOT_CELL sky130_fd_sc_hd__clkbuf_16
+setting CLOCK_LEAF_OPTIONS {}
+
+# Leaf trees are balanced by delay cells at their roots, a cell a pass,
+# each the longest that the tree's lead allows within the step. The
+# delays (ns at the slow corner) are first guesses, then measured.
+setting CLOCK_BALANCE_PASSES 8
+setting CLOCK_BALANCE_STEP   0.04
+setting CLOCK_DELAY_CELLS    {sky130_fd_sc_hd__clkdlybuf4s50_1 0.95 sky130_fd_sc_hd__clkdlybuf4s25_1 0.60
+                              sky130_fd_sc_hd__clkbuf_1 0.25 sky130_fd_sc_hd__clkbuf_2 0.20
+                              sky130_fd_sc_hd__clkbuf_16 0.15}
 
 # The stage stops if an SRAM clock pin lies further than this from the
 # flops' mean arrival, the bound that sign-off keeps for registers beside
