@@ -55,6 +55,14 @@ S4    scan_en may change only in reset, so    medium    scan_en free while test_
       no capture is possible                            the resets are released; a capture      simulation (make scan-shift); the
                                                         mode in the constraints                 capture mode is timed and judged in
                                                                                                 both sign-off runs with func and shift
-S5    The core-reset flag reaches ring        medium    Flag caught, then passed through two    Sign-off crossings check of the reset
-      logic without a synchronizer                      plain ring flops                        schemes; controller unit bench
+S5    The core-reset flag reaches ring        medium    Flag passed through a two-flop reset    Sign-off crossings check of the reset
+      logic without a synchronizer                      synchronizer and two plain ring flops   schemes; controller unit bench; top
+                                                                                                bench core_reset run, exact ring edges
+M1    The twiddle data register loads in      low       No change. The register drives only     Cannot be seen at the ports, so no bench run
+      every cycle, not only with load_ready             the twiddle banks' write data, which a  covers it. Bank contents and all outputs are
+      in LOAD_TWIDDLE (a mutant of the                  bank takes only in the cycle after a    the same, and only the register's value
+      sign-off's mutant check)                          transfer, and the register took that    between writes differs. During a LOAD it would
+                                                        beat at the transfer in both versions   hold load_data[31:0], both shares of lane 0,
+                                                                                                so the enable is kept for masking (irsina_ntt
+                                                                                                interface, section 4.2)
 ====  ======================================  ========  ======================================  ==============================================

@@ -90,8 +90,8 @@ ring_rst_n   160 ns        ring_clk
 
 The minimum core reset is four ring periods. It covers the four core_clk
 edges that the synchronous reset of the memory control needs (section 2.1), the ring-domain
-abort flag (section 4.3), which needs three ring_clk edges to reach the ring
-logic, and the fall of a pending ring request as seen by the core. The
+abort flag (section 4.3), which reaches the ring logic at the second
+ring_clk edge, and the fall of a pending ring request as seen by the core. The
 minimum ring reset is four ring periods, for the reset synchronizer and the
 two-stage ring forwarding path.
 
@@ -286,13 +286,21 @@ acknowledges with the tag echoed, and the ring node takes an acknowledge
 only when the echoed tag equals its own. After its reset the core accepts a
 request only once it has seen the request low.
 
-A core reset sets a flag in the ring domain. The flag is caught by a flop
-that core_rst_n sets asynchronously and is then passed through two plain
-ring_clk flops before any ring logic reads it, so every ring register sees
-one consistent value. While the flag is set the ring node drops its request,
-refuses commands with result 0x03, and sets the sticky flag aborted if the
-core held a command or a command was crossing. The flag falls three ring
-edges after core_rst_n rises.
+A core reset sets a flag in the ring domain. The flag passes four ring_clk
+flops before any ring logic reads it. The first two form a reset
+synchronizer that core_rst_n clears asynchronously, and the other two are
+plain flops, so every ring register sees one consistent value. While the
+flag is set the ring node drops its request, refuses commands with result
+0x03, and sets the sticky flag aborted if the core held a command or a
+command was crossing.
+
+The flag is seen by the ring logic from the second ring edge after
+core_rst_n falls until the fourth ring edge after core_rst_n rises, where
+it clears. A command whose byte 3 is sampled at any edge from the second
+after the fall to the third after the rise is therefore refused with 0x03,
+and one sampled at the fourth edge after the rise is decided by the queue
+and the crossing alone. An edge that meets a change of core_rst_n may count
+on either side of it.
 
 5 Load port
 ===========

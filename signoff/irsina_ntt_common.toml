@@ -50,7 +50,7 @@ reason = "ring reset, asserted asynchronously and released through the ring's re
 scheme = "reset"
 modes  = ["func"]
 from   = ["core_rst_n"]
-reason = "core reset into the core's reset synchronizer, and into the ring-domain abort flag, whose catch flop is followed by two plain ring flops"
+reason = "core reset into the core's reset synchronizer, and into the ring-domain abort flag, whose two-flop reset synchronizer is followed by two plain ring flops"
 
 # ---------------------------------------------------------------
 # Timing

@@ -29,6 +29,7 @@ module irsina_ntt_tb;
   localparam int  SHARES_PLAIN    = 0;
   localparam int  SHARES_HIGH     = 1;
   localparam int  SHARES_SWEEP    = 2;
+  localparam int  SHARES_SEVEN    = 3;
   localparam int  TRANSFORM_BEATS = 224;
   localparam int  BUFFER_MAX      = 8;
   localparam int  BOUND_CYCLES    = 300;
@@ -286,23 +287,44 @@ module irsina_ntt_tb;
   int           rand_owed    = 0;
   longint       exact_checks = 0;
 
+  // Beats of a transform whose slot shares are known, gathered for the share model
+  logic [255:0] share_beats [$];
+  bit           share_open      = 1'b0;
+  int           share_slot      = 0;
+  int           share_op        = 0;
+  int           share_transforms = 0;
+
+  function automatic void share_beat(logic [255:0] beat);
+    share_beats.push_back(beat);
+    if (share_beats.size() == TRANSFORM_BEATS) begin
+      share_open = 1'b0;
+      transform_shares(share_slot, share_op);
+    end
+  endfunction
+
   // The model may close a transform up to two beats before the tile has taken them; those beats are owed.
   function automatic void rand_consume(int beats);
     for (int i = 0; i < beats; i++) begin
-      if (rand_taken.size() > 0)
+      if (rand_taken.size() > 0) begin
+        if (share_open)
+          share_beat(rand_taken[0]);
         void'(rand_taken.pop_front());
-      else
+      end else begin
         rand_owed++;
+      end
     end
   endfunction
 
   function automatic void rand_record(logic [255:0] beat);
     if (!rand_exact)
       return;
-    if (rand_owed > 0)
+    if (rand_owed > 0) begin
       rand_owed--;
-    else
+      if (share_open)
+        share_beat(beat);
+    end else begin
       rand_taken.push_back(beat);
+    end
   endfunction
 
   // DOM converter lane: carry chains of x0 + x1 and x0 + x1 + 767, then the select of the reduced sum
@@ -379,6 +401,123 @@ module irsina_ntt_tb;
       beat[24 * k +: 24] = convert_lane(slot_share[slot][i][0], slot_share[slot][i][1], fresh);
     end
     return beat;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Shares after a transform
+  // ---------------------------------------------------------------
+  function automatic int half_mod(int x);
+    return x % 2 == 0 ? x / 2 : (x + Q) / 2;
+  endfunction
+
+  function automatic int mask_value(logic [23:0] bits);
+    return int'({8'd0, bits}) % Q;
+  endfunction
+
+  // Each share runs the butterflies on its own. Output k of a group is refreshed with mask k, added to
+  // share 0 and subtracted from share 1, and the layer's first beat sets the start group.
+  function automatic void transform_shares(int slot, int op);
+    int           share [2][256];
+    int           partner;
+    int           neighbour;
+    int           start;
+    int           group;
+    int           base;
+    int           position;
+    int           word_a;
+    int           word_b;
+    int           address;
+    int           twiddle;
+    int           butterfly;
+    int           mask_first;
+    int           mask_second;
+    int           coef_a;
+    int           coef_b;
+    int           a;
+    int           b;
+    int           product;
+    int           first;
+    int           second;
+    int           want;
+    int           wrong;
+    logic [255:0] beat;
+
+    for (int i = 0; i < 256; i++)
+      for (int s = 0; s < 2; s++)
+        share[s][i] = int'(slot_share[slot][i][s]);
+
+    // One loop over the beats, so that the compiled bench stays small
+    for (int index = 0; index < share_beats.size(); index++) begin
+      beat = share_beats[index];
+      if (index % 32 == 0) begin
+        partner = op == OP_INTT ? index / 32 : 6 - index / 32;
+        neighbour = partner == 6 ? 5 : partner + 1;
+        start = int'(beat[196:192]);
+      end
+      group = (start + index) % 32;
+
+      // Group bits fill the word bits other than m and n, from the bottom
+      base = 0;
+      position = 0;
+      for (int w = 0; w < 7; w++) begin
+        if (w != partner && w != neighbour) begin
+          base |= ((group >> position) & 1) << w;
+          position++;
+        end
+      end
+
+      for (int pair = 0; pair < 2; pair++) begin
+        word_a = base | (pair << neighbour);
+        word_b = word_a | (1 << partner);
+        if (op == OP_INTT)
+          address = 128 + (128 >> partner) - 1 - (word_a >> (partner + 1));
+        else
+          address = (64 >> partner) + (word_a >> (partner + 1));
+        twiddle = int'(twiddle_data[address][11:0]);
+        for (int half = 0; half < 2; half++) begin
+          butterfly = 2 * pair + half;
+          mask_first = mask_value(beat[48 * butterfly +: 24]);
+          mask_second = mask_value(beat[48 * butterfly + 24 +: 24]);
+          coef_a = 2 * word_a + half;
+          coef_b = 2 * word_b + half;
+          for (int s = 0; s < 2; s++) begin
+            a = share[s][coef_a];
+            b = share[s][coef_b];
+            if (op == OP_INTT) begin
+              first = half_mod((a + b) % Q);
+              second = twiddle * ((b - a + Q) % Q) % Q;
+            end else begin
+              product = twiddle * b % Q;
+              first = (a + product) % Q;
+              second = (a - product + Q) % Q;
+            end
+            if (s == 0) begin
+              first = (first + mask_first) % Q;
+              second = (second + mask_second) % Q;
+            end else begin
+              first = (first - mask_first + Q) % Q;
+              second = (second - mask_second + Q) % Q;
+            end
+            share[s][coef_a] = first;
+            share[s][coef_b] = second;
+          end
+        end
+      end
+    end
+
+    // The model must agree with the reference vectors wherever they give the result
+    wrong = 0;
+    for (int i = 0; i < 256; i++) begin
+      for (int s = 0; s < 2; s++)
+        slot_share[slot][i][s] = 12'(share[s][i]);
+      want = expected_coefficient(slot, i);
+      if (want >= 0 && (share[0][i] + share[1][i]) % Q != want)
+        wrong++;
+    end
+    check(wrong == 0, $sformatf("share model of op %0d on slot %0d disagrees with the reference vector in %0d coefficients",
+                                op, slot, wrong));
+    slot_exact[slot] = 1'b1;
+    share_transforms++;
   endfunction
 
   // ---------------------------------------------------------------
@@ -462,11 +601,17 @@ module irsina_ntt_tb;
 
   function automatic void transform_finished();
     command_t head;
+    bit       known;
     head = pending[0];
     last_span = core_cycle - head_beat_cycle[0];
     last_span_late = core_cycle - head_beat_cycle[2];
     last_stalled = head_stalled;
+    known = slot_exact[head.slot] && rand_exact && twiddle_loaded;
     apply_transform(head.op, head.slot);
+    share_beats.delete();
+    share_open = known;
+    share_slot = head.slot;
+    share_op = head.op;
     rand_consume(TRANSFORM_BEATS);
     transforms_finished++;
     transform_since_reset = 1'b1;
@@ -530,6 +675,11 @@ module irsina_ntt_tb;
       x1 = (x - x0 + Q) % Q;
       s0 = x0 + Q;
       s1 = x1 <= 766 ? x1 + Q : x1;
+    end else if (mode == SHARES_SEVEN) begin
+      x0 = (x - 7 + Q) % Q;
+      x1 = 7;
+      s0 = (x0 <= 766 && r[0]) ? x0 + Q : x0;
+      s1 = x1 + Q;
     end else if (x <= 1532 && r[0]) begin
       low = x > 766 ? x - 766 : 0;
       high = x < 766 ? x : 766;
@@ -548,7 +698,8 @@ module irsina_ntt_tb;
       s1 = (x1 <= 766 && r[3]) ? x1 + Q : x1;
     end
 
-    if (r[4])
+    // Lane 0 of this mode keeps q + 7 in share 1
+    if (r[4] && !(mode == SHARES_SEVEN && index % 4 == 0))
       return {s0[11:0], s1[11:0]};
     return {s1[11:0], s0[11:0]};
   endfunction
@@ -870,6 +1021,8 @@ module irsina_ntt_tb;
       rand_exact = 1'b0;
       rand_taken.delete();
       rand_owed = 0;
+      share_open = 1'b0;
+      share_beats.delete();
       reset_quiet = pending.size() == 0 && pending_change_edge <= ring_edge - 17 && transform_pop_edge <= ring_edge - 17;
       if (reset_quiet)
         quiet_resets++;
@@ -1499,6 +1652,28 @@ module irsina_ntt_tb;
     send_frame(length, 1, id);
   endtask
 
+  // Byte 3 of the request is sampled at ring edge frame_edge + 5, counted from the edge this task starts at.
+  // The core reset falls 17 ns after edge fall_edge, so the ring sees its rise at edge fall_edge + 5 first.
+  task automatic request_around_reset(input int op, input int arg, input int fall_edge, input int frame_edge,
+                                      output int id);
+    real fall_delay;
+    while (ring_tx.size() > 0)
+      ring_wait(1);
+    @(posedge ring_side_clk);
+    fall_delay = RING_PERIOD * fall_edge + 17.0;
+    fork
+      begin
+        #(fall_delay);
+        pulse_core_reset(RESET_MIN);
+      end
+    join_none
+    repeat (frame_edge)
+      @(posedge ring_side_clk);
+    #1;
+    fill_request(op, arg);
+    send_frame(4, 1, id);
+  endtask
+
   task automatic pulse_core_reset(input real length);
     core_rst_n = 1'b0;
     #(length);
@@ -1567,6 +1742,8 @@ module irsina_ntt_tb;
     command(OP_STORE, 3);
     wait_idle();
     settle_and_poll();
+
+    check(share_transforms >= 32, $sformatf("only %0d transforms followed share by share", share_transforms));
   endtask
 
   // ---------------------------------------------------------------
@@ -2023,6 +2200,28 @@ module irsina_ntt_tb;
     settle_and_poll();
     poll();
 
+    // The ring's core reset flag rises at the second ring edge after the fall and clears at the fourth after the rise
+    wait_idle();
+    request_around_reset(OP_STORE, 0, 3, 0, id);
+    wait_frame(id);
+    check(frame_result[id] == RESULT_RESET,
+          $sformatf("command decided at the second ring edge after the core reset fell answered %0d, expected 3",
+                    frame_result[id]));
+    ring_wait(12);
+    request_around_reset(OP_STORE, 0, 0, 2, id);
+    wait_frame(id);
+    check(frame_result[id] == RESULT_RESET,
+          $sformatf("command decided at the third ring edge after the core reset rose answered %0d, expected 3",
+                    frame_result[id]));
+    ring_wait(12);
+    request_around_reset(OP_STORE, 0, 0, 3, id);
+    wait_frame(id);
+    check(frame_result[id] == RESULT_OK,
+          $sformatf("command decided at the fourth ring edge after the core reset rose answered %0d, expected 1",
+                    frame_result[id]));
+    wait_idle();
+    settle_and_poll();
+
     // The twiddles and untouched slots survived every reset
     for (int k = 0; k < 8; k++)
       command(OP_STORE, k);
@@ -2238,6 +2437,8 @@ module irsina_ntt_tb;
   // Run: load shares of q and above
   // ---------------------------------------------------------------
   task automatic run_load_range();
+    longint checked;
+
     load_twiddle();
     for (int k = 0; k < 8; k++) begin
       load_slot(k, KIND_POLY, k, SHARES_HIGH);
@@ -2255,6 +2456,22 @@ module irsina_ntt_tb;
       command(OP_STORE, k);
     end
     wait_idle();
+
+    // Share 1 of q + 7 on lane 0, with share 0 just below q where the coefficient is below 7
+    checked = exact_checks;
+    load_slot(0, KIND_POLY, 0, SHARES_SEVEN);
+    command(OP_STORE, 0);
+    load_slot(1, KIND_POLY, 1, SHARES_SEVEN);
+    command(OP_STORE, 1);
+    load_slot(2, KIND_NTT, 1, SHARES_SEVEN);
+    command(OP_STORE, 2);
+    command(OP_INTT, 2);
+    command(OP_STORE, 2);
+    load_slot(3, KIND_POLY, 5, SHARES_SEVEN);
+    command(OP_STORE, 3);
+    wait_idle();
+    check(exact_checks - checked == 5 * 64,
+          $sformatf("%0d store beats of q + 7 loads checked share by share, expected %0d", exact_checks - checked, 5 * 64));
     settle_and_poll();
     poll();
   endtask
@@ -2274,7 +2491,8 @@ module irsina_ntt_tb;
              test_name, flag_checks[0], flag_checks[1], flag_checks[2], stable_replies);
     $display("%s: %0d core resets of an idle tile, %0d STATUS counts read after a reset and before a transform",
              test_name, quiet_resets, zero_replies);
-    $display("%s: %0d store beats checked share by share", test_name, exact_checks);
+    $display("%s: %0d store beats checked share by share, %0d transforms followed share by share",
+             test_name, exact_checks, share_transforms);
     $display("%s: randomness port held up to %0d beats ahead, %0d beats taken by stores",
              test_name, rand_depth, store_rand_beats);
     if (errors == 0) begin
