@@ -9,15 +9,255 @@ source [file join [file dirname [info script]] frozen_base.tcl]
 
 set round  $::ECO_ROUND
 set output $::LAYOUT_DIR/eco_round_$round
+set record $output.txt
+
+# ---------------------------------------------------------------
+# Modes and scenes
+# ---------------------------------------------------------------
+
+# The first mode takes the corners' own scenes, slow and fast; every other
+# mode gets a scene of its own at each corner on the same parasitics.
+proc scene_of {mode corner} {
+    if {$mode eq [lindex [dict keys $::ECO_MODES] 0]} {
+        return $corner
+    }
+    return ${mode}_$corner
+}
+
+proc read_modes {slow_spef fast_spef} {
+    set first 1
+    dict for {mode sdc} $::ECO_MODES {
+        set_mode $mode
+        read_constraints $sdc
+        set_propagated_clock [all_clocks]
+        if {$first} {
+            # The other modes' scenes take parasitics by name, so each
+            # file is read a second time under one.
+            read_spef -corner slow $slow_spef
+            read_spef -corner fast $fast_spef
+            read_spef -name slow_extracted $slow_spef
+            read_spef -name fast_extracted $fast_spef
+            set first 0
+            continue
+        }
+        define_scene [scene_of $mode slow] -mode $mode -liberty [list $::SLOW_LIB $::SRAM_LIB] -spef slow_extracted
+        define_scene [scene_of $mode fast] -mode $mode -liberty [list $::FAST_LIB $::SRAM_LIB] -spef fast_extracted
+    }
+    set_mode [lindex [dict keys $::ECO_MODES] 0]
+}
+
+proc all_scenes {} {
+    set scenes {}
+    foreach mode [dict keys $::ECO_MODES] {
+        lappend scenes [scene_of $mode slow] [scene_of $mode fast]
+    }
+    return $scenes
+}
+
+# Setup at the slow corner and hold at the fast one, by mode, in ns
+proc mode_slack {} {
+    set figures {}
+    foreach mode [dict keys $::ECO_MODES] {
+        dict set figures setup_${mode}_ss \
+            [expr {1e9 * [sta::worst_slack_scene [sta::find_scene [scene_of $mode slow]] max]}]
+        dict set figures hold_${mode}_ff \
+            [expr {1e9 * [sta::worst_slack_scene [sta::find_scene [scene_of $mode fast]] min]}]
+    }
+    return $figures
+}
+
+proc slack_lines {figures when} {
+    set lines {}
+    dict for {name value} $figures {
+        lappend lines [format "%-24s %8.3f ns" ${when}_$name $value]
+    }
+    return $lines
+}
+
+proc append_record {file lines} {
+    set channel [open $file a]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [join $lines \n]
+}
+
+# ---------------------------------------------------------------
+# Database and parasitics
+# ---------------------------------------------------------------
 
 read_db $::ECO_INPUT
 set ::CORE_PERIOD      $::ECO_PERIOD
 set ::clock_tree_built 1
-read_constraints $::FLOW_SDC
-set_propagated_clock [all_clocks]
-read_spef -corner slow $::ECO_SLOW_SPEF
-read_spef -corner fast $::ECO_FAST_SPEF
-report_corner_slack eco_$round
+read_modes $::ECO_SLOW_SPEF $::ECO_FAST_SPEF
+set functional [lindex [dict keys $::ECO_MODES] 0]
+
+# ---------------------------------------------------------------
+# Useful skew candidates
+# ---------------------------------------------------------------
+
+# Port registers keep their place in the clock spread, which the hand-off
+# bounds, and the SRAM clock pins theirs.
+set ::port_registers {}
+foreach pin [dict get [clock_sink_groups] ports] {
+    dict set ::port_registers [get_full_name $pin] 1
+}
+
+# Why a capture register may not get a later clock, or "" if it may
+proc skew_refusal {flop} {
+    if {[[[sta::sta_to_db_inst $flop] getMaster] isBlock]} {
+        return "it is a macro"
+    }
+    set clock_pin [get_pins -quiet -of_objects $flop -filter "is_clock == 1"]
+    if {$clock_pin eq ""} {
+        return "it has no clock pin"
+    }
+    if {[dict exists $::port_registers [get_full_name $clock_pin]]} {
+        return "it is a port register"
+    }
+    set launched [find_timing_paths -path_delay max -scenes slow -from $flop -sort_by_slack]
+    if {[llength $launched] == 0} {
+        return "it launches no timed path"
+    }
+    # The timer gives path slack in seconds
+    set launch_slack [expr {[[lindex $launched 0] slack] * 1e9}]
+    if {$launch_slack < $::ECO_SKEW_SLACK} {
+        return [format "its launched paths keep %.3f ns" $launch_slack]
+    }
+    return ""
+}
+
+# ---------------------------------------------------------------
+# Timing of a round's extracted result
+# ---------------------------------------------------------------
+
+# Where the time of a late path goes, and what holds it under the margin
+proc path_limit {path} {
+    set slack    [expr {1e9 * [$path slack]}]
+    set skew     [expr {1e9 * [$path clk_skew]}]
+    set cells    0
+    set in_cells 0.0
+    set in_nets  0.0
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin     [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne ""} {
+            if {[$pin is_driver]} {
+                incr cells
+                set in_cells [expr {$in_cells + $arrival - $previous}]
+            } else {
+                set in_nets [expr {$in_nets + $arrival - $previous}]
+            }
+        }
+        set previous $arrival
+    }
+
+    set endpoint [$path pin]
+    if {[$endpoint is_top_level_port]} {
+        set skew_note "none at a port"
+    } else {
+        set refusal [skew_refusal [$endpoint instance]]
+        set skew_note [expr {$refusal eq "" ? "possible" : "refused, $refusal"}]
+    }
+
+    set shortfall [expr {$::ECO_SETUP_MARGIN - $slack}]
+    if {$skew >= $shortfall} {
+        set limit "clock skew"
+    } elseif {$in_nets > 0.25 * ($in_cells + $in_nets)} {
+        set limit "wires"
+    } else {
+        set limit "logic depth"
+    }
+    return [format "%7.3f ns at %s from %s: %s, %d cells %.3f ns, nets %.3f ns, launch clock %+.3f ns on capture, useful skew %s" \
+                $slack [get_full_name $endpoint] [get_full_name [get_property $path startpoint]] \
+                $limit $cells $in_cells $in_nets $skew $skew_note]
+}
+
+# The figures of the record's lines that begin with a word
+proc record_figures {file word} {
+    set figures {}
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp "^${word}_(\\S+)\\s+(-?\[0-9.\]+) ns" $line -> name value]} {
+            dict set figures $name $value
+        }
+    }
+    close $channel
+    return $figures
+}
+
+# Hold met in every mode and setup met outside the functional one
+proc figures_held {figures functional} {
+    dict for {name value} $figures {
+        if {$name ne "setup_${functional}_ss" && $value < 0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+if {$::ECO_STEP eq "timing"} {
+    report_corner_slack routed_$round [all_scenes]
+    set after [mode_slack]
+    append_record $record [slack_lines $after after]
+
+    # A round that holds but gains no setup slack over its input ends the
+    # rounds too, because the next one would start where it did.
+    set setup [dict get $after setup_${functional}_ss]
+    set gain  [expr {$setup - [dict get [record_figures $record before] setup_${functional}_ss]}]
+    set held  [figures_held $after $functional]
+    set met   [expr {$held && $setup >= $::ECO_SETUP_MARGIN}]
+    if {$met} {
+        set next "no (margin met)"
+    } elseif {$held && $gain < 0.001} {
+        set next [format "no (%+.3f ns over the input)" $gain]
+    } else {
+        set next yes
+    }
+    set lines {}
+    lappend lines [format "%-24s %s" hold_met [expr {$held ? "yes" : "no"}]]
+    lappend lines [format "%-24s %s" margin_met [expr {$met ? "yes" : "no"}]]
+    lappend lines [format "%-24s %s" next_round $next]
+
+    # Every endpoint under the margin in the record, the ten worst in full
+    set shown 0
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $::ECO_SETUP_MARGIN -sort_by_slack] {
+        lappend lines "under_margin [path_limit $path]"
+        if {[incr shown] <= 10} {
+            report_checks -path_delay max -scenes slow -to [$path pin] -format full_clock_expanded \
+                -fields {slew cap fanout} -digits 3
+        }
+    }
+    report_checks -path_delay min -scenes [lmap mode [dict keys $::ECO_MODES] {scene_of $mode fast}] \
+        -group_path_count 3 -format end
+
+    # The best round so far meets hold in every mode, then has the most setup
+    # slack; of two alike, the earlier one disturbs less.
+    set best 0
+    for {set past 1} {$past <= $round} {incr past} {
+        set figures [record_figures $::LAYOUT_DIR/eco_round_$past.txt after]
+        if {![dict exists $figures setup_${functional}_ss]} {
+            continue
+        }
+        set score [list [figures_held $figures $functional] [dict get $figures setup_${functional}_ss]]
+        if {$best == 0 || [lindex $score 0] > [lindex $best_score 0]
+            || ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] > [lindex $best_score 1])} {
+            set best $past
+            set best_score $score
+        }
+    }
+    lappend lines [format "%-24s %d" best_round $best]
+    append_record $record $lines
+    exit
+}
+
+# ---------------------------------------------------------------
+# Input
+# ---------------------------------------------------------------
+
+report_corner_slack eco_$round [all_scenes]
+set before [mode_slack]
 
 set block [ord::get_db_block]
 set ::skewed_flops {}
@@ -112,50 +352,54 @@ if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
     source $::env(PNR_HOOKS)
 }
 eval $::ECO_REPAIR_PREPARE
-repair_timing -setup -setup_margin $::SETUP_MARGIN {*}$::ECO_REPAIR_OPTIONS
+repair_timing -setup -setup_margin $::ECO_SETUP_MARGIN {*}$::ECO_REPAIR_OPTIONS
 
 # ---------------------------------------------------------------
 # Useful skew where sizing falls short
 # ---------------------------------------------------------------
 
-# A capture flop that sizing could not mend gets a later clock from one
-# delay buffer in front of its clock pin, if every path that the flop
-# launches keeps the buffer's delay and a margin in hand. Only leaf clock
-# pins change, so the clock root and the trunks stay as built.
+# A capture flop that sizing left under the margin gets a later clock from
+# one delay buffer in front of its clock pin, if every path that the flop
+# launches keeps the buffer's delay and a reserve in hand. A later round
+# may put a second buffer in front of the first. Only leaf clock pins
+# change, so the clock root and the trunks stay as built.
 set skewed 0
-foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0.0 -sort_by_slack] {
-    set endpoint [get_full_name [$path pin]]
-    set flop [get_cells -of_objects [$path pin]]
-    set clock_pin [get_pins -quiet -of_objects $flop -filter "is_clock == 1"]
-    if {$clock_pin eq "" || [dict exists $::skewed_flops [get_full_name $flop]]} {
+set micron [$block getDbUnitsPerMicron]
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
+                  -slack_max $::ECO_SETUP_MARGIN -sort_by_slack] {
+    set endpoint [$path pin]
+    if {[$endpoint is_top_level_port]} {
         continue
     }
-    set launched [find_timing_paths -path_delay max -from $flop -sort_by_slack]
-    if {[llength $launched] == 0} {
-        puts "eco round $round: no useful skew at $endpoint, it launches no timed path"
+    set flop [$endpoint instance]
+    if {[dict exists $::skewed_flops [get_full_name $flop]]} {
         continue
     }
-    # The timer gives path slack in seconds
-    set launch_slack [expr {[[lindex $launched 0] slack] * 1e9}]
-    if {$launch_slack < $::ECO_SKEW_SLACK} {
-        puts [format "eco round %d: no useful skew at %s, its launched paths keep %.3f ns" $round $endpoint $launch_slack]
+    set refusal [skew_refusal $flop]
+    if {$refusal ne ""} {
+        puts "eco round $round: no useful skew at [get_full_name $endpoint], $refusal"
         continue
     }
     incr skewed
     set name eco_skew_${round}_$skewed
-    set micron [[ord::get_db_block] getDbUnitsPerMicron]
-    set location [lmap value [[[ord::get_db_block] findInst [get_full_name $flop]] getLocation] {
+    set clock_pin [get_pins -of_objects $flop -filter "is_clock == 1"]
+    set location [lmap value [[$block findInst [get_full_name $flop]] getLocation] {
         expr {double($value) / $micron}
     }]
     insert_buffer -buffer_cell $::ECO_SKEW_BUFFER -load_pins $clock_pin -location $location \
         -buffer_name $name -net_name ${name}_clock
     dict set ::skewed_flops [get_full_name $flop] 1
-    puts "eco round $round: useful skew at $endpoint through $name"
+    puts "eco round $round: useful skew at [get_full_name $endpoint] through $name"
 }
 puts "eco round $round: $skewed clock pins delayed"
 estimate_parasitics -global_routing
 
+# Hold in every mode: the scan modes clock the ring domain from core_clk,
+# so their paths between the domains are timed only there.
 repair_timing -hold -hold_margin $::ECO_HOLD_MARGIN
+
+# Slack on the global routes' estimates, before legalization
+report_corner_slack repaired_$round [all_scenes]
 
 # ---------------------------------------------------------------
 # Legalization of the new and resized cells alone
@@ -183,54 +427,10 @@ foreach inst $locked {
 }
 
 # ---------------------------------------------------------------
-# Routing of the touched nets
-# ---------------------------------------------------------------
-
-set after [logic_snapshot $block]
-set edited [disturbance $start $after]
-set touched {}
-foreach kind {added resized moved} {
-    foreach name [dict get $edited $kind] {
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] 1
-            }
-        }
-    }
-}
-foreach name [dict get $edited removed] {
-    if {[dict exists $nets_of $name]} {
-        foreach net_name [dict get $nets_of $name] {
-            dict set touched $net_name 1
-        }
-    }
-}
-set destroyed 0
-foreach net_name [dict keys $touched] {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
-}
-puts "eco round $round: wires of $destroyed nets taken up"
-
-global_route -end_incremental -congestion_report_file $::LAYOUT_DIR/eco_congestion_$round.rpt
-detailed_route -output_drc $::LAYOUT_DIR/eco_drc_$round.rpt -verbose 1
-check_antennas
-
-filler_placement $::FILL_CELLS
-global_connect
-check_placement -verbose
-
-write_db  $output.odb
-write_def $output.def
-
-# ---------------------------------------------------------------
 # Disturbance
 # ---------------------------------------------------------------
 
+set after [logic_snapshot $block]
 set frozen_count [dict size $frozen]
 set round_counts [disturbance $start $after]
 set total_counts [disturbance $frozen $after]
@@ -262,26 +462,77 @@ foreach port {core_clk ring_clk} {
 }
 
 set lines {}
-lappend lines "round                 $round"
-lappend lines "period_ns             $::ECO_PERIOD"
-lappend lines "frozen_logic_cells    $frozen_count"
+lappend lines "round                    $round"
+lappend lines "period_ns                $::ECO_PERIOD"
+lappend lines "setup_margin_ns          $::ECO_SETUP_MARGIN"
+lappend lines "frozen_logic_cells       $frozen_count"
 foreach kind {resized added moved removed} {
-    lappend lines [format "%-21s %d (round) %d (all rounds)" $kind \
+    lappend lines [format "%-24s %d (round) %d (all rounds)" $kind \
                        [llength [dict get $round_counts $kind]] [llength [dict get $total_counts $kind]]]
 }
-lappend lines "clock_cells_changed   $clock_cells (leaf buffers for useful skew)"
-lappend lines "clock_root_changed    $root_changed"
-lappend lines [format "disturbed_share       %.4f (limit %.2f)" $share $::ECO_LIMIT_SHARE]
-set channel [open $::LAYOUT_DIR/eco_round_$round.txt w]
-puts $channel [join $lines \n]
-close $channel
-puts [join $lines \n]
+lappend lines "clock_cells_changed      $clock_cells (leaf buffers for useful skew)"
+lappend lines "clock_root_changed       $root_changed"
+lappend lines [format "disturbed_share          %.4f (limit %g)" $share $::ECO_LIMIT_SHARE]
+lappend lines {*}[slack_lines $before before]
+close [open $record w]
 
 if {$root_changed > 0} {
+    append_record $record $lines
     error "eco round $round: the clock root changed"
 }
-compare_frozen $::ECO_BASE_RECORD $block "eco round $round"
+
+# A round over the limit is dropped before routing, and the rounds end
+# with the best one before it.
 if {$share > $::ECO_LIMIT_SHARE} {
-    error [format "eco round %d: %.2f%% of the frozen logic cells disturbed, over the limit of %.0f%%" \
-               $round [expr {100 * $share}] [expr {100 * $::ECO_LIMIT_SHARE}]]
+    lappend lines [format "%-24s %s" dropped "over the disturbance limit"]
+    append_record $record $lines
+    puts [format "eco round %d: %.2f%% of the frozen logic cells disturbed, over the limit of %g%%, no database written" \
+              $round [expr {100 * $share}] [expr {100 * $::ECO_LIMIT_SHARE}]]
+    exit
 }
+append_record $record $lines
+
+# ---------------------------------------------------------------
+# Routing of the touched nets
+# ---------------------------------------------------------------
+
+set touched {}
+foreach kind {added resized moved} {
+    foreach name [dict get $round_counts $kind] {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+}
+foreach name [dict get $round_counts removed] {
+    if {[dict exists $nets_of $name]} {
+        foreach net_name [dict get $nets_of $name] {
+            dict set touched $net_name 1
+        }
+    }
+}
+set destroyed 0
+foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "eco round $round: wires of $destroyed nets taken up"
+
+global_route -end_incremental -congestion_report_file $::LAYOUT_DIR/eco_congestion_$round.rpt
+detailed_route -output_drc $::LAYOUT_DIR/eco_drc_$round.rpt -verbose 1
+check_antennas
+
+filler_placement $::FILL_CELLS
+global_connect
+check_placement -verbose
+
+write_db  $output.odb
+write_def $output.def
+
+compare_frozen $::ECO_BASE_RECORD $block "eco round $round"

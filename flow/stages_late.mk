@@ -10,7 +10,7 @@ SRAM_DIR       ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_CELL      ?= sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_GATE_AREA ?= 0.06
 ECO_PERIOD     ?= 13.333
-ECO_ROUNDS     ?= 2
+ECO_ROUNDS     ?= 3
 
 LATE_LIBRARY = $(FLOW_LIBRARY) flow/settings_late.tcl flow/reports.tcl
 LATE_SDC     = $(LAYOUT_SDC) $(wildcard constraints/*.sdc)
@@ -42,7 +42,7 @@ HAND_OFF_VIEWS = odb def v pg.v lef sdc pins slow.spef fast.spef typ.spef slow.l
 # Clock tree
 # ---------------------------------------------------------------
 
-CTS_INPUTS = $(LATE_SDC) $(LATE_LIBRARY) flow/cts.tcl flow/shift_hold.tcl $(PNR_HOOKS)
+CTS_INPUTS = $(LATE_SDC) $(LATE_LIBRARY) flow/cts.tcl flow/clock_structure.tcl flow/clock_balance.tcl flow/shift_hold.tcl $(PNR_HOOKS)
 
 $(LAYOUT_DIR)/cts.stamp: $(CTS_INPUTS) $(LAYOUT_DIR)/2_place.odb FORCE
 	$(call content_stamp,$@,$(CTS_INPUTS) $(LAYOUT_DIR)/2_place.def,)
@@ -59,7 +59,7 @@ cts: $(LAYOUT_DIR)/3_cts.odb
 # Routing
 # ---------------------------------------------------------------
 
-ROUTE_INPUTS = $(LATE_SDC) $(LATE_LIBRARY) flow/route.tcl
+ROUTE_INPUTS = $(LATE_SDC) $(LATE_LIBRARY) flow/route.tcl flow/clock_balance.tcl flow/extract.tcl
 
 $(LAYOUT_DIR)/route.stamp: $(ROUTE_INPUTS) $(LAYOUT_DIR)/3_cts.odb FORCE
 	$(call content_stamp,$@,$(ROUTE_INPUTS) $(LAYOUT_DIR)/3_cts.def,$(SRAM_GATE_AREA))
@@ -121,8 +121,10 @@ layout_pictures: $(LAYOUT_DIR)/2_place.png $(LAYOUT_DIR)/4_route.png $(LAYOUT_DI
 
 # Each round repairs the previous round's database against its extracted
 # parasitics (the base's, or sign-off's where ECO_SLOW_SPEF and
-# ECO_FAST_SPEF name them) and is extracted and timed at once. The rounds
-# stop once both corners meet, and the last one is the ECO's database.
+# ECO_FAST_SPEF name them), then is extracted and timed in every mode. The
+# rounds stop once a round holds the setup margin with hold met, gains
+# nothing or goes over the disturbance limit, and the best round is the
+# ECO's database.
 ECO_INPUTS     = $(LATE_SDC) $(LATE_LIBRARY) flow/settings_eco.tcl flow/eco.tcl flow/frozen_base.tcl flow/finish.tcl flow/extract.tcl flow/views.tcl $(PNR_HOOKS)
 ECO_SLOW_SPEF ?= $(LAYOUT_DIR)/final.slow.spef
 ECO_FAST_SPEF ?= $(LAYOUT_DIR)/final.fast.spef
@@ -133,7 +135,7 @@ $(LAYOUT_DIR)/eco.stamp: $(ECO_INPUTS) $(LAYOUT_DIR)/4_route.odb $(LAYOUT_DIR)/f
 
 $(addprefix $(LAYOUT_DIR)/eco.,$(HAND_OFF_VIEWS)) &: $(LAYOUT_DIR)/eco.stamp
 	@rm -f $(LAYOUT_DIR)/eco_round_*
-	@input=$(LAYOUT_DIR)/4_route.odb; slow=$(ECO_SLOW_SPEF); fast=$(ECO_FAST_SPEF); \
+	@input=$(LAYOUT_DIR)/4_route.odb; slow=$(ECO_SLOW_SPEF); fast=$(ECO_FAST_SPEF); best=; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	    prefix=$(LAYOUT_DIR)/eco_round_$$round; \
 	    echo "layout: $$prefix.eco.log"; \
@@ -141,15 +143,24 @@ $(addprefix $(LAYOUT_DIR)/eco.,$(HAND_OFF_VIEWS)) &: $(LAYOUT_DIR)/eco.stamp
 	        env $(ECO_ENV) ECO_ROUND=$$round ECO_INPUT=$$input ECO_SLOW_SPEF=$$slow ECO_FAST_SPEF=$$fast \
 	        $(PNR) -exit flow/eco.tcl > $$prefix.eco.log 2>&1 || { tail -n 40 $$prefix.eco.log; exit 1; }; \
 	    cat $$prefix.eco.time; \
+	    if [ ! -f $$prefix.odb ]; then cat $$prefix.txt; echo "eco: round $$round dropped"; break; fi; \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco_hand_off \
 	        ECO_HAND_OFF_INPUT=$$prefix.odb ECO_HAND_OFF_OUTPUT=$$prefix || exit 1; \
-	    grep -h '^slack routed' $$prefix.slow.log $$prefix.fast.log >> $(LAYOUT_DIR)/eco_round_$$round.txt; \
-	    cat $(LAYOUT_DIR)/eco_round_$$round.txt; \
+	    echo "layout: $$prefix.timing.log"; \
+	    /usr/bin/time -f "eco_round_$$round.timing: %e s wall, %M kB peak" -o $$prefix.timing.time \
+	        env $(ECO_ENV) ECO_STEP=timing ECO_ROUND=$$round ECO_INPUT=$$prefix.odb \
+	        ECO_SLOW_SPEF=$$prefix.slow.spef ECO_FAST_SPEF=$$prefix.fast.spef \
+	        $(PNR) -exit flow/eco.tcl > $$prefix.timing.log 2>&1 || { tail -n 40 $$prefix.timing.log; exit 1; }; \
+	    cat $$prefix.timing.time $$prefix.txt; \
+	    best=$$(sed -n 's/^best_round *//p' $$prefix.txt); \
 	    input=$$prefix.odb; slow=$$prefix.slow.spef; fast=$$prefix.fast.spef; \
-	    if grep -h '^slack routed' $$prefix.slow.log $$prefix.fast.log \
-	        | awk '{ if ($$6 < 0 || $$11 < 0) missed = 1 } END { exit missed }'; then break; fi; \
+	    if grep -q '^next_round *no' $$prefix.txt; then break; fi; \
 	done; \
-	for view in $(HAND_OFF_VIEWS) slow.log fast.log typ.log; do cp $$prefix.$$view $(LAYOUT_DIR)/eco.$$view; done
+	test -n "$$best" || { echo "eco: no round within the disturbance limit"; exit 1; }; \
+	grep -q '^hold_met *yes' $(LAYOUT_DIR)/eco_round_$$best.txt || { echo "eco: no round meets hold in every mode"; exit 1; }; \
+	echo "eco: round $$best is the result"; \
+	grep '^under_margin' $(LAYOUT_DIR)/eco_round_$$best.txt || true; \
+	for view in $(HAND_OFF_VIEWS) slow.log fast.log typ.log; do cp $(LAYOUT_DIR)/eco_round_$$best.$$view $(LAYOUT_DIR)/eco.$$view; done
 
 .PHONY: eco_hand_off
 eco_hand_off:
