@@ -71,6 +71,33 @@ if {$channel_x eq ""} {
     error "clock structure: no channel west of the centre column"
 }
 
+# Centres of all channels between macro columns
+set channels {}
+for {set i 1} {$i < [llength $columns]} {incr i} {
+    lappend channels [expr {([lindex $columns [expr {$i - 1}] 1] + [lindex $columns $i 0]) / 2.0}]
+}
+
+proc nearest_channel {x} {
+    set best ""
+    foreach channel $::channels {
+        if {$best eq "" || abs($channel - $x) < abs($best - $x)} {
+            set best $channel
+        }
+    }
+    return $best
+}
+
+# Height at which a channel opens from one band towards another
+proc channel_mouth {from to} {
+    switch -- $from,$to {
+        north,middle { return [expr {$::north_row_high + 10.0}] }
+        middle,north { return [expr {$::north_row_low - 10.0}] }
+        middle,south { return [expr {$::south_row_high + 10.0}] }
+        south,middle { return [expr {$::south_row_low - 10.0}] }
+    }
+    error "clock structure: no channel between the $from and $to bands"
+}
+
 # A sink belongs to the band whose macro row half or band it lies in
 proc band_of {y} {
     if {$y > ($::north_row_low + $::north_row_high) / 2.0} {
@@ -151,11 +178,12 @@ if {[llength $mux_pins] != 1} {
 # ---------------------------------------------------------------
 
 # The trunk runs along the middle band's centre line to a split point
-# halfway to the core's centre. From there one branch runs on to the
+# a little short of halfway to the core's centre, as far as the root can
+# drive three inverters within the clock-path transition limit. From there one branch runs on to the
 # middle band's root, and two turn into the channel west of the centre
 # column, to the north and south bands' roots. Each band's root stands on
 # its centre line at the mean x of the band's sinks, gated flops included.
-set split_x [expr {($core_west + $core_centre_x) / 2.0}]
+set split_x [expr {$core_west + $::CLOCK_SPLIT_SHARE * ($core_centre_x - $core_west)}]
 set middle_x [mean_of [dict get $sink_xs middle]]
 set places [dict create \
     root         [list [expr {$core_west + 10.0}] $port_y] \
@@ -237,13 +265,15 @@ proc add_driver {name cell pins place} {
     return $inst
 }
 
-# Inverters carry the clock from the pin to each band's root, four on
-# every path. At the band one buffer drives the flops' leaf tree and one
-# the SRAM clock pins', which lie far apart along the macro edges and
-# would otherwise deepen the flops' tree. The gates stand beside them, on
-# the band root's net.
+# Four inverters carry the clock from the pin to each band: a small one
+# that spares the pin's driver, the root, a trunk inverter and a branch
+# inverter. At the band one buffer drives the flops' leaf tree and one the
+# SRAM clock pins', which lie far apart along the macro edges and would
+# otherwise deepen the flops' tree. The gates stand beside them, on the
+# branch's net.
 set leaf_nets {}
 set branch_loads [dict create]
+set stray_gates [dict create]
 foreach band {north middle south} {
     set loads {}
     foreach {kind members} [list flops [dict get $sinks $band] macros [dict get $macro_sinks $band]] {
@@ -256,19 +286,70 @@ foreach band {north middle south} {
     }
 
     lassign [dict get $places $band] x y
+    set strays {}
     foreach gate [dict get $gates $band] {
         $gate setLocation [expr {round(($x + 5.0) * $::micron)}] [expr {round($y * $::micron)}]
         lappend loads [clock_pin $gate]
         lappend leaf_nets [output_net $gate]
+
+        # Flops of a gate that the placer put in another band get a tree of
+        # their own behind the gate, so that the gate's tree does not reach
+        # across the macro row for them: a buffer beside the gate drives one
+        # at their centre on each side through a repeater at the mouth of
+        # the channel nearest to them. While the
+        # trees are built the first buffer hangs on the band root's net,
+        # which carries the same clock, and it moves behind the gate
+        # afterwards.
+        set parts [dict create]
+        foreach iterm [[$block findNet [output_net $gate]] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set place [lmap value [[$iterm getInst] getLocation] {to_microns $value}]
+                dict lappend parts [band_of [lindex $place 1]] [list [sta::db_to_sta_pin $iterm] {*}$place]
+            }
+        }
+        dict for {part members} $parts {
+            if {$part eq $band} {
+                continue
+            }
+            foreach side {west east} {
+                set group {}
+                foreach member $members {
+                    if {($side eq "west") == ([lindex $member 1] < $x)} {
+                        lappend group $member
+                    }
+                }
+                if {![llength $group]} {
+                    continue
+                }
+                set centre [list [mean_of [lmap member $group {lindex $member 1}]] \
+                                 [mean_of [lmap member $group {lindex $member 2}]]]
+                set name clock_gated_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]_${part}_$side
+                set stray [add_driver $name $::CLOCK_LEAF_ROOT_CELL [lmap member $group {lindex $member 0}] $centre]
+                set mouth [list [nearest_channel [lindex $centre 0]] [channel_mouth $band $part]]
+                set repeater [add_driver ${name}_repeater $::CLOCK_LEAF_ROOT_CELL [list [input_pin $stray]] $mouth]
+                set entry [add_driver ${name}_entry $::CLOCK_LEAF_ROOT_CELL [list [input_pin $repeater]] \
+                               [list [expr {$x + 10.0}] $y]]
+                [$entry findITerm A] disconnect
+                [$entry findITerm A] connect [[$gate findITerm CLK] getNet]
+                lappend loads [input_pin $entry]
+                lappend strays $entry $gate
+                lappend leaf_nets [output_net $stray]
+                puts [format "clock structure: %d flops of %s lie in the %s band to the %s, behind %s" \
+                          [llength $group] [$gate getName] $part $side $name]
+            }
+        }
     }
-    set band_root [add_driver clock_band_$band $::CLOCK_TRUNK_CELL $loads [dict get $places $band]]
-    set branch [add_driver clock_branch_$band $::CLOCK_TRUNK_CELL [list [input_pin $band_root]] \
-                    [dict get $places ${band}_branch]]
+    foreach {stray gate} $strays {
+        dict lappend stray_gates $gate $stray
+    }
+    set branch [add_driver clock_branch_$band $::CLOCK_TRUNK_CELL $loads [dict get $places ${band}_branch]]
     dict set branch_loads $band [input_pin $branch]
 }
 
-# Three trunk inverters side by side at the split point, the root at the
-# pin, and an inverter in front of the test clock mux
+# Three trunk inverters side by side at the split point and the root at
+# the pin behind its small entry inverter. The root's net carries the trunk
+# alone, and the test clock mux takes its clock from the pin through two
+# small inverters of its own.
 set trunk_loads {}
 foreach band {north middle south} {
     set trunk [add_driver clock_trunk_$band $::CLOCK_TRUNK_CELL [list [dict get $branch_loads $band]] \
@@ -276,8 +357,10 @@ foreach band {north middle south} {
     lappend trunk_loads [input_pin $trunk]
 }
 set mux_place [lmap value [$mux getLocation] {to_microns $value}]
-set mux_driver [add_driver clock_mux_drive $::CLOCK_TRUNK_CELL $mux_pins $mux_place]
-add_driver clock_root $::CLOCK_TRUNK_CELL [concat $trunk_loads [list [input_pin $mux_driver]]] [dict get $places root]
+set mux_driver [add_driver clock_mux_drive $::CLOCK_MUX_DRIVE_CELL $mux_pins $mux_place]
+set mux_driver [add_driver clock_mux_entry $::CLOCK_MUX_DRIVE_CELL [list [input_pin $mux_driver]] $mux_place]
+set root [add_driver clock_root $::CLOCK_TRUNK_CELL $trunk_loads [dict get $places root]]
+add_driver clock_root_entry $::CLOCK_ROOT_ENTRY_CELL [list [input_pin $root]] [dict get $places root]
 global_connect
 
 # The test clock mux's output feeds the ring domain
@@ -293,161 +376,34 @@ clock_tree_synthesis -buf_list $::CLOCK_BUFFERS \
                      {*}$::CLOCK_LEAF_OPTIONS \
                      {*}$::CTS_OPTIONS
 
+foreach {gate strays} $stray_gates {
+    foreach stray $strays {
+        [$stray findITerm A] disconnect
+        [$stray findITerm A] connect [$block findNet [output_net $gate]]
+    }
+}
+
 # ---------------------------------------------------------------
 # Balance
 # ---------------------------------------------------------------
 
-# Each leaf tree's root (a region root or a gate) is delayed at its branch
-# point until its sinks' mean arrival at the slow corner lies within a step
-# of the latest tree's. The ring domain is timed on ring_clk here, so the
-# test clock mux is left out.
-proc leaf_roots {} {
-    set roots {}
-    foreach inst [$::block getInsts] {
-        if {[string match clock_region_* [$inst getName]]
-            || [string match $::CLOCK_GATE_CELLS [[$inst getMaster] getName]]} {
-            lappend roots $inst
-        }
-    }
-    return $roots
-}
-
-proc tree_sinks {inst} {
-    set sinks {}
-    set pending [list [output_net $inst]]
-    while {[llength $pending]} {
-        set pending [lassign $pending net_name]
-        foreach iterm [[$::block findNet $net_name] getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set load [$iterm getInst]
-            if {[string match sky130_fd_sc_hd__clkbuf* [[$load getMaster] getName]]} {
-                lappend pending [output_net $load]
-            } else {
-                lappend sinks [sta::db_to_sta_pin $iterm]
-            }
-        }
-    }
-    return $sinks
-}
-
-proc mean_arrival {pins} {
-    set sum 0.0
-    set count 0
-    foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        if {[string is double -strict $arrival]} {
-            set sum [expr {$sum + $arrival}]
-            incr count
-        }
-    }
-    if {$count == 0} {
-        error "clock structure: a leaf tree has no timed sinks"
-    }
-    return [expr {$sum / $count}]
-}
-
+# Each leaf tree's root is delayed at its branch point until its sinks'
+# mean arrival at the slow corner lies within a step of the latest tree's.
+source [file join [file dirname [info script]] clock_balance.tcl]
 set_propagated_clock [all_clocks]
-set roots [leaf_roots]
-set root_sinks [dict create]
-foreach inst $roots {
-    dict set root_sinks [$inst getName] [tree_sinks $inst]
-}
-
-# In test mode core_clk reaches the ring domain through the mux's other
-# input. Its arrival there plus the ring tree's own latency behind the mux,
-# as ring_clk sees it, is balanced like a leaf tree.
-set mux_core_pin [lindex $mux_pins 0]
-set mux_ring_pin ""
-foreach pin [get_pins -of_objects [sta::db_to_sta_inst $mux] -filter "direction == input"] {
-    if {$pin ne $mux_core_pin && [sta::is_clock $pin]} {
-        set mux_ring_pin $pin
-    }
-}
-if {$mux_ring_pin eq ""} {
-    error "clock structure: the test clock mux has no second clock input"
-}
-set ring_sinks [tree_sinks $mux]
-
-proc test_mode_ring_mean {} {
-    set ring_latency [expr {[mean_arrival $::ring_sinks] - [get_property $::mux_ring_pin arrival_max_rise]}]
-    return [expr {[get_property $::mux_core_pin arrival_max_rise] + $ring_latency}]
-}
-# Delay of each delay cell at the slow corner, first from the settings and
-# then as measured on the cells put in
-set cell_delays [dict create {*}$::CLOCK_DELAY_CELLS]
-set delay_cells 0
-set last_cell [dict create]
 set target ""
 for {set pass 1} {$pass <= $::CLOCK_BALANCE_PASSES} {incr pass} {
     estimate_parasitics -placement
-    foreach inst [$block getInsts] {
-        if {[string match clock_delay_* [$inst getName]]} {
-            set measured [expr {[get_property [sta::db_to_sta_pin [$inst findITerm X]] arrival_max_rise]
-                                - [get_property [sta::db_to_sta_pin [$inst findITerm A]] arrival_max_rise]}]
-            dict set cell_delays [[$inst getMaster] getName] $measured
-        }
-    }
-    set means [dict create]
-    foreach inst $roots {
-        dict set means [$inst getName] [mean_arrival [dict get $root_sinks [$inst getName]]]
-    }
-
-    # The latest tree at the first pass is the target, and no cell is put
-    # in where it would pass it
-    if {$target eq ""} {
-        set target [tcl::mathfunc::max {*}[dict values $means]]
-    }
-    dict set means [$mux getName] [test_mode_ring_mean]
-    set inserted 0
-    foreach inst [concat $roots [list $mux]] {
-        set gap [expr {$target - [dict get $means [$inst getName]]}]
-        puts [format "clock balance %d: %-50s mean %.3f ns, %.3f ns early" $pass [$inst getName] \
-                  [dict get $means [$inst getName]] $gap]
-        # A tree pushed past the target by a first guess gets a shorter cell
-        if {$gap < -$::CLOCK_BALANCE_STEP && [dict exists $last_cell [$inst getName]]} {
-            set delay_inst [dict get $last_cell [$inst getName]]
-            set current [dict get $cell_delays [[$delay_inst getMaster] getName]]
-            set shorter ""
-            set best 0.0
-            dict for {candidate delay} $cell_delays {
-                if {$delay < $current + $gap + $::CLOCK_BALANCE_STEP && $delay > $best} {
-                    set shorter $candidate
-                    set best $delay
-                }
-            }
-            if {$shorter ne ""} {
-                replace_cell [sta::db_to_sta_inst $delay_inst] $shorter
-                incr inserted
-            }
-            continue
-        }
-        set cell ""
-        set best 0.0
-        dict for {candidate delay} $cell_delays {
-            if {$delay <= $gap + $::CLOCK_BALANCE_STEP && $delay > $best} {
-                set cell $candidate
-                set best $delay
-            }
-        }
-        if {$cell eq ""} {
-            continue
-        }
-        if {[string match $::CLOCK_GATE_CELLS [[$inst getMaster] getName]]} {
-            set pin [clock_pin $inst]
-        } elseif {$inst eq $mux} {
-            set pin $mux_core_pin
-        } else {
-            set pin [input_pin $inst]
-        }
-        set location [lmap value [$inst getLocation] {to_microns $value}]
-        incr delay_cells
-        dict set last_cell [$inst getName] [add_buffer clock_delay_$delay_cells $cell [list $pin] $location]
-        incr inserted
-    }
-    if {!$inserted} {
+    set touched [balance_pass tree_$pass $target]
+    set target $::balance_target
+    if {![llength $touched]} {
         break
+    }
+}
+set delay_cells 0
+foreach inst [$block getInsts] {
+    if {[string match clock_delay_* [$inst getName]]} {
+        incr delay_cells
     }
 }
 puts "clock structure: $delay_cells delay cells at the branch points"

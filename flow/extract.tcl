@@ -33,7 +33,11 @@ close $channel
 
 # Maximum RC goes with the slow corner, minimum with the fast one
 define_process_corner -ext_model_index 0 X
+setting EXTRACT_CORNERS {slow fast typ}
 foreach {corner rules} {slow max fast min typ nom} {
+    if {$corner ni $::EXTRACT_CORNERS} {
+        continue
+    }
     extract_parasitics -ext_model_file $::RC_RULES_DIR/rules.openrcx.sky130A.$rules.calibre
     write_spef $output.$corner.spef
 }

@@ -88,6 +88,108 @@ check_antennas
 detailed_route -output_drc $::LAYOUT_DIR/route_drc.rpt -verbose 1
 
 # ---------------------------------------------------------------
+# Clock balance on the extracted tree
+# ---------------------------------------------------------------
+
+# The tree was balanced on placement estimates, which miss the detours of
+# long clock wires around the macros by up to 0.15 ns. Each round extracts
+# the routed layout as the sign-off does, moves the delay cells at the
+# branch points, and routes the nets that changed again. A last round
+# repairs the hold paths that the moved clocks broke.
+source [file join [file dirname [info script]] clock_balance.tcl]
+set held [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        dict set held [$inst getName] 1
+        unset_dont_touch [sta::db_to_sta_inst $inst]
+    }
+}
+
+proc masters_now {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+proc extract_routed {stem} {
+    write_def $stem.def
+    exec env FINISH_OUTPUT=$stem EXTRACT_CORNERS=[list slow fast] {*}$::EXTRACTOR \
+        -exit [file join [file dirname [info script]] extract.tcl] > $stem.extract.log 2>@ stderr
+    read_spef -corner slow $stem.slow.spef
+    read_spef -corner fast $stem.fast.spef
+}
+
+# Cells put in or resized since a snapshot go to legal places with the rest
+# locked, and their nets are routed again
+proc route_changes {before label} {
+    set block [ord::get_db_block]
+    set moving [dict create]
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+            dict set moving $name 1
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set touched [$net getName] $net
+                }
+            }
+        }
+    }
+    foreach net $::balance_nets {
+        dict set touched [$net getName] $net
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            lappend locked $inst
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    dict for {name net} $touched {
+        if {[$block findNet $name] ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "$label: [dict size $moving] cells placed, [dict size $touched] nets routed again"
+    global_route -end_incremental -congestion_report_file $::LAYOUT_DIR/congestion_$label.rpt
+    detailed_route -output_drc $::LAYOUT_DIR/route_drc_$label.rpt -verbose 1
+}
+
+for {set round 1} {$round <= $::CLOCK_ROUTED_ROUNDS} {incr round} {
+    extract_routed $::LAYOUT_DIR/clock_balance_$round
+    set before [masters_now]
+    global_route -start_incremental
+    set ::balance_nets [balance_pass routed_$round]
+    if {![llength $::balance_nets]} {
+        global_route -end_incremental
+        break
+    }
+    route_changes $before clock_$round
+}
+
+extract_routed $::LAYOUT_DIR/clock_balance_hold
+report_corner_slack balanced
+set before [masters_now]
+set ::balance_nets {}
+global_route -start_incremental
+repair_timing -hold -hold_margin $::HOLD_MARGIN
+route_changes $before clock_hold
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $held [$inst getName]] || [string match clock_delay_* [$inst getName]]} {
+        set_dont_touch [sta::db_to_sta_inst $inst]
+    }
+}
+
+# ---------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------
 

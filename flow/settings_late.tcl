@@ -28,16 +28,32 @@ setting CLOCK_GATE_CELLS     sky130_fd_sc_hd__*dlclkp*
 setting CLOCK_MUX_CELLS      sky130_fd_sc_hd__mux2*
 setting CLOCK_TRUNK_CELL     sky130_fd_sc_hd__clkinv_16
 setting CLOCK_LEAF_ROOT_CELL sky130_fd_sc_hd__clkbuf_16
+setting CLOCK_MUX_DRIVE_CELL sky130_fd_sc_hd__clkinv_2
+setting CLOCK_ROOT_ENTRY_CELL sky130_fd_sc_hd__clkinv_4
+
+# Split point of the trunk, as a share of the way from the west core edge
+# to the centre
+setting CLOCK_SPLIT_SHARE    0.45
 setting CLOCK_LEAF_OPTIONS {}
 
 # Leaf trees are balanced by delay cells at their roots, a cell a pass,
 # each the longest that the tree's lead allows within the step. The
 # delays (ns at the slow corner) are first guesses, then measured.
-setting CLOCK_BALANCE_PASSES 8
-setting CLOCK_BALANCE_STEP   0.04
-setting CLOCK_DELAY_CELLS    {sky130_fd_sc_hd__clkdlybuf4s50_1 0.95 sky130_fd_sc_hd__clkdlybuf4s25_1 0.60
-                              sky130_fd_sc_hd__clkbuf_1 0.25 sky130_fd_sc_hd__clkbuf_2 0.20
-                              sky130_fd_sc_hd__clkbuf_16 0.15}
+setting CLOCK_BALANCE_PASSES 10
+setting CLOCK_BALANCE_STEP   0.03
+setting CLOCK_DELAY_CELLS    {sky130_fd_sc_hd__clkdlybuf4s50_1 0.95 sky130_fd_sc_hd__clkdlybuf4s25_1 0.56
+                              sky130_fd_sc_hd__clkdlybuf4s15_1 0.40 sky130_fd_sc_hd__clkbuf_2 0.20
+                              sky130_fd_sc_hd__clkbuf_4 0.18
+                              sky130_fd_sc_hd__clkbuf_8 0.17 sky130_fd_sc_hd__clkbuf_16 0.16}
+setting CLOCK_ROOT_SIZES     {{sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+                              {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}}
+# Slowest edge that a swap may leave at the loads of the cell swapped, well
+# inside the clock-path limit of 0.25 ns
+setting CLOCK_BALANCE_SLEW   0.20
+setting CLOCK_DELAY_STRONG_CELLS {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+# Rounds of balance on the extracted tree after routing
+setting CLOCK_ROUTED_ROUNDS  4
 
 # The stage stops if an SRAM clock pin lies further than this from the
 # flops' mean arrival, the bound that sign-off keeps for registers beside

@@ -189,15 +189,23 @@ foreach line [lrange [split $text \n] 1 end] {
         dict set unannotated $name 1
     }
 }
+# An output that drives no net (the tree's dummy loads) has nothing to
+# annotate; it is counted apart.
 set bare {}
+set open_outputs 0
 foreach entry $network {
     lassign $entry pin kind
     set name [get_full_name $pin]
-    if {[dict exists $unannotated $name]} {
-        lappend bare $name
+    if {![dict exists $unannotated $name]} {
+        continue
     }
+    if {[$pin is_top_level_port] == 0 && [[sta::sta_to_db_pin $pin] getNet] eq "NULL"} {
+        incr open_outputs
+        continue
+    }
+    lappend bare $name
 }
-record "parasitics unannotated drivers $unannotated_count clock network [llength $bare]"
+record "parasitics unannotated drivers $unannotated_count clock network [llength $bare] open outputs $open_outputs"
 if {[llength $bare]} {
     fail "[llength $bare] clock network drivers without parasitics, first [lindex $bare 0]"
 }

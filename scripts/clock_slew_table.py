@@ -20,7 +20,7 @@ PATTERNS = {
     "title":      re.compile(r"clock slew (\S+) (\S+) (\S+)$"),
     "inputs":     re.compile(r"inputs (\S+) (\S+) (\S+)$"),
     "limit":      re.compile(rf"limit (\S+) rise ({NUMBER}) fall ({NUMBER})$"),
-    "parasitics": re.compile(r"parasitics unannotated drivers (\d+) clock network (\d+)$"),
+    "parasitics": re.compile(r"parasitics unannotated drivers (\d+) clock network (\d+) open outputs (\d+)$"),
     "pins":       re.compile(rf"pins (\S+) (\d+) worst ({NUMBER}) over (\d+)$"),
     "total":      re.compile(r"pins total (\d+)$"),
     "worst":      re.compile(rf"worst (\S+) (\S+) (rise|fall) ({NUMBER}) limit ({NUMBER})$"),
