@@ -392,11 +392,19 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1
     puts "eco round $round: useful skew at [get_full_name $endpoint] through $name"
 }
 puts "eco round $round: $skewed clock pins delayed"
-estimate_parasitics -global_routing
 
 # Hold in every mode: the scan modes clock the ring domain from core_clk,
-# so their paths between the domains are timed only there.
-repair_timing -hold -hold_margin $::ECO_HOLD_MARGIN
+# so their paths between the domains are timed only there. Where every
+# mode already holds the margin on the extracted parasitics, no cell is
+# padded: the global routes' estimates read some hold paths short that
+# extraction passes.
+set hold_now [tcl::mathfunc::min {*}[dict values [dict filter [mode_slack] key hold_*]]]
+estimate_parasitics -global_routing
+if {$hold_now < $::ECO_HOLD_MARGIN || $skewed > 0} {
+    repair_timing -hold -hold_margin $::ECO_HOLD_MARGIN
+} else {
+    puts [format "eco round %d: hold %.3f ns in every mode, no hold repair" $round $hold_now]
+}
 
 # Slack on the global routes' estimates, before legalization
 report_corner_slack repaired_$round [all_scenes]
