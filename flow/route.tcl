@@ -95,7 +95,8 @@ detailed_route -output_drc $::LAYOUT_DIR/route_drc.rpt -verbose 1
 # long clock wires around the macros by up to 0.15 ns. Each round extracts
 # the routed layout as the sign-off does, moves the delay cells at the
 # branch points, and routes the nets that changed again. A last round
-# repairs the hold paths that the moved clocks broke.
+# repairs the slews of the rerouted wires and the hold paths that the moved
+# clocks broke.
 source [file join [file dirname [info script]] clock_balance.tcl]
 set held [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -181,6 +182,7 @@ report_corner_slack balanced
 set before [masters_now]
 set ::balance_nets {}
 global_route -start_incremental
+repair_design -slew_margin $::SLEW_MARGIN
 repair_timing -hold -hold_margin $::HOLD_MARGIN
 route_changes $before clock_hold
 foreach inst [[ord::get_db_block] getInsts] {
