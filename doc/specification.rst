@@ -310,24 +310,50 @@ the test clock mux, the 110 flops of the ring domain in test mode. Most
 flops sit in the middle band (butterflies, address unit, read port,
 controller) and in the north band (converter, randomness and store
 buffers), so the distribution is built from the floorplan as listed below.
+The script that builds it finds every object by query: the port, the
+macro rows and channels, the sinks on the port's net and the cells on the
+clock path.
 
 =================  ==========================================================
 Level              Cells and places
 =================  ==========================================================
-Root               one clkbuf_16 at the west pin, driving the trunk and the
-                   test clock mux
-Trunk              clkbuf_16 stages along the middle band's centre line to a
-                   hub at the core's centre, about 685 um apart
-Branches           from the hub: the middle band at the hub, the north and
-                   south bands through the channel east of twiddle bank A,
-                   with one clkbuf_16 in the channel and one at the band
-Gates              each clock gate beside its region's branch point, on the
-                   same net as the region's root, so that its enable check
-                   sees the branch's latency and not a leaf's
-Leaf trees         built by the tree builder under each region root, each
-                   gate and the test clock mux, then balanced to the latest
-                   region's mean by delay cells at the branch points
+Root               a clkinv_4 at the west pin that spares the pin's driver,
+                   then a clkinv_16, which drives the trunk alone
+Trunk              three clkinv_16 side by side on the middle band's centre
+                   line, 45% of the way to the core's centre, one for each
+                   band
+Branches           a clkinv_16 for each band: the middle band's halfway to
+                   its root, the north and south bands' in the channel west
+                   of twiddle bank A, half way up the macro row
+Band roots         on each band's centre line at the mean x of its sinks,
+                   gated flops included: a clkbuf_16 for the flops' leaf
+                   tree and one for the SRAM clock pins' tree, with the
+                   clock gates of that band beside them on the branch's net,
+                   so that a gate's enable check sees the branch's latency
+                   and not a leaf's
+Stray flops        flops of a gate that lie in another band (63 of the
+                   converter's in the middle band) get a clkbuf_16 beside
+                   the gate, a repeater at the mouth of the nearest channel
+                   and a leaf tree of their own
+Leaf trees         built by the tree builder under each band root, each gate,
+                   each stray root and the test clock mux
+Test clock mux     takes core_clk from the pin through two clkinv_2, so that
+                   the ring domain in test mode is balanced with the rest
 =================  ==========================================================
+
+Every path from the pin to a band root passes four inverters, so the
+trunk runs at an inverter's delay, about half a clkbuf_16's at the same
+load. The leaf trees are balanced twice to one latency. When the trees
+are built, the latest tree without delay cells sets the target, and the
+others get delay cells (clkbuf and clkdlybuf4s cells) at their roots, or
+a smaller gate or root buffer, from placement estimates. After detailed
+routing, the layout is extracted at both corners as the sign-off does, in
+up to four rounds, and the delay cells are moved again, each SRAM clock pin
+on its own; every size swap is timed in place before it is kept, and
+leaves the edges that it drives within 0.20 ns. Hold is repaired once
+more after the last round. The delay cells are named clock_delay_ and sit
+at the branch points and the SRAM clock pins. Only the ECO's useful skew
+puts a delay buffer in front of a single flop.
 
 The insertion delay at ss_100C_1v60 is estimated from the stage delays of
 the release 1.0 tree, measured with extracted parasitics: 0.48 ns from the
@@ -359,6 +385,10 @@ paths' 0.75 ns. It lets a clkbuf_16 drive about 700 um of trunk at
 ss_100C_1v60, where a limit of 0.15 ns would allow about 400 um and add
 two stages (0.8 ns) to the longest path, and with them 0.08 ns of
 on-chip-variation pessimism at a 5% derate on each side.
+
+The estimate above was written before the first build, from clkbuf_16
+stages. The built trunk uses inverters and the estimate stands as the
+bound.
 
 10 Scan
 =======
