@@ -442,10 +442,17 @@ Floorplan and scan targets     utilization, aspect ratio, macro order and
 ECO frozen base                every ECO round keeps the base's met4 straps,
                                macro places and orientations and clock root
                                (checked by the ECO stage itself)
-Clock tree figures             a report: insertion delay by sink group and
-                               the largest skews, gated and ungated flops
-                               and the two macro sides compared with the
-                               tree's skew bound of 0.25 ns
+Clock tree figures             a report: insertion delay by sink group with
+                               the earliest and latest sink, the largest
+                               skews, the span over all core_clk sinks
+                               against the skew bound of 0.25 ns and the
+                               largest insertion delay against the
+                               estimate of 3.6 ns (section 9), and the
+                               clock network's cells and levels
+Clock slew                     every pin of the clock network at or below
+                               the constraints' clock-path transition limit
+                               (0.25 ns), both revisions, every mode, both
+                               corners
 =============================  ==============================================
 
 ``make signoff`` also compares the flow's final slack with the sign-off's
