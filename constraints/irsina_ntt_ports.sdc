@@ -41,8 +41,12 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */$sram_cell]
 set_max_transition 0.75 [current_design]
 
 # Clock edges are held to a third of the data limit everywhere in the tree
-# (the specification's clock distribution section).
-set_max_transition -clock_path 0.25 [all_clocks]
+# (the specification's clock distribution section). The layout flow reads
+# these constraints with clock_tree_built at 0 before the tree exists, while
+# its clocks are ideal, and leaves the limit out there.
+if {![info exists ::clock_tree_built] || $::clock_tree_built} {
+    set_max_transition -clock_path 0.25 [all_clocks]
+}
 
 # ---------------------------------------------------------------
 # Port budgets

@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 
 read_db $::LAYOUT_DIR/1_floorplan.odb
+# Clocks stay ideal until the tree is built
+set ::clock_tree_built 0
 read_constraints $::FLOW_SDC
 set_routing_layers -signal $::SIGNAL_LAYERS -clock $::CLOCK_LAYERS
 
