@@ -181,16 +181,30 @@ if {[llength $mux_pins] != 1} {
 # a little short of halfway to the core's centre, as far as the root can
 # drive three inverters within the clock-path transition limit. From there one branch runs on to the
 # middle band's root, and two turn into the channel west of the centre
-# column, to the north and south bands' roots. Each band's root stands on
+# column, to the north and south bands' roots, each at the height that
+# splits its wire evenly. Each band's root stands on
 # its centre line at the mean x of the band's sinks, gated flops included.
 set split_x [expr {$core_west + $::CLOCK_SPLIT_SHARE * ($core_centre_x - $core_west)}]
+# Height of a branch inverter in the channel at which the wire from the
+# trunk and the wire on to the band's root are of equal length, within the
+# macro row
+proc branch_height {band_y row_low row_high root_x} {
+    set from_trunk [expr {abs($::channel_x - $::split_x)}]
+    set to_root    [expr {abs($root_x - $::channel_x)}]
+    set height [expr {($::middle_y + $band_y + $to_root - $from_trunk) / 2.0}]
+    if {$band_y < $::middle_y} {
+        set height [expr {($::middle_y + $band_y - $to_root + $from_trunk) / 2.0}]
+    }
+    return [expr {min(max($height, $row_low + 10.0), $row_high - 10.0)}]
+}
+
 set middle_x [mean_of [dict get $sink_xs middle]]
 set places [dict create \
     root         [list [expr {$core_west + 10.0}] $port_y] \
     trunk        [list $split_x $middle_y] \
-    north_branch [list $channel_x [expr {($north_row_low + $north_row_high) / 2.0}]] \
+    north_branch [list $channel_x [branch_height $north_y $north_row_low $north_row_high [mean_of [dict get $sink_xs north]]]] \
     middle_branch [list [expr {($split_x + $middle_x) / 2.0}] $middle_y] \
-    south_branch [list $channel_x [expr {($south_row_low + $south_row_high) / 2.0}]] \
+    south_branch [list $channel_x [branch_height $south_y $south_row_low $south_row_high [mean_of [dict get $sink_xs south]]]] \
     north        [list [mean_of [dict get $sink_xs north]] $north_y] \
     middle       [list $middle_x $middle_y] \
     south        [list [mean_of [dict get $sink_xs south]] $south_y]]
