@@ -157,10 +157,10 @@ correlation:
 	    --revision irsina_ntt-eco $(LAYOUT_DIR)/eco $(BUILD)/signoff/irsina_ntt-eco/report.json \
 	    --out $(BUILD)/correlation.txt
 
+# The two revisions' sign-off runs go side by side.
 signoff: final eco
 	status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-base signoff-eco || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory -j3 handoff handoff-cases || status=1; \
