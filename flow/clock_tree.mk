@@ -187,7 +187,7 @@ clock-slew-cases: $(CLOCK_SLEW_LAYOUT)/final.odb $(CLOCK_SLEW_SLOW_SPEF) $(CLOCK
 	    CLOCK_SLEW_REPORT=$(CLOCK_SLEW_CASES_DIR)/no_limit.txt))
 	$(call clock_slew_constraints,$(CLOCK_SLEW_CASES_DIR)/tight_limit)
 	sed -i -f tests/cases/clock_slew_tight_limit.sed $(CLOCK_SLEW_CASES_DIR)/tight_limit/irsina_ntt_ports.sdc
-	grep -q '^set_max_transition -clock_path 0.01 ' $(CLOCK_SLEW_CASES_DIR)/tight_limit/irsina_ntt_ports.sdc
+	grep -q '^[[:space:]]*set_max_transition -clock_path 0.01 ' $(CLOCK_SLEW_CASES_DIR)/tight_limit/irsina_ntt_ports.sdc
 	$(call clock_slew_case,clock_slew_tight_limit,$(call clock_slew_case_session, \
 	    CLOCK_SLEW_SDC=$(CLOCK_SLEW_CASES_DIR)/tight_limit/irsina_ntt_func.sdc CLOCK_SLEW_SPEF=$(CLOCK_SLEW_SLOW_SPEF) \
 	    CLOCK_SLEW_REPORT=$(CLOCK_SLEW_CASES_DIR)/tight_limit.txt))

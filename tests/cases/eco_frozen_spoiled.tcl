@@ -49,9 +49,18 @@ switch $spoil {
     root {
         set iterm [lindex [[[$block findBTerm core_clk] getNet] getITerms] 0]
         set inst [$iterm getInst]
-        set name [expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_8" ?
-                        "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
-        set master [[ord::get_db] findMaster $name]
+        # Another drive strength of the same function: the root's cells are
+        # inverters or buffers, dont_touch like the whole clock network.
+        set name [[$inst getMaster] getName]
+        if {![regexp {^(.*_)(\d+)$} $name -> family size]} {
+            error "clock root cell $name has no drive strength in its name"
+        }
+        set other [expr {$size == 16 ? 8 : 16}]
+        set master [[ord::get_db] findMaster $family$other]
+        if {$master eq "NULL"} {
+            error "no cell $family$other to resize the clock root [$inst getName] to"
+        }
+        $inst setDoNotTouch 0
         $inst swapMaster $master
         puts "resized [$inst getName] to [$master getName]"
     }
