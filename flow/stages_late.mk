@@ -113,7 +113,13 @@ $(LAYOUT_DIR)/4_route.png: $(LAYOUT_DIR)/4_route.def flow/picture.tcl
 $(LAYOUT_DIR)/layout_small.png: $(LAYOUT_DIR)/4_route.png
 	convert $< -resize 640x $@
 
-layout_pictures: $(LAYOUT_DIR)/2_place.png $(LAYOUT_DIR)/4_route.png $(LAYOUT_DIR)/layout_small.png
+# The base's core_clk distribution, driver to loads, over the die and macros
+$(LAYOUT_DIR)/clock_tree.png: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v scripts/clock_picture.py
+	$(LAYOUT_PYTHON) scripts/clock_picture.py --def $(LAYOUT_DIR)/final.def --netlist $(LAYOUT_DIR)/final.v \
+	    --macro-lef $(SRAM_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef --clock core_clk --out $@
+
+layout_pictures: $(LAYOUT_DIR)/2_place.png $(LAYOUT_DIR)/4_route.png $(LAYOUT_DIR)/layout_small.png \
+                 $(LAYOUT_DIR)/clock_tree.png
 
 # ---------------------------------------------------------------
 # Timing ECO at 75 MHz
