@@ -41,13 +41,24 @@ Run  Stage reached                    Period (ns)   WNS         TNS        Hold 
 10   whole sign-off, ECO: PASS        13.333        0.018       0.000      0.116      0         0      408,682      606093d
 11   whole sign-off, base: PASS       13.889        0.505       0.000      0.116      0         0      408,604      67eec0c
 11   whole sign-off, ECO: PASS        13.333        0.018       0.000      0.116      0         0      408,682      67eec0c
+12   routed base (flow), build 5      13.889        0.407       0.000      -          0         0      -            737e6fd
+13   whole sign-off, base: PASS       13.889        0.408       0.000      0.133      0         0      421,837      abb7f7a
+13   whole sign-off, ECO: PASS        13.333        0.109       0.000      0.106      0         0      421,927      abb7f7a
+14   whole sign-off, base: PASS       13.889        0.408       0.000      0.133      0         0      421,837      d2f6609
+14   whole sign-off, ECO: PASS        13.333        0.109       0.000      0.106      0         0      421,927      d2f6609
 ===  ===============================  ============  ==========  =========  =========  ========  =====  ===========  ========
 
 Records: run01_first_placement.rst, run02_first_route.rst,
 run03_first_signoff.rst, run04_eco_near_miss.rst, run05_strap_pins.rst,
 run06_shift_hold.rst, run07_signoff.rst, run08_capture.rst,
-run09_correlation.rst, run10_release.rst, run11_release.rst. The own
-checks' output of the release run is in excerpts/own_checks_run11.txt,
-and the clock tree figures in clock_tree.rst.
+run09_correlation.rst, run10_release.rst, run11_release.rst,
+run12_clock_structure.rst, run13_release_attempt.rst, run14_release.rst.
+Runs 10 and 11 are release 1.0, runs 13 and 14 release 1.1; run 13's
+sign-off passed on both revisions, but two bad-input cases of its own
+checks failed for another reason and the command exited with 2. The own
+checks' output of the release run is in excerpts/own_checks_run14.txt,
+the clock tree figures in clock_tree.rst, the clock slew in
+clock_slew.rst and the picture of the base's core_clk distribution in
+clock_tree.png, all from run 14.
 The sign-off command's own figures of the last runs are in signoff.csv,
 which it writes with --record.
