@@ -12,53 +12,76 @@ moves it to 75 MHz by a scripted timing ECO on the base's routed database.
 
 ![routed layout](runs/layout.png)
 
-**Release 1.0.** Both revisions give SIGNOFF PASS from the machine's
-sign-off command in one `make signoff` from a clean checkout of commit
-67eec0c (run 11): the base at 72 MHz with 30 checks and the ECO at 75 MHz
-with 31, each timing the func, shift and capture modes. The project's own
-checks, the clock tree figures, the flow-to-sign-off correlation and the
-hand-off folders of both revisions were built and passed in the same run,
-and `make signoff` exited with 0. Run 10, on commit 606093d, had passed
-every check with the same figures but failed its correlation step on a
-log name, which 67eec0c fixes. Later commits add the README, the
-documents and the run records only. One item of the project's own stays
-open in `signoff/pending`, and the weaknesses listed under Open items
-below stand.
+![core_clk distribution of the base](runs/clock_tree.png)
+
+The second picture draws core_clk's distribution in the routed base of
+release 1.1, each driver joined by a straight line to its loads, from
+red at the west pin through the trunk and branches to the blue leaf
+trees (`scripts/clock_picture.py`, run 14).
+
+**Release 1.1.** Release 1.1 replaces both databases of release 1.0. The
+base gets a core_clk distribution designed from the floorplan
+(`flow/clock_structure.tcl`, specification section 9) and balanced again
+after routing on the extracted layout, on release 1.0's placement, pins,
+macros and grid. The 75 MHz revision is derived again from that base by
+the scripted ECO, which now holds a setup margin of 0.100 ns. The bench
+kills three more mutants. Release 1.1 is run 14 on commit d2f6609: one
+`make signoff` from a clean checkout gave SIGNOFF PASS on both revisions,
+the base at 72 MHz with 30 checks and the ECO at 75 MHz with 31, each
+timing the func, shift and capture modes; every own check with its bad
+inputs, the clock tree and clock slew figures, the flow-to-sign-off
+correlation and both hand-off folders passed, and the command exited
+with 0 (`runs/run14_release.rst`). Later commits add the clock
+picture's script, documents and run records; none changes the design,
+the layout steps or the constraints. Release 1.0 stays buildable from commit 3b73d07 (run 11
+on 67eec0c). The open items are listed at the end.
 
 ## Targets and results
 
-The targets are the specification's. Every figure is from run 11 on
-commit 67eec0c and is the sign-off command's unless the last column
+The targets are the specification's. Every figure is from run 14 on
+commit d2f6609 and is the sign-off command's unless the last column
 names one of the project's own checks. Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Base setup, func, ss_100C_1v60 | 13.889 ns, slack >= 0 | 0.505 ns | sign-off, base |
-| ECO setup, func, ss_100C_1v60 | 13.333 ns, slack >= 0 | 0.018 ns | sign-off, ECO |
-| Hold, ff_n40C_1v95 | slack >= 0 | func 0.148 ns, shift and capture 0.116 ns (both revisions) | sign-off |
-| Shift and capture setup, ss_100C_1v60 | 50 ns | 19.715 ns slack | sign-off |
+| Base setup, func, ss_100C_1v60 | 13.889 ns, slack >= 0 | 0.408 ns | sign-off, base |
+| ECO setup, func, ss_100C_1v60 | 13.333 ns, slack >= 0.100 ns (the ECO's margin) | 0.109 ns | sign-off, ECO |
+| Hold, ff_n40C_1v95 | slack >= 0 | base: func 0.183 ns, shift and capture 0.133 ns; ECO: 0.106 ns in all three modes | sign-off |
+| Shift and capture setup, ss_100C_1v60 | 50 ns | 19.090 ns slack | sign-off |
 | ring_clk | 40 ns, asynchronous | met; crossings listed and checked | sign-off |
 | Uncertainty, OCV | 3% setup, 50 ps hold, 5% OCV | in the constraints; sdc check passes in all three modes | sign-off |
-| Port budgets | load/store 40%, randomness 50%, ring 35% | sdc and clocks checks pass; port registers within 0.360 ns of the mean | sign-off |
+| Port budgets | load/store 40%, randomness 50%, ring 35% | sdc and clocks checks pass; port registers within 0.096 ns of the mean | sign-off |
 | Transform, start to start | at most 300 cycles | 283 cycles | sign-off bench |
 | Butterfly read-to-writeback | at most 10 cycles | 9 cycles | `make check-latency` |
 | Converter latency | at most 14 cycles | 14 steps | `make check-latency` |
 | Write path to bank pins | one cycle | no register between | `make check-latency` |
 | Outline | rectangle 1.5:1, 45% utilization | die 2744.36 x 1833.28 um (5,031,180 um2, goal 5,031,200), core 45.02% at the floorplan | sign-off, `make check-floorplan` |
-| Pins | wide ports north, lane-interleaved; ring west/east | as placed, committed in `views/irsina_ntt.pins`; rebuilt check passes on both revisions | sign-off |
+| Pins | wide ports north, lane-interleaved; ring west/east | as placed, committed in `views/irsina_ntt.pins`, unchanged from release 1.0; rebuilt check passes on both revisions | sign-off |
 | Signal and supply layers | met1-met4; met4 and met5 | as routed; the ECO leaves met5 and via4 unchanged | sign-off |
 | Static IR drop | 3% per rail, 5 mW a macro | 0.37% base, 0.38% ECO | sign-off |
 | DRC, LVS, antennas | clean | clean | sign-off |
-| ECO disturbance | at most 3% of logic instances | 0.09% (10 added, 13 resized, 8 moved), one round | sign-off |
+| ECO disturbance | at most 3% of logic instances over all rounds | 0.05% (18 added, none resized or moved), two rounds | sign-off, `build/layout/eco_round_*.txt` |
 | Size | 25,000 cells planned, at most 50,000 | 24,891 synthesized | sign-off |
 | Share separation | no cell joins the shares outside DOM products | passes on both netlists | `make check-shares` |
-| Flow-to-sign-off correlation | within about 30 ps | setup 1 ps base, 0 ps ECO | `make correlation` |
-| Clock tree balance | gated and ungated sinks, macro sides within 0.25 ns | -0.046 ns and -0.103 ns at ss | `make clock-tree` |
-| Power, sustained workload | none | 122.2 mW base, 125.4 mW ECO | sign-off |
+| Flow-to-sign-off correlation | within about 30 ps | setup 1 ps base, 2 ps ECO; hold -5 ps base and 0 ps ECO against the sign-off's worst mode (see below) | `make correlation` |
+| Clock span, base, func, ss_100C_1v60 | all core_clk sinks within 0.25 ns | 0.213 ns (3.561 to 3.774 ns over 7,457 sinks); sign-off clock skew 0.201 ns | `make clock-tree`, sign-off |
+| Clock insertion delay, func, ss_100C_1v60 | at most 3.6 ns (the estimate) | 3.774 ns: **missed**, open item | `make clock-tree` |
+| Clock-path transition | 0.25 ns on every clock network pin | worst 0.2499 ns at ss_100C_1v60, 0 pins over, both revisions | `make clock-slew`, sign-off electrical |
+| Clock tree balance | gated and ungated sinks, macro sides within 0.25 ns | -0.028 ns and +0.011 ns at ss | `make clock-tree` |
+| Power, sustained workload | none | 124.4 mW base, 127.7 mW ECO | sign-off |
 
 Timing through the SRAMs rests on their typical-only Liberty view with a
 10% derate, and power and IR drop on the 5 mW assumed for each macro, so
 every figure on those paths is an estimate.
+
+The flow reports one hold figure over all modes, whose worst paths are
+shift paths; the sign-off's func hold of the base (0.183 ns) excludes
+them, so the table compares the flow's figure with the sign-off's worst
+mode. The ECO revision's clock span is 0.502 ns: its useful skew puts
+18 clock buffers in front of 15 single registers (butterfly products and
+outputs, mask reduction quotients), three of them with two in series, and
+their clocks arrive up to 4.063 ns. The sign-off's clock skew of that
+revision is 0.493 ns. The span bound applies to the base's structure.
 
 ## Building and testing
 
@@ -77,9 +100,10 @@ Everything else:
 | Command | What it does |
 |---|---|
 | `make signoff` | rebuilds both revisions to GDS, runs the sign-off command on each, compares the flow's slack with the sign-off's, runs the own checks and builds the hand-off; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
-| `make own-checks` | share separation, scan shift through every chain, four-state reset, latencies, memory-control resets, probing test, floorplan, the ECO's frozen grid, macros and clock root, clock tree figures, each with its bad inputs |
+| `make own-checks` | share separation, scan shift through every chain, four-state reset, latencies, memory-control resets, probing test, floorplan, the ECO's frozen grid, macros and clock root, clock tree figures, clock slew, each with its bad inputs |
 | `make handoff` | the hand-off folders `build/handoff/irsina_ntt` and `build/handoff/irsina_ntt-eco` with their Liberty and constraints checks (see `doc/integration.rst`) |
 | `make final eco` | the base to GDS and its views, then the ECO revision |
+| `make clock-tree` / `make clock-slew` | the clock tree figures (insertion delay by sink group, span, balance, skew, network) and the clock slew at every clock network pin of both revisions, in every mode at both corners; written to `build/clock_tree/clock_tree.rst` and `build/clock_slew/clock_slew.rst` |
 | `make bench` / `make bench-events` | the top-level bench in Verilator / in the event-driven simulator |
 
 Build outputs go to `build/` (a link to a cache folder is fine); nothing
@@ -105,7 +129,7 @@ with the sky130A kit in `$PDK_ROOT` and Python 3 with NumPy.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the reference model and its checks; it writes `tests/cases/` |
 | `constraints/` | SDC by mode (func, shift, capture) and for the layout flow |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, hand-off and ECO scripts |
+| `flow/` | floorplan, power grid, scan, placement, the clock structure and its balance, routing, hand-off and ECO scripts |
 | `tools/` | the tool layer: make include, synthesis and equivalence scripts, hooks |
 | `signoff/` | sign-off configurations of both revisions, the locked limits and `pending` |
 | `views/` | the pin order as placed, generated by `flow/finish.tcl` and compared by the sign-off |
@@ -126,21 +150,38 @@ reason from a report, a review or a failing test. One change has followed:
 
 ## Open items
 
-`signoff/pending` lists the one open item of the project's own:
-`NUM_BUTTERFLIES = 2` is not built, and the top level stops elaboration
-for any value but 4.
+`signoff/pending` lists the open items of the project's own:
 
-Two mutants survive the bench, because they change nothing that the ports
-show: a mask bit stuck at 1 (the recombined values stay right) and the
-twiddle capture register loading on every cycle (only power, and share
-data in a public register between beats). The sign-off's mutant bars pass
-with them. The first-order probing test is statistical, one probe at a
-time, on a generic-gate netlist. The ECO revision's setup slack of
-0.018 ns is thin: its repair stops at the first result that meets
-zero. The clock tree's flops spread over 0.55 ns at ss_100C_1v60 (the
-sign-off's clock skew is 0.558 ns), more than the tree builder's 0.25 ns
-target, and the ECO's worst path loses about 0.49 ns to that spread; it
-was measured and not reduced (`runs/run10_release.rst`, section 4, which
-run 11 repeats). The
-Liberty views' delay arcs are nominal while their setup and hold arcs
-hold the tile's 5% derates (see `doc/integration.rst`).
+- `NUM_BUTTERFLIES = 2` is not built, and the top level stops elaboration
+  for any value but 4.
+- The core_clk insertion delay at ss_100C_1v60 is 3.774 ns, 0.174 ns over
+  the 3.6 ns that the specification's clock distribution section
+  estimated before the first build. The north band's SRAM clock pins lie
+  2.3 mm apart along the macro edges and their tree takes about 2 ns
+  where the estimate allowed 1.0 to 1.33 ns for a leaf tree, and every
+  other tree is balanced to the latest. Five structures were built
+  (`runs/run12_clock_structure.rst`); the one kept has the smallest
+  spread and meets the skew bound.
+
+One mutant survives the bench in run 14, survivor 100: 'load_ready &&
+twiddle_mode' stuck at 1 in the twiddle write data, which makes the
+twiddle data register load on every cycle. The banks take that register
+only in the cycle after a transfer, when it holds the transferred beat in
+both versions, so no port shows the change; the argument is row M1 of
+`doc/design_review.rst`. The sign-off's mutant bars pass with it.
+Survivors 9, 22 and 23 of run 11 are killed by bench tests added for
+release 1.1.
+
+Other weaknesses:
+
+- The worst clock-path transition is 0.2499 ns at ss_100C_1v60, on the
+  input of a leaf buffer under the middle band's SRAM root, against the
+  limit of 0.25 ns: within it by less than a picosecond.
+- The ECO revision holds its 0.100 ns margin by 8.6 ps (0.109 ns), with
+  useful skew alone: its worst paths run from the mask buffer to the
+  butterflies' gated output registers, an 11-stage ripple that run 04
+  found nothing left to size on.
+- The first-order probing test is statistical, one probe at a time, on a
+  generic-gate netlist.
+- The Liberty views' delay arcs are nominal while their setup and hold
+  arcs hold the tile's 5% derates (see `doc/integration.rst`).
