@@ -33,8 +33,9 @@ inputs, the clock tree and clock slew figures, the flow-to-sign-off
 correlation and both hand-off folders passed, and the command exited
 with 0 (`runs/run14_release.rst`). Later commits add the clock
 picture's script, documents and run records; none changes the design,
-the layout steps or the constraints. Release 1.0 stays buildable from commit 3b73d07 (run 11
-on 67eec0c). The open items are listed at the end.
+the layout steps or the constraints. Release 1.0 stays buildable from
+commit 3b73d07 (run 11 on 67eec0c). The open items are listed at the
+end.
 
 ## Targets and results
 
