@@ -71,6 +71,9 @@ if {$channel_x eq ""} {
     error "clock structure: no channel west of the centre column"
 }
 
+# West edges of the macro columns
+set column_lows [lmap column $columns {lindex $column 0}]
+
 # Centres of all channels between macro columns
 set channels {}
 for {set i 1} {$i < [llength $columns]} {incr i} {
@@ -279,6 +282,86 @@ proc add_driver {name cell pins place} {
     return $inst
 }
 
+# SRAM clock pins lie in the macro columns along a row's edge, one or two
+# a column (the middle band faces both rows). The tree builder's trees
+# over pins 2.2 mm apart were up to ten levels of single buffers deep
+# (run 12). Here each column gets a tap on the band's centre line that
+# drives the column's pins alone, and a spine of repeaters runs along the
+# centre line from the middle column outwards, one repeater halfway
+# between each pair of taps, driving the tap beyond it and the next
+# repeater. The band's macro root stands at the middle column and drives
+# that column's tap and the first repeater on either side. No net of the
+# structure then spans more than half a column pitch along the line (about
+# 560 um of wire with the next repeater), within what a clkbuf_16 drives
+# inside the clock-path transition limit. A pin is two to four buffers
+# behind the root; the balance puts delay cells in front of each pin.
+proc macro_taps {region band y} {
+    set net [$::block findNet [output_net $region]]
+    set columns [dict create]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set west [to_microns [[[$iterm getInst] getBBox] xMin]]
+        set column -1
+        for {set i 0} {$i < [llength $::column_lows]} {incr i} {
+            if {abs([lindex $::column_lows $i] - $west) < 1.0} {
+                set column $i
+            }
+        }
+        if {$column < 0} {
+            error "clock structure: [[$iterm getInst] getName] stands in no macro column"
+        }
+        dict lappend columns $column [list [sta::db_to_sta_pin $iterm] \
+                                            [to_microns [[$iterm getBBox] xMin]]]
+    }
+    set order [lsort -integer [dict keys $columns]]
+    set centre [lindex $order [expr {[llength $order] / 2}]]
+
+    # Taps, each on the column's mean pin x
+    set taps [dict create]
+    foreach column $order {
+        set members [dict get $columns $column]
+        set x [mean_of [lmap member $members {lindex $member 1}]]
+        set tap [add_driver clock_macro_tap_${band}_$column $::CLOCK_LEAF_ROOT_CELL \
+                     [lmap member $members {lindex $member 0}] [list $x $y]]
+        dict set taps $column [list $tap $x]
+    }
+    set centre_x [lindex [dict get $taps $centre] 1]
+    $region setLocation [expr {round($centre_x * $::micron)}] [expr {round($y * $::micron)}]
+
+    # Spine on each side, built from the outermost repeater inwards so that
+    # each repeater takes over the next one out while both hang on the
+    # root's net
+    set west_columns {}
+    set east_columns {}
+    foreach column $order {
+        if {$column < $centre} {
+            set west_columns [linsert $west_columns 0 $column]
+        } elseif {$column > $centre} {
+            lappend east_columns $column
+        }
+    }
+    set repeaters 0
+    foreach side_columns [list $west_columns $east_columns] {
+        set outer ""
+        for {set k [expr {[llength $side_columns] - 1}]} {$k >= 0} {incr k -1} {
+            set column [lindex $side_columns $k]
+            set inner  [expr {$k == 0 ? $centre : [lindex $side_columns [expr {$k - 1}]]}]
+            lassign [dict get $taps $column] tap x
+            set x [expr {($x + [lindex [dict get $taps $inner] 1]) / 2.0}]
+            set loads [list [input_pin $tap]]
+            if {$outer ne ""} {
+                lappend loads [input_pin $outer]
+            }
+            set outer [add_driver clock_macro_spine_${band}_$column $::CLOCK_LEAF_ROOT_CELL $loads [list $x $y]]
+            incr repeaters
+        }
+    }
+    puts [format "clock structure: %s band SRAM clock pins on %d column taps and %d spine repeaters, root at x %.1f" \
+              $band [llength $order] $repeaters $centre_x]
+}
+
 # Four inverters carry the clock from the pin to each band: a small one
 # that spares the pin's driver, the root, a trunk inverter and a branch
 # inverter. At the band one buffer drives the flops' leaf tree and one the
@@ -295,7 +378,11 @@ foreach band {north middle south} {
             continue
         }
         set region [add_driver clock_region_${band}_$kind $::CLOCK_LEAF_ROOT_CELL $members [dict get $places $band]]
-        lappend leaf_nets [output_net $region]
+        if {$kind eq "macros"} {
+            macro_taps $region $band [lindex [dict get $places $band] 1]
+        } else {
+            lappend leaf_nets [output_net $region]
+        }
         lappend loads [input_pin $region]
     }
 
@@ -384,6 +471,12 @@ lappend leaf_nets [output_net $mux]
 # Leaf trees
 # ---------------------------------------------------------------
 
+# The tree builder drives its inner nets up to the clock-path transition
+# limit on placement estimates, and routing detours then carried edges to
+# within a picosecond of the 0.25 ns limit (run 12, runs 13 and 14). The
+# leaf trees are built to a tighter edge; cts.tcl reads the constraints
+# again after the tree, which restores the limit.
+set_max_transition -clock_path $::CLOCK_BUILD_SLEW [all_clocks]
 puts "clock structure: leaf trees on [join $leaf_nets {, }]"
 clock_tree_synthesis -buf_list $::CLOCK_BUFFERS \
                      -clk_nets $leaf_nets \

@@ -19,6 +19,9 @@ setting CLOCK_MAX_SKEW   0.25
 # ss_100C_1v60 (the specification's clock distribution section)
 setting CLOCK_INSERTION_ESTIMATE 3.6
 setting CLOCK_PIN_SLEW   0.15
+# Clock-path transition that the leaf trees are built to, 0.03 ns inside
+# the constraints' limit of 0.25 ns for routing detours
+setting CLOCK_BUILD_SLEW 0.22
 
 # Distribution of core_clk: the port, the cells that the structure finds
 # on its net, the inverter of the trunk and branches and the buffer at the
