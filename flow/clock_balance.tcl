@@ -344,12 +344,21 @@ proc balance_pass {label {target ""}} {
             continue
         }
 
-        # An inverter's or a macro's clock input is too heavy for the weak
-        # delay cells
+        # An inverter's clock input is too heavy for the weak delay cells.
+        # An SRAM clock pin is light, but a long delay cell's own output edge
+        # is slow (0.247 ns at the pin in a build that let one drive it), so
+        # the cell next to the pin is a strong one and the long delay cells
+        # stand behind it, where new cells of a pin's chain go in.
+        set strong [dict filter $delays script {cell delay} {expr {$cell in $::CLOCK_DELAY_STRONG_CELLS}}]
         set usable $delays
         set master [[$entry getInst] getMaster]
-        if {[$master isBlock] || [string match *clkinv* [$master getName]]} {
-            set usable [dict filter $delays script {cell delay} {expr {$cell in $::CLOCK_DELAY_STRONG_CELLS}}]
+        set at_pin [$master isBlock]
+        if {[string match *clkinv* [$master getName]] || ($at_pin && ![llength $chain])} {
+            set usable $strong
+        }
+        set insert_at $entry
+        if {$at_pin && [llength $chain]} {
+            set insert_at [[lindex $chain end] findITerm A]
         }
 
         # Swaps keep the wires, so each is timed where it stands before one
@@ -359,7 +368,7 @@ proc balance_pass {label {target ""}} {
         set trials {}
         if {[llength $chain]} {
             set nearest [lindex $chain 0]
-            foreach candidate [dict keys $usable] {
+            foreach candidate [dict keys [expr {$at_pin ? $strong : $usable}]] {
                 lappend trials $nearest $candidate
             }
         }
@@ -420,15 +429,23 @@ proc balance_pass {label {target ""}} {
         }
         # A swap scales the cell's own delay where it stands by the ratio of
         # the two kinds' delays, and may come with one more cell at the entry
+        # (behind the chain at a pin)
         foreach cell $chain {
             set current [balance_cell_delay $cell]
-            if {abs($gap + $current) < abs($left)} {
+            # At a pin, the nearest cell goes only if a strong one follows
+            set removable 1
+            if {$at_pin && $cell eq [lindex $chain 0]} {
+                set next [lindex $chain 1]
+                set removable [expr {$next ne "" && [[$next getMaster] getName] in $::CLOCK_DELAY_STRONG_CELLS}]
+            }
+            if {$removable && abs($gap + $current) < abs($left)} {
                 set best [list remove $cell]
                 set left [expr {$gap + $current}]
             }
             set kind [[$cell getMaster] getName]
             set scale [expr {$current / [dict get $delays $kind]}]
-            dict for {candidate delay} $usable {
+            set kinds [expr {$at_pin && $cell eq [lindex $chain 0] ? $strong : $usable}]
+            dict for {candidate delay} $kinds {
                 if {$candidate eq $kind} {
                     continue
                 }
@@ -462,11 +479,11 @@ proc balance_pass {label {target ""}} {
                 replace_cell [sta::db_to_sta_inst $cell] $candidate
                 lappend ::balance_changed $cell
                 if {$added ne ""} {
-                    lappend touched {*}[balance_insert $entry $added]
+                    lappend touched {*}[balance_insert $insert_at $added]
                 }
             }
             insert {
-                lappend touched {*}[balance_insert $entry $subject]
+                lappend touched {*}[balance_insert $insert_at $subject]
             }
         }
     }
