@@ -327,16 +327,23 @@ Branches           a clkinv_16 for each band: the middle band's halfway to
                    of twiddle bank A, half way up the macro row
 Band roots         on each band's centre line at the mean x of its sinks,
                    gated flops included: a clkbuf_16 for the flops' leaf
-                   tree and one for the SRAM clock pins' tree, with the
-                   clock gates of that band beside them on the branch's net,
-                   so that a gate's enable check sees the branch's latency
-                   and not a leaf's
+                   tree, with the clock gates of that band beside it on the
+                   branch's net, so that a gate's enable check sees the
+                   branch's latency and not a leaf's
+SRAM clock pins    a clkbuf_16 root for each band's SRAM clock pins at its
+                   middle macro column on the band's centre line; a tap on
+                   the centre line at each macro column drives that
+                   column's pins (two in the middle band, one in the north
+                   and south bands), and a spine of repeaters halfway
+                   between the taps runs outwards from the root, each
+                   driving the tap beyond it and the next repeater
 Stray flops        flops of a gate that lie in another band (63 of the
                    converter's in the middle band) get a clkbuf_16 beside
                    the gate, a repeater at the mouth of the nearest channel
                    and a leaf tree of their own
-Leaf trees         built by the tree builder under each band root, each gate,
-                   each stray root and the test clock mux
+Leaf trees         built by the tree builder under each band's flop root,
+                   each gate, each stray root and the test clock mux, to a
+                   clock-path transition of 0.22 ns
 Test clock mux     takes core_clk from the pin through two clkinv_2, so that
                    the ring domain in test mode is balanced with the rest
 =================  ==========================================================
@@ -352,8 +359,20 @@ up to four rounds, and the delay cells are moved again, each SRAM clock pin
 on its own; every size swap is timed in place before it is kept, and
 leaves the edges that it drives within 0.20 ns. Hold is repaired once
 more after the last round. The delay cells are named clock_delay_ and sit
-at the branch points and the SRAM clock pins. Only the ECO's useful skew
-puts a delay buffer in front of a single flop.
+at the branch points and the SRAM clock pins. At an SRAM clock pin the
+cell next to the pin is a strong buffer (clkbuf_4 to clkbuf_16), and the
+long delay cells stand behind it. Only the ECO's useful skew puts a delay
+buffer in front of a single flop.
+
+The SRAM clock pins' spine replaced a tree builder's tree over the same
+pins, which was up to ten single buffers deep over pins 2.2 mm apart and
+set the latency of every other tree through the balance. No net of the
+spine spans more than half a column pitch along the band (about 560 um
+of wire with the next repeater), within what a clkbuf_16 drives inside the
+clock-path transition limit. The tree builder drives its inner nets up to
+the transition that it is given on placement estimates, so the leaf trees
+are built to 0.22 ns, 0.03 ns inside the limit, for the detours of
+routing.
 
 The insertion delay at ss_100C_1v60 is estimated from the stage delays of
 the release 1.0 tree, measured with extracted parasitics: 0.48 ns from the
