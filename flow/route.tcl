@@ -184,6 +184,9 @@ set ::balance_nets {}
 global_route -start_incremental
 repair_design -slew_margin $::SLEW_MARGIN
 repair_timing -hold -hold_margin $::HOLD_MARGIN
+# A hold buffer can drive a long wire: in run 16 one left a 0.757 ns edge
+# against the 0.75 ns limit, so the slews are repaired once more
+repair_design -slew_margin $::SLEW_MARGIN
 route_changes $before clock_hold
 foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $held [$inst getName]] || [string match clock_delay_* [$inst getName]]} {
