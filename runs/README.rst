@@ -46,19 +46,30 @@ Run  Stage reached                    Period (ns)   WNS         TNS        Hold 
 13   whole sign-off, ECO: PASS        13.333        0.109       0.000      0.106      0         0      421,927      abb7f7a
 14   whole sign-off, base: PASS       13.889        0.408       0.000      0.133      0         0      421,837      d2f6609
 14   whole sign-off, ECO: PASS        13.333        0.109       0.000      0.106      0         0      421,927      d2f6609
+15   routed base (flow), build 10     13.889        0.489       0.000      -          0         0      -            9ece273
+15   ECO, 1 round (flow), build 10    13.333        0.102       0.000      0.122      0         0      -            9ece273
+16   whole sign-off, base: FAIL       13.889        0.491       0.000      0.154      0         0      -            9ece273
+16   whole sign-off, ECO: FAIL        13.333        0.103       0.000      0.121      0         0      -            9ece273
+17   whole sign-off, base: PASS       13.889        0.491       0.000      0.141      0         0      420,068      839ebae
+17   whole sign-off, ECO: PASS        13.333        0.105       0.000      0.121      0         0      420,279      839ebae
 ===  ===============================  ============  ==========  =========  =========  ========  =====  ===========  ========
 
 Records: run01_first_placement.rst, run02_first_route.rst,
 run03_first_signoff.rst, run04_eco_near_miss.rst, run05_strap_pins.rst,
 run06_shift_hold.rst, run07_signoff.rst, run08_capture.rst,
 run09_correlation.rst, run10_release.rst, run11_release.rst,
-run12_clock_structure.rst, run13_release_attempt.rst, run14_release.rst.
-Runs 10 and 11 are release 1.0, runs 13 and 14 release 1.1; run 13's
-sign-off passed on both revisions, but two bad-input cases of its own
-checks failed for another reason and the command exited with 2. The own
-checks' output of the release run is in excerpts/own_checks_run14.txt,
-the clock tree figures in clock_tree.rst, the clock slew in
-clock_slew.rst and the picture of the base's core_clk distribution in
-clock_tree.png, all from run 14.
+run12_clock_structure.rst, run13_release_attempt.rst, run14_release.rst,
+run15_sram_spine.rst, run16_release_attempt.rst, run17_release.rst.
+Runs 10 and 11 are release 1.0. Runs 13, 14, 16 and 17 are release runs
+of release 1.1: run 13's sign-off passed on both revisions but two
+bad-input cases of its own checks failed for another reason; run 14
+passed with run 12's structure; run 16 failed the sign-off's electrical
+check on one data net; run 17, with the SRAM pins' spine of run 15, is
+release 1.1. Run 16 failed on both revisions on the electrical check
+alone, and its figures are from its reports. The own checks' output of
+the release run is in excerpts/own_checks_run17.txt, the clock tree
+figures in clock_tree.rst, the clock slew in clock_slew.rst and the
+picture of the base's core_clk distribution in clock_tree.png, all from
+run 17.
 The sign-off command's own figures of the last runs are in signoff.csv,
 which it writes with --record.

@@ -2,8 +2,15 @@
 .. run14_release.rst : release 1.1
 .. ---------------------------------------------------------------
 
-Run 14: release 1.1
-===================
+Run 14: release 1.1 with run 12's structure
+===========================================
+
+Run 17 (run17_release.rst) replaced this run as release 1.1's run, after
+run 15 rebuilt the SRAM clock pins' trees. The files in this folder that
+are named below as this run's (signoff.csv, clock_tree.rst,
+clock_slew.rst, the hand-off checks and the pictures) now hold run 17's
+figures; this run's excerpts stay under excerpts/ with run14 in their
+names, and its figures below stand as recorded.
 
 Run 14 is the release run of release 1.1, on commit d2f6609: a fresh
 clone, build/ a link to an empty folder under /var/cache, and one

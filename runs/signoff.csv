@@ -1,30 +1,30 @@
 name,figure,value
 irsina_ntt,bench_transform_cycles,283
-irsina_ntt,cell_area_um2,421837
+irsina_ntt,cell_area_um2,420068
 irsina_ntt,core_area_um2,4.98288e+06
 irsina_ntt,die_area_um2,5.03118e+06
-irsina_ntt,excepted_endpoints,2172
+irsina_ntt,excepted_endpoints,2164
 irsina_ntt,exceptions,14
-irsina_ntt,hold_slack_ns,0.13252
+irsina_ntt,hold_slack_ns,0.141115
 irsina_ntt,max_delays_ns,103.889
 irsina_ntt,period_ns,13.889
-irsina_ntt,power_mw,124.385
-irsina_ntt,setup_slack_ns,0.408004
+irsina_ntt,power_mw,123.931
+irsina_ntt,setup_slack_ns,0.491166
 irsina_ntt,synth_cells,24891
-irsina_ntt,timed_endpoints,47575
-irsina_ntt,wire_length_um,2.3459e+06
+irsina_ntt,timed_endpoints,47571
+irsina_ntt,wire_length_um,2.34574e+06
 irsina_ntt-eco,bench_transform_cycles,283
-irsina_ntt-eco,cell_area_um2,421927
+irsina_ntt-eco,cell_area_um2,420279
 irsina_ntt-eco,core_area_um2,4.98288e+06
 irsina_ntt-eco,die_area_um2,5.03118e+06
-irsina_ntt-eco,eco_disturbance_pct,0.0490998
-irsina_ntt-eco,excepted_endpoints,2172
+irsina_ntt-eco,eco_disturbance_pct,0.24605
+irsina_ntt-eco,excepted_endpoints,2164
 irsina_ntt-eco,exceptions,14
-irsina_ntt-eco,hold_slack_ns,0.105727
+irsina_ntt-eco,hold_slack_ns,0.121472
 irsina_ntt-eco,max_delays_ns,103.333
 irsina_ntt-eco,period_ns,13.333
-irsina_ntt-eco,power_mw,127.7
-irsina_ntt-eco,setup_slack_ns,0.108585
+irsina_ntt-eco,power_mw,127.224
+irsina_ntt-eco,setup_slack_ns,0.104787
 irsina_ntt-eco,synth_cells,24891
-irsina_ntt-eco,timed_endpoints,47575
-irsina_ntt-eco,wire_length_um,2.34598e+06
+irsina_ntt-eco,timed_endpoints,47571
+irsina_ntt-eco,wire_length_um,2.34589e+06
