@@ -9,9 +9,9 @@ irsina_ntt integration notes
 The tile is one hardened block, ``irsina_ntt``, delivered in two revisions
 of the same netlist, pins and outline: the base at 72 MHz and the ECO
 revision at 75 MHz. Every figure below names the run that made it, and
-the runs are recorded in the repository's ``runs/`` folder. Run 14 is the
+the runs are recorded in the repository's ``runs/`` folder. Run 17 is the
 run of release 1.1: one ``make signoff`` from a clean checkout of commit
-d2f6609. Release 1.0 (run 11, commit 67eec0c) had the same netlist, pins,
+839ebae. Release 1.0 (run 11, commit 67eec0c) had the same netlist, pins,
 outline and grid, and another clock tree.
 
 1 Views
@@ -47,8 +47,8 @@ in every mode at every corner, on both revisions. The Liberty views were
 compared with flat timing of the same revision for setup and hold at
 load_data[0], rand_data[0] and ring_in_data[0] and for clock-to-output at
 store_data[0] and ring_out_data[0], rising and falling: every figure lies
-within the tolerance of 20 ps, and the largest difference was 11.7 ps
-(run 14). The views' delay arcs are nominal, while their setup and hold
+within the tolerance of 20 ps, and the largest difference was 7.6 ps
+(run 17). The views' delay arcs are nominal, while their setup and hold
 arcs already hold the tile's 5% derates, so the chip must apply its own
 derates to the delay arcs only.
 
@@ -110,7 +110,7 @@ chip grid must join every strap end on both sides, on met5 or from a met6
 or pad layer above where the chip has one. The sign-off fed the grid at
 these pins alone, with 5 mW for each SRAM and the rest from the
 workload's activity, and found a static drop of 0.37% on the base
-and 0.38% on the ECO revision (run 14). The specification allows 3% a
+and 0.38% on the ECO revision (run 17). The specification allows 3% a
 rail up to the cells, so at least 2.62% of the supply voltage is
 left for the chip's grid up to the tile's edge.
 
@@ -119,32 +119,32 @@ left for the chip's grid up to the tile's edge.
 
 core_clk and ring_clk enter on the west edge and are asynchronous to each
 other. Their insertion delay at the registers that face the ports is given
-below, in ns, from the clock tree figures of run 14 in functional mode.
+below, in ns, from the clock tree figures of run 17 in functional mode.
 "In" registers capture from an input, "out" registers launch to an output.
-The two revisions have the same figures at these registers: the ECO's
-useful skew delays only internal registers.
+The two revisions differ by less than 1 ps at these registers: the
+ECO's useful skew delays only internal registers.
 
 =========  =========  ======  ======  ======  ======
 Clock      Registers  ss min  ss max  ff min  ff max
 =========  =========  ======  ======  ======  ======
-core_clk   in         3.600   3.740   1.342   1.439
-core_clk   out        3.652   3.723   1.371   1.411
-ring_clk   in         1.587   1.591   0.592   0.594
-ring_clk   out        1.586   1.589   0.592   0.593
+core_clk   in         3.149   3.222   1.171   1.228
+core_clk   out        3.161   3.216   1.207   1.228
+ring_clk   in         1.584   1.588   0.591   0.593
+ring_clk   out        1.583   1.588   0.591   0.593
 =========  =========  ======  ======  ======  ======
 
 In release 1.0 the core_clk port registers arrived at 3.898 to 4.435 ns
 at ss_100C_1v60 and 1.441 to 1.632 ns at ff_n40C_1v95: a chip tree
-balanced to release 1.0 must be balanced again, about 0.55 ns earlier at
+balanced to release 1.0 must be balanced again, about 1.0 ns earlier at
 the slow corner.
 
 Every pin of the tile's clock network is held to a transition of 0.25 ns
 at every corner, by ``set_max_transition -clock_path`` in each mode's
 constraints, which the hand-off constraints carry. The chip's clock
 nets that drive core_clk and ring_clk should keep to the same limit at
-the pins; in run 14 the pins' own transition was 0.150 ns at ss_100C_1v60
+the pins; in run 17 the pins' own transition was 0.150 ns at ss_100C_1v60
 with the driving cell of the constraints. The tile's worst clock-path
-transition is 0.2499 ns at ss_100C_1v60 on both revisions.
+transition is 0.240 ns at ss_100C_1v60 on both revisions.
 
 The port budgets below are the outside share of each period. They count
 from the tile's mean clock arrival at its registers, so the abutted
@@ -173,16 +173,16 @@ mean clock arrival and no earlier.
 5 Power
 =======
 
-The table gives the power of each revision at tt_025C_1v80 from run 14,
+The table gives the power of each revision at tt_025C_1v80 from run 17,
 averaged over the workload that the sign-off takes from the testbench's
 switching activity (212 us of loads, transforms and stores).
 
 ==================  ============  ============
 Figure              Base          ECO
 ==================  ============  ============
-Total (mW)          124.4         127.7
-SRAMs (mW)          77.7          78.9
-Clock tree (mW)     10.2          10.7
+Total (mW)          123.9         127.2
+SRAMs (mW)          77.7          79.0
+Clock tree (mW)     9.9           10.3
 Leakage (mW)        0.10          0.10
 ==================  ============  ============
 
@@ -264,7 +264,7 @@ The items below stay open in this release.
 
 * NUM_BUTTERFLIES = 2 is not built. The tile exists with four butterflies
   only.
-* One mutant of the RTL survives the testbench in run 14, because no port
+* One mutant of the RTL survives the testbench in run 17, because no port
   shows it: the twiddle data register loading on every cycle and not only
   with load_ready in LOAD_TWIDDLE. The banks take the register only in the
   cycle after a transfer, when it holds the same beat either way (design
@@ -272,10 +272,6 @@ The items below stay open in this release.
 * The first-order probing test is statistical, one probe at a time, on a
   generic-gate netlist.
 * Timing through the SRAMs and their power (5 mW each) are estimates.
-* The core_clk insertion delay, 3.774 ns at ss_100C_1v60, is over the
-  3.6 ns that the specification estimated for the clock distribution.
-* The ECO revision's setup slack at ss_100C_1v60 is 0.109 ns (run 14), of
+* The ECO revision's setup slack at ss_100C_1v60 is 0.105 ns (run 17), of
   which 0.100 ns is the margin that its ECO holds, on top of the
   0.417 ns of uncertainty already allowed.
-* The worst clock-path transition in the tile, 0.2499 ns, is within its
-  limit of 0.25 ns by less than a picosecond.

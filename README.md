@@ -17,72 +17,70 @@ moves it to 75 MHz by a scripted timing ECO on the base's routed database.
 The second picture draws core_clk's distribution in the routed base of
 release 1.1, each driver joined by a straight line to its loads, from
 red at the west pin through the trunk and branches to the blue leaf
-trees (`scripts/clock_picture.py`, run 14).
+trees (`scripts/clock_picture.py`, run 17).
 
 **Release 1.1.** Release 1.1 replaces both databases of release 1.0. The
 base gets a core_clk distribution designed from the floorplan
-(`flow/clock_structure.tcl`, specification section 9) and balanced again
-after routing on the extracted layout, on release 1.0's placement, pins,
-macros and grid. The 75 MHz revision is derived again from that base by
-the scripted ECO, which now holds a setup margin of 0.100 ns. The bench
-kills three more mutants. Release 1.1 is run 14 on commit d2f6609: one
-`make signoff` from a clean checkout gave SIGNOFF PASS on both revisions,
-the base at 72 MHz with 30 checks and the ECO at 75 MHz with 31, each
-timing the func, shift and capture modes; every own check with its bad
-inputs, the clock tree and clock slew figures, the flow-to-sign-off
-correlation and both hand-off folders passed, and the command exited
-with 0 (`runs/run14_release.rst`). Later commits add the clock
-picture's script, documents and run records; none changes the design,
-the layout steps or the constraints. Release 1.0 stays buildable from
-commit 3b73d07 (run 11 on 67eec0c). The open items are listed at the
-end.
+(`flow/clock_structure.tcl`, specification section 9): inverters from
+the pin to each band, the flops' leaf trees under band roots, the SRAM
+clock pins on column taps fed by a spine along each band, and a balance
+before and after routing on the extracted layout, on release 1.0's
+placement, pins, macros and grid. The 75 MHz revision is derived again
+from that base by the scripted ECO, which now holds a setup margin of
+0.100 ns. The bench kills three more mutants. Release 1.1 is run 17 on
+commit 839ebae: one `make signoff` from a clean checkout gave SIGNOFF
+PASS on both revisions, the base at 72 MHz with 30 checks and the ECO at
+75 MHz with 31, each timing the func, shift and capture modes; every own
+check with its bad inputs, the clock tree and clock slew figures, the
+flow-to-sign-off correlation and both hand-off folders passed, and the
+command exited with 0 (`runs/run17_release.rst`). Later commits add
+documents and run records only. Runs 14 and 16 were earlier release runs
+of release 1.1 (run 16 failed the electrical check on one data net) and
+their records stand. Release 1.0 stays buildable from commit 3b73d07
+(run 11 on 67eec0c). The open items are listed at the end.
 
 ## Targets and results
 
-The targets are the specification's. Every figure is from run 14 on
-commit d2f6609 and is the sign-off command's unless the last column
+The targets are the specification's. Every figure is from run 17 on
+commit 839ebae and is the sign-off command's unless the last column
 names one of the project's own checks. Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Base setup, func, ss_100C_1v60 | 13.889 ns, slack >= 0 | 0.408 ns | sign-off, base |
-| ECO setup, func, ss_100C_1v60 | 13.333 ns, slack >= 0.100 ns (the ECO's margin) | 0.109 ns | sign-off, ECO |
-| Hold, ff_n40C_1v95 | slack >= 0 | base: func 0.183 ns, shift and capture 0.133 ns; ECO: 0.106 ns in all three modes | sign-off |
-| Shift and capture setup, ss_100C_1v60 | 50 ns | 19.090 ns slack | sign-off |
+| Base setup, func, ss_100C_1v60 | 13.889 ns, slack >= 0 | 0.491 ns | sign-off, base |
+| ECO setup, func, ss_100C_1v60 | 13.333 ns, slack >= 0.100 ns (the ECO's margin) | 0.105 ns | sign-off, ECO |
+| Hold, ff_n40C_1v95 | slack >= 0 | base 0.141 ns, ECO 0.121 ns, in all three modes | sign-off |
+| Shift and capture setup, ss_100C_1v60 | 50 ns | 19.135 ns slack | sign-off |
 | ring_clk | 40 ns, asynchronous | met; crossings listed and checked | sign-off |
 | Uncertainty, OCV | 3% setup, 50 ps hold, 5% OCV | in the constraints; sdc check passes in all three modes | sign-off |
-| Port budgets | load/store 40%, randomness 50%, ring 35% | sdc and clocks checks pass; port registers within 0.096 ns of the mean | sign-off |
+| Port budgets | load/store 40%, randomness 50%, ring 35% | sdc and clocks checks pass; port registers within 0.050 ns of the mean | sign-off |
 | Transform, start to start | at most 300 cycles | 283 cycles | sign-off bench |
 | Butterfly read-to-writeback | at most 10 cycles | 9 cycles | `make check-latency` |
 | Converter latency | at most 14 cycles | 14 steps | `make check-latency` |
 | Write path to bank pins | one cycle | no register between | `make check-latency` |
-| Outline | rectangle 1.5:1, 45% utilization | die 2744.36 x 1833.28 um (5,031,180 um2, goal 5,031,200), core 45.02% at the floorplan | sign-off, `make check-floorplan` |
+| Outline | rectangle 1.5:1, 45% utilization | die 2744.36 x 1833.28 um (5,031,180 um2, goal 5,031,200), core 45.04% at the floorplan | sign-off, `make check-floorplan` |
 | Pins | wide ports north, lane-interleaved; ring west/east | as placed, committed in `views/irsina_ntt.pins`, unchanged from release 1.0; rebuilt check passes on both revisions | sign-off |
 | Signal and supply layers | met1-met4; met4 and met5 | as routed; the ECO leaves met5 and via4 unchanged | sign-off |
 | Static IR drop | 3% per rail, 5 mW a macro | 0.37% base, 0.38% ECO | sign-off |
 | DRC, LVS, antennas | clean | clean | sign-off |
-| ECO disturbance | at most 3% of logic instances over all rounds | 0.05% (18 added, none resized or moved), two rounds | sign-off, `build/layout/eco_round_*.txt` |
+| ECO disturbance | at most 3% of logic instances over all rounds | 0.25% (16 added, 63 resized, 11 moved), two rounds | sign-off, `build/layout/eco_round_*.txt` |
 | Size | 25,000 cells planned, at most 50,000 | 24,891 synthesized | sign-off |
 | Share separation | no cell joins the shares outside DOM products | passes on both netlists | `make check-shares` |
-| Flow-to-sign-off correlation | within about 30 ps | setup 1 ps base, 2 ps ECO; hold -5 ps base and 0 ps ECO against the sign-off's worst mode (see below) | `make correlation` |
-| Clock span, base, func, ss_100C_1v60 | all core_clk sinks within 0.25 ns | 0.213 ns (3.561 to 3.774 ns over 7,457 sinks); sign-off clock skew 0.201 ns | `make clock-tree`, sign-off |
-| Clock insertion delay, func, ss_100C_1v60 | at most 3.6 ns (the estimate) | 3.774 ns: **missed**, open item | `make clock-tree` |
-| Clock-path transition | 0.25 ns on every clock network pin | worst 0.2499 ns at ss_100C_1v60, 0 pins over, both revisions | `make clock-slew`, sign-off electrical |
-| Clock tree balance | gated and ungated sinks, macro sides within 0.25 ns | -0.028 ns and +0.011 ns at ss | `make clock-tree` |
-| Power, sustained workload | none | 124.4 mW base, 127.7 mW ECO | sign-off |
+| Flow-to-sign-off correlation | within about 30 ps | setup 1 ps on both revisions; hold 4 ps base, -1 ps ECO | `make correlation` |
+| Clock span, base, func, ss_100C_1v60 | all core_clk sinks within 0.25 ns | 0.101 ns (3.149 to 3.250 ns over 7,457 sinks); sign-off clock skew 0.101 ns | `make clock-tree`, sign-off |
+| Clock insertion delay, func, ss_100C_1v60 | at most 3.6 ns (the estimate) | 3.250 ns largest, 3.199 ns mean | `make clock-tree` |
+| Clock-path transition | 0.25 ns on every clock network pin | worst 0.240 ns at ss_100C_1v60, 0 pins over, both revisions | `make clock-slew`, sign-off electrical |
+| Clock tree balance | gated and ungated sinks, macro sides within 0.25 ns | +0.005 ns and +0.017 ns at ss | `make clock-tree` |
+| Power, sustained workload | none | 123.9 mW base, 127.2 mW ECO | sign-off |
 
 Timing through the SRAMs rests on their typical-only Liberty view with a
 10% derate, and power and IR drop on the 5 mW assumed for each macro, so
 every figure on those paths is an estimate.
 
-The flow reports one hold figure over all modes, whose worst paths are
-shift paths; the sign-off's func hold of the base (0.183 ns) excludes
-them, so the table compares the flow's figure with the sign-off's worst
-mode. The ECO revision's clock span is 0.502 ns: its useful skew puts
-18 clock buffers in front of 15 single registers (butterfly products and
-outputs, mask reduction quotients), three of them with two in series, and
-their clocks arrive up to 4.063 ns. The sign-off's clock skew of that
-revision is 0.493 ns. The span bound applies to the base's structure.
+The ECO revision's clock span is 0.398 ns and its sign-off clock skew
+0.397 ns: its useful skew delays the clocks of a few butterfly output
+registers, up to 3.547 ns. The span bound applies to the base's
+structure.
 
 ## Building and testing
 
@@ -151,20 +149,11 @@ reason from a report, a review or a failing test. One change has followed:
 
 ## Open items
 
-`signoff/pending` lists the open items of the project's own:
+`signoff/pending` lists the one open item of the project's own:
+`NUM_BUTTERFLIES = 2` is not built, and the top level stops elaboration
+for any value but 4.
 
-- `NUM_BUTTERFLIES = 2` is not built, and the top level stops elaboration
-  for any value but 4.
-- The core_clk insertion delay at ss_100C_1v60 is 3.774 ns, 0.174 ns over
-  the 3.6 ns that the specification's clock distribution section
-  estimated before the first build. The north band's SRAM clock pins lie
-  2.3 mm apart along the macro edges and their tree takes about 2 ns
-  where the estimate allowed 1.0 to 1.33 ns for a leaf tree, and every
-  other tree is balanced to the latest. Five structures were built
-  (`runs/run12_clock_structure.rst`); the one kept has the smallest
-  spread and meets the skew bound.
-
-One mutant survives the bench in run 14, survivor 100: 'load_ready &&
+One mutant survives the bench in run 17, survivor 100: 'load_ready &&
 twiddle_mode' stuck at 1 in the twiddle write data, which makes the
 twiddle data register load on every cycle. The banks take that register
 only in the cycle after a transfer, when it holds the transferred beat in
@@ -175,13 +164,14 @@ release 1.1.
 
 Other weaknesses:
 
-- The worst clock-path transition is 0.2499 ns at ss_100C_1v60, on the
-  input of a leaf buffer under the middle band's SRAM root, against the
-  limit of 0.25 ns: within it by less than a picosecond.
-- The ECO revision holds its 0.100 ns margin by 8.6 ps (0.109 ns), with
-  useful skew alone: its worst paths run from the mask buffer to the
-  butterflies' gated output registers, an 11-stage ripple that run 04
-  found nothing left to size on.
+- The ECO revision holds its 0.100 ns margin by 5 ps (0.105 ns): its
+  rounds stop at the first that meets it. Its worst paths run from the
+  mask buffer to the butterflies' gated output registers, an 11-stage
+  ripple that run 04 found nothing left to size on.
+- The flops' leaf trees are the tree builder's, whose results did not
+  follow its options steadily (`runs/run15_sram_spine.rst`); the leaf
+  trees' build transition of 0.22 ns was chosen among three values at the
+  tree stage.
 - The first-order probing test is statistical, one probe at a time, on a
   generic-gate netlist.
 - The Liberty views' delay arcs are nominal while their setup and hold
