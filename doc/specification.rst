@@ -358,8 +358,8 @@ routing, the layout is extracted at both corners as the sign-off does, in
 up to four rounds, and the delay cells are moved again, each SRAM clock pin
 on its own; every size swap is timed in place before it is kept, and
 leaves the edges that it drives within 0.20 ns. Hold is repaired once
-more after the last round. The delay cells are named clock_delay_ and sit
-at the branch points and the SRAM clock pins. At an SRAM clock pin the
+more after the last round, and slews after that. The delay cells are
+named clock_delay_ and sit at the branch points and the SRAM clock pins. At an SRAM clock pin the
 cell next to the pin is a strong buffer (clkbuf_4 to clkbuf_16), and the
 long delay cells stand behind it. Only the ECO's useful skew puts a delay
 buffer in front of a single flop.
