@@ -2,15 +2,17 @@
 # equiv.tcl : gatesyn reference and eqcheck job for a netlist
 # ---------------------------------------------------------------
 
-# gatesyn tools/equiv.tcl JOB_DIR FILE_LIST NETLIST STAGES_DIR [THREADS] [BUDGET_S]
-lassign $argv job_dir file_list netlist stages threads budget
+# gatesyn tools/equiv.tcl JOB_DIR FILE_LIST NETLIST STAGES_DIR [THREADS] [BUDGET_S] [TOP]
+lassign $argv job_dir file_list netlist stages threads budget top
 if {$threads eq ""} {
     set threads 4
 }
 if {$budget eq ""} {
     set budget 3600
 }
-set top      irsina_ntt
+if {$top eq ""} {
+    set top irsina_ntt
+}
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set sram_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 

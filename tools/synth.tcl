@@ -2,12 +2,14 @@
 # synth.tcl : gatesyn synthesis of irsina_ntt at the slow corner
 # ---------------------------------------------------------------
 
-# gatesyn tools/synth.tcl OUT_DIR FILE_LIST SDC [THREADS]
-lassign $argv out_dir file_list sdc threads
+# gatesyn tools/synth.tcl OUT_DIR FILE_LIST SDC [THREADS] [TOP]
+lassign $argv out_dir file_list sdc threads top
 if {$threads eq ""} {
     set threads 4
 }
-set top      irsina_ntt
+if {$top eq ""} {
+    set top irsina_ntt
+}
 set kit      $::env(PDK_ROOT)/sky130A/libs.ref
 
 file mkdir $out_dir

@@ -30,10 +30,11 @@ export SIM_RUN
 # Synthesis
 # ---------------------------------------------------------------
 
+SYNTH_TOP     ?= irsina_ntt
 RTL_LIST      ?= rtl/files.f
 SYNTH_SDC     ?= constraints/irsina_ntt_func.sdc
 SYNTH_DIR     ?= $(BUILD)/synth
-SYNTH_NETLIST ?= $(SYNTH_DIR)/irsina_ntt.synth.v
+SYNTH_NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).synth.v
 
 RTL_SOURCES = $(shell sed -e 's/[\#].*//' -e 's|//.*||' $(RTL_LIST) 2>/dev/null)
 SDC_SOURCES = $(wildcard constraints/*.sdc)
@@ -55,7 +56,7 @@ $(BUILD)/synth.stamp: $(SYNTH_INPUTS) FORCE
 $(SYNTH_NETLIST): $(BUILD)/synth.stamp
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(RTL_LIST) $(SYNTH_SDC) $(THREADS) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(RTL_LIST) $(SYNTH_SDC) $(THREADS) $(SYNTH_TOP) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/cells_by_unit.txt
@@ -73,7 +74,7 @@ EQUIV_BUDGET  ?= 3600
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)
-	$(SYNTH) tools/equiv.tcl $(EQUIV_DIR) $(RTL_LIST) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(THREADS) $(EQUIV_BUDGET) \
+	$(SYNTH) tools/equiv.tcl $(EQUIV_DIR) $(RTL_LIST) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(THREADS) $(EQUIV_BUDGET) $(SYNTH_TOP) \
 	    > $(EQUIV_DIR)/prepare.log 2>&1 || { tail -40 $(EQUIV_DIR)/prepare.log; exit 1; }
 	cd $(EQUIV_DIR) && cd "$$(pwd -P)" && $(EQUIV) --config job.yaml > run.log 2>&1; \
 	    status=$$?; grep -E 'Verdict' run.log || tail -20 run.log; \
@@ -99,7 +100,9 @@ equiv-fault: $(SYNTH_NETLIST)
 
 KIT_CELLS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 KIT_SRAM   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
-BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+DESIGN_JSON      ?= design.json
+BENCH_RUNS        = $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
+SIM_BENCH_DEFINES = $(shell $(PYTHON) -c "import json; print(' '.join('-D' + d for d in json.load(open('$(DESIGN_JSON)'))['bench'].get('defines', [])))")
 EVENTS_DIR = $(BUILD)/bench_events
 
 .PHONY: bench-events
@@ -108,7 +111,7 @@ bench-events:
 	rm -rf $(EVENTS_DIR)
 	mkdir -p $(EVENTS_DIR)
 	failed=0; for run in $(BENCH_RUNS); do \
-	    $(SIM) sim $(SIM_THREADS) --cache $(EVENTS_DIR)/cache --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+	    $(SIM) sim $(SIM_THREADS) --cache $(EVENTS_DIR)/cache --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= $(SIM_BENCH_DEFINES) \
 	        -v $(KIT_CELLS)/primitives.v -v $(KIT_CELLS)/sky130_fd_sc_hd.v -v $(KIT_SRAM) \
 	        -f $(RTL_LIST) tb/irsina_ntt_tb.sv --top irsina_ntt_tb --seed 1 \
 	        $$(echo $$run | tr ',' ' ') +period_ns=13.889 > $(EVENTS_DIR)/$$run.log 2> $(EVENTS_DIR)/$$run.err; \
