@@ -2,8 +2,22 @@
 # Makefile : irsina_ntt build, checks and sign-off
 # ---------------------------------------------------------------
 
-BUILD  ?= build
 PYTHON ?= python3
+
+# The level that a make call builds: the tile, or with
+# DESIGN_NAME=irsina_ntt_b2 the two-butterfly derivative, whose own
+# settings take the place of the tile's where they differ
+DESIGN_NAME ?= irsina_ntt
+ifeq ($(DESIGN_NAME),irsina_ntt_b2)
+include flow/settings_b2.mk
+else ifneq ($(DESIGN_NAME),irsina_ntt)
+$(error DESIGN_NAME is irsina_ntt or irsina_ntt_b2, not $(DESIGN_NAME))
+endif
+BUILD ?= build
+
+SIGNOFF      ?= signoff
+BASE_CONFIG  ?= signoff/irsina_ntt.toml
+ECO_CONFIG   ?= signoff/irsina_ntt_eco.toml
 
 # The kit's installation and the flow's platform files, where the
 # environment does not name them
@@ -18,14 +32,11 @@ include tools/xstate.mk
 include flow/handoff.mk
 include flow/clock_tree.mk
 
-SIGNOFF      ?= signoff
-BASE_CONFIG   = signoff/irsina_ntt.toml
-ECO_CONFIG    = signoff/irsina_ntt_eco.toml
 
 .PHONY: ci model-check bench bench-signoff equiv-placed early probing signoff \
-        signoff-base signoff-eco own-checks check-shares check-shares-cases scan-shift \
+        signoff-base signoff-eco signoff-level own-checks check-shares check-shares-cases scan-shift \
         scan-shift-cases check-latency check-latency-cases check-macro-resets check-macro-resets-cases \
-        eco-frozen-cases correlation
+        eco-frozen-cases correlation tile-netlist tile-netlist-cases tile-netlist-reference
 
 # ---------------------------------------------------------------
 # Reference model
@@ -41,8 +52,40 @@ model-check:
 bench:
 	tb/run_bench.sh
 
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+
 bench-signoff:
-	$(SIGNOFF) run $(BASE_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
+	$(SIGNOFF) run $(BASE_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/ci_function
+
+# ---------------------------------------------------------------
+# The tile's frozen netlist
+# ---------------------------------------------------------------
+
+# The tile's synthesized netlist must stay byte-equal to release 1.1's,
+# whose SHA-256 views/irsina_ntt.synth.sha256 holds.
+TILE_RELEASE        = 839ebae
+TILE_NETLIST_DIGEST = views/irsina_ntt.synth.sha256
+
+tile-netlist: $(SYNTH_NETLIST)
+	@test "$(DESIGN_NAME)" = irsina_ntt || { echo "tile-netlist: the tile's check, not $(DESIGN_NAME)'s"; exit 1; }
+	$(PYTHON) scripts/netlist_digest.py --check $(TILE_NETLIST_DIGEST) $(SYNTH_NETLIST)
+
+# A netlist with one gate swapped must fail the comparison.
+tile-netlist-cases: $(SYNTH_NETLIST)
+	@mkdir -p $(BUILD)/netlist_cases
+	sed -f tests/cases/eq_swapped_gate.sed $(SYNTH_NETLIST) > $(BUILD)/netlist_cases/swapped_gate.v
+	$(PYTHON) scripts/netlist_digest.py --check $(TILE_NETLIST_DIGEST) $(BUILD)/netlist_cases/swapped_gate.v \
+	    --expect-fail "differs from release"
+
+# Rewrites the digest from the release commit's own sources, synthesized
+# in a scratch checkout.
+tile-netlist-reference:
+	rm -rf $(BUILD)/netlist_reference
+	mkdir -p $(BUILD)/netlist_reference
+	git archive $(TILE_RELEASE) | tar -x -C $(BUILD)/netlist_reference
+	$(MAKE) --no-print-directory -C $(BUILD)/netlist_reference synth BUILD=build
+	$(PYTHON) scripts/netlist_digest.py --write $(TILE_NETLIST_DIGEST) --release $(TILE_RELEASE) \
+	    $(BUILD)/netlist_reference/build/synth/irsina_ntt.synth.v
 
 # ---------------------------------------------------------------
 # Placed design: equivalence and early sign-off
@@ -58,8 +101,12 @@ early: $(LAYOUT_DIR)/2_place.odb
 # Continuous integration
 # ---------------------------------------------------------------
 
-ci: model-check bench-signoff place equiv-placed early check-floorplan check-floorplan-cases
+ci: model-check bench-signoff tile-netlist tile-netlist-cases place equiv-placed early check-floorplan check-floorplan-cases
+	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_b2 bench-signoff BENCH_CHECKS=$(CI_B2_CHECKS)
 	@echo "ci: all checks passed"
+
+# The derivative's checks in CI
+CI_B2_CHECKS ?= lock,design,bench
 
 # ---------------------------------------------------------------
 # Own checks: what the sign-off command does not measure
@@ -141,27 +188,35 @@ own-checks: model-check check-floorplan check-floorplan-cases check-shares check
 # then the hand-off folders of both revisions
 # ---------------------------------------------------------------
 
-# SIGNOFF_RECORD=--record renews runs/signoff.csv from both runs.
+# SIGNOFF_RECORD=--record renews the level's rows of runs/signoff.csv.
 SIGNOFF_RECORD ?=
 
 signoff-base: final
-	$(SIGNOFF) run $(BASE_CONFIG) -j $(PNR_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/irsina_ntt
+	$(SIGNOFF) run $(BASE_CONFIG) -j $(PNR_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(DESIGN_NAME)
 
 signoff-eco: eco
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(PNR_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/irsina_ntt-eco
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(PNR_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(DESIGN_NAME)-eco
 
 # The flow's routed slack beside the sign-off's, for both revisions
 correlation:
 	$(PYTHON) scripts/correlation.py \
-	    --revision irsina_ntt $(LAYOUT_DIR)/final $(BUILD)/signoff/irsina_ntt/report.json \
-	    --revision irsina_ntt-eco $(LAYOUT_DIR)/eco $(BUILD)/signoff/irsina_ntt-eco/report.json \
+	    --revision $(DESIGN_NAME) $(LAYOUT_DIR)/final $(BUILD)/signoff/$(DESIGN_NAME)/report.json \
+	    --revision $(DESIGN_NAME)-eco $(LAYOUT_DIR)/eco $(BUILD)/signoff/$(DESIGN_NAME)-eco/report.json \
 	    --out $(BUILD)/correlation.txt
 
-# The two revisions' sign-off runs go side by side.
-signoff: final eco
+# One level: its two revisions' sign-off runs side by side, then the own
+# checks and the hand-off folders
+signoff-level: final eco
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-base signoff-eco || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory -j3 handoff handoff-cases || status=1; \
+	exit $$status
+
+# Both levels, the tile first
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt signoff-level || status=1; \
+	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_b2 signoff-level || status=1; \
 	exit $$status

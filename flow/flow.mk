@@ -3,8 +3,8 @@
 # ---------------------------------------------------------------
 
 # PNR, SYNTH_NETLIST and RTL_SOURCES come from tools/tools.mk.
-LAYOUT_DIR       ?= build/layout
-LAYOUT_NETLIST   ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),build/synth/irsina_ntt.synth.v)
+LAYOUT_DIR       ?= $(BUILD)/layout
+LAYOUT_NETLIST   ?= $(SYNTH_NETLIST)
 LAYOUT_SDC       ?= constraints/irsina_ntt_flow.sdc
 LAYOUT_FUNC_SDC  ?= constraints/irsina_ntt_func.sdc
 LAYOUT_RTL_FILES ?= $(if $(RTL_SOURCES),$(RTL_SOURCES),$(sort $(wildcard rtl/*.v)))

@@ -11,23 +11,25 @@ HANDOFF_CHECKS     = $(HANDOFF_DIR)/checks
 HANDOFF_THREADS   ?= 1
 STA               ?= sta
 
-HANDOFF_REVISIONS = irsina_ntt irsina_ntt-eco
+BASE_REVISION     = $(DESIGN_NAME)
+ECO_REVISION      = $(DESIGN_NAME)-eco
+HANDOFF_REVISIONS = $(BASE_REVISION) $(ECO_REVISION)
 HANDOFF_MODES     = func shift capture
 HANDOFF_CORNERS   = ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 
 # Each revision: layout prefix, make target, sign-off configuration,
 # core_clk period and title
-HANDOFF_LAYOUT_irsina_ntt     = final
-HANDOFF_TARGET_irsina_ntt     = final
-HANDOFF_CONFIG_irsina_ntt     = signoff/irsina_ntt.toml
-HANDOFF_PERIOD_irsina_ntt     = 13.889
-HANDOFF_TITLE_irsina_ntt      = base revision at 72 MHz
+HANDOFF_LAYOUT_$(BASE_REVISION) = final
+HANDOFF_TARGET_$(BASE_REVISION) = $(strip $(LEVEL_ARGUMENT) final)
+HANDOFF_CONFIG_$(BASE_REVISION) = $(BASE_CONFIG)
+HANDOFF_PERIOD_$(BASE_REVISION) = 13.889
+HANDOFF_TITLE_$(BASE_REVISION)  = base revision at 72 MHz
 
-HANDOFF_LAYOUT_irsina_ntt-eco = eco
-HANDOFF_TARGET_irsina_ntt-eco = eco
-HANDOFF_CONFIG_irsina_ntt-eco = signoff/irsina_ntt_eco.toml
-HANDOFF_PERIOD_irsina_ntt-eco = $(ECO_PERIOD)
-HANDOFF_TITLE_irsina_ntt-eco  = ECO revision at 75 MHz
+HANDOFF_LAYOUT_$(ECO_REVISION)  = eco
+HANDOFF_TARGET_$(ECO_REVISION)  = $(strip $(LEVEL_ARGUMENT) eco)
+HANDOFF_CONFIG_$(ECO_REVISION)  = $(ECO_CONFIG)
+HANDOFF_PERIOD_$(ECO_REVISION)  = $(ECO_PERIOD)
+HANDOFF_TITLE_$(ECO_REVISION)   = ECO revision at 75 MHz
 
 # The flow's corner suffixes by the kit's corner names
 HANDOFF_FLOW_ss_100C_1v60 = slow
@@ -37,7 +39,7 @@ HANDOFF_FLOW_tt_025C_1v80 = typ
 # The base reads its constraints at their own period and the ECO at
 # ECO_PERIOD. A CORE_PERIOD left in the caller's environment would
 # otherwise retime the base.
-handoff_env = env -u CORE_PERIOD $(if $(filter irsina_ntt-eco,$(1)),CORE_PERIOD=$(ECO_PERIOD)) THREADS=$(HANDOFF_THREADS)
+handoff_env = env -u CORE_PERIOD $(if $(filter $(ECO_REVISION),$(1)),CORE_PERIOD=$(ECO_PERIOD)) THREADS=$(HANDOFF_THREADS)
 
 HANDOFF_STA = $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
@@ -156,27 +158,27 @@ handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/MANI
 # Bad inputs
 # ---------------------------------------------------------------
 
-HANDOFF_CASE_LIB = $(HANDOFF_CASES_DIR)/irsina_ntt.ss_100C_1v60.scaled.lib
-HANDOFF_CASE_SDC = $(HANDOFF_CASES_DIR)/irsina_ntt/irsina_ntt.func.sdc
+HANDOFF_CASE_LIB = $(HANDOFF_CASES_DIR)/$(BASE_REVISION).ss_100C_1v60.scaled.lib
+HANDOFF_CASE_SDC = $(HANDOFF_CASES_DIR)/$(BASE_REVISION)/$(BASE_REVISION).func.sdc
 
 # A view with one setup table scaled must fail the Liberty check, and a
 # written SDC without its late derate must fail the SDC check.
-handoff-cases: $(irsina_ntt_VIEWS) $(irsina_ntt_SDC) $(HANDOFF_CHECKS)/liberty/irsina_ntt.ss_100C_1v60.flat.txt \
-        $(HANDOFF_CHECKS)/sdc/irsina_ntt.func.project.txt
-	@mkdir -p $(HANDOFF_CASES_DIR)/irsina_ntt
-	$(PYTHON) tests/cases/liberty_scaled_arc.py $(irsina_ntt_FOLDER)/irsina_ntt.ss_100C_1v60.lib $(HANDOFF_CASE_LIB)
-	$(call handoff_session,env THREADS=$(HANDOFF_THREADS) HANDOFF_FOLDER=$(irsina_ntt_FOLDER) HANDOFF_REVISION=irsina_ntt \
+handoff-cases: $($(BASE_REVISION)_VIEWS) $($(BASE_REVISION)_SDC) $(HANDOFF_CHECKS)/liberty/$(BASE_REVISION).ss_100C_1v60.flat.txt \
+        $(HANDOFF_CHECKS)/sdc/$(BASE_REVISION).func.project.txt
+	@mkdir -p $(HANDOFF_CASES_DIR)/$(BASE_REVISION)
+	$(PYTHON) tests/cases/liberty_scaled_arc.py $($(BASE_REVISION)_FOLDER)/$(BASE_REVISION).ss_100C_1v60.lib $(HANDOFF_CASE_LIB)
+	$(call handoff_session,env THREADS=$(HANDOFF_THREADS) HANDOFF_FOLDER=$($(BASE_REVISION)_FOLDER) HANDOFF_REVISION=$(BASE_REVISION) \
 	    HANDOFF_CORNER=ss_100C_1v60 LIBERTY_DESIGN=view LIBERTY_VIEW=$(HANDOFF_CASE_LIB) \
-	    LIBERTY_RESULT=$(HANDOFF_CASES_DIR)/irsina_ntt.ss_100C_1v60.view.txt \
-	    $(HANDOFF_STA) scripts/liberty_check.tcl,$(HANDOFF_CASES_DIR)/irsina_ntt.ss_100C_1v60.view.log)
+	    LIBERTY_RESULT=$(HANDOFF_CASES_DIR)/$(BASE_REVISION).ss_100C_1v60.view.txt \
+	    $(HANDOFF_STA) scripts/liberty_check.tcl,$(HANDOFF_CASES_DIR)/$(BASE_REVISION).ss_100C_1v60.view.log)
 	$(PYTHON) scripts/liberty_check.py --expect-fail "outside the tolerance" \
-	    $(HANDOFF_CHECKS)/liberty/irsina_ntt.ss_100C_1v60.flat.txt:$(HANDOFF_CASES_DIR)/irsina_ntt.ss_100C_1v60.view.txt \
+	    $(HANDOFF_CHECKS)/liberty/$(BASE_REVISION).ss_100C_1v60.flat.txt:$(HANDOFF_CASES_DIR)/$(BASE_REVISION).ss_100C_1v60.view.txt \
 	    --report $(HANDOFF_CASES_DIR)/liberty_check.rst
-	$(PYTHON) tests/cases/handoff_sdc_no_derate.py $(irsina_ntt_FOLDER)/irsina_ntt.func.sdc $(HANDOFF_CASE_SDC)
-	$(call handoff_session,env -u CORE_PERIOD THREADS=$(HANDOFF_THREADS) HANDOFF_FOLDER=$(irsina_ntt_FOLDER) \
-	    HANDOFF_REVISION=irsina_ntt HANDOFF_MODE=func HANDOFF_CHECK_SDC=$(HANDOFF_CASE_SDC) \
-	    HANDOFF_CHECK_RESULT=$(HANDOFF_CASES_DIR)/irsina_ntt.func.flat.txt \
-	    $(HANDOFF_STA) scripts/handoff_sdc_check.tcl,$(HANDOFF_CASES_DIR)/irsina_ntt.func.flat.log)
+	$(PYTHON) tests/cases/handoff_sdc_no_derate.py $($(BASE_REVISION)_FOLDER)/$(BASE_REVISION).func.sdc $(HANDOFF_CASE_SDC)
+	$(call handoff_session,env -u CORE_PERIOD THREADS=$(HANDOFF_THREADS) HANDOFF_FOLDER=$($(BASE_REVISION)_FOLDER) \
+	    HANDOFF_REVISION=$(BASE_REVISION) HANDOFF_MODE=func HANDOFF_CHECK_SDC=$(HANDOFF_CASE_SDC) \
+	    HANDOFF_CHECK_RESULT=$(HANDOFF_CASES_DIR)/$(BASE_REVISION).func.flat.txt \
+	    $(HANDOFF_STA) scripts/handoff_sdc_check.tcl,$(HANDOFF_CASES_DIR)/$(BASE_REVISION).func.flat.log)
 	$(PYTHON) scripts/handoff_sdc_check.py --expect-fail "slack differs" --project $(HANDOFF_CHECKS)/sdc \
-	    --flat $(HANDOFF_CASES_DIR) --written $(HANDOFF_CASES_DIR) --revision irsina_ntt --mode func \
+	    --flat $(HANDOFF_CASES_DIR) --written $(HANDOFF_CASES_DIR) --revision $(BASE_REVISION) --mode func \
 	    --report $(HANDOFF_CASES_DIR)/sdc_check.rst

@@ -64,4 +64,4 @@ puts $line
 # Liberty view
 # ---------------------------------------------------------------
 
-write_timing_model -library_name irsina_ntt_$corner $output.$corner.lib
+write_timing_model -library_name ${::DESIGN}_$corner $output.$corner.lib

@@ -163,6 +163,13 @@ def describe(revision, config, copied):
     return files
 
 
+DESCRIPTIONS = {
+    "irsina_ntt": ["The tile irsina_ntt is one flat hardened block in sky130hd with ten"],
+    "irsina_ntt_b2": ["The derivative irsina_ntt_b2, the tile at two butterflies, is one flat",
+                      "hardened block in sky130hd with the tile's ports and its ten"],
+}
+
+
 def write_readme(arguments, folder, copied):
     revision = arguments.revision
     commit, changes, untracked = origin()
@@ -189,7 +196,7 @@ def write_readme(arguments, folder, copied):
         title,
         "=" * len(title),
         "",
-        "The tile irsina_ntt is one flat hardened block in sky130hd with ten",
+        *DESCRIPTIONS[revision.removesuffix("-eco")],
         "sky130_sram_1kbyte_1rw1r_32x256_8 macros. This revision is built for",
         f"core_clk at {arguments.period} ns and ring_clk at 40 ns.",
         "",

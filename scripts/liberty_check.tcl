@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] .. flow settings_late.tcl]
 
 set folder   $::env(HANDOFF_FOLDER)
 set revision $::env(HANDOFF_REVISION)
+set top      [regsub -- {-eco$} $revision ""]
 set corner   $::env(HANDOFF_CORNER)
 set design   $::env(LIBERTY_DESIGN)
 set result   $::env(LIBERTY_RESULT)
@@ -36,7 +37,7 @@ read_liberty $::SRAM_LIB
 
 if {$design eq "flat"} {
     read_verilog $folder/$revision.v
-    link_design irsina_ntt
+    link_design $top
     read_spef $folder/$revision.$corner.spef
 } elseif {$design eq "view"} {
     if {[info exists ::env(LIBERTY_VIEW)]} {
@@ -64,14 +65,14 @@ if {$design eq "flat"} {
     }
     set wrapper [file rootname $result].wrapper.v
     set channel [open $wrapper w]
-    puts $channel "module irsina_ntt_view ([join $names {, }]);"
+    puts $channel "module ${top}_view ([join $names {, }]);"
     puts $channel [join $declarations \n]
-    puts $channel "  irsina_ntt u_view ([join [lmap name $names {string cat . $name ( $name )}] {, }]);"
+    puts $channel "  $top u_view ([join [lmap name $names {string cat . $name ( $name )}] {, }]);"
     puts $channel "endmodule"
     close $channel
 
     read_verilog $wrapper
-    link_design irsina_ntt_view
+    link_design ${top}_view
 } else {
     error "LIBERTY_DESIGN must be flat or view, not $design"
 }

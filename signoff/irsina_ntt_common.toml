@@ -1,10 +1,6 @@
 # ---------------------------------------------------------------
-# irsina_ntt_common.toml : settings shared by both revisions
+# irsina_ntt_common.toml : settings shared by every revision
 # ---------------------------------------------------------------
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef  = "build/layout/sky130_sram_1kbyte_1rw1r_32x256_8.antenna.lef"
 
 # ---------------------------------------------------------------
 # Scan

@@ -13,6 +13,15 @@ def   = "build/layout/eco.def"
 gds   = "build/layout/eco.gds"
 
 # ---------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------
+
+# The SRAM's LEF with a gate area on each input, as the router assumed it
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/layout/sky130_sram_1kbyte_1rw1r_32x256_8.antenna.lef"
+
+# ---------------------------------------------------------------
 # Frozen base
 # ---------------------------------------------------------------
 

@@ -1,0 +1,30 @@
+# ---------------------------------------------------------------
+# settings_b2.mk : settings of the two-butterfly derivative
+# ---------------------------------------------------------------
+
+# Included by the Makefile for DESIGN_NAME=irsina_ntt_b2, ahead of the
+# tile's defaults. Layout settings are passed to the stage scripts in the
+# environment, which flow/settings*.tcl read over their own values.
+LEVEL_ARGUMENT = DESIGN_NAME=irsina_ntt_b2
+
+# ---------------------------------------------------------------
+# Sources, build folder and sign-off
+# ---------------------------------------------------------------
+
+BUILD       = build/b2
+SYNTH_TOP   = irsina_ntt_b2
+RTL_LIST    = rtl/files_b2.f
+DESIGN_JSON = designs/irsina_ntt_b2.json
+BASE_CONFIG = signoff/irsina_ntt_b2.toml
+ECO_CONFIG  = signoff/irsina_ntt_b2_eco.toml
+
+# ---------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------
+
+# Empty until the derivative's RTL freeze: the floorplan computes the
+# outline from the netlist with scan twins at 45% and 1.5:1.
+CORE_WIDTH  =
+CORE_HEIGHT =
+
+export DESIGN = irsina_ntt_b2
