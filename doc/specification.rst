@@ -63,7 +63,8 @@ The units and their sizes are listed below. The sizing parameter is
 one word pair a cycle, so its legal values are 2 and 4. Only 4 is built: the
 top level stops elaboration for any other value, and a build at 2 (600-cycle
 bound) would need a group issued over two cycles, which the address unit
-does not have.
+does not have. The build at 2 is a top level of its own, irsina_ntt_b2
+(section 12).
 
 The planned column is the plan's estimate. The measured column is the
 first synthesis of the full RTL (before scan, at 13.889 ns, slow corner),
@@ -481,3 +482,214 @@ Liberty views must lie within 20 ps of flat timing at the ports
 (``make handoff``).
 
 The tile is one flat level, so there is no hierarchy to time flat.
+
+12 Two-butterfly build
+======================
+
+irsina_ntt_b2 is the tile at ``NUM_BUTTERFLIES`` = 2. It has the ports,
+parameters, commands, macros and bank map of irsina_ntt, and for the same
+port inputs, randomness beats included, it writes the same words and puts
+out the same store shares. Only the cycle timing differs. It is a top level
+of its own, with the file list ``rtl/files_b2.f``, because the netlist of
+irsina_ntt at 4 must not change.
+
+Both top levels take 2 and 4 as legal values and stop elaboration on any
+other. irsina_ntt stops at 2 and irsina_ntt_b2 at 4, each by naming a
+module that does not exist and that points to the other top level.
+
+The units that differ from the tile's are in files of their own, with the
+suffix ``_b2`` on the module name: address unit, read and write port, read
+and write crossbar and mask buffer. Every other unit, and the instance name
+of every unit that both top levels have, is the tile's.
+
+12.1 Units
+----------
+
+The units of the build at 2 are listed below. The planned column is the
+tile's measured size (section 2) less two butterflies of 2,828 cells and
+four mask generators of 315 cells. The measured column is the first
+synthesis of irsina_ntt_b2, by the tile's synthesis script and constraints,
+counted by top-level instance.
+
+==========================  =========  =====================================  =======  ========
+Unit                        Instances  Function                               Planned  Measured
+==========================  =========  =====================================  =======  ========
+Butterfly                   2          As in the tile, one word pair a          5,658   pending
+                                       cycle
+Mask generator and buffer   4          24 random bits mod q for the issued      1,260   pending
+                                       word pair, carried to the refresh
+                                       stage
+Read crossbar and port      2          Bank port 1 of two banks to the            641   pending
+                                       butterflies and store
+Write crossbar and port     2          Butterflies and load to bank port 0,       840   pending
+                                       enables by bank
+Address unit                1          Layer and group walk, word pair            622   pending
+                                       issue, addresses, twiddle address,
+                                       layer barrier
+DOM converter               4 lanes    As in the tile                           4,766   pending
+Port interfaces             1          As in the tile                           3,382   pending
+Controller                  1          As in the tile                             432   pending
+Memory wrappers and top     11         Macro pin ties, top-level glue             203   pending
+Total                                                                          17,804   pending
+==========================  =========  =====================================  =======  ========
+
+12.2 Issue
+----------
+
+A group is issued over two consecutive cycles, word pair 0 first. Word
+pair 0 holds the two words of the group whose neighbour bit n is 0, and
+word pair 1 the two whose bit n is 1. In each issue cycle the address unit
+launches the two bank addresses of one word pair, in each share, and its
+twiddle address. Butterfly 0 takes the pair's low coefficients and
+butterfly 1 its high coefficients. Word pair p therefore does exactly what
+butterflies 2p and 2p + 1 of the tile do, with the same words, twiddle and
+masks.
+
+Word pair 0 issues only with the group's randomness beat in hand and with
+the layer barrier clear, as a group does in the tile. Word pair 1 issues
+in the next cycle without any condition, so a stall of the randomness port
+never splits a group.
+
+The pipeline of one word pair is given below, with edges counted as in
+section 3.2 from the pair's issue. Word pair 1 runs one cycle behind word
+pair 0, so the two pairs of a group never occupy one stage.
+
+=====  ==================================================================
+Cycle  Stage
+=====  ==================================================================
+0      Address registers launch the pair's two bank addresses, its bank
+       read enables and its twiddle address to bank A. The mask bits
+       register takes the beat (edge 0)
+1      The pair's two banks in each share and twiddle bank A capture the
+       address (edge 1). Data passes the read crossbar into the butterfly
+       input register (edge 2). The mask generators take the pair's mask
+       bits (edge 1)
+2-5    Shoup multiply (edges 3 to 6). In inverse mode the add, subtract
+       and halve come first, with operands steered at cycle 2. The masks
+       leave the generators at edge 3
+6      Add and subtract mod q (edge 7). The masks leave the mask buffer
+       (edge 7)
+7      Mask refresh, output register (edge 8)
+8      Write crossbar to the pins of the pair's two banks, which capture
+       the write (edge 9)
+=====  ==================================================================
+
+The read-to-writeback latency L is 9 cycles for each pair, as in the tile.
+
+12.3 Bank enables
+-----------------
+
+In a transform every cycle reads two banks in each share and writes two
+banks in each share. The read enables of an issue cycle are those of the
+banks that hold the issued pair's words, and the write enables of a
+write-back cycle are those of the banks that hold the pair written back.
+The tile's transform write enable goes to all four banks at once. At 2 the
+two pairs of a group are written back one edge apart, and a write to all
+four banks would overwrite each pair's words with the other pair's results
+at the other pair's addresses. Each bank is therefore written only in the
+cycle of its own pair. Load, store and twiddle loading drive the enables
+as in the tile.
+
+12.4 Masks and randomness
+-------------------------
+
+The build has four mask generators, g_mask[0] to g_mask[3]. A group's beat
+must be at the head of the randomness buffer when word pair 0 issues. It
+stays at the head for one more cycle and is popped when word pair 1
+issues, so both pairs read the same beat. The mask bits register behind
+the buffer takes the head at every edge, and a register loaded at the same
+edge selects which half of it feeds the generators. The assignment is
+listed below.
+
+================  ===========================  ===========================  ================
+Issue edge of     Generator k takes            Butterfly j refreshes        Tile butterflies
+================  ===========================  ===========================  ================
+word pair 0       bits [24k + 23 : 24k]        first output with mask 2j,   0 and 1
+                                               second with mask 2j + 1
+word pair 1       bits [24k + 119 : 24k + 96]  as for word pair 0           2 and 3
+================  ===========================  ===========================  ================
+
+The mask buffer delays the masks by four edges, as in the tile, so the
+butterflies sample each pair's masks at that pair's edge 8. The start index
+of a layer is taken from bits [196:192] of the beat at the head when the
+layer's first word pair 0 issues. A transform takes one beat a group, as
+the tile does, but at most one beat every two cycles.
+
+12.5 Twiddles
+-------------
+
+Twiddle bank A is read in every issue cycle at the issued pair's twiddle
+address. For word pair 0 this is the address that the tile reads from bank
+A, and for word pair 1 the address that the tile reads from bank B. The
+two banks hold the same words, so the twiddle values are the tile's. Both
+butterflies take the pair's twiddle. Bank B is written by LOAD_TWIDDLE as
+in the tile, and its read port is held deselected.
+
+12.6 Throughput
+---------------
+
+A layer issues its 32 groups as 64 word pairs, one a cycle, in the group
+order of section 3.1. The layer barrier is the tile's. The next layer's
+first word pair is launched at the edge that captures the last write of
+the layer, and a layer takes its issue cycles plus L - 1.
+
+One formula gives the transform length at both sizes. With I issue cycles
+a layer, the last write of a transform is captured 7 x (I + L - 1) cycles
+after its first issue, which is the cycle count that STATUS reports. The
+done signal is registered at that edge, the sequencer starts the queued
+command at the next edge, and the address unit issues in the cycle after
+that. A transform on the sustained workload then takes 7 x (I + L - 1) + 3
+cycles start to start, as listed below.
+
+=====================================  ==========  ==========
+Figure                                 4           2
+=====================================  ==========  ==========
+Issue cycles a layer (I)               32          64
+Layer, I + L - 1                       40          72
+STATUS count, 7 x (I + L - 1)          280         504
+Start to start, 7 x (I + L - 1) + 3    283         507
+Bound, start to start                  300         600
+=====================================  ==========  ==========
+
+12.7 Floorplan
+--------------
+
+The outline is computed as the tile's is (section 8), from the netlist of
+irsina_ntt_b2 with every flop counted as its scan twin. Its first
+synthesis gives 248,729 um2 of cells and 1.907 mm2 of macros, so at 45%
+utilization and 1.5:1 the core is 2,680.88 um by 1,787.04 um (die
+2,691.00 um by 1,797.92 um). The ten macros keep the tile's columns, rows,
+orientations and pin edges, which leaves channels of 70.50 um between the
+columns (83.7 um in the tile) and the macro rows at 224.30 um and
+1,128.20 um. The pins keep the tile's edges and interleaved order, spread
+over the shorter edges. The outline is fixed in the derivative's settings
+at its RTL freeze.
+
+12.8 Clock distribution
+-----------------------
+
+The clock distribution is the tile's (section 9), built by the same
+script on the derivative's floorplan. It reaches 6,004 flops, the 20 SRAM
+clock pins, three clock gates (4,029 flops behind them) and, in test
+mode, the 110 flops of the ring domain. The outline is 2% narrower and
+lower than the tile's, so the trunk, branch and leaf distances of the
+tile's estimate shrink by 2%, and the leaf trees keep three or four
+levels for the north band's 4,000 or so flops. The stage delays of
+section 9 then give the estimate below.
+
+==================================  ===========  =============
+Part of the path to a north sink    Stages       ns
+==================================  ===========  =============
+Pin and root buffer                 1            0.48
+Trunk, 1,340 um to the hub          2            0.84
+Branch, 735 um to the channel and   2            0.81
+480 um to the band
+Leaf tree, up to 1,320 um along     3 or 4       1.00 to 1.33
+the band
+Estimate                                         3.1 to 3.5
+==================================  ===========  =============
+
+The insertion delay must stay at or below 3.6 ns at ss_100C_1v60 in func,
+and the core_clk arrivals at every flop clock pin and the 20 SRAM clock
+pins must lie within 0.25 ns, with the tile's clock-path transition limit
+of 0.25 ns.
