@@ -13,6 +13,7 @@ import argparse
 import random
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from fractions import Fraction
 from pathlib import Path
 
@@ -24,10 +25,17 @@ import numpy as np
 import gen_vectors
 import ntt_model as model
 
-SEED         = 3329
-POLYNOMIALS  = 200
-CASES        = Path(__file__).resolve().parent.parent / "tests" / "cases"
-FAULTS       = ("bank_map", "twiddle", "neighbour", "mask_width")
+SEED              = 3329
+POLYNOMIALS       = 200
+CASES             = Path(__file__).resolve().parent.parent / "tests" / "cases"
+FAULTS            = ("bank_map", "twiddle", "neighbour", "mask_width", "pair_bank",
+                     "all_bank_writes", "late_write", "one_cycle_group", "size_three", "long_latency")
+FAULT_WORKERS     = 4
+SIZES             = (2, 4)
+PERIOD_BOUNDS     = {4: 300, 2: 600}
+LATENCY_LIMIT     = 10
+SIZE_POLYNOMIALS  = 6
+START_SEQUENCES   = 8
 
 
 # ---------------------------------------------------------------
@@ -37,6 +45,7 @@ FAULTS       = ("bank_map", "twiddle", "neighbour", "mask_width")
 class Setup:
 
     def __init__(self, fault):
+        self.fault = fault
         self.bank_table = model.make_bank_table()
         self.twiddle_table = model.make_twiddle_table()
         self.neighbour = model.neighbour_bit
@@ -50,6 +59,52 @@ class Setup:
             self.neighbour = lambda m: m + 2 if m < 5 else model.neighbour_bit(m)
         elif fault == "mask_width":
             self.mask_bits = 16
+        elif fault == "size_three":
+            model.BUTTERFLY_SIZES = (2, 3, 4)
+        elif fault == "long_latency":
+            model.LATENCY = 12
+
+    def schedule(self, m, start, inverse, butterflies, bank_table, slot=0, first_cycle=0):
+        accesses = model.layer_schedule(m, start, inverse, butterflies, bank_table, slot,
+                                        first_cycle, self.neighbour)
+        if butterflies != 2:
+            return accesses
+
+        if self.fault == "pair_bank":
+            return take_pair_0_bank(accesses)
+        if self.fault == "all_bank_writes":
+            return write_all_banks(accesses)
+        if self.fault == "late_write":
+            return [access._replace(cycle=access.cycle + 1)
+                    if access.port == model.WRITE and access.pair == 1 else access
+                    for access in accesses]
+        if self.fault == "one_cycle_group":
+            return [access._replace(cycle=access.cycle - 1) if access.pair == 1 else access
+                    for access in accesses]
+        return accesses
+
+
+# Word pair 1's top word goes to the bank of word pair 0's top word, for
+# its read and its write.
+def take_pair_0_bank(accesses):
+    top_banks = {access.group: access.bank for access in accesses
+                 if access.port == model.READ and access.pair == 0 and access.role == 0}
+    return [access._replace(bank=top_banks[access.group])
+            if access.port != model.TWIDDLE and access.pair == 1 and access.role == 0 else access
+            for access in accesses]
+
+
+# Every write-back cycle enables all four banks, as the tile's single
+# write enable would. The other pair's banks take this pair's results at
+# the other pair's addresses.
+def write_all_banks(accesses):
+    writes = {(access.group, access.pair, access.role): access
+              for access in accesses if access.port == model.WRITE}
+    extra = []
+    for (group, pair, role), access in writes.items():
+        other = writes[(group, 1 - pair, role)]
+        extra.append(access._replace(bank=other.bank, address=other.address, word=other.word))
+    return accesses + extra
 
 
 # ---------------------------------------------------------------
@@ -137,7 +192,8 @@ def check_masked_forward(setup, rng, polynomials):
     starts_seen = set()
     for f in polynomials:
         result, starts = model.tile_transform(
-            f, False, rng.getrandbits, setup.twiddle_table, setup.bank_table, rng.randrange(model.SLOTS))
+            f, False, rng.getrandbits, setup.twiddle_table, setup.bank_table, rng.randrange(model.SLOTS),
+            schedule=setup.schedule)
         starts_seen.update(starts)
         if result != model.fips_ntt(f):
             mismatches += 1
@@ -150,7 +206,8 @@ def check_masked_inverse(setup, rng, polynomials):
     mismatches = 0
     for f_hat in polynomials:
         result, _ = model.tile_transform(
-            f_hat, True, rng.getrandbits, setup.twiddle_table, setup.bank_table, rng.randrange(model.SLOTS))
+            f_hat, True, rng.getrandbits, setup.twiddle_table, setup.bank_table, rng.randrange(model.SLOTS),
+            schedule=setup.schedule)
         if result != model.fips_ntt_inverse(f_hat):
             mismatches += 1
     detail = "%d of %d differ from the FIPS 203 NTT^-1" % (mismatches, len(polynomials))
@@ -163,13 +220,49 @@ def check_round_trip(setup, rng, polynomials):
     for f in polynomials:
         if model.fips_ntt_inverse(model.fips_ntt(f)) != f:
             plain_errors += 1
-        f_hat, _ = model.tile_transform(f, False, rng.getrandbits, setup.twiddle_table, setup.bank_table)
+        f_hat, _ = model.tile_transform(f, False, rng.getrandbits, setup.twiddle_table, setup.bank_table,
+                                        schedule=setup.schedule)
         result, _ = model.tile_transform(
-            f_hat, True, rng.getrandbits, setup.twiddle_table, setup.bank_table, rng.randrange(model.SLOTS))
+            f_hat, True, rng.getrandbits, setup.twiddle_table, setup.bank_table, rng.randrange(model.SLOTS),
+            schedule=setup.schedule)
         if result != f:
             masked_errors += 1
     detail = "%d plain and %d masked round trips of %d fail" % (plain_errors, masked_errors, len(polynomials))
     return plain_errors == 0 and masked_errors == 0, detail
+
+
+def check_sizes_agree(setup, rng, polynomials):
+    bank_mismatches = 0
+    start_mismatches = 0
+    result_errors = 0
+    runs = 0
+    for f in polynomials[:SIZE_POLYNOMIALS]:
+        for inverse in (False, True):
+            seed = rng.getrandbits(64)
+            slot = rng.randrange(model.SLOTS)
+            outcomes = {}
+            for butterflies in SIZES:
+                stream = random.Random(seed)
+                outcomes[butterflies] = model.tile_banks(
+                    f, inverse, stream.getrandbits, setup.twiddle_table, setup.bank_table, slot,
+                    butterflies, setup.schedule)
+            runs += 1
+
+            banks_2 = [outcomes[2][0].banks, outcomes[2][1].banks]
+            banks_4 = [outcomes[4][0].banks, outcomes[4][1].banks]
+            if banks_2 != banks_4:
+                bank_mismatches += 1
+            if outcomes[2][2] != outcomes[4][2]:
+                start_mismatches += 1
+            expected = model.fips_ntt_inverse(f) if inverse else model.fips_ntt(f)
+            for butterflies in SIZES:
+                if model.store_polynomial(outcomes[butterflies][0], outcomes[butterflies][1], slot) != expected:
+                    result_errors += 1
+
+    passed = bank_mismatches == 0 and start_mismatches == 0 and result_errors == 0
+    detail = "%d transforms at 2 and 4 on one stream: %d differ in bank words, %d in starts, %d of %d results wrong" % (
+        runs, bank_mismatches, start_mismatches, result_errors, runs * len(SIZES))
+    return passed, detail
 
 
 def check_boolean_pair(setup, rng, polynomials):
@@ -267,6 +360,194 @@ def check_vector_files(setup, rng, polynomials):
 
 
 # ---------------------------------------------------------------
+# (g) issue schedule at both sizes
+# ---------------------------------------------------------------
+
+# Every partner bit and start index at each size, forward. The inverse
+# layer at the same partner bit makes the same bank accesses. The slot
+# follows the start index so that every slot is seen.
+def layer_schedules(setup):
+    for butterflies in SIZES:
+        for m in range(model.LAYERS):
+            for start in range(model.GROUPS):
+                slot = start % model.SLOTS
+                accesses = setup.schedule(m, start, False, butterflies, setup.bank_table, slot)
+                yield butterflies, m, start, slot, accesses
+
+
+def size_summary(counts):
+    return ", ".join("at %d: %s" % (butterflies, counts[butterflies]) for butterflies in SIZES)
+
+
+def check_group_banks(setup, rng, polynomials):
+    repeated = dict.fromkeys(SIZES, 0)
+    overlapping = dict.fromkeys(SIZES, 0)
+    misplaced = dict.fromkeys(SIZES, 0)
+    sides = 0
+    for butterflies, m, start, slot, accesses in layer_schedules(setup):
+        per_cycle = model.pairs_per_cycle(butterflies)
+        by_group = {}
+        for access in accesses:
+            if access.port != model.TWIDDLE:
+                by_group.setdefault((access.group, access.port), []).append(access)
+
+        for (group, port), used in by_group.items():
+            sides += 1
+            if len(used) != 4 or len({access.bank for access in used}) != 4:
+                repeated[butterflies] += 1
+
+            banks_by_cycle = {}
+            for access in used:
+                banks_by_cycle.setdefault(access.cycle, []).append(access.bank)
+            cycle_banks = [set(banks) for banks in banks_by_cycle.values()]
+            if sum(len(banks) for banks in cycle_banks) != len(set().union(*cycle_banks)):
+                overlapping[butterflies] += 1
+
+            first = min(access.cycle for access in used)
+            if any(access.cycle - first != access.pair // per_cycle for access in used):
+                misplaced[butterflies] += 1
+
+    passed = not any(repeated.values()) and not any(overlapping.values()) and not any(misplaced.values())
+    detail = "%d group reads and write-backs: repeated bank %s; cycles sharing a bank %s; pair out of its cycle %s" % (
+        sides, size_summary(repeated), size_summary(overlapping), size_summary(misplaced))
+    return passed, detail
+
+
+def check_word_coverage(setup, rng, polynomials):
+    read_errors = dict.fromkeys(SIZES, 0)
+    write_errors = dict.fromkeys(SIZES, 0)
+    misrouted = dict.fromkeys(SIZES, 0)
+    layers = 0
+    for butterflies, m, start, slot, accesses in layer_schedules(setup):
+        layers += 1
+        locations = {(setup.bank_table[w], model.bank_address(slot, w)) for w in range(model.WORDS)}
+        reads = dict.fromkeys(locations, 0)
+        writes = dict.fromkeys(locations, 0)
+        for access in accesses:
+            if access.port == model.TWIDDLE:
+                continue
+            location = (access.bank, access.address)
+            counts = reads if access.port == model.READ else writes
+            counts[location] = counts.get(location, 0) + 1
+
+            w = model.group_words(m, access.group, setup.neighbour)[access.pair][access.role]
+            if location != (setup.bank_table[w], model.bank_address(slot, w)):
+                misrouted[butterflies] += 1
+
+        if len(reads) != model.WORDS or any(count != 1 for count in reads.values()):
+            read_errors[butterflies] += 1
+        if len(writes) != model.WORDS or any(count != 1 for count in writes.values()):
+            write_errors[butterflies] += 1
+
+    passed = not any(read_errors.values()) and not any(write_errors.values()) and not any(misrouted.values())
+    detail = "%d layers: not every word read once %s; not every word written once %s; accesses off their word %s" % (
+        layers, size_summary(read_errors), size_summary(write_errors), size_summary(misrouted))
+    return passed, detail
+
+
+def check_cycle_ports(setup, rng, polynomials):
+    conflicts = dict.fromkeys(SIZES, 0)
+    crowded = dict.fromkeys(SIZES, 0)
+    latency_errors = dict.fromkeys(SIZES, 0)
+    cycles = 0
+    for butterflies, m, start, slot, accesses in layer_schedules(setup):
+        for cycle, used in model.accesses_by_cycle(accesses).items():
+            cycles += 1
+            ports = [(access.port, access.bank) for access in used]
+            conflicts[butterflies] += len(ports) - len(set(ports))
+            pairs = {(access.group, access.pair) for access in used if access.port == model.READ}
+            if len(pairs) > model.pairs_per_cycle(butterflies):
+                crowded[butterflies] += 1
+
+        read_cycles = {}
+        for access in accesses:
+            if access.port == model.READ:
+                read_cycles[(access.group, access.pair, access.role)] = access.cycle
+        for access in accesses:
+            if access.port == model.WRITE:
+                key = (access.group, access.pair, access.role)
+                if key not in read_cycles or access.cycle - read_cycles[key] != model.LATENCY - 1:
+                    latency_errors[butterflies] += 1
+
+    passed = not any(conflicts.values()) and not any(crowded.values()) and not any(latency_errors.values())
+    detail = "%d cycles: second use of a bank port %s; cycles over their pairs %s; write-backs not L - 1 after the read %s" % (
+        cycles, size_summary(conflicts), size_summary(crowded), size_summary(latency_errors))
+    return passed, detail
+
+
+# A location's accesses over a transform must alternate read and write,
+# one cycle after another, so that no read meets a write.
+def transform_errors(setup, butterflies, inverse, starts):
+    accesses = model.transform_schedule(inverse, starts, butterflies, setup.bank_table, 0, setup.schedule)
+    length = max(access.cycle for access in accesses) + 1
+
+    by_location = {}
+    for access in sorted(accesses, key=lambda access: (access.cycle, access.port == model.WRITE)):
+        if access.port != model.TWIDDLE:
+            by_location.setdefault((access.bank, access.address), []).append(access)
+    hazards = 0
+    for sequence in by_location.values():
+        ports = [access.port for access in sequence]
+        ordered = all(second.cycle > first.cycle for first, second in zip(sequence, sequence[1:]))
+        if ports != [model.READ, model.WRITE] * model.LAYERS or not ordered:
+            hazards += 1
+    return length, hazards
+
+
+def check_cycle_counts(setup, rng, polynomials):
+    layer_errors = dict.fromkeys(SIZES, 0)
+    for butterflies, m, start, slot, accesses in layer_schedules(setup):
+        read_cycles = sorted({access.cycle for access in accesses if access.port == model.READ})
+        last_write = max(access.cycle for access in accesses if access.port == model.WRITE)
+        issue = model.issue_cycles(butterflies)
+        if read_cycles != list(range(issue)) or last_write + 1 != model.layer_cycles(butterflies):
+            layer_errors[butterflies] += 1
+
+    length_errors = dict.fromkeys(SIZES, 0)
+    hazards = dict.fromkeys(SIZES, 0)
+    bound_errors = []
+    figures = []
+    for butterflies in SIZES:
+        for inverse in (False, True):
+            for _ in range(START_SEQUENCES):
+                starts = [rng.randrange(model.GROUPS) for _ in range(model.LAYERS)]
+                length, location_hazards = transform_errors(setup, butterflies, inverse, starts)
+                if length != model.transform_cycles(butterflies):
+                    length_errors[butterflies] += 1
+                hazards[butterflies] += location_hazards
+        period = model.transform_period(butterflies)
+        if period > PERIOD_BOUNDS[butterflies]:
+            bound_errors.append(butterflies)
+        figures.append("at %d: I %d, layer %d, count %d, start to start %d of %d" % (
+            butterflies, model.issue_cycles(butterflies), model.layer_cycles(butterflies),
+            model.transform_cycles(butterflies), period, PERIOD_BOUNDS[butterflies]))
+
+    passed = (not any(layer_errors.values()) and not any(length_errors.values())
+              and not any(hazards.values()) and not bound_errors and model.LATENCY <= LATENCY_LIMIT)
+    detail = "%s; L %d of %d; layers off the formula %s; transforms off it %s; locations read before written %s" % (
+        "; ".join(figures), model.LATENCY, LATENCY_LIMIT, size_summary(layer_errors), size_summary(length_errors),
+        size_summary(hazards))
+    if bound_errors:
+        detail += "; over the bound at %s" % ", ".join(str(size) for size in bound_errors)
+    return passed, detail
+
+
+def check_size_parameter(setup, rng, polynomials):
+    accepted = []
+    for butterflies in range(9):
+        try:
+            model.layer_schedule(0, 0, False, butterflies, setup.bank_table)
+            model.transform_period(butterflies)
+        except ValueError:
+            continue
+        accepted.append(butterflies)
+    passed = accepted == list(SIZES)
+    detail = "NUM_BUTTERFLIES 0 to 8: accepted %s, legal %s" % (
+        ", ".join(str(size) for size in accepted) or "none", ", ".join(str(size) for size in SIZES))
+    return passed, detail
+
+
+# ---------------------------------------------------------------
 # Check list
 # ---------------------------------------------------------------
 
@@ -277,11 +558,17 @@ CHECKS = (
     ("c", "masked forward transform",       check_masked_forward),
     ("c", "masked inverse transform",       check_masked_inverse),
     ("c", "round trips",                    check_round_trip),
+    ("c", "sizes 2 and 4 agree",            check_sizes_agree),
     ("c", "Boolean pair check",             check_boolean_pair),
     ("d", "Shoup multiply",                 check_shoup),
     ("e", "mask distance",                  check_mask),
     ("f", "twiddle file",                   check_twiddle_file),
     ("f", "vector files",                   check_vector_files),
+    ("g", "schedule: banks of a group",     check_group_banks),
+    ("g", "schedule: word coverage",        check_word_coverage),
+    ("g", "schedule: ports in a cycle",     check_cycle_ports),
+    ("g", "schedule: cycle counts",         check_cycle_counts),
+    ("g", "schedule: size parameter",       check_size_parameter),
 )
 
 
@@ -313,10 +600,17 @@ def run_checks(fault, count):
 
 
 # A planted defect must fail the check in a separate run, so that its exit
-# code is tested and not only the verdict inside this process.
+# code is tested and not only the verdict inside this process. Each run
+# takes one thread, so that the parallel runs stay within four threads.
 def run_fault(fault, count):
     command = [sys.executable, str(Path(__file__).resolve()), "--fault", fault, "--polynomials", str(count)]
-    finished = subprocess.run(command, capture_output=True, text=True)
+    environment = dict(os.environ)
+    for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+        environment[variable] = "1"
+    return subprocess.run(command, capture_output=True, text=True, env=environment)
+
+
+def report_fault(fault, finished):
     failed = [line[6:40].strip() for line in finished.stdout.splitlines() if line.startswith("FAIL")]
     crashed = "Traceback" in finished.stderr
     detected = finished.returncode == 1 and failed and not crashed
@@ -340,9 +634,11 @@ def main():
     failures = run_checks(None, options.polynomials)
 
     # Planted defects
-    for fault in FAULTS:
-        if not run_fault(fault, options.polynomials):
-            failures.append("fault " + fault)
+    with ThreadPoolExecutor(max_workers=FAULT_WORKERS) as pool:
+        runs = [pool.submit(run_fault, fault, options.polynomials) for fault in FAULTS]
+        for fault, run in zip(FAULTS, runs):
+            if not report_fault(fault, run.result()):
+                failures.append("fault " + fault)
 
     print("model check %s" % ("FAILED" if failures else "PASSED"))
     return 1 if failures else 0

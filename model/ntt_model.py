@@ -2,6 +2,8 @@
 # ntt_model.py : reference model of the masked NTT tile
 # ---------------------------------------------------------------
 
+from collections import namedtuple
+
 # ---------------------------------------------------------------
 # Constants
 # ---------------------------------------------------------------
@@ -23,6 +25,10 @@ COEFF_MASK       = 0xFFF
 START_BITS       = 5
 MASK_BITS        = 24
 MASKS_PER_GROUP  = 8
+NUM_BUTTERFLIES  = 4
+BUTTERFLY_SIZES  = (2, 4)
+LATENCY          = 9
+START_OVERHEAD   = 3
 
 
 # ---------------------------------------------------------------
@@ -169,6 +175,75 @@ def make_twiddle_table():
 
 
 # ---------------------------------------------------------------
+# Issue schedule
+# ---------------------------------------------------------------
+
+READ     = "read"
+WRITE    = "write"
+TWIDDLE  = "twiddle"
+
+# One bank port use. Twiddle reads name bank 0 (A) or 1 (B), and role 0 is
+# the top word of the pair, role 1 the bottom word.
+Access = namedtuple("Access", "cycle port bank address group pair role word")
+
+
+def pairs_per_cycle(butterflies):
+    if butterflies not in BUTTERFLY_SIZES:
+        raise ValueError("NUM_BUTTERFLIES must be 2 or 4, not %r" % (butterflies,))
+    return butterflies // 2
+
+
+def issue_cycles(butterflies):
+    return 2 * GROUPS // pairs_per_cycle(butterflies)
+
+
+def layer_cycles(butterflies):
+    return issue_cycles(butterflies) + LATENCY - 1
+
+
+def transform_cycles(butterflies):
+    return LAYERS * layer_cycles(butterflies)
+
+
+def transform_period(butterflies):
+    return transform_cycles(butterflies) + START_OVERHEAD
+
+
+def layer_schedule(m, start, inverse, butterflies, bank_table, slot=0, first_cycle=0,
+                   neighbour=neighbour_bit):
+    per_cycle = pairs_per_cycle(butterflies)
+    accesses = []
+    for position, g in enumerate(group_order(start)):
+        for pair, words in enumerate(group_words(m, g, neighbour)):
+            read_cycle = first_cycle + (2 * position + pair) // per_cycle
+            write_cycle = read_cycle + LATENCY - 1
+            twiddle_bank = pair if per_cycle == 2 else 0
+            accesses.append(Access(read_cycle, TWIDDLE, twiddle_bank,
+                                   twiddle_address(m, words[0], inverse), g, pair, 0, words[0]))
+            for role, w in enumerate(words):
+                bank = bank_table[w]
+                address = bank_address(slot, w)
+                accesses.append(Access(read_cycle, READ, bank, address, g, pair, role, w))
+                accesses.append(Access(write_cycle, WRITE, bank, address, g, pair, role, w))
+    return accesses
+
+
+def transform_schedule(inverse, starts, butterflies, bank_table, slot=0, schedule=layer_schedule):
+    accesses = []
+    for layer, start in enumerate(starts):
+        accesses += schedule(partner_bit(layer, inverse), start, inverse, butterflies, bank_table,
+                             slot, layer * layer_cycles(butterflies))
+    return accesses
+
+
+def accesses_by_cycle(accesses):
+    table = {}
+    for access in accesses:
+        table.setdefault(access.cycle, []).append(access)
+    return table
+
+
+# ---------------------------------------------------------------
 # Modular arithmetic of one share
 # ---------------------------------------------------------------
 
@@ -261,6 +336,12 @@ class ShareBanks:
     def write(self, slot, w, word):
         self.banks[self.bank_table[w]][bank_address(slot, w)] = word
 
+    def read_location(self, bank, address):
+        return self.banks[bank][address]
+
+    def write_location(self, bank, address, word):
+        self.banks[bank][address] = word
+
 
 def load_polynomial(banks_0, banks_1, slot, shares_0, shares_1):
     for w in range(WORDS):
@@ -320,25 +401,45 @@ def masked_word_pair(top, bottom, twiddle, inverse, masks):
     return new_top, new_bottom
 
 
-def masked_transform(banks_0, banks_1, slot, inverse, random_bits, twiddle_table):
+# Accesses run in cycle order, reads ahead of writes in one cycle. A group
+# draws its masks at its first access, so the random stream is the same at
+# both sizes.
+def run_layer(banks_0, banks_1, accesses, inverse, random_bits, twiddle_table):
+    masks = {}
+    twiddles = {}
+    operands = {}
+    results = {}
+    for access in sorted(accesses, key=lambda access: (access.cycle, access.port == WRITE)):
+        key = (access.group, access.pair)
+        if access.group not in masks:
+            masks[access.group] = group_masks(random_bits(MASK_BITS * MASKS_PER_GROUP))
+
+        if access.port == TWIDDLE:
+            twiddles[key] = twiddle_table[access.address]
+        elif access.port == READ:
+            words = [banks_0.read_location(access.bank, access.address),
+                     banks_1.read_location(access.bank, access.address)]
+            operands.setdefault(key, [None, None])[access.role] = words
+        else:
+            if key not in results:
+                top, bottom = operands[key]
+                pair_masks = masks[access.group][4 * access.pair:4 * access.pair + 4]
+                results[key] = masked_word_pair(top, bottom, twiddles[key], inverse, pair_masks)
+            words = results[key][access.role]
+            banks_0.write_location(access.bank, access.address, words[0])
+            banks_1.write_location(access.bank, access.address, words[1])
+
+
+def masked_transform(banks_0, banks_1, slot, inverse, random_bits, twiddle_table,
+                     butterflies=NUM_BUTTERFLIES, schedule=layer_schedule):
     starts = []
     for layer in range(LAYERS):
         m = partner_bit(layer, inverse)
         start = random_bits(START_BITS)
         starts.append(start)
-
-        for g in group_order(start):
-            masks = group_masks(random_bits(MASK_BITS * MASKS_PER_GROUP))
-            for pair_number, (top_word, bottom_word) in enumerate(group_words(m, g)):
-                twiddle = twiddle_table[twiddle_address(m, top_word, inverse)]
-                top = [banks_0.read(slot, top_word), banks_1.read(slot, top_word)]
-                bottom = [banks_0.read(slot, bottom_word), banks_1.read(slot, bottom_word)]
-                pair_masks = masks[4 * pair_number:4 * pair_number + 4]
-                new_top, new_bottom = masked_word_pair(top, bottom, twiddle, inverse, pair_masks)
-                banks_0.write(slot, top_word, new_top[0])
-                banks_1.write(slot, top_word, new_top[1])
-                banks_0.write(slot, bottom_word, new_bottom[0])
-                banks_1.write(slot, bottom_word, new_bottom[1])
+        accesses = schedule(m, start, inverse, butterflies, banks_0.bank_table, slot,
+                            layer * layer_cycles(butterflies))
+        run_layer(banks_0, banks_1, accesses, inverse, random_bits, twiddle_table)
     return starts
 
 
@@ -359,10 +460,19 @@ def share_split(coefficients, random_bits):
     return shares_0, shares_1
 
 
-def tile_transform(coefficients, inverse, random_bits, twiddle_table, bank_table, slot=0):
+def tile_banks(coefficients, inverse, random_bits, twiddle_table, bank_table, slot=0,
+               butterflies=NUM_BUTTERFLIES, schedule=layer_schedule):
     banks_0 = ShareBanks(bank_table)
     banks_1 = ShareBanks(bank_table)
     shares_0, shares_1 = share_split(coefficients, random_bits)
     load_polynomial(banks_0, banks_1, slot, shares_0, shares_1)
-    starts = masked_transform(banks_0, banks_1, slot, inverse, random_bits, twiddle_table)
+    starts = masked_transform(banks_0, banks_1, slot, inverse, random_bits, twiddle_table,
+                              butterflies, schedule)
+    return banks_0, banks_1, starts
+
+
+def tile_transform(coefficients, inverse, random_bits, twiddle_table, bank_table, slot=0,
+                   butterflies=NUM_BUTTERFLIES, schedule=layer_schedule):
+    banks_0, banks_1, starts = tile_banks(coefficients, inverse, random_bits, twiddle_table,
+                                          bank_table, slot, butterflies, schedule)
     return store_polynomial(banks_0, banks_1, slot), starts
