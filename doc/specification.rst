@@ -399,8 +399,7 @@ gated and ungated, and the 20 SRAM clock pins must lie within 0.25 ns,
 the tree's skew bound.
 
 Every pin of the clock network is held to a transition of 0.25 ns by
-``set_max_transition -clock_path`` in each mode's constraints, and the tree
-builder aims the leaves at 0.15 ns. The limit is a third of the data
+``set_max_transition -clock_path`` in each mode's constraints. The limit is a third of the data
 paths' 0.75 ns. It lets a clkbuf_16 drive about 700 um of trunk at
 ss_100C_1v60, where a limit of 0.15 ns would allow about 400 um and add
 two stages (0.8 ns) to the longest path, and with them 0.08 ns of
@@ -409,6 +408,27 @@ on-chip-variation pessimism at a 5% derate on each side.
 The estimate above was written before the first build, from clkbuf_16
 stages. The built trunk uses inverters and the estimate stands as the
 bound.
+
+Four transition values act on the clock network. Each is one setting or
+constraint, read where the table below gives.
+
+=======  ==============================  ==========================================  ==================================
+Value    Setting                         Meaning                                     Read by
+=======  ==============================  ==========================================  ==================================
+0.25 ns  ``set_max_transition``          Limit on every pin of the clock network     every repair after the tree,
+         ``-clock_path`` in the ports'   in every mode                               ``make clock-slew`` and the
+         constraints                                                                 sign-off
+0.22 ns  ``CLOCK_BUILD_SLEW``            The same limit, set tighter only while      ``flow/clock_structure.tcl``;
+                                         the leaf trees are built, for the detours   ``flow/cts.tcl`` reads the
+                                         of routing                                  constraints again after the tree
+0.15 ns  ``CLOCK_MAX_SLEW``              The tree builder's own slew target for      the tree builder's options in
+                                         the nets that it builds                     ``flow/clock_structure.tcl``
+0.15 ns  ``CLOCK_PIN_SLEW``              The sign-off's bar on register clock-pin    the report of ``flow/views.tcl``
+                                         transition at the typical corner            at the typical corner
+=======  ==============================  ==========================================  ==================================
+
+A swap in the balance steps must also leave the edges that it drives
+within 0.20 ns (``CLOCK_BALANCE_SLEW``).
 
 10 Scan
 =======
@@ -507,31 +527,39 @@ of every unit that both top levels have, is the tile's.
 
 The units of the build at 2 are listed below. The planned column is the
 tile's measured size (section 2) less two butterflies of 2,828 cells and
-four mask generators of 315 cells. The measured column is the first
-synthesis of irsina_ntt_b2, by the tile's synthesis script and constraints,
-counted by top-level instance.
+four mask generators of 315 cells. The measured column is the synthesis
+of irsina_ntt_b2 by the tile's synthesis script and constraints (before
+scan, at 13.889 ns, slow corner), counted by top-level instance.
 
 ==========================  =========  =====================================  =======  ========
 Unit                        Instances  Function                               Planned  Measured
 ==========================  =========  =====================================  =======  ========
-Butterfly                   2          As in the tile, one word pair a          5,658   pending
+Butterfly                   2          As in the tile, one word pair a          5,658     5,575
                                        cycle
-Mask generator and buffer   4          24 random bits mod q for the issued      1,260   pending
+Mask generator and buffer   4          24 random bits mod q for the issued      1,260     1,276
                                        word pair, carried to the refresh
                                        stage
-Read crossbar and port      2          Bank port 1 of two banks to the            641   pending
+Read crossbar and port      2          Bank port 1 of two banks to the            641       352
                                        butterflies and store
-Write crossbar and port     2          Butterflies and load to bank port 0,       840   pending
+Write crossbar and port     2          Butterflies and load to bank port 0,       840       594
                                        enables by bank
-Address unit                1          Layer and group walk, word pair            622   pending
+Address unit                1          Layer and group walk, word pair            622       657
                                        issue, addresses, twiddle address,
                                        layer barrier
-DOM converter               4 lanes    As in the tile                           4,766   pending
-Port interfaces             1          As in the tile                           3,382   pending
-Controller                  1          As in the tile                             432   pending
-Memory wrappers and top     11         Macro pin ties, top-level glue             203   pending
-Total                                                                          17,804   pending
+DOM converter               4 lanes    As in the tile                           4,766     4,762
+Port interfaces             1          As in the tile                           3,382     3,409
+Controller                  1          As in the tile                             432       438
+Memory wrappers and top     11         Macro pin ties, top-level glue             203       248
+Total                                                                          17,804    17,311
 ==========================  =========  =====================================  =======  ========
+
+The measured total is 17,311 cells, 3% under the plan. The plan kept the
+crossbars at the tile's size, but each read crossbar now selects two words
+instead of four, and each write crossbar chooses one of two words for a
+bank instead of one of four. The top-level glue holds the select between
+the two halves of the mask bits (96 AND-OR cells). The tile's current
+netlist, from the same script, has 24,901 cells (section 2 gives its first
+synthesis), so the derivative is 7,590 cells smaller.
 
 12.2 Issue
 ----------
@@ -623,7 +651,9 @@ address. For word pair 0 this is the address that the tile reads from bank
 A, and for word pair 1 the address that the tile reads from bank B. The
 two banks hold the same words, so the twiddle values are the tile's. Both
 butterflies take the pair's twiddle. Bank B is written by LOAD_TWIDDLE as
-in the tile, and its read port is held deselected.
+in the tile, and its read port is held deselected. Because nothing reads
+bank B, its read data wire carries a keep attribute, so that synthesis does
+not remove the macro and the netlist holds all ten macros.
 
 12.6 Throughput
 ---------------

@@ -93,8 +93,16 @@ the SRAM clock pins) and three more levels (every path from the pin to a
 band root passes four inverters), 1.2 mW more clock power, and
 11,464 um2 (2.8%) more cell area, which the run's reports do not split
 between the clock cells and the setup, hold and slew repair that follow
-the tree. The base's setup slack is 0.014 ns below release 1.0's; the
-cause was not traced.
+the tree. The base's setup slack is 0.014 ns below release 1.0's. The
+two worst paths were read afterwards in the sign-off's slack check, on
+release 1.0 rebuilt from commit 67eec0c and on run 17's database: 1.0's
+worst path (0.505 ns) ran into a mask generator, and 1.1's (0.491 ns)
+runs from the mask buffer's last stage through butterfly 3's refresh
+adder. On the same path into butterfly 0 the new tree brings the capture
+clock 0.30 ns closer to the launch, but the repair after the tree sized
+the mask bit's fan-out and the adder's last gates differently, and the
+data path is 0.31 ns longer (12.27 against 11.96 ns), which takes the
+14 ps.
 
 The ECO revision holds the 0.100 ns margin with 0.105 ns. Its first
 round resized 63 cells, put in 13 (useful-skew buffers among them) and
