@@ -459,7 +459,15 @@ foreach band {north middle south} {
 }
 set mux_place [lmap value [$mux getLocation] {to_microns $value}]
 set mux_driver [add_driver clock_mux_drive $::CLOCK_MUX_DRIVE_CELL $mux_pins $mux_place]
-set mux_driver [add_driver clock_mux_entry $::CLOCK_MUX_DRIVE_CELL [list [input_pin $mux_driver]] $mux_place]
+
+# With the mux placed far from the pin, its entry inverter goes beside the
+# root entry, so that the pin's own net stays short.
+if {$::CLOCK_MUX_ENTRY_AT_PIN} {
+    set mux_driver [add_driver clock_mux_entry $::CLOCK_MUX_ENTRY_CELL [list [input_pin $mux_driver]] \
+                        [dict get $places root]]
+} else {
+    set mux_driver [add_driver clock_mux_entry $::CLOCK_MUX_ENTRY_CELL [list [input_pin $mux_driver]] $mux_place]
+}
 set root [add_driver clock_root $::CLOCK_TRUNK_CELL $trunk_loads [dict get $places root]]
 add_driver clock_root_entry $::CLOCK_ROOT_ENTRY_CELL [list [input_pin $root]] [dict get $places root]
 global_connect

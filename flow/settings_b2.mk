@@ -28,3 +28,15 @@ CORE_WIDTH  =
 CORE_HEIGHT =
 
 export DESIGN = irsina_ntt_b2
+
+
+# ---------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------
+
+# The controller, and with it the test clock mux, is placed about 900 um
+# from the clock pin, where the tile's sat beside it. The mux's entry
+# inverter goes to the pin and drives the long wire at a clock buffer's
+# strength.
+export CLOCK_MUX_ENTRY_AT_PIN = 1
+export CLOCK_MUX_ENTRY_CELL   = sky130_fd_sc_hd__clkinv_16

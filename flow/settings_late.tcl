@@ -10,7 +10,6 @@
 # ---------------------------------------------------------------
 
 setting CLOCK_BUFFERS    {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-setting CLOCK_ROOT       sky130_fd_sc_hd__clkbuf_16
 setting CLOCK_LEAF       sky130_fd_sc_hd__clkbuf_4
 setting CLOCK_MAX_SLEW   0.15
 setting CLOCK_MAX_SKEW   0.25
@@ -32,6 +31,8 @@ setting CLOCK_MUX_CELLS      sky130_fd_sc_hd__mux2*
 setting CLOCK_TRUNK_CELL     sky130_fd_sc_hd__clkinv_16
 setting CLOCK_LEAF_ROOT_CELL sky130_fd_sc_hd__clkbuf_16
 setting CLOCK_MUX_DRIVE_CELL sky130_fd_sc_hd__clkinv_2
+setting CLOCK_MUX_ENTRY_CELL $::CLOCK_MUX_DRIVE_CELL
+setting CLOCK_MUX_ENTRY_AT_PIN 0
 setting CLOCK_ROOT_ENTRY_CELL sky130_fd_sc_hd__clkinv_4
 
 # Split point of the trunk, as a share of the way from the west core edge
