@@ -415,3 +415,71 @@ follows core_rst_n directly. scan_en may change at any time while
 test_mode = 1 and the resets are released, so that a pattern can be
 shifted in, captured and shifted out. The tile leaves test mode from reset,
 and the twiddle banks are loaded again after any scan session.
+
+11 Two-butterfly build
+======================
+
+irsina_ntt_b2 is the tile built with two butterflies. Its ports, ring
+commands, replies, resets, memory map and test mode are those of sections
+1 to 10. Its parameter NUM_BUTTERFLIES takes the value 2 only, and any
+other value stops elaboration. For the same inputs at every port,
+randomness beats included, it writes the same words to the banks and drives
+the same store beats as irsina_ntt. Only the timing of a transform differs,
+as given below. LOAD, LOAD_TWIDDLE and STORE take the cycles that they take
+in the tile.
+
+11.1 Randomness in a transform
+------------------------------
+
+Each group of a transform takes one beat, 224 beats a transform, with the
+bits of section 7.1. The tile issues a group in one cycle. irsina_ntt_b2
+issues it over two consecutive cycles, one word pair a cycle, and takes the
+beat from the buffer in the second cycle. A transform therefore takes at
+most one beat every two cycles. Issue waits only for the beat of a group's
+first cycle, and the second cycle always follows, so a stop of the
+randomness port pauses issue between groups and never inside one.
+
+The masks of a beat go to the outputs of its group as in the tile. They are
+listed below by word, where word pair 0 holds the two words of the group
+whose neighbour bit n is 0, and the top word of a pair is the one whose
+partner bit m is 0.
+
+=========  =========  ======  ===========
+Bits       Word pair  Word    Coefficient
+=========  =========  ======  ===========
+[23:0]     0          top     low
+[47:24]    0          bottom  low
+[71:48]    0          top     high
+[95:72]    0          bottom  high
+[119:96]   1          top     low
+[143:120]  1          bottom  low
+[167:144]  1          top     high
+[191:168]  1          bottom  high
+=========  =========  ======  ===========
+
+The low coefficient of word w is coefficient 2w, in bits [11:0] of the
+word, and the high coefficient is 2w + 1, in bits [27:16] (section 8).
+
+11.2 Transform timing
+---------------------
+
+A layer issues 64 word pairs, one a cycle. The next layer's first word pair
+is launched at the edge that captures the last write of the layer, as in
+the tile. The read-to-writeback latency of a word pair is 9 cycles. The figures
+below hold while the randomness port has a beat whenever one is needed.
+
+====================================  ==========  =============
+Figure                                irsina_ntt  irsina_ntt_b2
+====================================  ==========  =============
+Word pairs issued a cycle             2           1
+Cycles a layer                        40          72
+STATUS count                          280         504
+Start to start of queued transforms   283         507
+Bound on start to start               300         600
+Randomness beats a transform          224         224
+====================================  ==========  =============
+
+The STATUS count runs from a transform's first issue to the capture of its
+last write, as in section 3.3, and grows by the cycles in which issue waits
+for a beat. A queued transform is issued three cycles after the capture of
+the running transform's last write.

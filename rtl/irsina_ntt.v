@@ -35,11 +35,16 @@ module irsina_ntt #(
     localparam MASK_LATENCY = 3;
     localparam MASK_DEPTH   = 7 - MASK_LATENCY;
 
-    // Only the four-butterfly build exists. Any other value names a module
-    // that does not exist, so elaboration stops.
+    // NUM_BUTTERFLIES is 2 or 4. This top builds 4, and irsina_ntt_b2
+    // builds 2. Any other case names a module that does not exist, so
+    // elaboration stops.
     generate
         if (NUM_BUTTERFLIES != 4) begin : g_unsupported
-            irsina_ntt_supports_four_butterflies_only u_parameter_check ();
+            if (NUM_BUTTERFLIES == 2) begin : g_other_top
+                irsina_ntt_two_butterflies_build_is_irsina_ntt_b2 u_parameter_check ();
+            end else begin : g_illegal
+                irsina_ntt_supports_two_or_four_butterflies_only u_parameter_check ();
+            end
         end
     endgenerate
 
