@@ -113,7 +113,7 @@ bench-events:
 	failed=0; for run in $(BENCH_RUNS); do \
 	    $(SIM) sim $(SIM_THREADS) --cache $(EVENTS_DIR)/cache --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= $(SIM_BENCH_DEFINES) \
 	        -v $(KIT_CELLS)/primitives.v -v $(KIT_CELLS)/sky130_fd_sc_hd.v -v $(KIT_SRAM) \
-	        -f $(RTL_LIST) tb/irsina_ntt_tb.sv --top irsina_ntt_tb --seed 1 \
+	        -f $(RTL_LIST) tb/irsina_ntt_tb.sv tb/bank_write_check.sv -DBANK_WRITE_CHECK --top irsina_ntt_tb --seed 1 \
 	        $$(echo $$run | tr ',' ' ') +period_ns=13.889 > $(EVENTS_DIR)/$$run.log 2> $(EVENTS_DIR)/$$run.err; \
 	    status=$$?; \
 	    verdict=$$(tail -n 1 $(EVENTS_DIR)/$$run.log); \

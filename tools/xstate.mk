@@ -2,15 +2,17 @@
 # xstate.mk : four-state reset simulation of the netlists
 # ---------------------------------------------------------------
 
-# SIM, SIM_THREADS and SYNTH_NETLIST come from tools/tools.mk.
+# SIM, SIM_THREADS, SYNTH_TOP and SYNTH_NETLIST come from tools/tools.mk.
+XSTATE_TOP      ?= $(SYNTH_TOP)
 XSTATE_DIR      ?= $(BUILD)/xstate
 XSTATE_NETLISTS ?= $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.v
 XSTATE_CELLS     = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 XSTATE_SRAM      = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
 # The kit's models run without timing; flops start unknown.
-XSTATE_SIM = $(SIM) sim $(SIM_THREADS) --top xstate_tb -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
-             --timescale 1ns/1ps $(XSTATE_SRAM) $(XSTATE_CELLS)/primitives.v $(XSTATE_CELLS)/sky130_fd_sc_hd.v \
+XSTATE_SIM = $(SIM) sim $(SIM_THREADS) --top xstate_tb -DDUT_TOP=$(XSTATE_TOP) \
+             -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps \
+             $(XSTATE_SRAM) $(XSTATE_CELLS)/primitives.v $(XSTATE_CELLS)/sky130_fd_sc_hd.v \
              tests/xstate/xstate_tb.sv
 
 .PHONY: xstate xstate-cases
