@@ -3,6 +3,17 @@
 // irsina_ntt_tb.sv : self-checking testbench of the NTT tile
 // ---------------------------------------------------------------
 
+// ---------------------------------------------------------------
+// Bank write check, shared with the bound checkers
+// ---------------------------------------------------------------
+package bank_write_check;
+  bit          armed         = 1'b0;
+  int unsigned core_releases = 0;
+  longint      writes        = 0;
+  int          open_passes   = 0;
+  int          failures      = 0;
+endpackage
+
 module irsina_ntt_tb;
 
   // ---------------------------------------------------------------
@@ -32,7 +43,6 @@ module irsina_ntt_tb;
   localparam int  SHARES_SEVEN    = 3;
   localparam int  TRANSFORM_BEATS = 224;
   localparam int  BUFFER_MAX      = 8;
-  localparam int  BOUND_CYCLES    = 300;
   localparam int  FRAMES          = 4096;
   localparam int  FATE_PASS       = 0;
   localparam int  FATE_DROP       = 1;
@@ -43,6 +53,20 @@ module irsina_ntt_tb;
   localparam int  EVENTS          = 32;
   localparam real RING_PERIOD     = 40.0;
   localparam real RESET_MIN       = 160.0;
+
+  // ---------------------------------------------------------------
+  // Size of the tile under test
+  // ---------------------------------------------------------------
+`ifdef IRSINA_NTT_B2
+  localparam int  NUM_BUTTERFLIES = 2;
+`else
+  localparam int  NUM_BUTTERFLIES = 4;
+`endif
+  localparam int  GROUP_CYCLES    = 4 / NUM_BUTTERFLIES;
+  localparam int  LAYER_CYCLES    = 32 * GROUP_CYCLES + 8;
+  localparam int  COUNT_CYCLES    = 7 * LAYER_CYCLES;
+  localparam int  BOUND_CYCLES    = 300 * GROUP_CYCLES;
+  localparam real TIME_SCALE      = GROUP_CYCLES;
 
   // ---------------------------------------------------------------
   // Tile ports
@@ -69,7 +93,11 @@ module irsina_ntt_tb;
   logic [15:0]  scan_in       = '0;
   wire  [15:0]  scan_out;
 
+`ifdef IRSINA_NTT_B2
+  irsina_ntt_b2 dut (
+`else
   irsina_ntt dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .load_valid     (load_valid),
@@ -1592,7 +1620,7 @@ module irsina_ntt_tb;
     poll();
   endtask
 
-  task automatic wait_idle(input real limit_ns = 200000.0);
+  task automatic wait_idle(input real limit_ns = 200000.0 * TIME_SCALE);
     int  flags;
     int  queue;
     int  count;
@@ -1813,6 +1841,8 @@ module irsina_ntt_tb;
     ring_wait(24);
     status(flags, queue, count);
     steady = count;
+    check(steady == COUNT_CYCLES,
+          $sformatf("STATUS count %0d for an unstalled transform, expected %0d", steady, COUNT_CYCLES));
 
     // Stops of the randomness port inside a layer, at a layer's first group and at the first group
     rand_stall_beat = 100;
@@ -1821,7 +1851,8 @@ module irsina_ntt_tb;
     wait_idle();
     ring_wait(24);
     status(flags, queue, count);
-    check(count >= steady + 150 - 4, $sformatf("STATUS count %0d after a 150-cycle stop, unstalled %0d", count, steady));
+    check(count >= steady + 150 - 4 * GROUP_CYCLES,
+          $sformatf("STATUS count %0d after a 150-cycle stop, unstalled %0d", count, steady));
 
     rand_stall_beat = 32;
     rand_stall_length = 45;
@@ -2477,6 +2508,31 @@ module irsina_ntt_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Bank write check
+  // ---------------------------------------------------------------
+  // A core reset can cut a pass of bank writes, so every release of it starts the check afresh.
+  always @(posedge core_rst_n) begin
+    if (checking) begin
+      bank_write_check::core_releases++;
+      bank_write_check::armed = 1'b1;
+    end
+  end
+
+  function automatic void bank_write_summary();
+    $display("%s: %0d bank writes checked, %0d double or unknown writes, %0d passes of writes left open",
+             test_name, bank_write_check::writes, bank_write_check::failures, bank_write_check::open_passes);
+`ifdef BANK_WRITE_CHECK
+    check(bank_write_check::writes > 0, "the bank write check saw no write");
+`else
+    $display("%s: bank write check not run, tb/bank_write_check.sv not built in", test_name);
+`endif
+    check(bank_write_check::failures == 0,
+          $sformatf("%0d bank writes repeated a word within a pass or were unknown", bank_write_check::failures));
+    check(bank_write_check::open_passes == 0,
+          $sformatf("%0d slots of a bank left with a pass of writes unfinished", bank_write_check::open_passes));
+  endfunction
+
+  // ---------------------------------------------------------------
   // End of a run
   // ---------------------------------------------------------------
   // A passing run stops its clocks and ends when no event is left, so that BENCH PASS is its last line.
@@ -2485,6 +2541,7 @@ module irsina_ntt_tb;
       return;
     finished = 1'b1;
     check(store_checks > 0, "no store beat was checked");
+    bank_write_summary();
     $display("%s: %0d checks, %0d coefficients, %0d transforms, %0d loads, %0d stores, %0d randomness beats",
              test_name, checks, store_checks, transforms_finished, loads_finished, stores_finished, rand_beats_total);
     $display("%s: sticky flags expected clear %0d, set %0d, either %0d times; %0d settled STATUS replies",
@@ -2518,8 +2575,9 @@ module irsina_ntt_tb;
       "resets_together": time_limit = 300000.0;
       default:           time_limit = 300000.0;
     endcase
+    time_limit *= TIME_SCALE;
     read_vectors();
-    $display("bench %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+    $display("bench %s, seed %0d, core period %0.3f ns, %0d butterflies", test_name, seed, core_period, NUM_BUTTERFLIES);
 
     bring_up();
     case (test_name)
