@@ -33,7 +33,7 @@ include flow/handoff.mk
 include flow/clock_tree.mk
 
 
-.PHONY: ci model-check bench bench-signoff equiv-placed early probing signoff \
+.PHONY: ci model-check bench bench-cases bench-signoff equiv-placed early probing signoff \
         signoff-base signoff-eco signoff-level own-checks check-shares check-shares-cases scan-shift \
         scan-shift-cases check-latency check-latency-cases check-macro-resets check-macro-resets-cases \
         eco-frozen-cases correlation tile-netlist tile-netlist-cases tile-netlist-reference
@@ -49,8 +49,17 @@ model-check:
 # Testbench
 # ---------------------------------------------------------------
 
+# The level's size: 4 for the tile, 2 for the derivative
+BENCH_SIZE ?= 4
+
 bench:
-	tb/run_bench.sh
+	BENCH_SIZE=$(BENCH_SIZE) tb/run_bench.sh
+
+# A bank that writes its last word again in a read cycle must fail the
+# bank write check.
+bench-cases:
+	BENCH_SIZE=$(BENCH_SIZE) BENCH_DIR=$(BUILD)/bench_double_write BENCH_PATCH=tests/cases/tb_double_write.patch \
+	    BENCH_EXPECT="written twice in one pass" tb/run_bench.sh 13.889 +test=transform
 
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -114,51 +123,56 @@ CI_B2_CHECKS ?= lock,design,bench
 
 CHECKS_DIR = $(BUILD)/checks
 
+# Extra writeback stages go into the level's own address unit.
+LAT_WRITEBACK_CASE ?= tests/cases/lat_writeback_stages.patch
+
 check-shares: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.v
-	$(PYTHON) scripts/check_shares.py --work $(CHECKS_DIR)/shares_synth $(SYNTH_NETLIST)
-	$(PYTHON) scripts/check_shares.py --work $(CHECKS_DIR)/shares_final $(LAYOUT_DIR)/final.v
+	$(PYTHON) scripts/check_shares.py --top $(SYNTH_TOP) --work $(CHECKS_DIR)/shares_synth $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_shares.py --top $(SYNTH_TOP) --work $(CHECKS_DIR)/shares_final $(LAYOUT_DIR)/final.v
 
 check-shares-cases: $(SYNTH_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/cases
 	$(PYTHON) tests/cases/share_joined_gate.py $(SYNTH_NETLIST) $(CHECKS_DIR)/cases/share_joined_gate.v
-	$(PYTHON) scripts/check_shares.py --work $(CHECKS_DIR)/shares_joined --expect-fail "joins share 0" $(CHECKS_DIR)/cases/share_joined_gate.v
-	$(PYTHON) scripts/check_shares.py --work $(CHECKS_DIR)/shares_no_remask --variant tests/cases/dom_no_remask.patch --expect-fail "two unremasked"
+	$(PYTHON) scripts/check_shares.py --top $(SYNTH_TOP) --work $(CHECKS_DIR)/shares_joined --expect-fail "joins share 0" \
+	    $(CHECKS_DIR)/cases/share_joined_gate.v
+	$(PYTHON) scripts/check_shares.py --top $(SYNTH_TOP) --files $(RTL_LIST) --work $(CHECKS_DIR)/shares_no_remask \
+	    --variant tests/cases/dom_no_remask.patch --expect-fail "two unremasked"
 
 scan-shift: $(LAYOUT_DIR)/final.v
-	$(PYTHON) scripts/scan_shift.py --netlist $(LAYOUT_DIR)/final.v --chains $(LAYOUT_DIR)/scan_chains.txt \
+	$(PYTHON) scripts/scan_shift.py --top $(SYNTH_TOP) --netlist $(LAYOUT_DIR)/final.v --chains $(LAYOUT_DIR)/scan_chains.txt \
 	    --work $(CHECKS_DIR)/scan --threads $(THREADS)
 
 scan-shift-cases: $(LAYOUT_DIR)/final.v
 	@mkdir -p $(CHECKS_DIR)/cases
 	$(PYTHON) tests/cases/scan_skipped_flop.py $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains.txt $(CHECKS_DIR)/cases/scan_skipped_flop.v
-	$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_DIR)/cases/scan_skipped_flop.v --chains $(LAYOUT_DIR)/scan_chains.txt \
+	$(PYTHON) scripts/scan_shift.py --top $(SYNTH_TOP) --netlist $(CHECKS_DIR)/cases/scan_skipped_flop.v --chains $(LAYOUT_DIR)/scan_chains.txt \
 	    --work $(CHECKS_DIR)/scan_skipped --threads $(THREADS) --expect-fail "measured length"
 
 check-latency: $(SYNTH_NETLIST)
-	$(PYTHON) scripts/check_latency.py --netlist $(SYNTH_NETLIST) --work $(CHECKS_DIR)/latency
+	$(PYTHON) scripts/check_latency.py --top $(SYNTH_TOP) --files $(RTL_LIST) --netlist $(SYNTH_NETLIST) --work $(CHECKS_DIR)/latency
 
 check-latency-cases: $(SYNTH_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/cases
-	$(PYTHON) scripts/check_latency.py --variant tests/cases/lat_writeback_stages.patch --only bench \
+	$(PYTHON) scripts/check_latency.py --top $(SYNTH_TOP) --files $(RTL_LIST) --variant $(LAT_WRITEBACK_CASE) --only bench \
 	    --work $(CHECKS_DIR)/latency_writeback --expect-fail latency_butterfly_cycles
-	$(PYTHON) scripts/check_latency.py --variant tests/cases/lat_converter_step.patch --only bench \
+	$(PYTHON) scripts/check_latency.py --top $(SYNTH_TOP) --files $(RTL_LIST) --variant tests/cases/lat_converter_step.patch --only bench \
 	    --work $(CHECKS_DIR)/latency_converter --expect-fail latency_converter_steps
 	$(PYTHON) tests/cases/lat_write_stage.py $(SYNTH_NETLIST) $(CHECKS_DIR)/cases/lat_write_stage.v
-	$(PYTHON) scripts/check_latency.py --netlist $(CHECKS_DIR)/cases/lat_write_stage.v --only netlist \
+	$(PYTHON) scripts/check_latency.py --top $(SYNTH_TOP) --netlist $(CHECKS_DIR)/cases/lat_write_stage.v --only netlist \
 	    --work $(CHECKS_DIR)/latency_write_stage --expect-fail write_path_registers
 
 check-macro-resets: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.v
-	$(PYTHON) scripts/check_macro_resets.py $(SYNTH_NETLIST)
-	$(PYTHON) scripts/check_macro_resets.py $(LAYOUT_DIR)/final.v
+	$(PYTHON) scripts/check_macro_resets.py --top $(SYNTH_TOP) $(SYNTH_NETLIST)
+	$(PYTHON) scripts/check_macro_resets.py --top $(SYNTH_TOP) $(LAYOUT_DIR)/final.v
 
 check-macro-resets-cases: $(SYNTH_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/cases
 	$(PYTHON) tests/cases/reset_async_address.py $(SYNTH_NETLIST) $(CHECKS_DIR)/cases/reset_async_address.v
-	$(PYTHON) scripts/check_macro_resets.py $(CHECKS_DIR)/cases/reset_async_address.v \
+	$(PYTHON) scripts/check_macro_resets.py --top $(SYNTH_TOP) $(CHECKS_DIR)/cases/reset_async_address.v \
 	    --expect-fail "asynchronous reset behind memory control"
 
 probing:
-	tests/probing/run_probing.sh
+	tests/probing/run_probing.sh --files $(RTL_LIST) --work $(BUILD)/unit_converter/probing
 
 # The ECO's comparison with the base's grid, macros and clock root must stop
 # on a database with a macro moved, a met4 strap shortened or the clock
@@ -177,7 +191,7 @@ eco-frozen-cases: $(LAYOUT_DIR)/eco.odb
 	    echo "eco_frozen_$$spoil: failed as expected: $$(grep -m1 'base only' $$log)"; \
 	done
 
-own-checks: model-check check-floorplan check-floorplan-cases check-shares check-shares-cases \
+own-checks: model-check bench bench-cases check-floorplan check-floorplan-cases check-shares check-shares-cases \
             check-latency check-latency-cases check-macro-resets check-macro-resets-cases xstate xstate-cases \
             scan-shift scan-shift-cases probing eco-frozen-cases clock-tree clock-tree-cases \
             clock-slew clock-slew-cases

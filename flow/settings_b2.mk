@@ -22,10 +22,10 @@ ECO_CONFIG  = signoff/irsina_ntt_b2_eco.toml
 # Floorplan
 # ---------------------------------------------------------------
 
-# Empty until the derivative's RTL freeze: the floorplan computes the
-# outline from the netlist with scan twins at 45% and 1.5:1.
-CORE_WIDTH  =
-CORE_HEIGHT =
+# Outline fixed at the derivative's RTL freeze from its netlist with scan
+# twins (45.00% utilization at 1.5:1)
+CORE_WIDTH  = 2680.88
+CORE_HEIGHT = 1787.04
 
 export DESIGN = irsina_ntt_b2
 
@@ -40,3 +40,10 @@ export DESIGN = irsina_ntt_b2
 # strength.
 export CLOCK_MUX_ENTRY_AT_PIN = 1
 export CLOCK_MUX_ENTRY_CELL   = sky130_fd_sc_hd__clkinv_16
+
+# ---------------------------------------------------------------
+# Benches and own checks
+# ---------------------------------------------------------------
+
+BENCH_SIZE         = 2
+LAT_WRITEBACK_CASE = tests/cases/lat_writeback_stages_b2.patch

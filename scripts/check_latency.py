@@ -34,9 +34,8 @@ WRITE_ADDRESS    = re.compile(r"^u_address_unit\.(write_address|write_enable)")
 # Bench on the RTL
 # ---------------------------------------------------------------
 
-def rtl_sources(variant, work):
-    sources = [line.split("//")[0].strip() for line in (ROOT / "rtl/files.f").read_text().splitlines()]
-    sources = [source for source in sources if source and not source.startswith("#")]
+def rtl_sources(files, variant, work):
+    sources = check_shares.rtl_sources(files)
     if not variant:
         return [str(ROOT / source) for source in sources]
     copy = work / "variant"
@@ -49,13 +48,13 @@ def rtl_sources(variant, work):
     return [str(copy / source) for source in sources]
 
 
-def run_bench(variant, work):
+def run_bench(top, files, variant, work):
     pdk = pathlib.Path(os.environ["PDK_ROOT"]) / "sky130A/libs.ref"
     cells = pdk / "sky130_fd_sc_hd/verilog"
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "-DFUNCTIONAL", "-DUNIT_DELAY=", "-j", str(THREADS),
-               "--top-module", "latency_tb", "--Mdir", str(work / "obj"), "-o", "latency_tb",
-               *rtl_sources(variant, work),
+               f"-DDUT_TOP={top}", "--top-module", "latency_tb", "--Mdir", str(work / "obj"), "-o", "latency_tb",
+               *rtl_sources(files, variant, work),
                str(pdk / "sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"),
                str(cells / "primitives.v"), str(cells / "sky130_fd_sc_hd.v"),
                str(ROOT / "tests/latency/latency_tb.sv")]
@@ -73,8 +72,11 @@ def run_bench(variant, work):
 # Write path in the netlist
 # ---------------------------------------------------------------
 
-def write_path(path):
+def write_path(path, top):
     netlist = check_shares.Netlist(path)
+    problem = check_shares.wrong_top(netlist, top)
+    if problem:
+        return {}, [problem]
     cells, driver, readers = check_shares.build(netlist)
     macros = [(type_, name, pins) for type_, name, pins in netlist.cells if COEF_BANK.search(check_shares.plain(name))]
 
@@ -140,6 +142,8 @@ def write_path(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", default=str(ROOT / "build/synth/irsina_ntt.synth.v"))
+    parser.add_argument("--top", default="irsina_ntt", help="top module of the netlist and of the bench")
+    parser.add_argument("--files", default="rtl/files.f", help="file list of the RTL, from the project root")
     parser.add_argument("--variant", metavar="PATCH", help="RTL patch applied to a copy for the bench")
     parser.add_argument("--work", default=str(ROOT / "build/checks/latency"))
     parser.add_argument("--only", choices=("bench", "netlist"))
@@ -152,7 +156,7 @@ def main():
 
     if arguments.only != "netlist":
         started = time.time()
-        lines, error = run_bench(arguments.variant, work)
+        lines, error = run_bench(arguments.top, arguments.files, arguments.variant, work)
         if lines is None:
             print(error)
             failures.append("bench: did not build")
@@ -174,7 +178,7 @@ def main():
         if not pathlib.Path(arguments.netlist).is_file():
             failures.append(f"write path: no netlist {arguments.netlist}")
         else:
-            figures, problems = write_path(arguments.netlist)
+            figures, problems = write_path(arguments.netlist, arguments.top)
             worst = max((figure[3] for figure in figures.values() if figure[3] is not None), default=None)
             for label, (sources, targets, missing, depth) in figures.items():
                 print(f"write path {label:8s} {sources} source registers, {targets} bank pin bits, "

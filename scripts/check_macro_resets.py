@@ -41,8 +41,12 @@ def registers_behind(bits, driver):
     return found
 
 
-def check(path):
+def check(path, top):
     netlist = check_shares.Netlist(path)
+    problem = check_shares.wrong_top(netlist, top)
+    if problem:
+        print(f"FAIL {problem}")
+        return 1
     cells, driver, readers = check_shares.build(netlist)
     macros = [cell for cell in cells if cell.kind == "macro"]
     if len(macros) != 10:
@@ -83,17 +87,18 @@ def check(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="flat sky130hd netlist")
+    parser.add_argument("--top", default="irsina_ntt", help="top module of the netlist")
     parser.add_argument("--expect-fail", metavar="TEXT", help="pass only if the check fails with TEXT")
     arguments = parser.parse_args()
 
     if not arguments.expect_fail:
-        return check(arguments.netlist)
+        return check(arguments.netlist, arguments.top)
 
     import contextlib
     import io
     output = io.StringIO()
     with contextlib.redirect_stdout(output):
-        status = check(arguments.netlist)
+        status = check(arguments.netlist, arguments.top)
     print(output.getvalue(), end="")
     if status != 0 and arguments.expect_fail in output.getvalue():
         print(f"check_macro_resets: failed as expected on '{arguments.expect_fail}'")

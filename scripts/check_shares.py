@@ -96,6 +96,7 @@ def constant_bits(value):
 
 class Netlist:
     def __init__(self, path):
+        self.modules = []
         self.ports = {}
         self.widths = {}
         self.cells = []
@@ -138,6 +139,8 @@ class Netlist:
         while at < len(stream):
             kind, value = stream[at]
             if value in ("module", "endmodule"):
+                if value == "module":
+                    self.modules.append(stream[at + 1][1])
                 while value == "module" and stream[at][1] != ";":
                     at += 1
                 at += 1
@@ -200,6 +203,18 @@ class Netlist:
                 at += 1
                 continue
             raise SystemExit(f"netlist: unexpected {value!r}")
+
+
+def wrong_top(netlist, top):
+    if netlist.modules != [top]:
+        return f"the netlist holds module {', '.join(netlist.modules) or 'none'}, not {top}"
+    return None
+
+
+def rtl_sources(files):
+    lines = (ROOT / files).read_text().splitlines()
+    sources = [line.split("//")[0].strip() for line in lines]
+    return [source for source in sources if source and not source.startswith("#")]
 
 
 # ---------------------------------------------------------------
@@ -436,9 +451,14 @@ def describe(label):
     return "+".join(names) if names else "public"
 
 
-def check(path, show):
+def check(path, show, top):
     started = time.time()
     netlist = Netlist(path)
+    problem = wrong_top(netlist, top)
+    if problem:
+        print(f"FAIL top: {problem}")
+        print("check_shares FAIL (1 fault)")
+        return False
     cells, driver, readers = build(netlist)
 
     for cell in cells:
@@ -548,14 +568,14 @@ def check(path, show):
 # Open-synthesis variant
 # ---------------------------------------------------------------
 
-def synthesize_variant(patch, folder):
+def synthesize_variant(patch, folder, top, files):
     folder = pathlib.Path(folder)
     if folder.exists():
         shutil.rmtree(folder)
-    (folder / "rtl").mkdir(parents=True)
-    sources = [line.split("//")[0].strip() for line in (ROOT / "rtl/files.f").read_text().splitlines()]
-    sources = [source for source in sources if source and not source.startswith("#")]
+    folder.mkdir(parents=True)
+    sources = rtl_sources(files)
     for source in sources:
+        (folder / source).parent.mkdir(parents=True, exist_ok=True)
         shutil.copy(ROOT / source, folder / source)
     if patch:
         subprocess.run(["patch", "-s", "-p0", "-d", str(folder), "-i", str(pathlib.Path(patch).resolve())],
@@ -568,15 +588,15 @@ def synthesize_variant(patch, folder):
         f"read_liberty -lib {liberty}",
         f"read_verilog -lib {pdk}/sky130_sram_macros/verilog/{MACRO_CELL}.v",
         "read_verilog -sv " + " ".join(sources),
-        "hierarchy -top irsina_ntt",
-        "synth -top irsina_ntt",
+        f"hierarchy -top {top}",
+        f"synth -top {top}",
         f"dfflibmap -liberty {liberty}",
         f"abc -liberty {liberty}",
         "autoname t:*df*",
         "flatten",
         "hilomap -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO",
         "opt_clean -purge",
-        "write_verilog -noattr -noexpr irsina_ntt.variant.v",
+        f"write_verilog -noattr -noexpr {top}.variant.v",
     ]) + "\n")
     log = folder / "yosys.log"
     with open(log, "w") as output:
@@ -584,7 +604,7 @@ def synthesize_variant(patch, folder):
                                 stderr=subprocess.STDOUT, env={**os.environ, "TMPDIR": "/tmp"}).returncode
     if status:
         raise SystemExit(f"variant synthesis failed, see {log}")
-    return folder / "irsina_ntt.variant.v"
+    return folder / f"{top}.variant.v"
 
 
 def main():
@@ -592,6 +612,8 @@ def main():
     parser.add_argument("netlist", nargs="?", help="flat sky130hd netlist")
     parser.add_argument("--variant", metavar="PATCH", help="synthesize the RTL with this patch by Yosys first")
     parser.add_argument("--open-synthesis", action="store_true", help="synthesize the RTL by Yosys first")
+    parser.add_argument("--top", default="irsina_ntt", help="top module of the netlist and of the RTL")
+    parser.add_argument("--files", default="rtl/files.f", help="file list of the RTL, from the project root")
     parser.add_argument("--work", default=str(ROOT / "build/checks/shares"))
     parser.add_argument("--expect-fail", metavar="TEXT", help="pass only if the check fails with TEXT")
     parser.add_argument("--show", type=int, default=20)
@@ -600,18 +622,19 @@ def main():
     path = arguments.netlist
     if arguments.variant or arguments.open_synthesis:
         name = pathlib.Path(arguments.variant).stem if arguments.variant else "rtl"
-        path = synthesize_variant(arguments.variant, pathlib.Path(arguments.work) / name)
+        path = synthesize_variant(arguments.variant, pathlib.Path(arguments.work) / name,
+                                  arguments.top, arguments.files)
     if not path or not pathlib.Path(path).is_file():
         print(f"check_shares FAIL: no netlist {path}")
         return 1
 
     if not arguments.expect_fail:
-        return 0 if check(path, arguments.show) else 1
+        return 0 if check(path, arguments.show, arguments.top) else 1
 
     # Expected failure: the run passes only if a fault names TEXT
     buffer = io.StringIO()
     with contextlib.redirect_stdout(buffer):
-        passed = check(path, 10 ** 6)
+        passed = check(path, 10 ** 6, arguments.top)
     report = buffer.getvalue()
     print("\n".join(report.splitlines()[:12 + arguments.show]))
     found = [line for line in report.splitlines() if line.startswith("FAIL") and arguments.expect_fail in line]

@@ -51,6 +51,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", default="build/layout/final.v")
     parser.add_argument("--chains", default="build/layout/scan_chains.txt")
+    parser.add_argument("--top", default="irsina_ntt", help="top module of the netlist")
     parser.add_argument("--work", default="build/checks/scan")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=THREADS)
@@ -77,7 +78,8 @@ def main():
         "verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
         "--timescale", "1ns/1ps", "-DFUNCTIONAL", "-DUNIT_DELAY=",
         "--x-initial", "unique", "--x-assign", "unique",
-        "-j", str(arguments.threads), "--top-module", "scan_tb", "--Mdir", str(work / "obj"), "-o", "scan_tb",
+        "-j", str(arguments.threads), f"-DDUT_TOP={arguments.top}",
+        "--top-module", "scan_tb", "--Mdir", str(work / "obj"), "-o", "scan_tb",
         f"-I{work}", arguments.netlist,
         str(pdk / "sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"),
         str(cells / "primitives.v"), str(cells / "sky130_fd_sc_hd.v"), "tests/scan/scan_tb.sv",

@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// Top level under test
+`ifndef DUT_TOP
+`define DUT_TOP irsina_ntt
+`endif
+
 module latency_tb;
 
     localparam real CORE_HALF  = 6.9445;
@@ -38,7 +43,7 @@ module latency_tb;
     wire [7:0]   ring_out_data;
     wire [15:0]  scan_out;
 
-    irsina_ntt dut (
+    `DUT_TOP dut (
         .core_clk       (core_clk),
         .core_rst_n     (core_rst_n),
         .load_valid     (load_valid),

@@ -5,6 +5,7 @@
 
 import argparse
 import concurrent.futures
+import hashlib
 import json
 import math
 import os
@@ -59,12 +60,22 @@ GATE_EXPRESSIONS = {
 # Design files
 # ---------------------------------------------------------------
 
-def design_files(top, variant, build):
+def listed_files(files):
+    lines = [line.split("//")[0].strip() for line in (ROOT / files).read_text().splitlines()]
+    return [ROOT / line for line in lines if line and not line.startswith("#")]
+
+
+def design_files(top, variant, build, files):
     # One module per file, named as the file: follow instantiations from the top
-    available = {path.stem: path for path in (ROOT / "rtl").glob("*.v")}
+    paths = listed_files(files) if files else (ROOT / "rtl").glob("*.v")
+    available = {path.stem: path for path in paths}
+    if top not in available:
+        raise SystemExit(f"probe: no file {top}.v in {files or 'rtl/'}")
     if variant is not None:
         header = re.search(r"^\+\+\+ (\S+)", variant.read_text(), re.M)
         target = ROOT / header.group(1)
+        if target.stem not in available or available[target.stem] != target:
+            raise SystemExit(f"probe: {variant.name} patches {header.group(1)}, which is not a design file")
         patched = build / target.name
         subprocess.run(["patch", "-s", "-o", str(patched), str(target), str(variant)], check=True)
         available[target.stem] = patched
@@ -427,6 +438,8 @@ def main():
     parser.add_argument("--samples", type=int, help="sharings per secret")
     parser.add_argument("--secrets", help="A:B, each a comma list, as the unit reads it")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--files", help="file list of the RTL, from the project root (default every rtl/*.v)")
+    parser.add_argument("--work", type=pathlib.Path, default=ROOT / "build/unit_converter/probing")
     parser.add_argument("--plain-only", action="store_true", help="skip the glitch-extended probes")
     parser.add_argument("--expect-leak", choices=["plain", "glitch", "structure"],
                         help="pass only if this test flags a leak (for a bad case)")
@@ -437,12 +450,15 @@ def main():
     secrets = unit.secrets if args.secrets is None else [unit.parse_secret(text) for text in args.secrets.split(":")]
     glitch = unit.glitch and not args.plain_only
     tag = unit.name + ("_" + args.variant.stem if args.variant else "")
-    build = ROOT / "build/unit_converter/probing" / tag
+
+    # patch will not write through a symbolic link on a relative path, and
+    # build/ is one, so the folder is made absolute.
+    build = args.work.absolute() / tag
     build.mkdir(parents=True, exist_ok=True)
     cycles = samples + WARMUP
 
     # Netlist and bench
-    files = design_files(unit.top, args.variant, build)
+    files = design_files(unit.top, args.variant, build, args.files)
     netlist = Netlist(unit.top, synthesize(unit, files, build), unit.clock)
     cone = netlist.sources()
     write_bench(netlist, build, cycles)
@@ -461,7 +477,11 @@ def main():
               f"secrets A {secrets[0]}, B {secrets[1]}, {values['a'].shape[1]} sharings a secret "
               f"(after {WARMUP} warm-up cycles), seed {args.seed}",
               f"netlist: {len(netlist.nets)} nets, {len(netlist.gate_cells)} gates, {len(netlist.storage)} "
-              f"flops and latches, {len(netlist.inputs)} input bits"]
+              f"flops and latches, {len(netlist.inputs)} input bits",
+              f"sources from {args.files or 'rtl/*.v'}:"]
+    for path in sorted(files):
+        digest = hashlib.sha256(path.read_bytes()).hexdigest()[:16]
+        report.append(f"    {digest} {os.path.relpath(path, ROOT)}")
     failures = []
 
     # Outputs must be right, or the probes say nothing

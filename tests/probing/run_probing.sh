@@ -4,12 +4,23 @@
 # ---------------------------------------------------------------
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-PROBE="python3 $ROOT/tests/probing/probe.py"
 CASES=$ROOT/tests/cases
+LOGS=$ROOT/build/unit_converter/probing
+FILES=
+
+# Options: --files LIST (file list of the RTL), --work DIR
+while [ $# -gt 0 ]; do
+    case $1 in
+        --files) FILES=$2; shift 2 ;;
+        --work)  LOGS=$2; shift 2 ;;
+        *)       echo "run_probing.sh: unknown option $1"; exit 2 ;;
+    esac
+done
+
+PROBE="python3 $ROOT/tests/probing/probe.py --work $LOGS ${FILES:+--files $FILES}"
 passed=0
 failed=0
 count=0
-LOGS=$ROOT/build/unit_converter/probing
 mkdir -p "$LOGS"
 
 check() {

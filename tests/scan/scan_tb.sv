@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// Top level under test
+`ifndef DUT_TOP
+`define DUT_TOP irsina_ntt
+`endif
+
 module scan_tb;
 
     // CHAINS, LONGEST, LENGTH and chain_state come from the chain list
@@ -50,7 +55,7 @@ module scan_tb;
     wire [7:0]   ring_out_data;
     wire [15:0]  scan_out;
 
-    irsina_ntt dut (
+    `DUT_TOP dut (
         .core_clk       (core_clk),
         .core_rst_n     (core_rst_n),
         .load_valid     (load_valid),
