@@ -201,16 +201,24 @@ proc branch_height {band_y row_low row_high root_x} {
     return [expr {min(max($height, $row_low + 10.0), $row_high - 10.0)}]
 }
 
+# The north and south roots may be pulled from their sinks' mean x towards
+# the branch channel, where the branch's wire would be too long to hold
+# the clock-path transition limit.
+proc outer_root_x {band} {
+    set x [mean_of [dict get $::sink_xs $band]]
+    return [expr {$x + $::CLOCK_OUTER_ROOT_PULL * ($::channel_x - $x)}]
+}
+
 set middle_x [mean_of [dict get $sink_xs middle]]
 set places [dict create \
     root         [list [expr {$core_west + 10.0}] $port_y] \
     trunk        [list $split_x $middle_y] \
-    north_branch [list $channel_x [branch_height $north_y $north_row_low $north_row_high [mean_of [dict get $sink_xs north]]]] \
+    north_branch [list $channel_x [branch_height $north_y $north_row_low $north_row_high [outer_root_x north]]] \
     middle_branch [list [expr {($split_x + $middle_x) / 2.0}] $middle_y] \
-    south_branch [list $channel_x [branch_height $south_y $south_row_low $south_row_high [mean_of [dict get $sink_xs south]]]] \
-    north        [list [mean_of [dict get $sink_xs north]] $north_y] \
+    south_branch [list $channel_x [branch_height $south_y $south_row_low $south_row_high [outer_root_x south]]] \
+    north        [list [outer_root_x north] $north_y] \
     middle       [list $middle_x $middle_y] \
-    south        [list [mean_of [dict get $sink_xs south]] $south_y]]
+    south        [list [outer_root_x south] $south_y]]
 dict for {name place} $places {
     puts [format "clock structure: %-13s at (%7.1f, %7.1f)" $name {*}$place]
 }
@@ -457,17 +465,17 @@ foreach band {north middle south} {
                    [dict get $places trunk]]
     lappend trunk_loads [input_pin $trunk]
 }
+# Where the controller is placed far from the clock pins, the test clock
+# mux is moved beside the root, so that core_clk and ring_clk reach it
+# over short wires and the mux drives the ring domain's tree.
+if {$::CLOCK_MUX_AT_PIN} {
+    lassign [dict get $places root] x y
+    $mux setLocation [expr {round($x * $::micron)}] [expr {round($y * $::micron)}]
+    $mux setPlacementStatus PLACED
+}
 set mux_place [lmap value [$mux getLocation] {to_microns $value}]
 set mux_driver [add_driver clock_mux_drive $::CLOCK_MUX_DRIVE_CELL $mux_pins $mux_place]
-
-# With the mux placed far from the pin, its entry inverter goes beside the
-# root entry, so that the pin's own net stays short.
-if {$::CLOCK_MUX_ENTRY_AT_PIN} {
-    set mux_driver [add_driver clock_mux_entry $::CLOCK_MUX_ENTRY_CELL [list [input_pin $mux_driver]] \
-                        [dict get $places root]]
-} else {
-    set mux_driver [add_driver clock_mux_entry $::CLOCK_MUX_ENTRY_CELL [list [input_pin $mux_driver]] $mux_place]
-}
+set mux_driver [add_driver clock_mux_entry $::CLOCK_MUX_DRIVE_CELL [list [input_pin $mux_driver]] $mux_place]
 set root [add_driver clock_root $::CLOCK_TRUNK_CELL $trunk_loads [dict get $places root]]
 add_driver clock_root_entry $::CLOCK_ROOT_ENTRY_CELL [list [input_pin $root]] [dict get $places root]
 global_connect

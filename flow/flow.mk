@@ -21,7 +21,8 @@ CORE_HEIGHT ?= 1822.40
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(LAYOUT_SDC) \
              THREADS=$(LAYOUT_THREADS) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT)
 
-FLOW_LIBRARY = flow/settings.tcl flow/setup.tcl flow/scan.tcl
+# A derivative's own settings file (LEVEL_SETTINGS) counts as a stage input.
+FLOW_LIBRARY = flow/settings.tcl flow/setup.tcl flow/scan.tcl $(LEVEL_SETTINGS)
 
 # ---------------------------------------------------------------
 # Content stamps

@@ -109,7 +109,7 @@ $$($(1)_FOLDER)/MANIFEST.txt: $$($(1)_VIEWS) $$($(1)_SDC) $$($(1)_SOURCE).def $(
         $(HANDOFF_CHECKS)/liberty.pass $(wildcard signoff/*.toml) scripts/handoff_manifest.py
 	$(PYTHON) scripts/handoff_manifest.py --folder $$($(1)_FOLDER) --revision $(1) \
 	    --title "$(HANDOFF_TITLE_$(1))" --period $(HANDOFF_PERIOD_$(1)) --layout $$($(1)_SOURCE) \
-	    --target $(HANDOFF_TARGET_$(1)) --config $(HANDOFF_CONFIG_$(1)) \
+	    --target "$(HANDOFF_TARGET_$(1))" --config $(HANDOFF_CONFIG_$(1)) \
 	    --record $(BUILD)/signoff/$(1)/report.json --checks $(HANDOFF_CHECKS)
 endef
 

@@ -6,6 +6,7 @@
 # tile's defaults. Layout settings are passed to the stage scripts in the
 # environment, which flow/settings*.tcl read over their own values.
 LEVEL_ARGUMENT = DESIGN_NAME=irsina_ntt_b2
+LEVEL_SETTINGS = flow/settings_b2.mk
 
 # ---------------------------------------------------------------
 # Sources, build folder and sign-off
@@ -35,11 +36,15 @@ export DESIGN = irsina_ntt_b2
 # ---------------------------------------------------------------
 
 # The controller, and with it the test clock mux, is placed about 900 um
-# from the clock pin, where the tile's sat beside it. The mux's entry
-# inverter goes to the pin and drives the long wire at a clock buffer's
-# strength.
-export CLOCK_MUX_ENTRY_AT_PIN = 1
-export CLOCK_MUX_ENTRY_CELL   = sky130_fd_sc_hd__clkinv_16
+# from the clock pins, where the tile's sat beside them. The long wires
+# from the pins slowed core_clk's edge at the pin to 0.81 ns and ring_clk's
+# at the mux to 0.51 ns, so the mux is moved beside the root at the pins.
+export CLOCK_MUX_AT_PIN = 1
+
+# The north band's sinks centre 460 um east of the branch channel, and the
+# routed branch reached 0.266 ns at the band root against the limit of
+# 0.25 ns. The outer roots stand halfway between.
+export CLOCK_OUTER_ROOT_PULL = 0.25
 
 # ---------------------------------------------------------------
 # Benches and own checks

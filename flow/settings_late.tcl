@@ -31,13 +31,15 @@ setting CLOCK_MUX_CELLS      sky130_fd_sc_hd__mux2*
 setting CLOCK_TRUNK_CELL     sky130_fd_sc_hd__clkinv_16
 setting CLOCK_LEAF_ROOT_CELL sky130_fd_sc_hd__clkbuf_16
 setting CLOCK_MUX_DRIVE_CELL sky130_fd_sc_hd__clkinv_2
-setting CLOCK_MUX_ENTRY_CELL $::CLOCK_MUX_DRIVE_CELL
-setting CLOCK_MUX_ENTRY_AT_PIN 0
+setting CLOCK_MUX_AT_PIN     0
 setting CLOCK_ROOT_ENTRY_CELL sky130_fd_sc_hd__clkinv_4
 
 # Split point of the trunk, as a share of the way from the west core edge
 # to the centre
 setting CLOCK_SPLIT_SHARE    0.45
+# Share of the way that the north and south roots are pulled from their
+# sinks' mean x towards the branch channel
+setting CLOCK_OUTER_ROOT_PULL 0.0
 setting CLOCK_LEAF_OPTIONS {}
 
 # Leaf trees are balanced by delay cells at their roots, a cell a pass,
