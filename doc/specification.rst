@@ -60,11 +60,10 @@ ECO disturbance                        3% of logic instances over all rounds
 
 The units and their sizes are listed below. The sizing parameter is
 ``NUM_BUTTERFLIES``. Butterflies work in pairs, because one pair consumes
-one word pair a cycle, so its legal values are 2 and 4. Only 4 is built: the
-top level stops elaboration for any other value, and a build at 2 (600-cycle
-bound) would need a group issued over two cycles, which the address unit
-does not have. The build at 2 is a top level of its own, irsina_ntt_b2
-(section 12).
+one word pair a cycle, so its legal values are 2 and 4. The tile,
+irsina_ntt, is the build at 4 and is described here. The build at 2
+(600-cycle bound) issues a group over two cycles and is a top level of its
+own, irsina_ntt_b2 (section 12).
 
 The planned column is the plan's estimate. The measured column is the
 first synthesis of the full RTL (before scan, at 13.889 ns, slow corner),
@@ -695,6 +694,28 @@ columns (83.7 um in the tile) and the macro rows at 224.30 um and
 over the shorter edges. The outline is fixed in the derivative's settings
 at its RTL freeze.
 
+The channels were judged at global route on this outline, with the tile's
+layer adjustments. The table below compares the first global route of
+the derivative with the tile's.
+
+==========================================  ============  ============
+Figure at the first global route            irsina_ntt    irsina_ntt_b2
+==========================================  ============  ============
+Channel width (um)                          83.7          70.5
+Tile edges over the adjusted capacity       1,081         1,617
+Tracks over the adjusted capacity           1,603         2,705
+Edges over the real capacity                0             0
+Tightest tile, share of what routing fills  105%          111%
+==========================================  ============  ============
+
+The excess lies mostly on met2 in the channel east of twiddle bank A, at
+the north macro row. The nets there join the converter, store and
+randomness logic of the north band to the butterflies and crossbars of
+the middle band, and they are the same buses as in the tile. Every edge
+keeps free tracks, two edges stay over the adjusted capacity after the
+repair on global routes, and detailed routing ends with no violation, so
+the outline and the 60 um channel rule stand.
+
 12.8 Clock distribution
 -----------------------
 
@@ -723,3 +744,15 @@ The insertion delay must stay at or below 3.6 ns at ss_100C_1v60 in func,
 and the core_clk arrivals at every flop clock pin and the 20 SRAM clock
 pins must lie within 0.25 ns, with the tile's clock-path transition limit
 of 0.25 ns.
+
+Two settings of the derivative's own change the structure, because its
+placement differs from the tile's. The controller, and with it the test
+clock mux, is placed about 900 um from the clock pins, where the tile's
+sits beside them. The wire from the pin made core_clk's edge at the pin
+0.81 ns slow and added 0.64 ns to every sink, and ring_clk reached the mux
+at 0.51 ns. The mux is therefore moved beside the root at the pins
+(``CLOCK_MUX_AT_PIN``) and drives the ring domain's tree from there. The
+north branch's wire to the north band's root reached 0.266 ns once routed,
+so the north and south roots stand a quarter of the way from their sinks'
+mean x towards the branch channel (``CLOCK_OUTER_ROOT_PULL``), which left
+the worst clock pin at 0.228 ns.
