@@ -202,7 +202,8 @@ own-checks: model-check bench bench-cases check-floorplan check-floorplan-cases 
 # then the hand-off folders of both revisions
 # ---------------------------------------------------------------
 
-# SIGNOFF_RECORD=--record renews the level's rows of runs/signoff.csv.
+# SIGNOFF_RECORD=--record renews the level's rows of runs/signoff.csv; make
+# signoff passes it to the derivative only.
 SIGNOFF_RECORD ?=
 
 signoff-base: final
@@ -228,9 +229,10 @@ signoff-level: final eco
 	$(MAKE) --no-print-directory -j3 handoff handoff-cases || status=1; \
 	exit $$status
 
-# Both levels, the tile first
+# Both levels, the tile first. The released tile is never recorded again:
+# its sign-off always compares its figures with the recorded ones.
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt signoff-level || status=1; \
+	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt SIGNOFF_RECORD= signoff-level || status=1; \
 	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_b2 signoff-level || status=1; \
 	exit $$status

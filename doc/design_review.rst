@@ -66,3 +66,40 @@ M1    The twiddle data register loads in      low       No change. The register 
                                                                                                 so the enable is kept for masking (irsina_ntt
                                                                                                 interface, section 4.2)
 ====  ======================================  ========  ======================================  ==============================================
+
+Derivative with two butterflies
+===============================
+
+A reading of the plan for irsina_ntt_b2 against the released RTL added
+cases D1 to D6, listed below with their fixes and the test or run that
+covers each.
+
+====  ======================================  ========  ======================================  ==============================================
+Case  Failing case                            Severity  Fix                                     Covered by
+====  ======================================  ========  ======================================  ==============================================
+D1    The derivative's generate branches in   high      The derivative has its own top and      make tile-netlist in CI: the tile's netlist
+      the shared RTL would change the                   its own versions of the six changed     equals release 1.1's SHA-256, and one swapped
+      tile's netlist and so its released                units in files of their own; the        gate is seen to fail it (make
+      databases                                         tile's files change only in the         tile-netlist-cases); the record check of both
+                                                        elaboration guard, which adds no cell   tile revisions in release run 19
+D2    One transform write enable to all four  high      Per-bank write and read enables of the  Bench at 2: every run, exact results and store
+      banks: each pair overwrites the other             issued pair (specification, section     shares; the bank write check fails on any word
+      pair's words one edge apart                       12.3)                                   written twice in one pass, and a planted
+                                                                                                double write is seen to fail at both sizes
+                                                                                                (make bench, make bench-cases); the model's
+                                                                                                all_bank_writes fault
+D3    Twiddle B would need a new mux, and a   medium    Bank A at the issued pair's address;    Bench at 2: exact store shares of the tile's
+      beat popped at pair 0 gives pair 1 the            four generators take the beat's two     model, the same at both sizes
+      next beat's masks                                 halves, and the beat is released when
+                                                        pair 1 issues
+D4    A bench bound of 300 and a cycle        medium    Bound 600 at 2, one formula 7 x (I +    Sign-off bench and goals of irsina_ntt_b2:
+      formula of 511 that disagrees with                L - 1) + 3 (283 and 507)                507 cycles against 600 (run 19); the model's
+      the specification                                                                         cycle checks at both sizes
+D5    70 um channels hold only at about       medium    Outline from the derivative's first     Floorplan check (45.00%, 1.5:1) and the first
+      0.25 mm2 of cells with scan                       synthesis with scan, channels judged    global route: 2,705 tracks over the adjusted
+                                                        at global route                         capacity, none over the real one, no routing
+                                                                                                violation (specification, section 12.7; run
+                                                                                                18)
+D6    Unused reads at two butterflies waste   low       Read enables of the issued pair only,   The sign-off's power on the sustained workload
+      power                                             as in D2                                (run 19)
+====  ======================================  ========  ======================================  ==============================================
