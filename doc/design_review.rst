@@ -72,7 +72,8 @@ Derivative with two butterflies
 
 A reading of the plan for irsina_ntt_b2 against the released RTL added
 cases D1 to D6, listed below with their fixes and the test or run that
-covers each.
+covers each. The derivative's one surviving mutant, 101, is the change of
+row M1 in the same load engine, and M1's argument holds for it.
 
 ====  ======================================  ========  ======================================  ==============================================
 Case  Failing case                            Severity  Fix                                     Covered by
@@ -100,6 +101,9 @@ D5    70 um channels hold only at about       medium    Outline from the derivat
                                                         at global route                         capacity, none over the real one, no routing
                                                                                                 violation (specification, section 12.7; run
                                                                                                 18)
-D6    Unused reads at two butterflies waste   low       Read enables of the issued pair only,   The sign-off's power on the sustained workload
-      power                                             as in D2                                (run 19)
+D6    Unused reads at two butterflies waste   low       Read enables of the issued pair only,   The sign-off's power on the sustained workload:
+      power                                             as in D2                                111.3 mW against the tile's 123.9 mW, 77.8 and
+                                                                                                77.7 mW of it in the SRAMs with their assumed
+                                                                                                5 mW each (run 19); no test counts the
+                                                                                                enabled banks a cycle
 ====  ======================================  ========  ======================================  ==============================================

@@ -9,10 +9,12 @@ irsina_ntt integration notes
 The tile is one hardened block, ``irsina_ntt``, delivered in two revisions
 of the same netlist, pins and outline: the base at 72 MHz and the ECO
 revision at 75 MHz. Every figure below names the run that made it, and
-the runs are recorded in the repository's ``runs/`` folder. Run 17 is the
-run of release 1.1: one ``make signoff`` from a clean checkout of commit
-839ebae. Release 1.0 (run 11, commit 67eec0c) had the same netlist, pins,
-outline and grid, and another clock tree.
+the runs are recorded in the repository's ``runs/`` folder. The tile's
+databases are those of release 1.1, run 17 (one ``make signoff`` from a
+clean checkout of commit 839ebae), and release 1.2 (run 19) rebuilt them
+to the same recorded figures. Release 1.0 (run 11, commit 67eec0c) had the
+same netlist, pins, outline and grid, and another clock tree. Section 10
+gives the two-butterfly derivative, irsina_ntt_b2, added in release 1.2.
 
 1 Views
 =======
@@ -262,8 +264,6 @@ LOAD_TWIDDLE must follow.
 
 The items below stay open in this release.
 
-* NUM_BUTTERFLIES = 2 is not built. The tile exists with four butterflies
-  only.
 * One mutant of the RTL survives the testbench in run 17, because no port
   shows it: the twiddle data register loading on every cycle and not only
   with load_ready in LOAD_TWIDDLE. The banks take the register only in the
@@ -275,3 +275,79 @@ The items below stay open in this release.
 * The ECO revision's setup slack at ss_100C_1v60 is 0.105 ns (run 17), of
   which 0.100 ns is the margin that its ECO holds, on top of the
   0.417 ns of uncertainty already allowed.
+
+10 Two-butterfly derivative
+===========================
+
+``irsina_ntt_b2`` is the tile at two butterflies: the same ports,
+commands, modes, supplies, constraints and macros, in a smaller outline,
+with a transform of 507 cycles. It is delivered like the tile in two
+revisions, the base at 72 MHz and the ECO revision at 75 MHz, with the
+hand-off folders ``build/b2/handoff/irsina_ntt_b2`` and
+``build/b2/handoff/irsina_ntt_b2-eco`` (``make DESIGN_NAME=irsina_ntt_b2
+handoff``), which hold the same files and passed the same Liberty and
+constraints checks as the tile's. The figures below are from run 19, the
+release run of release 1.2.
+
+The outline is fixed for both revisions, in orientation N with the origin
+at the die's lower-left corner.
+
+==========================  ==========================================
+Item                        Value
+==========================  ==========================================
+Die                         2691.00 x 1797.92 (4.838 mm2)
+Core                        2680.88 x 1787.04, lower-left at (5.06, 5.44)
+Signal and clock routing    met1 to met4
+Power grid                  met1 rails, met4 straps, met5 straps
+==========================  ==========================================
+
+The pins keep the tile's edges, layers, counts and interleaved order
+(section 2), at positions of their own on the smaller outline. The order
+as placed is committed as ``views/irsina_ntt_b2.pins`` and compared by
+the sign-off on both revisions. The supply pins are on met5 at both ends
+of the straps: VGND at 19.04 + 27.2 k um (k = 0 to 65) and VPWR at
+32.64 + 27.2 k um (k = 0 to 64), 66 and 65 a side. The sign-off found a
+static drop of 0.34% on the base and 0.35% on the ECO revision, fed at
+these pins alone.
+
+The insertion delay at the registers that face the ports is given below,
+in ns, in functional mode. The ECO revision differs by at most 1 ps, as
+its round changed no clock cell.
+
+=========  =========  ======  ======  ======  ======
+Clock      Registers  ss min  ss max  ff min  ff max
+=========  =========  ======  ======  ======  ======
+core_clk   in         3.119   3.227   1.161   1.238
+core_clk   out        3.164   3.206   1.195   1.233
+ring_clk   in         1.701   1.706   0.634   0.637
+ring_clk   out        1.705   1.706   0.636   0.637
+=========  =========  ======  ======  ======  ======
+
+These lie within 0.05 ns of the tile's at the core_clk port registers, and
+ring_clk arrives about 0.12 ns later than in the tile at ss_100C_1v60,
+since the derivative's test clock mux stands at the pins and drives a
+longer tree. The clock network keeps the tile's transition limit of
+0.25 ns at every pin, and its worst clock-path transition is 0.228 ns at
+ss_100C_1v60. The port budgets are the tile's (section 4).
+
+The derivative's power at tt_025C_1v80 over its workload (336 us of
+loads, transforms and stores) is given below.
+
+==================  ============  ============
+Figure              Base          ECO
+==================  ============  ============
+Total (mW)          111.3         113.8
+SRAMs (mW)          77.8          78.9
+Clock tree (mW)     7.5           7.9
+Leakage (mW)        0.10          0.10
+==================  ============  ============
+
+The SRAM figure holds the 5 mW a macro that the specification assumes, as
+the tile's does, so the difference from the tile lies in the logic.
+
+A transform takes 507 cycles start to start on the sustained workload
+(the tile 283), and STATUS reports 504 for it. It takes one randomness
+beat a group, as the tile does, but at most one beat every two cycles, so
+a randomness source that keeps the tile busy keeps the derivative busy
+at half the rate. A STORE and its converter run as in the tile. The
+interface document, section 11, gives every difference at the ports.

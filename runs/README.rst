@@ -52,6 +52,13 @@ Run  Stage reached                    Period (ns)   WNS         TNS        Hold 
 16   whole sign-off, ECO: FAIL        13.333        0.103       0.000      0.121      0         0      -            9ece273
 17   whole sign-off, base: PASS       13.889        0.491       0.000      0.141      0         0      420,068      839ebae
 17   whole sign-off, ECO: PASS        13.333        0.105       0.000      0.121      0         0      420,279      839ebae
+18   irsina_ntt_b2 sign-off: FAIL     13.889        1.131       0.000      0.050      0         0      -            f2906ff
+18   irsina_ntt_b2 sign-off: PASS     13.889        1.246       0.000      0.050      0         0      311,917      f70aa89
+18   irsina_ntt_b2-eco sign-off: PASS 13.333        0.690       0.000      0.153      0         0      312,508      f70aa89
+19   whole sign-off, base: PASS       13.889        0.491       0.000      0.141      0         0      420,068      fef2610
+19   whole sign-off, ECO: PASS        13.333        0.105       0.000      0.121      0         0      420,279      fef2610
+19   irsina_ntt_b2 sign-off: PASS     13.889        1.246       0.000      0.050      0         0      311,917      fef2610
+19   irsina_ntt_b2-eco sign-off: PASS 13.333        0.690       0.000      0.153      0         0      312,508      fef2610
 ===  ===============================  ============  ==========  =========  =========  ========  =====  ===========  ========
 
 Records: run01_first_placement.rst, run02_first_route.rst,
@@ -59,7 +66,8 @@ run03_first_signoff.rst, run04_eco_near_miss.rst, run05_strap_pins.rst,
 run06_shift_hold.rst, run07_signoff.rst, run08_capture.rst,
 run09_correlation.rst, run10_release.rst, run11_release.rst,
 run12_clock_structure.rst, run13_release_attempt.rst, run14_release.rst,
-run15_sram_spine.rst, run16_release_attempt.rst, run17_release.rst.
+run15_sram_spine.rst, run16_release_attempt.rst, run17_release.rst,
+run18_derivative.rst, run19_release.rst.
 Runs 10 and 11 are release 1.0. Runs 13, 14, 16 and 17 are release runs
 of release 1.1: run 13's sign-off passed on both revisions but two
 bad-input cases of its own checks failed for another reason; run 14
@@ -71,5 +79,15 @@ the release run is in excerpts/own_checks_run17.txt, the clock tree
 figures in clock_tree.rst, the clock slew in clock_slew.rst and the
 picture of the base's core_clk distribution in clock_tree.png, all from
 run 17.
+Run 18 took the two-butterfly derivative irsina_ntt_b2 to its first
+passing sign-off; its first whole sign-off, on commit f2906ff with the
+bench's bank write check not yet committed, failed the design and record
+checks. Run 19 is release 1.2: the tile's two revisions, with the same
+figures and tables as run 17, and the derivative's two. Its own checks of
+both levels are in excerpts/own_checks_run19.txt, the derivative's clock
+tree, clock slew and hand-off check tables in clock_tree_b2.rst,
+clock_slew_b2.rst, handoff_liberty_check_b2.rst and
+handoff_sdc_check_b2.rst, and its pictures in layout_b2.png and
+clock_tree_b2.png.
 The sign-off command's own figures of the last runs are in signoff.csv,
 which it writes with --record.
