@@ -97,6 +97,12 @@ modes = ["func", "shift", "capture"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
+# Outline, fixed at the derivative's RTL freeze from 45% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 4838210                  # 2691.00 x 1797.92 um die
+
 # Throughput
 
 [[goal]]

@@ -45,12 +45,3 @@ sdc  = ["constraints/irsina_ntt_capture.sdc"]
 [[rebuilt]]
 committed = "views/irsina_ntt_b2.pins"
 built     = "build/b2/layout/final.pins"
-
-# ---------------------------------------------------------------
-# Outline
-# ---------------------------------------------------------------
-
-# Fixed at the derivative's RTL freeze from 45% utilization
-[[goal]]
-figure = "die_area_um2"
-max    = 4838210                # 2691.00 x 1797.92 um die

@@ -74,8 +74,3 @@ built     = "build/b2/layout/eco.pins"
 figure = "eco_disturbance_pct"
 value  = "100.0 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max    = 3.0
-
-# Outline of the derivative's base, fixed at its RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max    = 4838210                # 2691.00 x 1797.92 um die
