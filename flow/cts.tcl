@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] settings_late.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
-read_db $::LAYOUT_DIR/2_place.odb
+# With spare cells the tree starts from the placement that holds them
+read_db $::LAYOUT_DIR/[expr {$::SPARE_CELLS ? "2_spares.odb" : "2_place.odb"}]
 read_constraints $::FLOW_SDC
 set_routing_layers -signal $::SIGNAL_LAYERS -clock $::CLOCK_LAYERS
 
@@ -25,10 +26,14 @@ source [file join [file dirname [info script]] clock_structure.tcl]
 
 # The tree builder can leave a clock of ten registers or fewer hanging on
 # its port, mux or gate. Such a net gets one buffer, so every register is
-# reached through a built tree.
+# reached through a built tree. Spare flops have their clock tied off.
 set bare_nets {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    set net [[sta::sta_to_db_pin $pin] getNet]
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {[string match ${::SPARE_PREFIX}* [[$db_pin getInst] getName]]} {
+        continue
+    }
+    set net [$db_pin getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clk* [[[$driver getInst] getMaster] getName]]} {
         dict set bare_nets [$net getName] $net

@@ -272,6 +272,9 @@ proc is_logic {inst} {
     if {[$master isBlock] || [$master isFiller] || [$master isEndCap]} {
         return 0
     }
+    if {[string match ${::SPARE_PREFIX}* [$inst getName]]} {
+        return 0
+    }
     return [expr {![string match *__tap* [$master getName]]
                   && ![string match *__decap* [$master getName]]
                   && ![string match *__diode* [$master getName]]

@@ -18,6 +18,9 @@ proc clock_sink_groups {} {
     set macros {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set cell [$pin instance]
+        if {[string match ${::SPARE_PREFIX}* [get_full_name $cell]]} {
+            continue
+        }
         if {[[sta::sta_to_db_inst $cell] isBlock]} {
             lappend macros $pin
         } elseif {![llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock == 1"]]} {

@@ -115,3 +115,28 @@ setting SLEW_MARGIN      25
 
 # Cells without logic, left out of the logic netlists
 setting PHYSICAL_CELLS   {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_*}
+
+# ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+
+# Groups of the kit's ordinary cells, every input on the group's tie cell.
+# The kit's own spare-cell macro ties its gates inside the cell and has no
+# pins that a metal change could join.
+setting SPARE_CELLS        1
+setting SPARE_PREFIX       spare_
+setting SPARE_TIE          sky130_fd_sc_hd__conb_1
+setting SPARE_GROUP        {flop0 sky130_fd_sc_hd__sdfrtp_1 flop1 sky130_fd_sc_hd__sdfrtp_1
+                            nand2_0 sky130_fd_sc_hd__nand2_1 nand2_1 sky130_fd_sc_hd__nand2_1
+                            nor2_0 sky130_fd_sc_hd__nor2_1 nor2_1 sky130_fd_sc_hd__nor2_1
+                            and2 sky130_fd_sc_hd__and2_1 or2 sky130_fd_sc_hd__or2_1
+                            xor2 sky130_fd_sc_hd__xor2_1 mux2 sky130_fd_sc_hd__mux2_1
+                            inv_0 sky130_fd_sc_hd__inv_1 inv_1 sky130_fd_sc_hd__inv_1
+                            buf sky130_fd_sc_hd__buf_2}
+setting SPARE_SHARE        0.02
+setting SPARE_REGION       250.0
+setting SPARE_REACH        250.0
+setting SPARE_REACH_TARGET 215.0
+setting SPARE_BIN          20.0
+setting SPARE_PITCH        40.0
+setting SPARE_SERVED_RATIO 3.0

@@ -14,7 +14,7 @@ ECO_ROUNDS     ?= 3
 
 LATE_LIBRARY = $(FLOW_LIBRARY) flow/settings_late.tcl flow/reports.tcl
 LATE_SDC     = $(LAYOUT_SDC) $(wildcard constraints/*.sdc)
-LATE_ENV     = $(LAYOUT_ENV) SRAM_GATE_AREA=$(SRAM_GATE_AREA)
+LATE_ENV     = $(LAYOUT_ENV) SRAM_GATE_AREA=$(SRAM_GATE_AREA) SPARE_CELLS=$(SPARE_CELLS)
 
 # Wall time and peak memory of each session go beside its log.
 define run_measured
@@ -36,7 +36,27 @@ endef
 
 HAND_OFF_VIEWS = odb def v pg.v lef sdc pins slow.spef fast.spef typ.spef slow.lib fast.lib typ.lib
 
-.PHONY: cts route final eco layout_pictures
+.PHONY: spares cts route final eco layout_pictures
+
+# ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+
+# The tile holds spare cell groups from placement on; the derivative sets
+# SPARE_CELLS = 0 and its tree starts from the placement itself.
+SPARE_CELLS ?= 1
+CTS_START    = $(LAYOUT_DIR)/$(if $(filter 1,$(SPARE_CELLS)),2_spares,2_place)
+
+SPARE_INPUTS = $(FLOW_LIBRARY) flow/spares.tcl
+
+$(LAYOUT_DIR)/spares.stamp: $(SPARE_INPUTS) $(LAYOUT_DIR)/2_place.odb FORCE
+	$(call content_stamp,$@,$(SPARE_INPUTS) $(LAYOUT_DIR)/2_place.def,)
+
+$(LAYOUT_DIR)/2_spares.odb $(LAYOUT_DIR)/2_spares.def $(LAYOUT_DIR)/spares.txt &: $(LAYOUT_DIR)/spares.stamp
+	$(call run_measured,$(LATE_ENV) $(PNR) -exit flow/spares.tcl,$(LAYOUT_DIR)/2_spares.log)
+	@head -n 17 $(LAYOUT_DIR)/spares.txt
+
+spares: $(LAYOUT_DIR)/2_spares.odb
 
 # ---------------------------------------------------------------
 # Clock tree
@@ -44,8 +64,8 @@ HAND_OFF_VIEWS = odb def v pg.v lef sdc pins slow.spef fast.spef typ.spef slow.l
 
 CTS_INPUTS = $(LATE_SDC) $(LATE_LIBRARY) flow/cts.tcl flow/clock_structure.tcl flow/clock_balance.tcl flow/shift_hold.tcl $(PNR_HOOKS)
 
-$(LAYOUT_DIR)/cts.stamp: $(CTS_INPUTS) $(LAYOUT_DIR)/2_place.odb FORCE
-	$(call content_stamp,$@,$(CTS_INPUTS) $(LAYOUT_DIR)/2_place.def,)
+$(LAYOUT_DIR)/cts.stamp: $(CTS_INPUTS) $(CTS_START).odb FORCE
+	$(call content_stamp,$@,$(CTS_INPUTS) $(CTS_START).def,$(SPARE_CELLS))
 
 $(LAYOUT_DIR)/3_cts.odb $(LAYOUT_DIR)/3_cts.def &: $(LAYOUT_DIR)/cts.stamp
 	$(call run_measured,$(LATE_ENV) $(PNR) -exit flow/cts.tcl,$(LAYOUT_DIR)/3_cts.log)
