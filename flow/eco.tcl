@@ -232,17 +232,27 @@ if {$::ECO_STEP eq "timing"} {
     report_checks -path_delay min -scenes [lmap mode [dict keys $::ECO_MODES] {scene_of $mode fast}] \
         -group_path_count 3 -format end
 
-    # The best round so far meets hold in every mode, then has the most setup
-    # slack; of two alike, the earlier one disturbs less.
+    # The best round so far meets hold in every mode, then meets the margin,
+    # then has the most setup slack; of two alike, the earlier one disturbs
+    # less. The record's slacks have three decimals, so a round at 0.0998 ns
+    # and one at 0.1000 ns read alike: the margin decides between them.
     set best 0
     for {set past 1} {$past <= $round} {incr past} {
         set figures [record_figures $::LAYOUT_DIR/eco_round_$past.txt after]
         if {![dict exists $figures setup_${functional}_ss]} {
             continue
         }
-        set score [list [figures_held $figures $functional] [dict get $figures setup_${functional}_ss]]
+        if {$past == $round} {
+            set margin $met
+        } else {
+            set channel [open $::LAYOUT_DIR/eco_round_$past.txt]
+            set margin [regexp -line {^margin_met +yes} [read $channel]]
+            close $channel
+        }
+        set score [list [figures_held $figures $functional] $margin [dict get $figures setup_${functional}_ss]]
         if {$best == 0 || [lindex $score 0] > [lindex $best_score 0]
-            || ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] > [lindex $best_score 1])} {
+            || ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] > [lindex $best_score 1])
+            || ([lrange $score 0 1] eq [lrange $best_score 0 1] && [lindex $score 2] > [lindex $best_score 2])} {
             set best $past
             set best_score $score
         }
