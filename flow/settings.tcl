@@ -140,3 +140,6 @@ setting SPARE_REACH_TARGET 215.0
 setting SPARE_BIN          20.0
 setting SPARE_PITCH        40.0
 setting SPARE_SERVED_RATIO 3.0
+setting SPARE_CONTROL_UNITS  {u_controller.* u_load_engine.* u_store_engine.* u_address_unit.*}
+setting SPARE_CONTROL_REACH  120.0
+setting SPARE_CONTROL_TARGET 100.0

@@ -290,6 +290,63 @@ while {[llength $lost] > 0} {
     set lost [lmap index $lost {expr {[site_covers $best $index] ? [continue] : $index}}]
 }
 
+# Control registers (command decode, status, sequencing, addresses), where
+# late changes most often land, get a group nearer than the general reach:
+# their flops are weak, and a 245 um branch from one took its net to
+# 0.91 ns against the 0.75 ns transition limit.
+set control_points {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {__s?e?df} [$master getName]]} {
+        continue
+    }
+    foreach pattern $::SPARE_CONTROL_UNITS {
+        if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+            set box [$inst getBBox]
+            lappend control_points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                                         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            break
+        }
+    }
+}
+proc within {site point reach} {
+    expr {hypot([lindex $point 0] - [lindex $site 0], [lindex $point 1] - [lindex $site 1]) <= $reach}
+}
+set far {}
+foreach point $control_points {
+    set reached 0
+    foreach site $sites {
+        if {[within $site $point $::SPARE_CONTROL_TARGET]} {
+            set reached 1
+            break
+        }
+    }
+    if {!$reached} {
+        lappend far $point
+    }
+}
+set control_groups 0
+while {[llength $far] > 0} {
+    set best_score 0
+    set best {}
+    foreach candidate $candidates {
+        set score 0
+        foreach point $far {
+            incr score [within $candidate $point $::SPARE_CONTROL_TARGET]
+        }
+        if {$score > $best_score} {
+            set best_score $score
+            set best $candidate
+        }
+    }
+    if {$best eq ""} {
+        error "spares: [llength $far] control registers lie beyond every candidate site"
+    }
+    lappend sites [lrange $best 0 1]
+    incr control_groups
+    set far [lmap point $far {expr {[within $best $point $::SPARE_CONTROL_TARGET] ? [continue] : $point}}]
+}
+
 # Groups by density per region, for the report
 set region_rows {}
 foreach key [lsort -dictionary [dict keys $regions]] {
@@ -428,10 +485,35 @@ for {set index 0} {$index < $group_index} {incr index} {
     set pair [expr {(abs([$first xMin] - [$second xMin]) + abs([$first yMin] - [$second yMin])) / double($dbu)}]
     set pair_max [expr {max($pair_max, $pair)}]
 }
+set control_max 0.0
+foreach point $control_points {
+    set nearest 1e12
+    foreach centre $centres {
+        set nearest [expr {min($nearest, hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1]))}]
+    }
+    set control_max [expr {max($control_max, $nearest)}]
+}
 set spread 0.0
 foreach centre $centres {
     set spread [expr {max($spread, [lindex $centre 2], [lindex $centre 3])}]
 }
+
+# Placed utilization of the core, macros in, with and without the spares
+set logic_area 0.0
+set spare_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match ${::SPARE_PREFIX}* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    } elseif {![physical_only [$master getName]]} {
+        set logic_area [expr {$logic_area + $area}]
+    }
+}
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
 # ---------------------------------------------------------------
 # Report
@@ -442,15 +524,22 @@ puts $report [format "%-24s %d" logic_cells $logic_cells]
 puts $report [format "%-24s %d" planned_groups $planned]
 puts $report [format "%-24s %d" density_groups $density_groups]
 puts $report [format "%-24s %d" reach_groups $reach_groups]
+puts $report [format "%-24s %d" control_groups $control_groups]
 puts $report [format "%-24s %d" groups $group_index]
 puts $report [format "%-24s %.0f" served_cap $served_cap]
 puts $report [format "%-24s %d" served_max [tcl::mathfunc::max {*}[lmap bins [served_bins $sites] {cells_of $bins}]]]
 puts $report [format "%-24s %d" cells_per_group $group_cells]
 puts $report [format "%-24s %d" spare_cells [llength $spares]]
 puts $report [format "%-24s %.2f" spare_share_pct [expr {100.0 * [llength $spares] / $logic_cells}]]
+puts $report [format "%-24s %.0f" spare_area_um2 $spare_area]
+puts $report [format "%-24s %.3f" spare_core_share_pct [expr {100.0 * $spare_area / $core_area}]]
+puts $report [format "%-24s %.2f" placed_utilization_pct [expr {100.0 * ($logic_area + $macro_area) / $core_area}]]
+puts $report [format "%-24s %.2f" with_spares_pct [expr {100.0 * ($logic_area + $macro_area + $spare_area) / $core_area}]]
 puts $report [format "%-24s %.1f" reach_max_um $euclid_max]
 puts $report [format "%-24s %.1f" reach_mean_um [expr {$euclid_sum / $logic_cells}]]
 puts $report [format "%-24s %.1f" manhattan_max_um $manhattan_max]
+puts $report [format "%-24s %d" control_registers [llength $control_points]]
+puts $report [format "%-24s %.1f" control_reach_max_um $control_max]
 puts $report [format "%-24s %.1f" group_spread_max_um $spread]
 puts $report [format "%-24s %.1f" flop_pair_max_um $pair_max]
 puts $report ""
@@ -469,6 +558,9 @@ foreach centre $centres {
 close $report
 puts "spares: $group_index groups, [llength $spares] cells, farthest logic cell [format %.1f $euclid_max] um"
 
+if {$control_max > $::SPARE_CONTROL_REACH} {
+    error "spares: a control register lies [format %.1f $control_max] um from the nearest group, over $::SPARE_CONTROL_REACH um"
+}
 if {$euclid_max > $::SPARE_REACH} {
     error "spares: a logic cell lies [format %.1f $euclid_max] um from the nearest group, over $::SPARE_REACH um"
 }
