@@ -1720,7 +1720,18 @@ module irsina_ntt_tb;
   task automatic bring_up();
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    #150;
+
+    // The core reset is released for two core_clk edges and asserted again
+    // 1 ns after the second, so that the reset synchronizer's output falls
+    // even from a two-state start that left it low. The converter's gated
+    // valid flags see no clock in reset and in simulation take their
+    // asynchronous reset only from that edge; silicon clears them by level.
+    core_wait(2);
+    core_rst_n = 1'b1;
+    core_wait(2);
+    core_rst_n = 1'b0;
+    if ($realtime < 150.0)
+      #(150.0 - $realtime);
     checking = 1'b1;
     #100;
     ring_rst_n = 1'b1;

@@ -9,8 +9,10 @@
 # defined; the default size is 4, the tile irsina_ntt from rtl/files.f.
 # The build and the logs go to build/bench, or build/bench_b2 at size 2
 # (BENCH_DIR overrides either).
-# BENCH_TILE=tests/cases/tb_fault_tile.sv BENCH_DEFINES=F_R7 runs the bench on a
-# stand-in tile with one planted fault, which the matching case must fail.
+# BENCH_TILE=tests/cases/tb_fault_tile.sv runs the bench on a behavioural
+# stand-in tile, and a case with +fault=NAME plants one of its faults
+# (tests/fault_tile/run_fault_tile.sh lists them). BENCH_DEFINES adds
+# defines to the build.
 # BENCH_PATCH=FILE runs the bench on a copy of the RTL with FILE applied by
 # patch -p0. With BENCH_EXPECT=TEXT a case passes only if it fails and its
 # log holds TEXT.
@@ -81,6 +83,11 @@ fi
 
 if [ -n "$check_source" ]; then
     defines="$defines -DBANK_WRITE_CHECK"
+fi
+
+# At size 2 the bank enables are counted too, from the macros' pins.
+if [ -n "$check_source" ] && [ "$size" = 2 ]; then
+    check_source="$check_source tb/bank_enable_check.sv"
 fi
 
 if [ -n "${BENCH_PATCH:-}" ]; then
