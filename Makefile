@@ -28,13 +28,17 @@ export PDK_ROOT FLOW_HOME
 include tools/tools.mk
 include flow/flow.mk
 include flow/stages_late.mk
+include flow/metal.mk
 include tools/xstate.mk
+include tools/random_start.mk
 include flow/handoff.mk
 include flow/clock_tree.mk
+include eco/metal.mk
+include flow/front_end.mk
 
 
-.PHONY: ci model-check bench bench-cases bench-signoff equiv-placed early probing signoff \
-        signoff-base signoff-eco signoff-level own-checks check-shares check-shares-cases scan-shift \
+.PHONY: ci metal-function model-check bench bench-cases bench-enable-cases bench-fault-tile bench-signoff equiv-placed early probing signoff \
+        signoff-base signoff-eco signoff-metal signoff-level own-checks check-shares check-shares-cases scan-shift \
         scan-shift-cases check-latency check-latency-cases check-macro-resets check-macro-resets-cases \
         eco-frozen-cases correlation tile-netlist tile-netlist-cases tile-netlist-reference
 
@@ -60,6 +64,17 @@ bench:
 bench-cases:
 	BENCH_SIZE=$(BENCH_SIZE) BENCH_DIR=$(BUILD)/bench_double_write BENCH_PATCH=tests/cases/tb_double_write.patch \
 	    BENCH_EXPECT="written twice in one pass" tb/run_bench.sh 13.889 +test=transform
+
+# At two butterflies a bank read in every transform issue must fail the
+# bank enable count.
+bench-enable-cases:
+	BENCH_SIZE=2 BENCH_DIR=$(BUILD)/bench_enable_cases BENCH_PATCH=tests/cases/tb_extra_read_enable.patch \
+	    BENCH_EXPECT="banks read in each share" tb/run_bench.sh 13.889 +test=transform
+
+# The stand-in tile passes every case, and each of its planted faults fails
+# the case aimed at it.
+bench-fault-tile:
+	BENCH_SIZE=$(BENCH_SIZE) FAULT_TILE_DIR=$(BUILD)/fault_tile tests/fault_tile/run_fault_tile.sh
 
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -110,12 +125,17 @@ early: $(LAYOUT_DIR)/2_place.odb
 # Continuous integration
 # ---------------------------------------------------------------
 
-ci: model-check bench-signoff tile-netlist tile-netlist-cases place equiv-placed early check-floorplan check-floorplan-cases
+ci: model-check bench-signoff tile-netlist tile-netlist-cases place equiv-placed early check-floorplan check-floorplan-cases \
+    metal-function
 	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_b2 bench-signoff BENCH_CHECKS=$(CI_B2_CHECKS)
 	@echo "ci: all checks passed"
 
 # The derivative's checks in CI
 CI_B2_CHECKS ?= lock,design,bench
+
+# The metal revision's patched copy and its bench, as the sign-off reads them
+metal-function: metal-sources
+	$(SIGNOFF) run $(METAL_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_metal
 
 # ---------------------------------------------------------------
 # Own checks: what the sign-off command does not measure
@@ -191,10 +211,149 @@ eco-frozen-cases: $(LAYOUT_DIR)/eco.odb
 	    echo "eco_frozen_$$spoil: failed as expected: $$(grep -m1 'base only' $$log)"; \
 	done
 
-own-checks: model-check bench bench-cases check-floorplan check-floorplan-cases check-shares check-shares-cases \
+# Every flop of the routed netlists on a chain of the list, and no unused
+# spare flop on one
+check-scan-target: $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/eco.v
+	$(PYTHON) scripts/check_scan_target.py --top $(SYNTH_TOP) --chains $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/final.v
+	$(PYTHON) scripts/check_scan_target.py --top $(SYNTH_TOP) --chains $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/eco.v
+
+# ---------------------------------------------------------------
+# Own checks: spare cells
+# ---------------------------------------------------------------
+
+# Bad inputs are made from these spares of the tile's base, unused there.
+SPARE_CASE_FLOP = spare_g00_flop0
+SPARE_CASE_GATE = spare_g00_nand2_0
+
+.PHONY: check-scan-target check-scan-target-cases check-shares-spare-cases check-latency-spare-cases \
+        check-floorplan-spares check-floorplan-spares-cases
+
+# A used spare flop left off the chains, an unused one stitched into
+# chain 6, an unused one listed on chain 6
+SCAN_TARGET_CASES            = off_chain stitched listed
+SCAN_TARGET_EXPECT_off_chain = used spare flop $(SPARE_CASE_FLOP) lies on no chain
+SCAN_TARGET_EXPECT_stitched  = spare flop $(SPARE_CASE_FLOP) lies on chain 6 with CLK and D on a spare tie net
+SCAN_TARGET_EXPECT_listed    = unused spare flop $(SPARE_CASE_FLOP) listed on chain 6
+
+define scan_target_case
+$(PYTHON) tests/cases/scan_target_spares.py $(1) $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains.txt $(SPARE_CASE_FLOP) \
+    $(CHECKS_DIR)/cases/scan_target_$(1).v $(CHECKS_DIR)/cases/scan_target_$(1).txt
+$(PYTHON) scripts/check_scan_target.py --top $(SYNTH_TOP) --chains $(CHECKS_DIR)/cases/scan_target_$(1).txt \
+    --expect-fail "$(SCAN_TARGET_EXPECT_$(1))" $(CHECKS_DIR)/cases/scan_target_$(1).v
+
+endef
+
+check-scan-target-cases: $(LAYOUT_DIR)/final.v
+	@mkdir -p $(CHECKS_DIR)/cases
+	$(foreach case,$(SCAN_TARGET_CASES),$(call scan_target_case,$(case)))
+
+# A spare NAND2 that joins the shares must fail, though it carries a spare's name.
+check-shares-spare-cases: $(LAYOUT_DIR)/final.v
+	@mkdir -p $(CHECKS_DIR)/cases
+	$(PYTHON) tests/cases/share_joined_spare.py $(LAYOUT_DIR)/final.v $(SPARE_CASE_GATE) $(CHECKS_DIR)/cases/share_joined_spare.v
+	$(PYTHON) scripts/check_shares.py --top $(SYNTH_TOP) --work $(CHECKS_DIR)/shares_joined_spare \
+	    --expect-fail "$(SPARE_CASE_GATE) joins share 0" $(CHECKS_DIR)/cases/share_joined_spare.v
+
+# A spare flop between the butterflies and a bank data pin must fail.
+check-latency-spare-cases: $(LAYOUT_DIR)/final.v
+	@mkdir -p $(CHECKS_DIR)/cases
+	$(PYTHON) tests/cases/lat_write_spare.py $(LAYOUT_DIR)/final.v $(SPARE_CASE_FLOP) $(CHECKS_DIR)/cases/lat_write_spare.v
+	$(PYTHON) scripts/check_latency.py --top $(SYNTH_TOP) --netlist $(CHECKS_DIR)/cases/lat_write_spare.v --only netlist \
+	    --work $(CHECKS_DIR)/latency_write_spare --expect-fail write_path_registers
+
+# The floorplan and scan target check on the placed base with its spare groups
+check-floorplan-spares: $(LAYOUT_DIR)/2_spares.def
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_ENV) PLACED_DEF=$< $(OPENROAD) -exit scripts/check_floorplan.tcl > $(CHECKS_DIR)/floorplan_spares.log 2>&1 \
+	    || { grep '^FAIL' $(CHECKS_DIR)/floorplan_spares.log || tail -n 20 $(CHECKS_DIR)/floorplan_spares.log; exit 1; }
+	@grep -E '^check_floorplan' $(CHECKS_DIR)/floorplan_spares.log
+
+# $(1) case, $(2) the case's file with its expect line, $(3) chain list
+define floorplan_spare_case
+	@! cmp -s $(CHECKS_DIR)/cases/$(1).def $(LAYOUT_DIR)/2_spares.def || { echo "$(1): the edit changed nothing"; exit 1; }
+	@expect=$$(sed -n 's/^# expect: //p' $(2)); \
+	test -n "$$expect" || { echo "$(1): no expect line"; exit 1; }; \
+	if $(CHECK_ENV) CHAIN_LIST=$(strip $(3)) PLACED_DEF=$(CHECKS_DIR)/cases/$(1).def $(OPENROAD) -exit scripts/check_floorplan.tcl \
+	    > $(CHECKS_DIR)/cases/$(1).log 2>&1; then \
+	    echo "$(1): the check passed a bad layout"; exit 1; \
+	fi; \
+	if ! grep -q "^FAIL .*$$expect" $(CHECKS_DIR)/cases/$(1).log; then \
+	    echo "$(1): the check failed without '$$expect'"; tail -n 20 $(CHECKS_DIR)/cases/$(1).log; exit 1; \
+	fi; \
+	echo "$(1): failed as expected: $$(grep -m1 "^FAIL .*$$expect" $(CHECKS_DIR)/cases/$(1).log)"
+endef
+
+# A spare flop given a clock but left off the chains, and an unused one
+# stitched into chain 6
+check-floorplan-spares-cases: $(LAYOUT_DIR)/2_spares.def
+	@mkdir -p $(CHECKS_DIR)/cases
+	sed -f tests/cases/floorplan_spare_clocked.sed $< > $(CHECKS_DIR)/cases/floorplan_spare_clocked.def
+	$(call floorplan_spare_case,floorplan_spare_clocked,tests/cases/floorplan_spare_clocked.sed,$(LAYOUT_DIR)/scan_chains.txt)
+	$(PYTHON) tests/cases/floorplan_spare_stitched.py $< $(LAYOUT_DIR)/scan_chains.txt $(SPARE_CASE_FLOP) \
+	    $(CHECKS_DIR)/cases/floorplan_spare_stitched.def $(CHECKS_DIR)/cases/floorplan_spare_stitched.txt
+	$(call floorplan_spare_case,floorplan_spare_stitched,tests/cases/floorplan_spare_stitched.py, \
+	    $(CHECKS_DIR)/cases/floorplan_spare_stitched.txt)
+
+# ---------------------------------------------------------------
+# Own checks: the metal revision
+# ---------------------------------------------------------------
+
+# The routed metal netlist with its chain list, and the patched RTL copy
+# with its synthesized netlist (METAL_LIST and METAL_NETLIST)
+.PHONY: check-shares-metal scan-shift-metal scan-shift-metal-cases check-scan-target-metal check-macro-resets-metal \
+        xstate-metal check-latency-metal
+
+check-shares-metal: $(LAYOUT_DIR)/metal.v
+	$(PYTHON) scripts/check_shares.py --top $(SYNTH_TOP) --work $(CHECKS_DIR)/shares_metal $(LAYOUT_DIR)/metal.v
+
+scan-shift-metal: $(LAYOUT_DIR)/metal.v
+	$(PYTHON) scripts/scan_shift.py --top $(SYNTH_TOP) --netlist $(LAYOUT_DIR)/metal.v --chains $(LAYOUT_DIR)/metal_scan_chains.txt \
+	    --work $(CHECKS_DIR)/scan_metal --threads $(THREADS)
+
+scan-shift-metal-cases: $(LAYOUT_DIR)/metal.v
+	@mkdir -p $(CHECKS_DIR)/cases
+	$(PYTHON) tests/cases/scan_skipped_flop.py $(LAYOUT_DIR)/metal.v $(LAYOUT_DIR)/metal_scan_chains.txt \
+	    $(CHECKS_DIR)/cases/scan_skipped_flop_metal.v
+	$(PYTHON) scripts/scan_shift.py --top $(SYNTH_TOP) --netlist $(CHECKS_DIR)/cases/scan_skipped_flop_metal.v \
+	    --chains $(LAYOUT_DIR)/metal_scan_chains.txt --work $(CHECKS_DIR)/scan_skipped_metal --threads $(THREADS) \
+	    --expect-fail "measured length"
+
+check-scan-target-metal: $(LAYOUT_DIR)/metal.v
+	$(PYTHON) scripts/check_scan_target.py --top $(SYNTH_TOP) --chains $(LAYOUT_DIR)/metal_scan_chains.txt $(LAYOUT_DIR)/metal.v
+
+check-macro-resets-metal: $(LAYOUT_DIR)/metal.v
+	$(PYTHON) scripts/check_macro_resets.py --top $(SYNTH_TOP) $(LAYOUT_DIR)/metal.v
+
+xstate-metal: metal-synth $(LAYOUT_DIR)/metal.v
+	$(MAKE) --no-print-directory xstate XSTATE_NETLISTS="$(METAL_NETLIST) $(LAYOUT_DIR)/metal.v" XSTATE_DIR=$(BUILD)/xstate/metal
+
+check-latency-metal: metal-synth
+	$(PYTHON) scripts/check_latency.py --top $(SYNTH_TOP) --files $(METAL_LIST) --netlist $(METAL_NETLIST) \
+	    --work $(CHECKS_DIR)/latency_metal
+
+# ---------------------------------------------------------------
+# All own checks
+# ---------------------------------------------------------------
+
+# The tile adds its spare cells' checks and its metal revision's, with
+# the metal revision's front-end comparison, patched bench and the
+# unpatched netlist's equivalence failure.
+SPARE_CHECKS = check-floorplan-spares check-floorplan-spares-cases check-shares-spare-cases check-latency-spare-cases \
+               check-scan-target-cases
+METAL_CHECKS = check-shares-metal scan-shift-metal scan-shift-metal-cases check-scan-target-metal \
+               check-macro-resets-metal xstate-metal check-latency-metal check-front-end check-front-end-cases \
+               metal-bench metal-bench-cases metal-equiv-unpatched
+
+# The random-start runs cover both sizes and run with the tile's checks.
+ifeq ($(DESIGN_NAME),irsina_ntt)
+LEVEL_CHECKS = $(SPARE_CHECKS) $(METAL_CHECKS) random-start random-start-cases
+endif
+
+own-checks: model-check bench bench-cases bench-fault-tile $(if $(filter irsina_ntt_b2,$(DESIGN_NAME)),bench-enable-cases) \
+            check-floorplan check-floorplan-cases check-shares check-shares-cases \
             check-latency check-latency-cases check-macro-resets check-macro-resets-cases xstate xstate-cases \
-            scan-shift scan-shift-cases probing eco-frozen-cases clock-tree clock-tree-cases \
-            clock-slew clock-slew-cases
+            scan-shift scan-shift-cases check-scan-target probing eco-frozen-cases clock-tree clock-tree-cases \
+            clock-slew clock-slew-cases $(LEVEL_CHECKS)
 	@echo "own checks: all passed"
 
 # ---------------------------------------------------------------
@@ -203,14 +362,20 @@ own-checks: model-check bench bench-cases check-floorplan check-floorplan-cases 
 # ---------------------------------------------------------------
 
 # SIGNOFF_RECORD=--record renews the level's rows of runs/signoff.csv; make
-# signoff passes it to the derivative only.
+# signoff passes it to the tile only.
 SIGNOFF_RECORD ?=
 
 signoff-base: final
 	$(SIGNOFF) run $(BASE_CONFIG) -j $(PNR_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(DESIGN_NAME)
 
+# The tile's spare count leaves the spares out of the ECO's disturbance.
+SPARE_SIGNOFF_VARS = $(if $(filter 1,$(SPARE_CELLS)),-D spare_cells=$$(sed -n 's/^spare_cells *//p' $(LAYOUT_DIR)/spares.txt))
+
 signoff-eco: eco
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(PNR_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(DESIGN_NAME)-eco
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(PNR_THREADS) $(SPARE_SIGNOFF_VARS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(DESIGN_NAME)-eco
+
+signoff-metal: metal metal-synth
+	$(SIGNOFF) run $(METAL_CONFIG) -j $(PNR_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(DESIGN_NAME)-metal
 
 # The flow's routed slack beside the sign-off's, for both revisions
 correlation:
@@ -219,20 +384,24 @@ correlation:
 	    --revision $(DESIGN_NAME)-eco $(LAYOUT_DIR)/eco $(BUILD)/signoff/$(DESIGN_NAME)-eco/report.json \
 	    --out $(BUILD)/correlation.txt
 
-# One level: its two revisions' sign-off runs side by side, then the own
-# checks and the hand-off folders
-signoff-level: final eco
+# One level: its revisions' sign-off runs two at a time, then the own
+# checks and the hand-off folders. The tile has a third revision, the
+# metal-only change.
+SIGNOFF_REVISIONS = signoff-base signoff-eco $(if $(filter 1,$(SPARE_CELLS)),signoff-metal)
+
+signoff-level: final eco $(if $(filter 1,$(SPARE_CELLS)),metal metal-synth)
 	status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-base signoff-eco || status=1; \
+	$(MAKE) --no-print-directory -k -j2 $(SIGNOFF_REVISIONS) || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory -j3 handoff handoff-cases || status=1; \
 	exit $$status
 
-# Both levels, the tile first. The released tile is never recorded again:
-# its sign-off always compares its figures with the recorded ones.
+# Both levels, the tile first. The derivative's released databases are
+# never recorded again: its sign-off always compares its figures with the
+# recorded ones.
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt SIGNOFF_RECORD= signoff-level || status=1; \
-	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_b2 signoff-level || status=1; \
+	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt signoff-level || status=1; \
+	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_b2 SIGNOFF_RECORD= signoff-level || status=1; \
 	exit $$status

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# clock_tree.mk : clock tree figures of both revisions
+# clock_tree.mk : clock tree figures and slew of each revision
 # ---------------------------------------------------------------
 
 # Included after flow/stages_late.mk, whose routed databases, parasitics and
@@ -8,11 +8,29 @@ CLOCK_TREE_DIR       ?= $(BUILD)/clock_tree
 CLOCK_TREE_CASES_DIR ?= $(BUILD)/clock_tree_cases
 CLOCK_TREE_LAYOUT    ?= $(LAYOUT_DIR)
 
-CLOCK_TREE_REVISIONS = final eco
 CLOCK_TREE_MODES     = func shift capture
 CLOCK_TREE_CORNERS   = slow fast
 CLOCK_TREE_INPUTS    = scripts/clock_tree_figures.tcl flow/settings.tcl flow/settings_late.tcl flow/reports.tcl \
                        $(wildcard constraints/*.sdc)
+
+# The tile's metal revision stands beside its two others; the derivative
+# has none.
+ifeq ($(DESIGN_NAME),irsina_ntt_b2)
+CLOCK_TREE_REVISIONS = final eco
+else
+CLOCK_TREE_REVISIONS = final eco metal
+endif
+
+# Revisions timed at ECO_PERIOD
+CLOCK_TREE_ECO_REVISIONS = eco metal
+
+# The table's bad inputs spoil copies of the base's and the ECO's twelve
+# sessions, which is the count their scripts expect.
+CLOCK_TREE_CASE_REVISIONS = final eco
+
+# $(1) sessions folder, $(2) folder of the copies
+clock_case_sessions = rm -rf $(2) && mkdir -p $(2) && \
+                      cp $(foreach revision,$(CLOCK_TREE_CASE_REVISIONS),$(1)/$(revision)_*_*.txt) $(2)/
 
 CLOCK_TREE_SESSIONS = $(foreach revision,$(CLOCK_TREE_REVISIONS),$(foreach mode,$(CLOCK_TREE_MODES), \
                           $(foreach corner,$(CLOCK_TREE_CORNERS),$(CLOCK_TREE_DIR)/$(revision)_$(mode)_$(corner).txt)))
@@ -23,10 +41,10 @@ CLOCK_TREE_SESSIONS = $(foreach revision,$(CLOCK_TREE_REVISIONS),$(foreach mode,
 # Sessions
 # ---------------------------------------------------------------
 
-# The base reads its functional constraints at their own period and the ECO
-# at ECO_PERIOD. A CORE_PERIOD left in the caller's environment would
-# otherwise retime the base.
-clock_tree_env = env -u CORE_PERIOD $(if $(filter eco,$(1)),CORE_PERIOD=$(ECO_PERIOD)) \
+# The base reads its functional constraints at their own period, the ECO
+# and metal revisions at ECO_PERIOD. A CORE_PERIOD left in the caller's
+# environment would otherwise retime the base.
+clock_tree_env = env -u CORE_PERIOD $(if $(filter $(CLOCK_TREE_ECO_REVISIONS),$(1)),CORE_PERIOD=$(ECO_PERIOD)) \
                  CLOCK_TREE_REVISION=$(1) CLOCK_TREE_MODE=$(2) CLOCK_TREE_CORNER=$(3)
 
 # $(1) revision, $(2) mode, $(3) corner
@@ -50,7 +68,7 @@ $(foreach revision,$(CLOCK_TREE_REVISIONS),$(foreach mode,$(CLOCK_TREE_MODES),$(
 # ---------------------------------------------------------------
 
 $(CLOCK_TREE_DIR)/clock_tree.rst: $(CLOCK_TREE_SESSIONS) scripts/clock_tree_table.py
-	$(PYTHON) scripts/clock_tree_table.py --sessions $(CLOCK_TREE_DIR) --out $@
+	$(PYTHON) scripts/clock_tree_table.py --sessions $(CLOCK_TREE_DIR) --revisions $(CLOCK_TREE_REVISIONS) --out $@
 
 clock-tree: $(CLOCK_TREE_DIR)/clock_tree.rst
 
@@ -95,10 +113,11 @@ clock-tree-cases: $(CLOCK_TREE_LAYOUT)/final.odb $(CLOCK_TREE_LAYOUT)/final.slow
 	$(call clock_tree_case,clock_tree_spef_empty,$(call clock_tree_case_session, \
 	    CLOCK_TREE_DB=$(CLOCK_TREE_LAYOUT)/final.odb CLOCK_TREE_SPEF=$(CLOCK_TREE_CASES_DIR)/empty.spef \
 	    CLOCK_TREE_REPORT=$(CLOCK_TREE_CASES_DIR)/empty.txt))
-	$(PYTHON) tests/cases/clock_tree_missing_section.py $(CLOCK_TREE_DIR) $(CLOCK_TREE_CASES_DIR)/missing_section
+	$(call clock_case_sessions,$(CLOCK_TREE_DIR),$(CLOCK_TREE_CASES_DIR)/sessions)
+	$(PYTHON) tests/cases/clock_tree_missing_section.py $(CLOCK_TREE_CASES_DIR)/sessions $(CLOCK_TREE_CASES_DIR)/missing_section
 	$(call clock_tree_case,clock_tree_missing_section,$(PYTHON) scripts/clock_tree_table.py \
 	    --sessions $(CLOCK_TREE_CASES_DIR)/missing_section --out $(CLOCK_TREE_CASES_DIR)/missing_section.rst)
-	$(PYTHON) tests/cases/clock_tree_no_span.py $(CLOCK_TREE_DIR) $(CLOCK_TREE_CASES_DIR)/no_span
+	$(PYTHON) tests/cases/clock_tree_no_span.py $(CLOCK_TREE_CASES_DIR)/sessions $(CLOCK_TREE_CASES_DIR)/no_span
 	$(call clock_tree_case,clock_tree_no_span,$(PYTHON) scripts/clock_tree_table.py \
 	    --sessions $(CLOCK_TREE_CASES_DIR)/no_span --out $(CLOCK_TREE_CASES_DIR)/no_span.rst)
 	@for report in $(CLOCK_TREE_CASE_REPORTS); do \
@@ -120,7 +139,7 @@ CLOCK_SLEW_SESSIONS = $(foreach revision,$(CLOCK_TREE_REVISIONS),$(foreach mode,
 
 .PHONY: clock-slew clock-slew-cases
 
-clock_slew_env = env -u CORE_PERIOD $(if $(filter eco,$(1)),CORE_PERIOD=$(ECO_PERIOD)) \
+clock_slew_env = env -u CORE_PERIOD $(if $(filter $(CLOCK_TREE_ECO_REVISIONS),$(1)),CORE_PERIOD=$(ECO_PERIOD)) \
                  CLOCK_SLEW_REVISION=$(1) CLOCK_SLEW_MODE=$(2) CLOCK_SLEW_CORNER=$(3)
 
 # A session over the limit writes its report and exits 1. The report is
@@ -144,7 +163,8 @@ $(foreach revision,$(CLOCK_TREE_REVISIONS),$(foreach mode,$(CLOCK_TREE_MODES),$(
 
 # The table is written again on each call, and its exit is the verdict.
 clock-slew: $(CLOCK_SLEW_SESSIONS) scripts/clock_slew_table.py
-	$(PYTHON) scripts/clock_slew_table.py --sessions $(CLOCK_SLEW_DIR) --out $(CLOCK_SLEW_DIR)/clock_slew.rst
+	$(PYTHON) scripts/clock_slew_table.py --sessions $(CLOCK_SLEW_DIR) --revisions $(CLOCK_TREE_REVISIONS) \
+	    --out $(CLOCK_SLEW_DIR)/clock_slew.rst
 
 # ---------------------------------------------------------------
 # Clock slew: bad inputs
@@ -199,7 +219,8 @@ clock-slew-cases: $(CLOCK_SLEW_LAYOUT)/final.odb $(CLOCK_SLEW_SLOW_SPEF) $(CLOCK
 	$(call clock_slew_case,clock_slew_spef_clock_cut,$(call clock_slew_case_session, \
 	    CLOCK_SLEW_SDC=$(CLOCK_SLEW_CONSTRAINTS)/irsina_ntt_func.sdc CLOCK_SLEW_SPEF=$(CLOCK_SLEW_CASES_DIR)/clock_cut.spef \
 	    CLOCK_SLEW_REPORT=$(CLOCK_SLEW_CASES_DIR)/clock_cut.txt))
-	$(PYTHON) tests/cases/clock_slew_no_worst_line.py $(CLOCK_SLEW_DIR) $(CLOCK_SLEW_CASES_DIR)/no_worst_line
+	$(call clock_case_sessions,$(CLOCK_SLEW_DIR),$(CLOCK_SLEW_CASES_DIR)/sessions)
+	$(PYTHON) tests/cases/clock_slew_no_worst_line.py $(CLOCK_SLEW_CASES_DIR)/sessions $(CLOCK_SLEW_CASES_DIR)/no_worst_line
 	$(call clock_slew_case,clock_slew_no_worst_line,$(PYTHON) scripts/clock_slew_table.py \
 	    --sessions $(CLOCK_SLEW_CASES_DIR)/no_worst_line --out $(CLOCK_SLEW_CASES_DIR)/no_worst_line.rst)
 	@for report in $(CLOCK_SLEW_CASE_REPORTS); do \

@@ -13,7 +13,8 @@ STA               ?= sta
 
 BASE_REVISION     = $(DESIGN_NAME)
 ECO_REVISION      = $(DESIGN_NAME)-eco
-HANDOFF_REVISIONS = $(BASE_REVISION) $(ECO_REVISION)
+METAL_REVISION    = $(DESIGN_NAME)-metal
+HANDOFF_REVISIONS = $(BASE_REVISION) $(ECO_REVISION) $(if $(filter 1,$(SPARE_CELLS)),$(METAL_REVISION))
 HANDOFF_MODES     = func shift capture
 HANDOFF_CORNERS   = ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 
@@ -31,6 +32,12 @@ HANDOFF_CONFIG_$(ECO_REVISION)  = $(ECO_CONFIG)
 HANDOFF_PERIOD_$(ECO_REVISION)  = $(ECO_PERIOD)
 HANDOFF_TITLE_$(ECO_REVISION)   = ECO revision at 75 MHz
 
+HANDOFF_LAYOUT_$(METAL_REVISION) = metal
+HANDOFF_TARGET_$(METAL_REVISION) = $(strip $(LEVEL_ARGUMENT) metal)
+HANDOFF_CONFIG_$(METAL_REVISION) = $(METAL_CONFIG)
+HANDOFF_PERIOD_$(METAL_REVISION) = $(ECO_PERIOD)
+HANDOFF_TITLE_$(METAL_REVISION)  = metal-only change at 75 MHz
+
 # The flow's corner suffixes by the kit's corner names
 HANDOFF_FLOW_ss_100C_1v60 = slow
 HANDOFF_FLOW_ff_n40C_1v95 = fast
@@ -39,7 +46,7 @@ HANDOFF_FLOW_tt_025C_1v80 = typ
 # The base reads its constraints at their own period and the ECO at
 # ECO_PERIOD. A CORE_PERIOD left in the caller's environment would
 # otherwise retime the base.
-handoff_env = env -u CORE_PERIOD $(if $(filter $(ECO_REVISION),$(1)),CORE_PERIOD=$(ECO_PERIOD)) THREADS=$(HANDOFF_THREADS)
+handoff_env = env -u CORE_PERIOD $(if $(filter $(ECO_REVISION) $(METAL_REVISION),$(1)),CORE_PERIOD=$(ECO_PERIOD)) THREADS=$(HANDOFF_THREADS)
 
 HANDOFF_STA = $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 

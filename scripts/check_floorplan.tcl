@@ -69,6 +69,41 @@ proc is_plain_flop {inst} {
     return [regexp {__(df|edf)} [[$inst getMaster] getName]]
 }
 
+# A spare tie net is driven by the LO output of a spare group's tie cell.
+# An unused spare has every input on one and no output in use.
+proc is_spare_tie_net {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "LO"
+            && [string match ${::SPARE_PREFIX}* [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc is_unused_spare {inst} {
+    if {![string match ${::SPARE_PREFIX}* [$inst getName]]} {
+        return 0
+    }
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            if {![is_spare_tie_net $net]} {
+                return 0
+            }
+            incr inputs
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"
+                  && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
+            return 0
+        }
+    }
+    return [expr {$inputs > 0}]
+}
+
 set floorplan [load_def $::env(FLOORPLAN_DEF)]
 set placed    [load_def $::env(PLACED_DEF)]
 if {$floorplan eq "NULL" || $placed eq "NULL"} {
@@ -489,9 +524,12 @@ proc is_first_stage {inst} {
 }
 
 set flop_count 0
+set unused_spare_flops 0
 foreach inst [$placed getInsts] {
     if {[is_plain_flop $inst]} {
         fail "flop [plain_name $inst] has no scan"
+    } elseif {[is_scan_flop $inst] && [is_unused_spare $inst]} {
+        incr unused_spare_flops
     } elseif {[is_scan_flop $inst]} {
         incr flop_count
     }
@@ -534,6 +572,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
     incr on_chains [llength $order]
+    foreach inst $order {
+        if {[string match ${::SPARE_PREFIX}* [$inst getName]] && [is_spare_tie_net [[$inst findITerm CLK] getNet]]} {
+            fail "chain $chain holds the spare flop [plain_name $inst], whose clock is on a spare tie net"
+        }
+    }
     set names [lmap inst $order {plain_name $inst}]
     set classes [lsort -unique [lmap name $names {flop_class $name}]]
     if {[llength $classes] > 1} {
@@ -594,4 +637,9 @@ if {[llength $failures] > 0} {
     puts "check_floorplan: [llength $failures] failures"
     exit 1
 }
-puts "check_floorplan: passed ($flop_count scan flops on $chain_count chains)"
+if {$unused_spare_flops > 0} {
+    puts "check_floorplan: passed ($flop_count scan flops on $chain_count chains,\
+        $unused_spare_flops unused spare flops off them)"
+} else {
+    puts "check_floorplan: passed ($flop_count scan flops on $chain_count chains)"
+}

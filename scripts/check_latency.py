@@ -24,6 +24,8 @@ BUTTERFLY_LIMIT  = 10
 CONVERTER_LIMIT  = 14
 WRITE_PATH_LIMIT = 0
 
+SPARE_PREFIX     = "spare_"
+
 BANK_PINS        = ("din0", "addr0", "csb0")
 COEF_BANK        = re.compile(r"u_coef_share[01]_bank\d+\.u_macro$")
 BUTTERFLY_OUTPUT = re.compile(r"^g_butterfly\[\d\]\.u_butterfly\.u_share[01]\.(first|second)_output")
@@ -77,7 +79,9 @@ def write_path(path, top):
     problem = check_shares.wrong_top(netlist, top)
     if problem:
         return {}, [problem]
-    cells, driver, readers = check_shares.build(netlist)
+    unused, used = check_shares.spare_cells(netlist, SPARE_PREFIX)
+    print(check_shares.describe_spares(netlist, unused, used))
+    cells, driver, readers = check_shares.build(netlist, skip=unused)
     macros = [(type_, name, pins) for type_, name, pins in netlist.cells if COEF_BANK.search(check_shares.plain(name))]
 
     # Register stages from each source register to a bank pin: 0-1 search

@@ -38,6 +38,8 @@ FRESH_SOURCE = re.compile(r"^(u_rand_buffer\.|u_mask_buffer\.|g_mask\[\d+\]\.u_m
 LANE_BITS   = 24
 LANE_SHARE  = 12
 
+SPARE_PREFIX = "spare_"
+
 # One public register takes load_data[31:0]
 EXCEPTION_NAME   = "u_load_engine.twiddle_write_data"
 EXCEPTION        = re.compile(r"^u_load_engine\.twiddle_write_data(\[|_|$)")
@@ -205,6 +207,54 @@ class Netlist:
             raise SystemExit(f"netlist: unexpected {value!r}")
 
 
+# ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+
+def spare_ties(netlist, prefix):
+    """Nets driven low by the spare groups' tie cells"""
+    return {bit for cell_type, name, pins in netlist.cells
+            if "__conb_" in cell_type and plain(name).startswith(prefix) for bit in pins.get("LO", [])}
+
+
+def spare_cells(netlist, prefix):
+    """Names of the unused and of the used cells whose name starts with prefix"""
+    spares = [(cell_type, name, pins) for cell_type, name, pins in netlist.cells if plain(name).startswith(prefix)]
+    ties = spare_ties(netlist, prefix)
+
+    reads = collections.Counter()
+    for cell_type, name, pins in netlist.cells:
+        for pin, bits in pins.items():
+            if pin not in OUTPUT_PINS:
+                reads.update(bits)
+    reads.update(right for _, right in netlist.assigns)
+    for port, direction in netlist.ports.items():
+        if direction != "input":
+            reads.update(netlist.bits_of(port))
+
+    # A gate or flop with every input on a tie net and no output read
+    unused = set()
+    idle_reads = collections.Counter()
+    for cell_type, name, pins in spares:
+        if "__conb_" in cell_type:
+            continue
+        inputs = [bit for pin, bits in pins.items() if pin not in OUTPUT_PINS for bit in bits]
+        outputs = [bit for pin, bits in pins.items() if pin in OUTPUT_PINS for bit in bits]
+        if inputs and all(bit in ties for bit in inputs) and not any(reads[bit] for bit in outputs):
+            unused.add(name)
+            idle_reads.update(inputs)
+
+    # A tie cell read by unused spares alone
+    for cell_type, name, pins in spares:
+        if "__conb_" in cell_type:
+            outputs = [bit for pin, bits in pins.items() if pin in OUTPUT_PINS for bit in bits]
+            if all(reads[bit] == idle_reads[bit] for bit in outputs):
+                unused.add(name)
+
+    used = sorted(name for _, name, _ in spares if name not in unused)
+    return unused, used
+
+
 def wrong_top(netlist, top):
     if netlist.modules != [top]:
         return f"the netlist holds module {', '.join(netlist.modules) or 'none'}, not {top}"
@@ -252,12 +302,14 @@ class Cell:
         self.restart = None
 
 
-def build(netlist):
+def build(netlist, skip=frozenset()):
     cells = []
     driver = {}
     readers = collections.defaultdict(list)
 
     for cell_type, name, pins in netlist.cells:
+        if name in skip:
+            continue
         if cell_type == MACRO_CELL:
             kind = "macro"
         elif not cell_type.startswith("sky130_fd_sc_hd__"):
@@ -446,6 +498,12 @@ def product_cone_cells(cells, readers):
             if cell.kind == "logic" and (cell.label & JOINED) == JOINED and feeds_products_only(cell)}
 
 
+def describe_spares(netlist, unused, used):
+    flops = sum(1 for cell_type, name, _ in netlist.cells if name in unused and FLOP_CELL.search(cell_type))
+    line = f"spares             {len(unused)} unused ({flops} flops) left out, {len(used)} in use"
+    return line + (": " + " ".join(used) if used else "")
+
+
 def describe(label):
     names = [name for flag, name in ((SHARE0, "share0"), (SHARE1, "share1"), (FRESH, "fresh")) if label & flag]
     return "+".join(names) if names else "public"
@@ -459,7 +517,8 @@ def check(path, show, top):
         print(f"FAIL top: {problem}")
         print("check_shares FAIL (1 fault)")
         return False
-    cells, driver, readers = build(netlist)
+    unused, used = spare_cells(netlist, SPARE_PREFIX)
+    cells, driver, readers = build(netlist, skip=unused)
 
     for cell in cells:
         if cell.kind == "register":
@@ -533,6 +592,7 @@ def check(path, show, top):
 
     print(f"netlist            {path}")
     print(f"exception          {EXCEPTION_NAME}[31:0] ({len(exception)} flops): {EXCEPTION_REASON}")
+    print(describe_spares(netlist, unused, used))
     if not exception:
         failures.append(f"exception: no register {EXCEPTION_NAME} found")
 

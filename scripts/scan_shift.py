@@ -22,6 +22,9 @@ def read_chains(path):
         index, kind, length, *flops = line.split()
         if int(length) != len(flops):
             raise SystemExit(f"chain {index}: length {length} but {len(flops)} flops listed")
+        quoted = [flop for flop in flops if flop.startswith("{") or flop.endswith("}")]
+        if quoted:
+            raise SystemExit(f"chain {index}: {len(quoted)} flops written in braces, such as {quoted[0]}")
         chains.append((int(index), kind, flops))
     if [index for index, _, _ in chains] != list(range(len(chains))):
         raise SystemExit("chain list: chains are not numbered 0 to N - 1")

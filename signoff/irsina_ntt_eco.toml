@@ -7,6 +7,11 @@ name     = "irsina_ntt-eco"
 design   = "designs/irsina_ntt_eco.json"
 patience = 3
 
+# Spare cells of the base layers, which make passes from the spare stage's
+# report (-D spare_cells=N); they stand outside the disturbance's counts.
+[vars]
+spare_cells = "0"
+
 [files]
 synth = "build/synth/irsina_ntt.synth.v"
 def   = "build/layout/eco.def"
@@ -69,8 +74,8 @@ built     = "build/layout/eco.pins"
 # ---------------------------------------------------------------
 
 # Logic instances resized, added or moved over the frozen netlist's logic
-# instances, at most 3% over all rounds.
+# instances, spares left out, at most 3% over all rounds.
 [[goal]]
 figure = "eco_disturbance_pct"
-value  = "100.0 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
+value  = "100.0 * (cells_added + cells_resized + cells_moved) / (placed_cells - $spare_cells - cells_added + cells_removed)"
 max    = 3.0

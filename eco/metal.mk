@@ -1,0 +1,130 @@
+# ---------------------------------------------------------------
+# metal.mk : twiddles-loaded metal ECO, sources, synthesis and checks
+# ---------------------------------------------------------------
+
+# The patched tile is built in a fixed folder, so sub-makes that move
+# BUILD there find the same paths.
+METAL_DIR     = build/metal
+METAL_SRC     = $(METAL_DIR)/src
+METAL_PATCH   = eco/twiddles_loaded.patch
+METAL_LIST    = $(METAL_SRC)/files.f
+METAL_DESIGN  = designs/irsina_ntt_metal.json
+METAL_SYNTH   = $(METAL_DIR)/synth
+METAL_NETLIST = $(METAL_SYNTH)/irsina_ntt.synth.v
+METAL_ECO_V   = build/layout/eco.v
+
+METAL_RTL    = $(shell sed -e 's/[\#].*//' -e 's|//.*||' rtl/files.f)
+METAL_TB     = tb/irsina_ntt_tb.sv tb/bank_write_check.sv tb/run_bench.sh
+METAL_DATA   = $(wildcard tests/cases/*.hex)
+METAL_INPUTS = $(METAL_PATCH) rtl/files.f $(METAL_RTL) $(METAL_TB) $(METAL_DATA)
+
+.PHONY: metal-sources metal-synth metal-bench metal-bench-cases metal-equiv-unpatched metal-equiv-cases
+
+# ---------------------------------------------------------------
+# Patched sources
+# ---------------------------------------------------------------
+
+# The bench script runs from the folder above its own, so the copy holds
+# the vectors too. The patch stops on any hunk whose context differs or
+# that was applied already.
+metal_tree = rm -rf $(1) && mkdir -p $(1)/rtl $(1)/tb $(1)/tests/cases && \
+             cp rtl/files.f $(METAL_RTL) $(1)/rtl/ && cp $(METAL_TB) $(1)/tb/ && cp $(METAL_DATA) $(1)/tests/cases/ && \
+             patch -p0 -s --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(1) -i $(CURDIR)/$(2)
+
+$(METAL_DIR)/src.stamp: $(METAL_INPUTS) FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $(METAL_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(METAL_LIST): $(METAL_DIR)/src.stamp
+	$(call metal_tree,$(METAL_SRC),$(METAL_PATCH)) || { echo "metal-sources: $(METAL_PATCH) does not apply cleanly"; exit 1; }
+	sed -e 's/[#].*//' -e 's|//.*||' -e '/^[[:space:]]*$$/d' -e 's|^|$(METAL_SRC)/|' rtl/files.f > $@
+	@echo "metal-sources: $$(grep -c . $@) files in $@"
+
+metal-sources: $(METAL_LIST)
+
+# ---------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------
+
+metal-synth: $(METAL_LIST)
+	$(MAKE) --no-print-directory synth BUILD=$(METAL_DIR) RTL_LIST=$(METAL_LIST) SYNTH_DIR=$(METAL_SYNTH)
+
+# ---------------------------------------------------------------
+# Testbench
+# ---------------------------------------------------------------
+
+# Every run of the revision's design file, each plusargs entry as one case
+METAL_RUNS = $(PYTHON) -c "import json, shlex; print(' '.join(shlex.quote(a) for a in json.load(open('$(METAL_DESIGN)'))['bench']['plusargs']))"
+
+metal-bench: $(METAL_LIST)
+	runs=$$($(METAL_RUNS)) && test -n "$$runs" || { echo "metal-bench: no bench runs in $(METAL_DESIGN)"; exit 1; }; \
+	eval "set -- $$runs"; \
+	BENCH_SIZE=4 BENCH_DIR=$(CURDIR)/$(METAL_DIR)/bench $(METAL_SRC)/tb/run_bench.sh 13.889 "$$@"
+
+# The patched bench must fail on the released RTL, whose flag reads 0, and
+# on each variant below, applied to the patched tree: a flag that a
+# LOAD_TWIDDLE never clears, a copy through two more ring flops, an
+# in-reset flag taken from the pin and a ring node that parses without
+# its idle cycle.
+METAL_CASES_DIR = $(METAL_DIR)/cases
+METAL_VARIANTS  = never_cleared slow_copy reset_flag_from_pin no_idle
+
+METAL_VARIANT_never_cleared       = -p0 -i $(CURDIR)/tests/cases/metal_twiddles_never_cleared.patch
+METAL_VARIANT_slow_copy           = -p0 -i $(CURDIR)/tests/cases/metal_twiddles_slow_copy.patch
+METAL_VARIANT_reset_flag_from_pin = -p0 -i $(CURDIR)/tests/cases/metal_twiddles_reset_flag_from_pin.patch
+METAL_VARIANT_no_idle             = -p1 -i $(CURDIR)/tests/cases/ctl_ring_node_no_idle.patch
+
+METAL_EXPECT_never_cleared       = twiddles loaded flag 1, expected 0
+METAL_EXPECT_slow_copy           = STATUS twiddles loaded flag
+METAL_EXPECT_reset_flag_from_pin = at the first ring edge after a core reset
+METAL_EXPECT_no_idle             = header taken at the third ring edge
+
+define metal_variant
+$(call metal_tree,$(METAL_CASES_DIR)/$(1)/src,$(METAL_PATCH))
+patch -s --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(METAL_CASES_DIR)/$(1)/src $(METAL_VARIANT_$(1))
+BENCH_DIR=$(CURDIR)/$(METAL_CASES_DIR)/$(1)/bench BENCH_EXPECT="$(METAL_EXPECT_$(1))" $(METAL_CASES_DIR)/$(1)/src/tb/run_bench.sh 13.889 +test=twiddles
+
+endef
+
+metal-bench-cases: $(METAL_LIST)
+	$(call metal_tree,$(METAL_CASES_DIR)/unpatched/src,$(METAL_PATCH))
+	cp $(METAL_RTL) $(METAL_CASES_DIR)/unpatched/src/rtl/
+	BENCH_DIR=$(CURDIR)/$(METAL_CASES_DIR)/unpatched/bench BENCH_EXPECT="twiddles loaded flag 0, expected 1" \
+	    $(METAL_CASES_DIR)/unpatched/src/tb/run_bench.sh 13.889 "+test=transform" "+test=ring_reset" "+test=twiddles"
+	$(foreach variant,$(METAL_VARIANTS),$(call metal_variant,$(variant)))
+
+# ---------------------------------------------------------------
+# Equivalence of the unpatched ECO netlist
+# ---------------------------------------------------------------
+
+# The routed ECO netlist, before any metal change, against the patched RTL.
+# The run must fail, and its points must be the new flag's alone: its two
+# synchronizer stages and the load engine's register have no partner, and
+# bit 6 of the ring output register is left open.
+METAL_EQUIV_DIR    = $(METAL_DIR)/equiv_unpatched
+METAL_EQUIV_POINTS = tests/cases/metal_equiv_unpatched.points
+
+metal-equiv-unpatched: $(METAL_LIST)
+	@test -f $(METAL_ECO_V) || { echo "metal-equiv-unpatched: $(METAL_ECO_V) is missing, run make eco first"; exit 1; }
+	@if $(MAKE) --no-print-directory equiv BUILD=$(METAL_DIR) RTL_LIST=$(METAL_LIST) SYNTH_DIR=$(METAL_SYNTH) \
+	    EQUIV_NETLIST=$(METAL_ECO_V) EQUIV_DIR=$(METAL_EQUIV_DIR); then \
+	    echo "metal-equiv-unpatched: $(METAL_ECO_V) passed against the patched RTL"; exit 1; fi
+	$(PYTHON) tools/equiv_points.py $(METAL_EQUIV_DIR) --expect $(METAL_EQUIV_POINTS)
+
+# The comparison must also fail on the patched netlist, which is equal to
+# the RTL, and on the unpatched one with a gate swapped, which differs in
+# more points.
+METAL_EQUIV_CASES = $(METAL_DIR)/equiv_cases
+
+metal-equiv-cases: $(METAL_LIST)
+	@mkdir -p $(METAL_EQUIV_CASES)
+	sed -f tests/cases/eq_swapped_gate.sed $(METAL_ECO_V) > $(METAL_EQUIV_CASES)/eco_swapped.v
+	! cmp -s $(METAL_ECO_V) $(METAL_EQUIV_CASES)/eco_swapped.v
+	@for netlist in $(METAL_NETLIST) $(METAL_EQUIV_CASES)/eco_swapped.v; do \
+	    name=$$(basename $$netlist .v); \
+	    if $(MAKE) --no-print-directory metal-equiv-unpatched METAL_ECO_V=$$netlist METAL_EQUIV_DIR=$(METAL_EQUIV_CASES)/$$name \
+	        > $(METAL_EQUIV_CASES)/$$name.log 2>&1; then \
+	        echo "metal-equiv-cases: $$netlist passed the comparison"; exit 1; fi; \
+	    echo "metal-equiv-cases: $$name failed as expected: $$(grep -m1 -e '^equiv_points:' -e 'passed against' $(METAL_EQUIV_CASES)/$$name.log)"; \
+	done
