@@ -107,3 +107,38 @@ D6    Unused reads at two butterflies waste   low       Read enables of the issu
                                                                                                 5 mW each (run 19); no test counts the
                                                                                                 enabled banks a cycle
 ====  ======================================  ========  ======================================  ==============================================
+
+Spare cells and the metal-only change
+=====================================
+
+A reading of the plan for spare cells and the *twiddles loaded* flag in
+metal (specification, section 13) against the requirements, the released
+RTL and the sign-off's documented checks gave the cases below. They are
+numbered S1 to S5 within this section and are not the S rows of the first
+table.
+
+====  ======================================  ========  ======================================  ==============================================
+Case  Failing case                            Severity  Fix                                     Covered by
+====  ======================================  ========  ======================================  ==============================================
+S1    The core flag would be clocked by the   high      The flag takes a core_clk leaf with     The sign-off's equivalence and crossings
+      ring clock through the test clock mux,            no clock gate; only the synchronizer's  checks on irsina_ntt-metal (the flag's
+      sample the one-cycle finish pulse at              two flops take a leaf behind the mux    synchronizer listed); the patched bench's
+      40 ns edges and miss it                                                                   twiddles cases (make metal-bench)
+S2    The new behaviour behind a top-level    high      The change is a patch in ``eco/``       The sign-off's RTL, equivalence, bench and
+      parameter could not be selected in                applied to a copy; irsina_ntt-metal     mutant checks on irsina_ntt-metal; the
+      sign-off, and the frozen RTL would be             names the copy and its synthesized      project's equivalence of the unpatched ECO
+      edited                                            netlist                                 netlist against the patched RTL, which must
+                                                                                                fail (make metal-equiv-unpatched); make
+                                                                                                tile-netlist
+S3    The nearest leaf can be gated,          medium    Leaf chosen by query: no clock gate,    The metal stage's record of the leaves chosen;
+      delayed or at its transition limit                no delay cell of its own, transition    the clock slew and clock tree tables and the
+                                                        at ss within limit after the change     sign-off's hold in every mode on
+                                                                                                irsina_ntt-metal
+S4    The kit's spare-cell macro cannot be    medium    Groups of the kit's ordinary cells,     Specification, section 13.1; the metal stage
+      used                                              tied by tie cells                       uses those cells
+S5    An own base-layer check would copy the  medium    ``[frozen]`` with the ECO revision's    The sign-off's frozen check on
+      sign-off's and fail on renamed spares             DEF, keeping base_layers, ports, pins,  irsina_ntt-metal; the GDS comparison below
+                                                        pin order, outline and met5/via4;       mcon with its drawn-poly bad input (make
+                                                        used spares keep their names; the own   check-front-end, check-front-end-cases)
+                                                        check compares the GDS below mcon
+====  ======================================  ========  ======================================  ==============================================

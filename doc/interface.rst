@@ -26,7 +26,7 @@ read. The layout flow stitches the chains to them.
 ================  ===  =====  =========  ===========================================
 Port              Dir  Width  Clock      Function
 ================  ===  =====  =========  ===========================================
-core_clk          in   1      -          core clock, 72 MHz (75 MHz in the ECO revision)
+core_clk          in   1      -          core clock, 72 MHz (75 MHz in the ECO and metal revisions)
 core_rst_n        in   1      async      core reset, low active
 load_valid        in   1      core_clk   load beat offered
 load_ready        out  1      core_clk   load beat taken
@@ -118,15 +118,18 @@ another slot.
 After the core reset ends, the contents of the slot that a command was
 writing are undefined. Other slots and the twiddle banks keep their
 contents, except that a LOAD_TWIDDLE that was cut leaves the twiddle banks
-undefined. The load source and the message decoder share core_rst_n with the
-tile, so a cut polynomial transfer ends on all sides.
+undefined. The core reset clears the twiddles-loaded flag (section 3.4).
+The load source and the message decoder share core_rst_n with the tile, so
+a cut polynomial transfer ends on all sides.
 
 2.2 Ring reset
 --------------
 
 While the ring reset is asserted, ring_out_valid is low and ring input is
 ignored. A ring reset alone does not touch the core: a running command
-finishes and a queued one runs. The ring node's sticky flags are cleared.
+finishes and a queued one runs. The ring node's sticky flags are cleared,
+and so is its copy of the twiddles-loaded flag, which follows the core
+again before a reply can be formed (section 3.4).
 After the release the ring node parses and forwards nothing until it has
 seen one ring cycle with ring_in_valid low, so that a frame cut by the reset
 is dropped whole. A command still crossing when the ring reset asserts runs
@@ -205,7 +208,9 @@ flags      2     refused: a command was refused for 0x02 or 0x03 (sticky)
 flags      3     aborted: a core reset aborted or refused commands (sticky)
 flags      4     bad: a request had result 0x04 (sticky)
 flags      5     in reset: the core is in reset now
-flags      7:6   0
+flags      6     twiddles loaded: a LOAD_TWIDDLE has finished since the last
+                 core reset, and none has started since (section 3.4)
+flags      7     0
 queue      1:0   commands held by the core: 0, 1 or 2
 queue      7:2   0
 count      15:0  core cycles of the last finished NTT or INTT, from its first
@@ -216,6 +221,68 @@ count      15:0  core cycles of the last finished NTT or INTT, from its first
 The sticky flags are cleared when the flags byte of a STATUS reply that
 carries them is driven on ring_out. The copies lag the core by up to three
 ring cycles, and the cycle count by up to five.
+
+3.4 Twiddles loaded
+-------------------
+
+Flags bit 6 is the twiddles-loaded flag of the revision irsina_ntt-metal.
+In the revisions irsina_ntt and irsina_ntt-eco it reads 0. The flag is a
+core_clk register of the load engine, and it changes only as listed below.
+
+* It rises at the second core_clk edge after the edge at which the 256th
+  beat of a LOAD_TWIDDLE transfers, one edge after that beat is written to
+  the twiddle banks. This is the edge at which the command leaves the
+  core's count.
+* It falls at the core_clk edge at which load_ready rises for the first
+  beat of a LOAD_TWIDDLE. The load engine takes the command one edge
+  earlier, so the flag still reads 1 in the command's first cycle and 0
+  from its second.
+* It falls when core_rst_n falls, without waiting for a clock edge, and
+  stays 0 after the release until a LOAD_TWIDDLE finishes.
+
+LOAD, NTT, INTT and STORE leave the flag as it is, and so does a ring
+reset. A core reset that falls after the 256th beat transfers but before
+the flag rises cancels the rise, so the flag stays 0, although the banks
+may hold the whole table. Section 2.1 counts such banks as undefined.
+
+The ring node reads the flag through a two-flop synchronizer of its own,
+which only the ring reset clears. A flags byte is formed at the ring edge
+that drives it on ring_out, one edge after byte 2 of the request is
+sampled (section 3.1), and it carries the flag as the synchronizer sampled
+it two ring edges earlier. A change of the flag therefore shows in every
+flags byte formed from the third ring edge after it, and in none formed
+at the first two. An edge that meets the change may count on either side
+of it. A flags byte formed three ring cycles or more after the last change
+carries the core's value.
+
+After a ring reset the ring node takes no request before the fourth ring
+edge after ring_rst_n rises. It leaves reset at the second edge and must
+sample ring_in_valid low at the third, so the earliest flags byte is formed
+at the seventh edge. The synchronizer copies the core's flag again from the
+third edge on, so that byte already carries it. After a core reset alone
+the ring keeps running, and a flags byte can be formed at any ring edge,
+the first after core_rst_n rises included.
+
+The first flags byte after each kind of reset is given below for resets of
+the minimum length (section 2). Bit 5 follows the rule of section 4.3. A
+flags byte formed from the third ring edge after core_rst_n falls to the
+fourth after it rises carries 1.
+
+=========================================  ===============================  =====  ===========
+Reset                                      First flags byte, at ring edge   Bit 5  Bit 6
+=========================================  ===============================  =====  ===========
+core_rst_n alone                           first after core_rst_n rises     1      0
+ring_rst_n alone, the core running         seventh after ring_rst_n rises   0      core's flag
+both, released together                    seventh after the release        0      0
+both, ring_rst_n first by 240 ns or more   first after core_rst_n rises     1      0
+both, core_rst_n first                     seventh after ring_rst_n rises   0      0
+=========================================  ===============================  =====  ===========
+
+The flag is 0 from the second cycle of a LOAD_TWIDDLE, and a core reset
+that cuts the command keeps it at 0. STATUS reads 0 from the third ring
+edge after that cycle or after the fall of core_rst_n, whichever comes
+first, through the reset and after it, until a later LOAD_TWIDDLE has run
+to its end.
 
 4 Commands
 ==========

@@ -22,7 +22,10 @@ The tile is one flat hardened level, ``irsina_ntt``, in sky130hd with ten
 sky130_sram_1kbyte_1rw1r_32x256_8 macros. It has no hardened partitions,
 so there is no hierarchy to time flat. The base revision signs off at
 72 MHz. The ECO revision is a second sign-off configuration of the same
-level at 75 MHz, built by a script on the base's routed database.
+level at 75 MHz, built by a script on the base's routed database. A third
+configuration, ``irsina_ntt-metal``, adds the *twiddles loaded* flag to the
+ECO revision in metal only, from spare cells that the base layers carry
+(section 13).
 
 The ports, commands and transfer rules are in the interface document
 (irsina_ntt interface). The DOM converter is described in its own chapter
@@ -449,6 +452,12 @@ public     4       515 or 516
 ring       1       110
 =========  ======  =============
 
+The full-scan target counts the functional flops. Unused spare flops
+(section 13) have no function and stand outside the chains. In
+``irsina_ntt-metal`` the three used spare flops are on chains: the flag on
+public chain 6 (516 flops) and the synchronizer's pair on the ring chain
+(112 flops).
+
 11 Checks outside the sign-off
 ==============================
 
@@ -490,8 +499,27 @@ Clock tree figures             a report: insertion delay by sink group with
                                clock network's cells and levels
 Clock slew                     every pin of the clock network at or below
                                the constraints' clock-path transition limit
-                               (0.25 ns), both revisions, every mode, both
+                               (0.25 ns), every revision, every mode, both
                                corners
+Scan target                    every functional flop of the routed netlists
+                               on its listed chain, traced through the
+                               netlist; unused spare flops on none, used
+                               ones on a chain
+Front-end layers               the GDS of irsina_ntt-metal equal to that of
+                               irsina_ntt-eco below mcon, by geometry,
+                               layer by layer; the layers that differ are
+                               the masks to be made again
+Patched RTL                    the patched bench on the patched copy; the
+                               unpatched ECO netlist proved unequal to the
+                               patched RTL
+Random start                   every bench case from random register
+                               values at 20 seeds, both sizes
+Stand-in tile                  a behavioural tile passes every bench case,
+                               and each planted fault fails the case that
+                               it targets
+Bank enables (derivative)      0 or 2 banks read and written a cycle in
+                               each share, the issued pair's, on the
+                               schedule of section 12.3
 =============================  ==============================================
 
 ``make signoff`` also compares the flow's final slack with the sign-off's
@@ -756,3 +784,149 @@ north branch's wire to the north band's root reached 0.266 ns once routed,
 so the north and south roots stand a quarter of the way from their sinks'
 mean x towards the branch channel (``CLOCK_OUTER_ROOT_PULL``), which left
 the worst clock pin at 0.228 ns.
+
+13 Spare cells and the metal-only change
+========================================
+
+The tile carries spare cells in its base layers, so that a late functional
+change can be made in metal alone, with every cell left where it is. The
+first such change, the *twiddles loaded* flag (interface, section 3.3), is
+the revision ``irsina_ntt-metal``. The derivative has no spare cells.
+
+13.1 Spare groups
+-----------------
+
+Spares come in groups of the kit's ordinary cells, listed below. The kit's
+own spare-cell macro is not used, because it ties its gates inside the cell
+and offers no pins that a metal change could join.
+
+===========  ==================================  =====
+Kind         Cell                                Count
+===========  ==================================  =====
+Scan flop    sky130_fd_sc_hd__sdfrtp_1           2
+NAND2        sky130_fd_sc_hd__nand2_1            2
+NOR2         sky130_fd_sc_hd__nor2_1             2
+AND2         sky130_fd_sc_hd__and2_1             1
+OR2          sky130_fd_sc_hd__or2_1              1
+XOR2         sky130_fd_sc_hd__xor2_1             1
+MUX2         sky130_fd_sc_hd__mux2_1             1
+Inverter     sky130_fd_sc_hd__inv_1              2
+Buffer       sky130_fd_sc_hd__buf_2              1
+Tie          sky130_fd_sc_hd__conb_1             1
+===========  ==================================  =====
+
+Every input of a group, the flops' clock and reset pins included, is tied
+to the low output of the group's tie cell, and every output is left open,
+so spares load no clock tree and never toggle. A flop held in reset reads
+0. Spare instances are named ``spare_gNN_<kind>``; the own checks of
+section 11 recognize them by the prefix. Gates are held against the
+repairs (dont_touch); flops are not, since a held flop stops the tree
+builder.
+
+13.2 Placement and count
+------------------------
+
+Groups are created after placement and before the clock tree
+(``flow/spares.tcl``), as fixed instances in the free sites nearest to
+their chosen points, with the placement of every other cell held. The
+points come from the placed logic cells, binned at 20 um, in three steps:
+
+1. Reach. Candidate points on a 40 um grid off the macros are taken in
+   turn by the number of logic cells that they bring within 215 um, until
+   every cell is covered, so that every logic cell lies within 250 um of a
+   group once the groups are legalized.
+2. Density. While the groups number fewer than 2% of the logic cells
+   divided by the group size, or one group serves more than three times
+   the average number of cells, the busiest group is split in two along
+   the longer side of its cells.
+3. Control. Every register of the controller, the load and store engines
+   and the address unit is brought within 100 um of a group, since late
+   changes land most often there and their flops are weak. On the first
+   build, branches of 245 um from ring-node flops to the nearest group
+   took those nets to 0.91 ns against the 0.75 ns transition limit.
+
+The figures of the signed-off base are given below (``spares.txt`` of the
+layout, release 1.3).
+
+=====================================  ===================
+Figure                                 Value
+=====================================  ===================
+Groups (reach, density, control)       62 (49, 8, 5)
+Spare cells                            868, 2.65% of 32,705 logic cells
+Spare area                             7,835 um2, 0.16% of the core
+Farthest logic cell from a group       215.9 um (limit 250 um); 303.3 um
+                                       Manhattan
+Mean distance                          77.9 um
+Farthest control register              104.8 um (limit 120 um)
+Largest group extent                   68.5 um; flop pair at most 57.0 um
+                                       apart
+Placed utilization                     46.06% without spares, 46.22% with
+=====================================  ===================
+
+Utilization stays the figure of section 8 over the functional netlist
+with scan (45.04% at the floorplan); the placed figures include the
+repair buffers. The outline, pins, grid, macros and clock structure are
+unchanged.
+
+Regions of 250 um by 250 um hold groups as their logic requires, as
+given below.
+
+=======================  =======  ===========  ======
+Logic cells in region    Regions  Logic cells  Groups
+=======================  =======  ===========  ======
+Under 100                47       1,731        30
+100 to 499               10       2,840        8
+500 to 1,499             11       10,197       9
+1,500 and more           8        17,937       15
+=======================  =======  ===========  ======
+
+Unused spare flops have no function and stand outside the scan chains
+(section 10). The timing ECO counts no spare in its disturbance, neither
+among the changed instances nor among the frozen netlist's.
+
+13.3 The metal-only change
+--------------------------
+
+``irsina_ntt-metal`` is made by a scripted stage (``flow/metal_eco.tcl``,
+with the change in ``flow/settings_metal.tcl``) on the routed database of
+``irsina_ntt-eco``. The change is the patched RTL's, written in the
+spares' types and proved equal to the patched copy's synthesized netlist
+by the sign-off's equivalence check. The flag register takes
+(done | flag) & ~running while the load engine's twiddle_mode is set and
+holds otherwise, from two NOR2 and a MUX2. Bit 6 of the ring reply is the
+synchronized flag ANDed with own_frame, opcode_known, opcode 6 and stage
+position 2, from two NAND2, two NOR2, three AND2 and a MUX2, and ORed into
+the old input of out_data[6].
+
+For each cell in turn the stage picks the unused spare of its type nearest
+to the pins of the nets that it joins, and the synchronizer's two flops as
+a pair of one group. It then rewires the pins, ties each used flop's reset
+to its domain's reset net (the core's at the load engine, the ring's at the
+ring node) and its clock to a leaf found by query:
+
+* the flag takes a core_clk leaf, and the synchronizer a leaf of the ring
+  domain's clock behind the test clock mux;
+* the leaf's path to the root holds no clock gate and no delay cell of its
+  own. Every ungated core_clk register of the tile sits behind a delay
+  cell that balances its whole region (``clock_delay_*``, section 9), so
+  the only delay cells allowed are those on the path of the domain's
+  reference register (the load engine's done flop, the ring node's
+  out_data[6]), which the new flop's neighbours share with it;
+* the leaf is the one with a sink nearest to the flop whose worst
+  transition at ss_100C_1v60 is at most 0.20 ns before the change, so the
+  new sink leaves it within the 0.25 ns clock-path limit.
+
+Used flops are stitched by metal into the nearest chain of their class,
+the flag in front of the nearest public flop and the synchronizer's pair,
+first stage then second, in front of the nearest ring flop, so no chain
+ends on a first stage. The touched nets' wires are taken up and routed
+again incrementally, with every other wire in place. No cell is added,
+removed, moved or resized, which the sign-off's base-layer check shows.
+The stage then extracts the result and stops if any mode loses more than
+2 ps of setup slack against the ECO revision, if the first mode falls
+below the ECO's margin where the revision held it, if hold goes negative,
+or if any pin of a touched net exceeds the 0.75 ns transition limit.
+
+The leaves, chains and spares chosen by the signed-off build, the nets
+routed again besides the touched ones and the spares left per type and
+region are in the stage's record and in the run record of release 1.3.
