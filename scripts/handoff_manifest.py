@@ -196,7 +196,7 @@ def write_readme(arguments, folder, copied):
         title,
         "=" * len(title),
         "",
-        *DESCRIPTIONS[revision.removesuffix("-eco")],
+        *DESCRIPTIONS[revision.split("-")[0]],
         "sky130_sram_1kbyte_1rw1r_32x256_8 macros. This revision is built for",
         f"core_clk at {arguments.period} ns and ring_clk at 40 ns.",
         "",

@@ -24,7 +24,7 @@ dict for {corner library} $corners {
     read_liberty -corner $corner $::SRAM_LIB
 }
 read_verilog $folder/$revision.v
-link_design [regsub -- {-eco$} $revision ""]
+link_design [regsub -- {-(eco|metal)$} $revision ""]
 dict for {corner library} $corners {
     read_spef -corner $corner $folder/$revision.$corner.spef
 }

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] .. flow settings_late.tcl]
 
 set folder   $::env(HANDOFF_FOLDER)
 set revision $::env(HANDOFF_REVISION)
-set top      [regsub -- {-eco$} $revision ""]
+set top      [regsub -- {-(eco|metal)$} $revision ""]
 set corner   $::env(HANDOFF_CORNER)
 set design   $::env(LIBERTY_DESIGN)
 set result   $::env(LIBERTY_RESULT)
