@@ -159,7 +159,7 @@ $(HANDOFF_CHECKS)/liberty.pass: $(subst :, ,$(HANDOFF_LIBERTY_PAIRS)) scripts/li
 	touch $@
 
 handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/MANIFEST.txt)
-	@echo "handoff: both revisions written to $(HANDOFF_DIR)"
+	@echo "handoff: $(words $(HANDOFF_REVISIONS)) revisions written to $(HANDOFF_DIR)"
 
 # ---------------------------------------------------------------
 # Bad inputs
