@@ -104,8 +104,10 @@ D5    70 um channels hold only at about       medium    Outline from the derivat
 D6    Unused reads at two butterflies waste   low       Read enables of the issued pair only,   The sign-off's power on the sustained workload:
       power                                             as in D2                                111.3 mW against the tile's 123.9 mW, 77.8 and
                                                                                                 77.7 mW of it in the SRAMs with their assumed
-                                                                                                5 mW each (run 19); no test counts the
-                                                                                                enabled banks a cycle
+                                                                                                5 mW each (run 19); the bench's bank enable
+                                                                                                count at 2 (make bench), which fails on a
+                                                                                                planted extra read enable (make
+                                                                                                bench-enable-cases)
 ====  ======================================  ========  ======================================  ==============================================
 
 Spare cells and the metal-only change

@@ -6,22 +6,25 @@
 irsina_ntt integration notes
 ==========================================
 
-The tile is one hardened block, ``irsina_ntt``, delivered in two revisions
-of the same netlist, pins and outline: the base at 72 MHz and the ECO
-revision at 75 MHz. Every figure below names the run that made it, and
-the runs are recorded in the repository's ``runs/`` folder. The tile's
-databases are those of release 1.1, run 17 (one ``make signoff`` from a
-clean checkout of commit 839ebae), and release 1.2 (run 19) rebuilt them
-to the same recorded figures. Release 1.0 (run 11, commit 67eec0c) had the
-same netlist, pins, outline and grid, and another clock tree. Section 10
-gives the two-butterfly derivative, irsina_ntt_b2, added in release 1.2.
+The tile is one hardened block, ``irsina_ntt``, delivered in three
+revisions of the same pins and outline: the base at 72 MHz, the ECO
+revision at 75 MHz and, from release 1.3, the metal revision at 75 MHz,
+which adds one status flag in metal only (section 11). Every figure below
+names the run that made it, and the runs are recorded in the repository's
+``runs/`` folder. The tile's databases are those of release 1.3, run 21,
+which carry spare cells in their base layers. Where a figure below names
+run 17 (release 1.1, commit 839ebae), it is of the same netlist, pins,
+outline, grid and clock structure without the spare cells, and run 21's
+own figure is given in section 11 or in its run record. Section 10 gives
+the two-butterfly derivative, irsina_ntt_b2, added in release 1.2.
 
 1 Views
 =======
 
 ``make handoff`` builds one folder a revision from the routed layouts:
-``build/handoff/irsina_ntt`` (base, 13.889 ns) and
-``build/handoff/irsina_ntt-eco`` (ECO, 13.333 ns). Each folder reads on
+``build/handoff/irsina_ntt`` (base, 13.889 ns),
+``build/handoff/irsina_ntt-eco`` (ECO, 13.333 ns) and
+``build/handoff/irsina_ntt-metal`` (metal, 13.333 ns). Each folder reads on
 its own, with the kit's cell and SRAM libraries, and holds the files
 below. ``MANIFEST.txt`` lists them with their sums, and the folder's
 ``README.rst`` names the commit and the sign-off report they come from.
@@ -45,23 +48,23 @@ File                            Contents
 
 The written constraints were read in a plain timer with the folder's files
 and gave the same worst setup and hold slack as the project's constraints
-in every mode at every corner, on both revisions. The Liberty views were
+in every mode at every corner, on every revision. The Liberty views were
 compared with flat timing of the same revision for setup and hold at
 load_data[0], rand_data[0] and ring_in_data[0] and for clock-to-output at
 store_data[0] and ring_out_data[0], rising and falling: every figure lies
-within the tolerance of 20 ps, and the largest difference was 7.6 ps
-(run 17). The views' delay arcs are nominal, while their setup and hold
+within the tolerance of 20 ps, and the largest difference was 7.9 ps
+(run 21's databases, checked on commit 82de6c6; 7.6 ps in run 17). The views' delay arcs are nominal, while their setup and hold
 arcs already hold the tile's 5% derates, so the chip must apply its own
 derates to the delay arcs only.
 
 The pin order as placed is committed as ``views/irsina_ntt.pins`` (edge,
-position along it in um, layer, pin) and is the same for both revisions.
+position along it in um, layer, pin) and is the same for every revision.
 The sign-off compares it with the layout of each run.
 
 2 Outline and layers
 ====================
 
-The outline is fixed for both revisions. Coordinates are in um from the
+The outline is fixed for every revision. Coordinates are in um from the
 tile's origin, the lower-left corner of the die, in orientation N.
 
 ==========================  ==========================================
@@ -146,7 +149,8 @@ constraints, which the hand-off constraints carry. The chip's clock
 nets that drive core_clk and ring_clk should keep to the same limit at
 the pins; in run 17 the pins' own transition was 0.150 ns at ss_100C_1v60
 with the driving cell of the constraints. The tile's worst clock-path
-transition is 0.240 ns at ss_100C_1v60 on both revisions.
+transition is 0.239 ns at ss_100C_1v60 on all three revisions (run 21;
+0.240 ns in run 17).
 
 The port budgets below are the outside share of each period. They count
 from the tile's mean clock arrival at its registers, so the abutted
@@ -351,3 +355,62 @@ beat a group, as the tile does, but at most one beat every two cycles, so
 a randomness source that keeps the tile busy keeps the derivative busy
 at half the rate. A STORE and its converter run as in the tile. The
 interface document, section 11, gives every difference at the ports.
+
+11 Metal revision irsina_ntt-metal
+==================================
+
+``irsina_ntt-metal`` is the ECO revision with the *twiddles loaded* flag
+added in metal only (specification, section 13). Its hand-off folder,
+``build/handoff/irsina_ntt-metal``, holds the same views and checks as the
+other revisions' (section 1), at 13.333 ns.
+
+At the ports only STATUS flags bit 6 changes: it is the flag in this
+revision and 0 in the two others (interface, section 3.4). The pins, their
+order, the outline, the power grid and the abstract's obstructions are the
+ECO revision's. Every cell keeps its master and place, fill included, so
+the layers below mcon are unchanged; the GDS comparison found no
+difference on any of them. The masks to be made again are those of the
+layers that changed: mcon, met1, via, met2, via2, met3, via3 and met4.
+met5 and via4, which carry only the power straps, are unchanged.
+
+Fifteen spare cells were used, listed below by type, and the rest stay
+for later changes. The used cells keep their spare names
+(``spare_g57_*``, ``spare_g58_*``, ``spare_g60_and2``, ``spare_g60_mux2``).
+
+=========  ====  ====
+Type       Used  Left
+=========  ====  ====
+Scan flop  3     121
+NAND2      2     122
+NOR2       4     120
+AND2       3     59
+OR2        1     61
+MUX2       2     60
+XOR2       0     62
+Inverter   0     124
+Buffer     0     62
+=========  ====  ====
+
+The flag's flop is clocked from a core_clk leaf of the middle region and
+the synchronizer's two flops from a ring-domain leaf of the controller;
+three flops more on those leaves move the mean insertion delay at the
+sinks by at most 2 ps (ring_clk at ss_100C_1v60) and core_clk's by under
+1 ps. The timing and power of the
+three revisions from their sign-off runs are given below (release 1.3,
+run 21); the metal revision's differ from the ECO revision's by the
+flag's few cells and wires.
+
+==============================  ==========  ==============  ================
+Figure                          irsina_ntt  irsina_ntt-eco  irsina_ntt-metal
+==============================  ==========  ==============  ================
+Period                          13.889 ns   13.333 ns       13.333 ns
+Setup, func, ss_100C_1v60       0.497 ns    0.102 ns        0.101 ns
+Hold, ff_n40C_1v95, worst mode  0.103 ns    0.144 ns        0.144 ns
+Power at tt_025C_1v80           123.92 mW   127.20 mW       127.21 mW
+Clock tree power                9.80 mW     10.25 mW        10.25 mW
+Static IR drop, worst rail      0.37%       0.38%           0.38%
+==============================  ==========  ==============  ================
+
+The test structure holds three flops more: the flag on public chain 6
+(516 flops) and the synchronizer on the ring chain (112 flops). A tester's
+patterns for the ECO revision must be regenerated for these two chains.

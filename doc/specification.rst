@@ -362,7 +362,7 @@ up to four rounds, and the delay cells are moved again, each SRAM clock pin
 on its own; every size swap is timed in place before it is kept, and
 leaves the edges that it drives within 0.20 ns. Hold is repaired once
 more after the last round, and slews after that. The delay cells are
-named clock_delay_ and sit at the branch points and the SRAM clock pins. At an SRAM clock pin the
+named ``clock_delay_`` and sit at the branch points and the SRAM clock pins. At an SRAM clock pin the
 cell next to the pin is a strong buffer (clkbuf_4 to clkbuf_16), and the
 long delay cells stand behind it. Only the ECO's useful skew puts a delay
 buffer in front of a single flop.
@@ -846,7 +846,7 @@ points come from the placed logic cells, binned at 20 um, in three steps:
    took those nets to 0.91 ns against the 0.75 ns transition limit.
 
 The figures of the signed-off base are given below (``spares.txt`` of the
-layout, release 1.3).
+layout, run 21, release 1.3).
 
 =====================================  ===================
 Figure                                 Value
@@ -927,6 +927,12 @@ The stage then extracts the result and stops if any mode loses more than
 below the ECO's margin where the revision held it, if hold goes negative,
 or if any pin of a touched net exceeds the 0.75 ns transition limit.
 
-The leaves, chains and spares chosen by the signed-off build, the nets
-routed again besides the touched ones and the spares left per type and
-region are in the stage's record and in the run record of release 1.3.
+The signed-off build (run 21) chose a core_clk leaf of the middle region
+for the flag (23 sinks, 0.128 ns at ss before the change) and a ring leaf
+of the controller for the synchronizer (19 sinks, 0.125 ns); after the
+change their worst clock pins read 0.133 and 0.136 ns. The flag went in
+front of u_load_engine.running on public chain 6, 11 um away, and the pair
+in front of the ring chain's toggle synchronizer, 5 um away. One net
+besides the 38 touched ones was routed again (u_controller._084_). The
+stage's record, with the spares left per type and region, is kept with
+the run (``runs/excerpts/metal_record_run21.txt``).

@@ -14,52 +14,60 @@ area without fill, taps and decap, from the sign-off's placement check
 where it ran. Timing through the SRAMs rests on their typical-only view
 with a 10% derate and is an estimate.
 
-===  ===============================  ============  ==========  =========  =========  ========  =====  ===========  ========
-Run  Stage reached                    Period (ns)   WNS         TNS        Hold WNS   Overflow  DRC    Area (um2)   Commit
-===  ===============================  ============  ==========  =========  =========  ========  =====  ===========  ========
-01   placement, ideal clocks          13.889        0.000       0.000      -          -         -      -            6083af0
-01   placement, ideal clocks          13.333        -0.465      -5.693     -          -         -      -            6083af0
-02   routed base (flow)               13.889        0.443       0.000      0.010      0         0      -            c25abfd
-02   ECO, 2 rounds (flow)             13.333        0.059       0.000      0.039      0         0      -            c25abfd
-03   whole sign-off, base             13.889        0.687       0.000      0.099      0         0      403,735      c25abfd
-04   ECO, 2 rounds (flow)             13.333        -0.070      -0.070     0.127      0         0      -            49e7a2f
-05   routed base (flow)               13.889        0.521       0.000      0.102      0         0      -            86612ec
-05   ECO, 1 round (flow)              13.333        0.010       0.000      0.102      0         0      -            86612ec
-05   whole sign-off, base             13.889        0.631       0.000      0.114      0         0      402,783      86612ec
-05   whole sign-off, ECO              13.333        0.069       0.000      0.114      0         0      402,904      86612ec
-06   whole sign-off, base             13.889        0.581       0.000      -0.011     0         0      400,570      731e101
-06   whole sign-off, ECO              13.333        0.093       0.000      -0.011     0         0      400,731      731e101
-07   routed base (flow)               13.889        0.239       0.000      0.137      0         0      -            0ce8b44
-07   ECO, 1 round (flow)              13.333        0.045       0.000      0.137      0         0      -            0ce8b44
-07   whole sign-off, base: PASS       13.889        0.505       0.000      0.116      0         0      408,604      0ce8b44
-07   whole sign-off, ECO: PASS        13.333        0.123       0.000      0.116      0         0      408,708      0ce8b44
-09   routed base (flow, new extract)  13.889        0.504       0.000      0.133      0         0      -            7ce9814
-09   ECO, 1 round (flow)              13.333        0.018       0.000      0.133      0         0      -            7ce9814
-09   sign-off timing, base            13.889        0.505       0.000      0.116      -         -      -            7ce9814
-09   sign-off timing, ECO             13.333        0.018       0.000      0.116      -         -      -            7ce9814
-10   whole sign-off, base: PASS       13.889        0.505       0.000      0.116      0         0      408,604      606093d
-10   whole sign-off, ECO: PASS        13.333        0.018       0.000      0.116      0         0      408,682      606093d
-11   whole sign-off, base: PASS       13.889        0.505       0.000      0.116      0         0      408,604      67eec0c
-11   whole sign-off, ECO: PASS        13.333        0.018       0.000      0.116      0         0      408,682      67eec0c
-12   routed base (flow), build 5      13.889        0.407       0.000      -          0         0      -            737e6fd
-13   whole sign-off, base: PASS       13.889        0.408       0.000      0.133      0         0      421,837      abb7f7a
-13   whole sign-off, ECO: PASS        13.333        0.109       0.000      0.106      0         0      421,927      abb7f7a
-14   whole sign-off, base: PASS       13.889        0.408       0.000      0.133      0         0      421,837      d2f6609
-14   whole sign-off, ECO: PASS        13.333        0.109       0.000      0.106      0         0      421,927      d2f6609
-15   routed base (flow), build 10     13.889        0.489       0.000      -          0         0      -            9ece273
-15   ECO, 1 round (flow), build 10    13.333        0.102       0.000      0.122      0         0      -            9ece273
-16   whole sign-off, base: FAIL       13.889        0.491       0.000      0.154      0         0      -            9ece273
-16   whole sign-off, ECO: FAIL        13.333        0.103       0.000      0.121      0         0      -            9ece273
-17   whole sign-off, base: PASS       13.889        0.491       0.000      0.141      0         0      420,068      839ebae
-17   whole sign-off, ECO: PASS        13.333        0.105       0.000      0.121      0         0      420,279      839ebae
-18   irsina_ntt_b2 sign-off: FAIL     13.889        1.131       0.000      0.050      0         0      -            f2906ff
-18   irsina_ntt_b2 sign-off: PASS     13.889        1.246       0.000      0.050      0         0      311,917      f70aa89
-18   irsina_ntt_b2-eco sign-off: PASS 13.333        0.690       0.000      0.153      0         0      312,508      f70aa89
-19   whole sign-off, base: PASS       13.889        0.491       0.000      0.141      0         0      420,068      fef2610
-19   whole sign-off, ECO: PASS        13.333        0.105       0.000      0.121      0         0      420,279      fef2610
-19   irsina_ntt_b2 sign-off: PASS     13.889        1.246       0.000      0.050      0         0      311,917      fef2610
-19   irsina_ntt_b2-eco sign-off: PASS 13.333        0.690       0.000      0.153      0         0      312,508      fef2610
-===  ===============================  ============  ==========  =========  =========  ========  =====  ===========  ========
+===  =================================  ============  ==========  =========  =========  ========  =====  ===========  ========
+Run  Stage reached                      Period (ns)   WNS         TNS        Hold WNS   Overflow  DRC    Area (um2)   Commit
+===  =================================  ============  ==========  =========  =========  ========  =====  ===========  ========
+01   placement, ideal clocks            13.889        0.000       0.000      -          -         -      -            6083af0
+01   placement, ideal clocks            13.333        -0.465      -5.693     -          -         -      -            6083af0
+02   routed base (flow)                 13.889        0.443       0.000      0.010      0         0      -            c25abfd
+02   ECO, 2 rounds (flow)               13.333        0.059       0.000      0.039      0         0      -            c25abfd
+03   whole sign-off, base               13.889        0.687       0.000      0.099      0         0      403,735      c25abfd
+04   ECO, 2 rounds (flow)               13.333        -0.070      -0.070     0.127      0         0      -            49e7a2f
+05   routed base (flow)                 13.889        0.521       0.000      0.102      0         0      -            86612ec
+05   ECO, 1 round (flow)                13.333        0.010       0.000      0.102      0         0      -            86612ec
+05   whole sign-off, base               13.889        0.631       0.000      0.114      0         0      402,783      86612ec
+05   whole sign-off, ECO                13.333        0.069       0.000      0.114      0         0      402,904      86612ec
+06   whole sign-off, base               13.889        0.581       0.000      -0.011     0         0      400,570      731e101
+06   whole sign-off, ECO                13.333        0.093       0.000      -0.011     0         0      400,731      731e101
+07   routed base (flow)                 13.889        0.239       0.000      0.137      0         0      -            0ce8b44
+07   ECO, 1 round (flow)                13.333        0.045       0.000      0.137      0         0      -            0ce8b44
+07   whole sign-off, base: PASS         13.889        0.505       0.000      0.116      0         0      408,604      0ce8b44
+07   whole sign-off, ECO: PASS          13.333        0.123       0.000      0.116      0         0      408,708      0ce8b44
+09   routed base (flow, new extract)    13.889        0.504       0.000      0.133      0         0      -            7ce9814
+09   ECO, 1 round (flow)                13.333        0.018       0.000      0.133      0         0      -            7ce9814
+09   sign-off timing, base              13.889        0.505       0.000      0.116      -         -      -            7ce9814
+09   sign-off timing, ECO               13.333        0.018       0.000      0.116      -         -      -            7ce9814
+10   whole sign-off, base: PASS         13.889        0.505       0.000      0.116      0         0      408,604      606093d
+10   whole sign-off, ECO: PASS          13.333        0.018       0.000      0.116      0         0      408,682      606093d
+11   whole sign-off, base: PASS         13.889        0.505       0.000      0.116      0         0      408,604      67eec0c
+11   whole sign-off, ECO: PASS          13.333        0.018       0.000      0.116      0         0      408,682      67eec0c
+12   routed base (flow), build 5        13.889        0.407       0.000      -          0         0      -            737e6fd
+13   whole sign-off, base: PASS         13.889        0.408       0.000      0.133      0         0      421,837      abb7f7a
+13   whole sign-off, ECO: PASS          13.333        0.109       0.000      0.106      0         0      421,927      abb7f7a
+14   whole sign-off, base: PASS         13.889        0.408       0.000      0.133      0         0      421,837      d2f6609
+14   whole sign-off, ECO: PASS          13.333        0.109       0.000      0.106      0         0      421,927      d2f6609
+15   routed base (flow), build 10       13.889        0.489       0.000      -          0         0      -            9ece273
+15   ECO, 1 round (flow), build 10      13.333        0.102       0.000      0.122      0         0      -            9ece273
+16   whole sign-off, base: FAIL         13.889        0.491       0.000      0.154      0         0      -            9ece273
+16   whole sign-off, ECO: FAIL          13.333        0.103       0.000      0.121      0         0      -            9ece273
+17   whole sign-off, base: PASS         13.889        0.491       0.000      0.141      0         0      420,068      839ebae
+17   whole sign-off, ECO: PASS          13.333        0.105       0.000      0.121      0         0      420,279      839ebae
+18   irsina_ntt_b2 sign-off: FAIL       13.889        1.131       0.000      0.050      0         0      -            f2906ff
+18   irsina_ntt_b2 sign-off: PASS       13.889        1.246       0.000      0.050      0         0      311,917      f70aa89
+18   irsina_ntt_b2-eco sign-off: PASS   13.333        0.690       0.000      0.153      0         0      312,508      f70aa89
+19   whole sign-off, base: PASS         13.889        0.491       0.000      0.141      0         0      420,068      fef2610
+19   whole sign-off, ECO: PASS          13.333        0.105       0.000      0.121      0         0      420,279      fef2610
+19   irsina_ntt_b2 sign-off: PASS       13.889        1.246       0.000      0.050      0         0      311,917      fef2610
+19   irsina_ntt_b2-eco sign-off: PASS   13.333        0.690       0.000      0.153      0         0      312,508      fef2610
+20   metal sign-off, first spares (u)   13.333        0.102       0.000      0.148      0         0      427,980      ff8e7aa
+20   whole sign-off, base: PASS         13.889        0.497       0.000      0.103      0         0      428,307      56057cf
+20   whole sign-off, ECO: record        13.333        0.102       0.000      0.144      0         0      428,367      b741ccc
+21   whole sign-off, base: PASS         13.889        0.497       0.000      0.103      0         0      428,307      60152b0
+21   whole sign-off, ECO: PASS          13.333        0.102       0.000      0.144      0         0      428,367      60152b0
+21   whole sign-off, metal: PASS        13.333        0.101       0.000      0.144      0         0      428,367      60152b0
+21   irsina_ntt_b2 sign-off: PASS       13.889        1.246       0.000      0.050      0         0      311,917      60152b0
+21   irsina_ntt_b2-eco sign-off: PASS   13.333        0.690       0.000      0.153      0         0      312,508      60152b0
+===  =================================  ============  ==========  =========  =========  ========  =====  ===========  ========
 
 Records: run01_first_placement.rst, run02_first_route.rst,
 run03_first_signoff.rst, run04_eco_near_miss.rst, run05_strap_pins.rst,
@@ -89,5 +97,20 @@ tree, clock slew and hand-off check tables in clock_tree_b2.rst,
 clock_slew_b2.rst, handoff_liberty_check_b2.rst and
 handoff_sdc_check_b2.rst, and its pictures in layout_b2.png and
 clock_tree_b2.png.
+Run 20 built the tile's spare cells and the metal-only change: its first
+metal sign-off (on the first spare groups, before the control groups)
+failed the electrical check on 31 pins and the bench, coverage, mutant,
+gate-level, power and record checks, since the patched bench and the
+revision's design file were not final, and ran on scripts not yet
+committed (marked u); the later rounds are in its record. Run 21 is
+release 1.3: the tile's three revisions, recorded, and the derivative's
+two against run 19. Its own checks of both levels are in
+excerpts/own_checks_run21.txt, the tile's clock tree, clock slew and
+hand-off check tables in clock_tree.rst, clock_slew.rst,
+handoff_liberty_check.rst and handoff_sdc_check.rst (replacing run 17's),
+the metal change's record, spare report and front-end comparison in
+excerpts/metal_record_run21.txt, excerpts/spares_run21.txt and
+excerpts/front_end_run21.txt, and its pictures in layout.png,
+spares_metal.png and clock_tree.png.
 The sign-off command's own figures of the last runs are in signoff.csv,
 which it writes with --record.

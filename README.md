@@ -9,97 +9,109 @@ flat hardened level, `irsina_ntt`, in sky130hd with ten
 sky130_sram_1kbyte_1rw1r_32x256_8 macros: eight coefficient banks and two
 twiddle banks. The base revision is built for 72 MHz; the ECO revision
 moves it to 75 MHz by a scripted timing ECO on the base's routed database.
-A derivative, `irsina_ntt_b2`, is the same tile with two butterflies: the
-same ports, macros, clocks and modes in a smaller outline, with a
-transform of 507 cycles instead of 283, laid out and signed off in the
-same two revisions (specification section 12).
+The base layers carry 62 groups of spare cells, and a third revision,
+`irsina_ntt-metal`, adds a status flag (*twiddles loaded*) to the 75 MHz
+database in metal only, from those spares (specification section 13). A
+derivative, `irsina_ntt_b2`, is the same tile with two butterflies and no
+spare cells: the same ports, macros, clocks and modes in a smaller
+outline, with a transform of 507 cycles instead of 283, laid out and
+signed off in the base and ECO revisions (specification section 12).
 
 ![routed layout](runs/layout.png)
+
+![spare groups and the spares used by the metal change](runs/spares_metal.png)
 
 ![core_clk distribution of the base](runs/clock_tree.png)
 
 ![routed layout of irsina_ntt_b2](runs/layout_b2.png)
 
-The second picture draws core_clk's distribution in the routed base of
-release 1.1, each driver joined by a straight line to its loads, from
-red at the west pin through the trunk and branches to the blue leaf
-trees (`scripts/clock_picture.py`, run 17). The third is the routed base
-of the derivative irsina_ntt_b2, of the same layout as run 19.
+The second picture marks the spare groups of the routed metal revision
+in blue and the fifteen spares that its change used in red, over the
+logic cells in grey and the SRAMs (`scripts/spare_picture.py`, run 21).
+The third draws core_clk's distribution in the routed base, each driver
+joined by a straight line to its loads, from red at the west pin through
+the trunk and branches to the blue leaf trees (`scripts/clock_picture.py`,
+run 21). The fourth is the routed base of the derivative irsina_ntt_b2,
+of the same layout as runs 19 and 21.
 
-**Release 1.2.** Release 1.2 adds the two-butterfly derivative
-`irsina_ntt_b2` beside the unchanged tile. Its RTL is a top level of its
-own with derivative versions of the address unit (a group issued over two
-cycles), the read and write ports (per-bank enables), the crossbars and
-the mask buffer; the tile's synthesized netlist stays byte-equal to
-release 1.1's, which CI checks. Its layout is the tile's scripts on an
-outline computed from its own netlist, with a settings file of its own
-(`flow/settings_b2.mk`). Release 1.2 is run 19 on commit fef2610: one
-`make signoff SIGNOFF_RECORD=--record` from a clean checkout gave SIGNOFF
-PASS on all four revisions, the tile's two with the record check against
-run 17's figures, ran every own check with its bad inputs at both sizes,
-built the four hand-off folders and exited with 0
-(`runs/run19_release.rst`). Later commits add documents and run records
-only. The tile's databases are release 1.1's: run 19 rebuilt them to
-the recorded figures, and the tile's table below is from run 17.
+**Release 1.3.** Release 1.3 puts spare cells into the tile's base layers
+and makes the first late change in metal. A stage between placement and
+the clock tree (`flow/spares.tcl`) places groups of the kit's ordinary
+cells, with every input tied and every output open, so that every logic
+cell lies within 250 um of a group and every control register within
+120 um. Both tile revisions were rebuilt with them under every rule of
+release 1.1. The change, STATUS flags bit 6, is a patch in `eco/` applied
+to a copy of the RTL and bench; a scripted stage (`flow/metal_eco.tcl`)
+wires it from the nearest unused spares on the ECO revision's routed
+database, clocks and stitches its flops, routes the touched nets again and
+adds, removes, moves and resizes no cell. Release 1.3 is run 21 on commit
+60152b0: one `make signoff SIGNOFF_RECORD=--record` from a clean checkout
+gave SIGNOFF PASS on all five revisions, the tile's three recorded and the
+derivative's two against run 19's figures, and ran every own check with
+its bad inputs at both sizes, but it exited with status 2: the metal
+revision's hand-off constraints check linked the revision's name as a
+module, so its hand-off folder was not finished (`runs/run21_release.rst`). Commit
+82de6c6 fixes the check, and on it the tile's three hand-off folders were
+built again from run 21's databases and pass their checks. A clean
+`make signoff` that exits with 0 on the fixed commit is still to be run,
+and release 1.3 is not closed until it has (open items).
 
-**Release 1.1.** Release 1.1 replaced both databases of release 1.0 with
-a core_clk distribution designed from the floorplan
-(`flow/clock_structure.tcl`, specification section 9) and derived the
-75 MHz revision again with a setup margin of 0.100 ns. It is run 17 on
-commit 839ebae (`runs/run17_release.rst`); runs 14 and 16 were earlier
-release runs of it. Release 1.0 stays buildable from commit 3b73d07 (run
-11 on 67eec0c). The open items are listed at the end.
+**Earlier releases.** Release 1.2 (run 19, commit fef2610) added the
+derivative irsina_ntt_b2. Release 1.1 (run 17, commit 839ebae) replaced
+both databases of release 1.0 with a core_clk distribution designed from
+the floorplan (`flow/clock_structure.tcl`, specification section 9);
+release 1.0 is run 11 on 67eec0c. The open items are listed at the end.
 
 ## Targets and results
 
 The targets are the specification's. Every figure of the tile is from
-run 17 on commit 839ebae, which run 19 repeated to the last digit, and is
-the sign-off command's unless the last column names one of the project's
-own checks. Runs are recorded in `runs/`.
+run 21 on commit 60152b0 and is the sign-off command's unless the last
+column names one of the project's own checks. Runs are recorded in
+`runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Base setup, func, ss_100C_1v60 | 13.889 ns, slack >= 0 | 0.491 ns | sign-off, base |
-| ECO setup, func, ss_100C_1v60 | 13.333 ns, slack >= 0.100 ns (the ECO's margin) | 0.105 ns | sign-off, ECO |
-| Hold, ff_n40C_1v95 | slack >= 0 | base 0.141 ns, ECO 0.121 ns, in all three modes | sign-off |
-| Shift and capture setup, ss_100C_1v60 | 50 ns | 19.135 ns slack | sign-off |
-| ring_clk | 40 ns, asynchronous | met; crossings listed and checked | sign-off |
+| Base setup, func, ss_100C_1v60 | 13.889 ns, slack >= 0 | 0.497 ns | sign-off, base |
+| ECO setup, func, ss_100C_1v60 | 13.333 ns, slack >= 0.100 ns (the ECO's margin) | 0.102 ns | sign-off, ECO |
+| Metal revision setup, func, ss_100C_1v60 | 13.333 ns, the ECO's 0.100 ns margin held | 0.101 ns | sign-off, metal |
+| Hold, ff_n40C_1v95 | slack >= 0 | base 0.103 ns, ECO 0.144 ns, metal 0.144 ns, in all three modes | sign-off |
+| Shift and capture setup, ss_100C_1v60 | 50 ns | 19.399 ns slack | sign-off |
+| ring_clk | 40 ns, asynchronous | met; crossings listed and checked, the metal revision's new synchronizer included | sign-off |
 | Uncertainty, OCV | 3% setup, 50 ps hold, 5% OCV | in the constraints; sdc check passes in all three modes | sign-off |
 | Port budgets | load/store 40%, randomness 50%, ring 35% | sdc and clocks checks pass; port registers within 0.050 ns of the mean | sign-off |
 | Transform, start to start | at most 300 cycles | 283 cycles | sign-off bench |
 | Butterfly read-to-writeback | at most 10 cycles | 9 cycles | `make check-latency` |
 | Converter latency | at most 14 cycles | 14 steps | `make check-latency` |
 | Write path to bank pins | one cycle | no register between | `make check-latency` |
-| Outline | rectangle 1.5:1, 45% utilization | die 2744.36 x 1833.28 um (5,031,180 um2, goal 5,031,200), core 45.04% at the floorplan | sign-off, `make check-floorplan` |
-| Pins | wide ports north, lane-interleaved; ring west/east | as placed, committed in `views/irsina_ntt.pins`, unchanged from release 1.0; rebuilt check passes on both revisions | sign-off |
-| Signal and supply layers | met1-met4; met4 and met5 | as routed; the ECO leaves met5 and via4 unchanged | sign-off |
-| Static IR drop | 3% per rail, 5 mW a macro | 0.37% base, 0.38% ECO | sign-off |
+| Outline | rectangle 1.5:1, 45% utilization | die 2744.36 x 1833.28 um (5,031,180 um2, goal 5,031,200), core 45.04% at the floorplan over the functional netlist with scan; 46.06% placed, 46.22% with spares | sign-off, `make check-floorplan`, `spares.txt` |
+| Pins | wide ports north, lane-interleaved; ring west/east | as placed, committed in `views/irsina_ntt.pins`, unchanged from release 1.0; rebuilt check passes on all three revisions | sign-off |
+| Signal and supply layers | met1-met4; met4 and met5 | as routed; the ECO and the metal change leave met5 and via4 unchanged | sign-off |
+| Static IR drop | 3% per rail, 5 mW a macro | 0.37% base, 0.38% ECO and metal | sign-off |
 | DRC, LVS, antennas | clean | clean | sign-off |
-| ECO disturbance | at most 3% of logic instances over all rounds | 0.25% (16 added, 63 resized, 11 moved), two rounds | sign-off, `build/layout/eco_round_*.txt` |
-| Size | 25,000 cells planned, at most 50,000 | 24,891 synthesized | sign-off |
-| Share separation | no cell joins the shares outside DOM products | passes on both netlists | `make check-shares` |
-| Flow-to-sign-off correlation | within about 30 ps | setup 1 ps on both revisions; hold 4 ps base, -1 ps ECO | `make correlation` |
-| Clock span, base, func, ss_100C_1v60 | all core_clk sinks within 0.25 ns | 0.101 ns (3.149 to 3.250 ns over 7,457 sinks); sign-off clock skew 0.101 ns | `make clock-tree`, sign-off |
-| Clock insertion delay, func, ss_100C_1v60 | at most 3.6 ns (the estimate) | 3.250 ns largest, 3.199 ns mean | `make clock-tree` |
-| Clock-path transition | 0.25 ns on every clock network pin | worst 0.240 ns at ss_100C_1v60, 0 pins over, both revisions | `make clock-slew`, sign-off electrical |
-| Clock tree balance | gated and ungated sinks, macro sides within 0.25 ns | +0.005 ns and +0.017 ns at ss | `make clock-tree` |
-| Power, sustained workload | none | 123.9 mW base, 127.2 mW ECO | sign-off |
+| ECO disturbance | at most 3% of logic instances over all rounds, spares left out | 0.036% (12 added, 1 resized), two rounds | sign-off, `build/layout/eco_round_*.txt` |
+| Spare cells | about 2%; every logic cell within 250 um of a group | 62 groups, 868 cells (2.65% of 32,705 logic cells); farthest logic cell 215.9 um, farthest control register 104.8 um | `build/layout/spares.txt` |
+| Metal revision: base layers | every cell in place, fill included; met5, via4, pins, outline kept | frozen check passes (0 cells added, removed, resized or moved; 39 nets routed again, 38 of them touched) | sign-off, `build/layout/metal_rerouted.txt` |
+| Metal revision: layers below mcon | unchanged | no layer differs; mcon, met1 to met4 and via to via3 changed | `make check-front-end` |
+| Metal revision: function | the patched RTL; bit 6 exact within the lag | equivalence and RTL checks pass against the patched copy; patched bench 10 of 10 | sign-off, `make metal-bench` |
+| Size | 25,000 cells planned, at most 50,000 | 24,891 synthesized (24,845 patched) | sign-off |
+| Share separation | no cell joins the shares outside DOM products | passes on all netlists, unused spares left out | `make check-shares` |
+| Flow-to-sign-off correlation | within about 30 ps | setup 1 ps base, 2 ps ECO; hold 5 ps base, 4 to 6 ps ECO (the metal revision is not in the comparison) | `make correlation` |
+| Clock span, base, func, ss_100C_1v60 | all core_clk sinks within 0.25 ns | 0.116 ns (3.165 to 3.280 ns over 7,457 sinks); ECO and metal 0.260 ns (open item) | `make clock-tree` |
+| Clock insertion delay, func, ss_100C_1v60 | at most 3.6 ns (the estimate) | 3.280 ns largest in the base, 3.425 ns in the ECO and metal revisions | `make clock-tree` |
+| Clock-path transition | 0.25 ns on every clock network pin | worst 0.239 ns at ss_100C_1v60, 0 pins over, all three revisions | `make clock-slew`, sign-off electrical |
+| Power, sustained workload | none | 123.9 mW base, 127.2 mW ECO and metal; clock tree 9.8 and 10.25 mW | sign-off |
 
 Timing through the SRAMs rests on their typical-only Liberty view with a
 10% derate, and power and IR drop on the 5 mW assumed for each macro, so
 every figure on those paths is an estimate.
 
-The ECO revision's clock span is 0.398 ns and its sign-off clock skew
-0.397 ns: its useful skew delays the clocks of a few butterfly output
-registers, up to 3.547 ns. The span bound applies to the base's
-structure.
-
 ### The derivative irsina_ntt_b2
 
 The derivative's targets are the tile's, with the transform bound of 600
 cycles and at most 36,000 cells. Every figure is from run 19 on commit
-fef2610 and is the sign-off command's unless the last column names an
-own check.
+fef2610, which run 21 repeated to the last digit (the record check against
+run 19 passed on both revisions), and is the sign-off command's unless the
+last column names an own check.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -131,9 +143,11 @@ comparison of the tile's synthesized netlist with release 1.1's and its
 bad input, synthesis and placement with their stage checks, the
 equivalence proof of the placed netlist, the sign-off's early check of the
 placed layout, and the floorplan and scan target check with its bad
-inputs. For the derivative it runs the sign-off command's lock, design and
-bench checks. The bank write check of the bench and its bad input, and
-every other check of the derivative, run in `make signoff`.
+inputs. For the metal revision it builds the patched copy of the RTL and
+bench and runs the sign-off command's lock, design and bench checks on
+it, and for the derivative the same three. The bank write and enable
+checks of the bench with their bad inputs, and every other check, run in
+`make signoff`.
 
 Each command below builds the tile; with `DESIGN_NAME=irsina_ntt_b2` it
 builds the derivative instead, in `build/b2/`.
@@ -142,10 +156,12 @@ Everything else:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | for both levels: rebuilds both revisions to GDS, runs the sign-off command on each, compares the flow's slack with the sign-off's, runs the own checks and builds the hand-off; `SIGNOFF_RECORD=--record` renews the derivative's rows of `runs/signoff.csv` (the tile's are never recorded again) |
-| `make own-checks` | share separation, scan shift through every chain, four-state reset, latencies, memory-control resets, probing test, floorplan, the ECO's frozen grid, macros and clock root, clock tree figures, clock slew, each with its bad inputs |
-| `make handoff` | the hand-off folders `build/handoff/irsina_ntt` and `build/handoff/irsina_ntt-eco` with their Liberty and constraints checks (see `doc/integration.rst`) |
-| `make final eco` | the base to GDS and its views, then the ECO revision |
+| `make signoff` | for both levels: rebuilds every revision to GDS (the tile's three, the derivative's two), runs the sign-off command on each, compares the flow's slack with the sign-off's, runs the own checks and builds the hand-off; `SIGNOFF_RECORD=--record` renews the tile's rows of `runs/signoff.csv` (the derivative's are never recorded again) |
+| `make own-checks` | share separation, scan shift through every chain, scan target on the routed netlists, four-state reset, latencies, memory-control resets, probing test, floorplan, the ECO's frozen grid, macros and clock root, clock tree figures, clock slew, the bench's stand-in tile with its planted faults, each with its bad inputs; for the tile also the spare cells' cases, the metal revision's checks (GDS below mcon, patched bench, the unpatched netlist's equivalence failure, shares, scan, four-state, latency, macro resets) and the random-start runs of both sizes; for the derivative the bank enable count |
+| `make handoff` | the hand-off folders `build/handoff/irsina_ntt`, `irsina_ntt-eco` and `irsina_ntt-metal` with their Liberty and constraints checks (see `doc/integration.rst`) |
+| `make final eco metal` | the base to GDS and its views (spare cells from the `spares` stage on), then the ECO revision, then the metal-only change |
+| `make metal-sources metal-synth metal-bench` | the patched copy of the RTL and bench (`eco/twiddles_loaded.patch`), its synthesized netlist and its bench |
+| `make random-start` | every bench case from random register values, 20 seeds, both sizes |
 | `make clock-tree` / `make clock-slew` | the clock tree figures (insertion delay by sink group, span, balance, skew, network) and the clock slew at every clock network pin of both revisions, in every mode at both corners; written to `build/clock_tree/clock_tree.rst` and `build/clock_slew/clock_slew.rst` |
 | `make bench` / `make bench-events` | the top-level bench, with the bank write check, in Verilator / in the event-driven simulator |
 | `make bench-cases` | the bank write check on a planted double write |
@@ -175,8 +191,10 @@ with the sky130A kit in `$PDK_ROOT` and Python 3 with NumPy.
 | `model/` | the reference model and its checks; it writes `tests/cases/` |
 | `constraints/` | SDC by mode (func, shift, capture) and for the layout flow |
 | `flow/` | floorplan, power grid, scan, placement, the clock structure and its balance, routing, hand-off and ECO scripts; `settings_b2.mk` holds the derivative's own settings |
-| `tools/` | the tool layer: make include, synthesis and equivalence scripts, hooks |
-| `signoff/` | sign-off configurations of the four revisions, the locked limits of both levels and `pending` |
+| `tools/` | the tool layer: make includes, synthesis and equivalence scripts, hooks |
+| `eco/` | the metal revision's RTL and bench change as one patch, and its make include |
+| `designs/` | the design files of the ECO, metal and derivative revisions |
+| `signoff/` | sign-off configurations of the five revisions, the locked limits of both levels and `pending` |
 | `views/` | the pin order as placed of each level, generated by `flow/finish.tcl` and compared by the sign-off, and the digest of the tile's release 1.1 netlist |
 | `scripts/` | the own checks, the clock tree and correlation reports, the hand-off checks |
 | `tests/` | unit benches, probing test, scan, four-state and latency benches, bad inputs in `tests/cases/` |
@@ -194,29 +212,78 @@ that followed are listed below.
 |---|---|---|
 | a4a39ac | the synchronous reset chain samples the release stage of the reset synchronizer, not its first stage | sign-off crossings check: a reset synchronizer's first stage fed two flops |
 | f2906ff | the derivative irsina_ntt_b2 in files of its own; the tile's elaboration guard takes 2 and 4 and names irsina_ntt_b2 for 2, with the tile's netlist unchanged | the open item num_butterflies_2 of `signoff/pending` |
+| 08734f1 | STATUS flags bit 6, *twiddles loaded*, as a patch in `eco/` applied to a copy of the RTL and bench for the metal revision only; `rtl/` keeps the released files | the specification change of interface section 3.4, made in metal as `irsina_ntt-metal` |
 
 The derivative's RTL was frozen at commit f2906ff, and its outline is
 fixed in `flow/settings_b2.mk`.
 
 ## Open items
 
-`signoff/pending` is empty: the derivative closed its one item.
+Release 1.3 is not closed: its release run (run 21) exited with status 2
+on the metal revision's hand-off check, fixed in commit 82de6c6, and the one
+`make signoff SIGNOFF_RECORD=--record` from a clean checkout of the fixed
+commit that must exit with 0 has not been run. Every sign-off verdict and
+own check of run 21 passed, and the hand-off folders built on the fixed
+commit from run 21's databases pass their checks.
 
-One mutant survives the bench at each size in run 19: survivor 100 of the
-tile and survivor 101 of the derivative are the same change, 'load_ready
-&& twiddle_mode' stuck at 1 in the load engine's twiddle write data,
-which makes the twiddle data register load on every cycle. The banks take
-that register only in the cycle after a transfer, when it holds the
-transferred beat in both versions, so no port shows the change; the
-argument is row M1 of `doc/design_review.rst`, and the load engine is the
-same at both sizes. The sign-off's mutant bars pass with it at both sizes.
+`signoff/pending` holds no sign-off item. Its three rows are the project's
+own: the release run above, and the clock span of the 75 MHz revisions
+below, which no sign-off check judges.
+
+One mutant survives the bench of every revision in run 21: 'load_ready &&
+twiddle_mode' stuck at 1 in the load engine's twiddle write data, which
+makes the twiddle data register load on every cycle (survivor 100 of the
+tile and of irsina_ntt-metal, 101 of the derivative). The banks take that
+register only in the cycle after a transfer, when it holds the transferred
+beat in both versions, so no port shows the change; the argument is row
+M1 of `doc/design_review.rst`. The sign-off's mutant bars pass with it.
+The mutants that the sign-off drew for irsina_ntt-metal missed the new
+logic; eleven planted by hand on the flag and its synchronizer were all
+caught by the patched bench but one, the synchronizer without its ring
+reset, which no port can show: the first reply after a ring reset is
+formed at the seventh ring edge, and the copy follows the core from the
+third.
 
 Other weaknesses:
 
-- The tile's ECO revision holds its 0.100 ns margin by 5 ps (0.105 ns):
-  its rounds stop at the first that meets it. Its worst paths run from the
-  mask buffer to the butterflies' gated output registers, an 11-stage
-  ripple that run 04 found nothing left to size on.
+- The 75 MHz revisions hold the 0.100 ns margin by 1.9 ps (irsina_ntt-eco,
+  0.102 ns) and 1.3 ps (irsina_ntt-metal, 0.101 ns) at sign-off; the
+  flow's own extraction reads about 2 ps less. The worst paths run from
+  the mask buffer to the butterflies' output registers and the mask
+  reduction, as in release 1.1.
+- The core_clk span of irsina_ntt-eco and irsina_ntt-metal is 0.260 ns at
+  ss_100C_1v60 against the 0.25 ns bound (`make clock-tree`): the timing
+  ECO's useful-skew buffers put a few butterfly registers 0.145 ns after
+  the base's latest sink (3.425 against 3.280 ns). The base's span is
+  0.116 ns, and the sign-off's clock skew of the ECO revision is 0.228 ns.
+  Release 1.1's ECO revision had 0.398 ns.
+- No core_clk leaf of the tile is free of delay cells: every ungated
+  register sits behind a delay cell that balances its region. The metal
+  stage therefore takes a leaf whose delay cells are exactly those of the
+  flag's launching registers (specification, section 13.3), where the
+  plan asked for none at all.
+- The spare groups hold 868 cells, 2.65% of the logic cells, where the
+  plan expected about 2% (about 500 cells): the 250 um reach over the
+  sparse periphery alone takes 49 groups, and the control registers' 100 um
+  reach 5 more.
+- The project's equivalence run of the unpatched ECO netlist against the
+  patched RTL ends undecided (exit 2), not with a counterexample, since a
+  trace that shows the flag needs a whole LOAD_TWIDDLE; the make target
+  passes only on that failure with exactly the flag's four points.
+- The random-start runs use the simulator's two-state random start, which
+  it labels a trial feature; its draws differ from Verilator's.
+- The bench's bank write and bank enable checks are bound inside the
+  design, which the sign-off's bench may not do, so they run in the
+  project's bench runs (`make bench`, the own checks) and not in the
+  sign-off's bench, gate-level or mutant runs; the enable check runs in
+  Verilator only.
+- The bench takes every ring cycle of a core reset as setting the aborted
+  flag, where the RTL sets it only while its count copy shows a command,
+  so a STATUS formed inside a core reset of more than about five ring
+  cycles with no command refused would be mispredicted; no bench case
+  forms one.
+- The share check classes a used spare flop by its name, so a metal change
+  that put share data into a spare flop would fail the check's name rule.
 - The derivative's base holds hold by 0.050 ns at ff_n40C_1v95 in shift
   and capture mode; its ECO round brings this to 0.153 ns.
 - The flops' leaf trees are the tree builder's, whose results did not
@@ -225,31 +292,12 @@ Other weaknesses:
   tree stage. The derivative's north and south roots stand a quarter of
   the way towards the branch channel, a value chosen among two on routed
   builds (`runs/run18_derivative.rst`).
-- The bench's bank write check is bound inside the design, which the
-  sign-off's bench may not do, so it runs in the project's bench runs
-  (`make bench`, `make bench-events`, the own checks) and not in the
-  sign-off's bench, gate-level or mutant runs.
 - No own check shows that the two word pairs of a group at two
   butterflies take different mask bits; the bench's exact store shares
   cover it.
-- No test counts the banks that the derivative's RTL enables a cycle
-  (design review, row D6); the model checks its schedule, and the bench
-  checks the results and the bank writes.
 - The probing test runs per unit; the derivative uses the tile's
   converter and butterfly unchanged, so its probing runs repeat the
-  tile's.
-- The bench's stand-in tile with planted faults (`tests/cases/tb_fault_tile.sv`)
-  is out of date: its clean build fails 8 of the 9 runs of the current
-  bench, so its fault runs show nothing.
-- From a random start state in Verilator (`+verilator+rand+reset+2`),
-  seeds 7, 9 and 12 fail 6 of 8 cases at both sizes, seeds 7 and 9 also
-  with release 1.1's bench. The likely cause is two-state simulation: the
-  converter's valid flags sit behind an asynchronous reset that starts
-  low and never sees an edge. Four-state runs with random register
-  values in the event-driven simulator passed on the seeds tried (3, 7
-  and 9 on three cases), and the sign-off's gate-level runs from random
-  starts pass.
-- The first-order probing test is statistical, one probe at a time, on a
-  generic-gate netlist.
+  tile's. The first-order probing test is statistical, one probe at a
+  time, on a generic-gate netlist.
 - The Liberty views' delay arcs are nominal while their setup and hold
   arcs hold the tile's 5% derates (see `doc/integration.rst`).
