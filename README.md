@@ -162,7 +162,7 @@ Everything else:
 | `make final eco metal` | the base to GDS and its views (spare cells from the `spares` stage on), then the ECO revision, then the metal-only change |
 | `make metal-sources metal-synth metal-bench` | the patched copy of the RTL and bench (`eco/twiddles_loaded.patch`), its synthesized netlist and its bench |
 | `make random-start` | every bench case from random register values, 20 seeds, both sizes |
-| `make clock-tree` / `make clock-slew` | the clock tree figures (insertion delay by sink group, span, balance, skew, network) and the clock slew at every clock network pin of both revisions, in every mode at both corners; written to `build/clock_tree/clock_tree.rst` and `build/clock_slew/clock_slew.rst` |
+| `make clock-tree` / `make clock-slew` | the clock tree figures (insertion delay by sink group, span, balance, skew, network) and the clock slew at every clock network pin of every revision, in every mode at both corners; written to `build/clock_tree/clock_tree.rst` and `build/clock_slew/clock_slew.rst` |
 | `make bench` / `make bench-events` | the top-level bench, with the bank write check, in Verilator / in the event-driven simulator |
 | `make bench-cases` | the bank write check on a planted double write |
 | `make tile-netlist` | the tile's synthesized netlist against release 1.1's digest (`make tile-netlist-reference` writes the digest from commit 839ebae) |
