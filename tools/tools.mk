@@ -100,6 +100,16 @@ equiv-fault: $(SYNTH_NETLIST)
 
 KIT_CELLS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 KIT_SRAM   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+# A bench case on a netlist: the kit's cell models, four states from X,
+# the macro model's access lines left out of the log. Run from a folder
+# that holds tb/ and tests/cases/. Arguments: cache folder, netlist,
+# plusargs, log. Its status is the simulator's (a bash recipe).
+GATE_TRACE_SIM = $(SIM) sim $(SIM_THREADS) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -DBANK_WRITE_CHECK \
+                 -v $(KIT_CELLS)/primitives.v -v $(KIT_CELLS)/sky130_fd_sc_hd.v -v $(KIT_SRAM) \
+                 tb/irsina_ntt_tb.sv tb/bank_write_check.sv --top irsina_ntt_tb --seed 1
+gate_trace = $(GATE_TRACE_SIM) --cache $(1) $(2) $(3) 2> $(4).err | grep -v -E '^ *[0-9]+ (Reading|Writing) ' > $(4); \
+             test $${PIPESTATUS[0]} -eq 0
+
 DESIGN_JSON      ?= design.json
 BENCH_RUNS        = $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
 SIM_BENCH_DEFINES = $(shell $(PYTHON) -c "import json; print(' '.join('-D' + d for d in json.load(open('$(DESIGN_JSON)'))['bench'].get('defines', [])))")
