@@ -173,6 +173,50 @@ proc path_limit {path} {
                 $limit $cells $in_cells $in_nets $skew $skew_note]
 }
 
+# Span of the clock's sinks at a scene: the flops and SRAM clock pins that
+# the clock reaches, spares left out, each at the mean of its early and
+# late arrival, as the clock tree figures count it. Returns a dict of
+# earliest, earliest_pin, latest, latest_pin and count, in ns.
+proc sink_span {scene clock} {
+    set groups [clock_sink_groups]
+    set muxes  [clock_mux_cells]
+    foreach mux $muxes {
+        set_disable_timing -from S -to X $mux
+    }
+    set span [dict create count 0]
+    foreach pin [concat [dict get $groups flops] [dict get $groups macros]] {
+        set value [clock_arrival $pin $scene $clock]
+        if {$value eq ""} {
+            continue
+        }
+        dict incr span count
+        if {![dict exists $span earliest] || $value < [dict get $span earliest]} {
+            dict set span earliest $value
+            dict set span earliest_pin [get_full_name $pin]
+        }
+        if {![dict exists $span latest] || $value > [dict get $span latest]} {
+            dict set span latest $value
+            dict set span latest_pin [get_full_name $pin]
+        }
+    }
+    foreach mux $muxes {
+        unset_disable_timing -from S -to X $mux
+    }
+    if {[dict get $span count] == 0} {
+        error "no sink of $clock has a clock arrival at scene $scene"
+    }
+    return $span
+}
+
+proc span_lines {span when} {
+    set spread [expr {[dict get $span latest] - [dict get $span earliest]}]
+    return [list \
+        [format "%-24s %8.4f ns %s" ${when}_span_earliest [dict get $span earliest] [dict get $span earliest_pin]] \
+        [format "%-24s %8.4f ns %s" ${when}_span_latest [dict get $span latest] [dict get $span latest_pin]] \
+        [format "%-24s %8.4f ns over %d sinks, bound %.3f ns" ${when}_span [expr {$spread}] [dict get $span count] \
+             $::CLOCK_MAX_SKEW]]
+}
+
 # The figures of the record's lines that begin with a word
 proc record_figures {file word} {
     set figures {}
@@ -200,6 +244,9 @@ if {$::ECO_STEP eq "timing"} {
     report_corner_slack routed_$round [all_scenes]
     set after [mode_slack]
     append_record $record [slack_lines $after after]
+    set span [sink_span [scene_of $functional slow] $::ECO_SPAN_CLOCK]
+    set span_held [expr {[dict get $span latest] - [dict get $span earliest] <= $::CLOCK_MAX_SKEW}]
+    append_record $record [span_lines $span after]
 
     # A round that holds but gains no setup slack over its input ends the
     # rounds too, because the next one would start where it did.
@@ -216,6 +263,7 @@ if {$::ECO_STEP eq "timing"} {
     }
     set lines {}
     lappend lines [format "%-24s %s" hold_met [expr {$held ? "yes" : "no"}]]
+    lappend lines [format "%-24s %s" span_met [expr {$span_held ? "yes" : "no"}]]
     lappend lines [format "%-24s %s" margin_met [expr {$met ? "yes" : "no"}]]
     lappend lines [format "%-24s %s" next_round $next]
 
@@ -232,10 +280,11 @@ if {$::ECO_STEP eq "timing"} {
     report_checks -path_delay min -scenes [lmap mode [dict keys $::ECO_MODES] {scene_of $mode fast}] \
         -group_path_count 3 -format end
 
-    # The best round so far meets hold in every mode, then meets the margin,
-    # then has the most setup slack; of two alike, the earlier one disturbs
-    # less. The record's slacks have three decimals, so a round at 0.0998 ns
-    # and one at 0.1000 ns read alike: the margin decides between them.
+    # The best round so far meets hold in every mode, then keeps the clock
+    # span within its bound, then meets the margin, then has the most setup
+    # slack; of two alike, the earlier one disturbs less. The record's
+    # slacks have three decimals, so a round at 0.0998 ns and one at
+    # 0.1000 ns read alike: the margin decides between them.
     set best 0
     for {set past 1} {$past <= $round} {incr past} {
         set figures [record_figures $::LAYOUT_DIR/eco_round_$past.txt after]
@@ -244,15 +293,30 @@ if {$::ECO_STEP eq "timing"} {
         }
         if {$past == $round} {
             set margin $met
+            set span_ok $span_held
         } else {
             set channel [open $::LAYOUT_DIR/eco_round_$past.txt]
-            set margin [regexp -line {^margin_met +yes} [read $channel]]
+            set text [read $channel]
             close $channel
+            set margin  [regexp -line {^margin_met +yes} $text]
+            set span_ok [regexp -line {^span_met +yes} $text]
         }
-        set score [list [figures_held $figures $functional] $margin [dict get $figures setup_${functional}_ss]]
-        if {$best == 0 || [lindex $score 0] > [lindex $best_score 0]
-            || ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] > [lindex $best_score 1])
-            || ([lrange $score 0 1] eq [lrange $best_score 0 1] && [lindex $score 2] > [lindex $best_score 2])} {
+        set score [list [figures_held $figures $functional] $span_ok $margin \
+                       [dict get $figures setup_${functional}_ss]]
+        set better 0
+        if {$best == 0} {
+            set better 1
+        } else {
+            foreach mine $score theirs $best_score {
+                if {$mine > $theirs} {
+                    set better 1
+                    break
+                } elseif {$mine < $theirs} {
+                    break
+                }
+            }
+        }
+        if {$better} {
             set best $past
             set best_score $score
         }
@@ -368,15 +432,94 @@ eval $::ECO_REPAIR_PREPARE
 repair_timing -setup -setup_margin $::ECO_SETUP_MARGIN {*}$::ECO_REPAIR_OPTIONS
 
 # ---------------------------------------------------------------
-# Useful skew where sizing falls short
+# Useful skew where sizing falls short, within the span bound
 # ---------------------------------------------------------------
+
+# Every core_clk sink stays within CLOCK_MAX_SKEW of the earliest sink, read
+# from this round's input, less a reserve for the new leaf's wire. A sink's
+# arrival may reach this cap and no further.
+set span_before [sink_span [scene_of $functional slow] $::ECO_SPAN_CLOCK]
+set span_cap [expr {[dict get $span_before earliest] + $::CLOCK_MAX_SKEW - $::ECO_SPAN_RESERVE}]
+puts [format "eco round %d: %s sinks from %.4f ns (%s) to %.4f ns (%s), delayed sinks up to %.4f ns" $round \
+          $::ECO_SPAN_CLOCK [dict get $span_before earliest] [dict get $span_before earliest_pin] \
+          [dict get $span_before latest] [dict get $span_before latest_pin] $span_cap]
+set skew_lines [span_lines $span_before before]
+lappend skew_lines [format "%-24s %8.4f ns" span_cap $span_cap]
+
+# The clock arrival at a pin, with the clock muxes' select arcs left out
+proc skew_arrival {pin} {
+    set muxes [clock_mux_cells]
+    foreach mux $muxes {
+        set_disable_timing -from S -to X $mux
+    }
+    set value [clock_arrival $pin [scene_of [lindex [dict keys $::ECO_MODES] 0] slow] $::ECO_SPAN_CLOCK]
+    foreach mux $muxes {
+        unset_disable_timing -from S -to X $mux
+    }
+    return $value
+}
+
+# Takes a delay buffer out again: the sink goes back on the buffer's input net.
+proc undo_skew_buffer {buffer sink_pin} {
+    set input  [get_pins -of_objects $buffer -filter "direction == input"]
+    set output [get_pins -of_objects $buffer -filter "direction == output"]
+    set leaf   [get_nets -of_objects $input]
+    set own    [get_nets -of_objects $output]
+    disconnect_pin $own $sink_pin
+    disconnect_pin $leaf $input
+    disconnect_pin $own $output
+    delete_instance $buffer
+    delete_net $own
+    connect_pin $leaf $sink_pin
+    # The buffer took up the leaf's wires: it is routed again.
+    lappend ::undone_nets [get_full_name $leaf]
+}
+set ::undone_nets {}
+
+# The size of a skew buffer that delays its sink most within a cap, tried
+# in place; returns the master and the arrival, or an empty master if none
+# keeps the sink within the cap.
+proc fit_skew_buffer {buffer clock_pin cap} {
+    set best ""
+    set best_arrival ""
+    foreach master $::ECO_SKEW_BUFFERS {
+        if {[get_property $buffer ref_name] ne $master} {
+            replace_cell $buffer $master
+        }
+        set arrival [skew_arrival $clock_pin]
+        if {$arrival ne "" && $arrival <= $cap && ($best eq "" || $arrival > $best_arrival)} {
+            set best $master
+            set best_arrival $arrival
+        }
+    }
+    if {$best ne "" && [get_property $buffer ref_name] ne $best} {
+        replace_cell $buffer $best
+    }
+    return [list $best $best_arrival]
+}
+
+# The skew buffer of an earlier round in front of a clock pin, or ""
+proc skew_buffer_of {clock_pin} {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
+        if {[string match eco_skew_* [get_full_name [$pin instance]]]} {
+            return [$pin instance]
+        }
+    }
+    return ""
+}
 
 # A capture flop that sizing left under the margin gets a later clock from
 # one delay buffer in front of its clock pin, if every path that the flop
-# launches keeps the buffer's delay and a reserve in hand. A later round
-# may put a second buffer in front of the first. Only leaf clock pins
-# change, so the clock root and the trunks stay as built.
+# launches keeps the buffer's delay and a reserve in hand, and its new
+# arrival stays within the cap. A flop behind an earlier round's buffer has
+# that buffer sized again first, on its routed leaf; only if no size gains
+# does a second buffer go in front of the first, within the same cap. Only
+# leaf clock pins change, so the clock root and the trunks stay as built.
+set retune_cap [expr {[dict get $span_before earliest] + $::CLOCK_MAX_SKEW - $::ECO_SPAN_RETUNE_RESERVE}]
+lappend skew_lines [format "%-24s %8.4f ns" span_retune_cap $retune_cap]
 set skewed 0
+set capped 0
+set retuned 0
 set micron [$block getDbUnitsPerMicron]
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
                   -slack_max $::ECO_SETUP_MARGIN -sort_by_slack] {
@@ -389,22 +532,192 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1
         continue
     }
     set refusal [skew_refusal $flop]
+    set clock_pin [get_pins -quiet -of_objects $flop -filter "is_clock == 1"]
+    if {$refusal eq ""} {
+        set arrival [skew_arrival $clock_pin]
+        if {$arrival eq ""} {
+            set refusal "it is not a $::ECO_SPAN_CLOCK sink"
+        }
+    }
     if {$refusal ne ""} {
         puts "eco round $round: no useful skew at [get_full_name $endpoint], $refusal"
         continue
     }
-    incr skewed
-    set name eco_skew_${round}_$skewed
-    set clock_pin [get_pins -of_objects $flop -filter "is_clock == 1"]
+    dict set ::skewed_flops [get_full_name $flop] 1
+
+    set previous [skew_buffer_of $clock_pin]
+    if {$previous ne ""} {
+        set original [get_property $previous ref_name]
+        lassign [fit_skew_buffer $previous $clock_pin $retune_cap] master delayed
+        if {$master eq "" || $delayed <= $arrival} {
+            if {[get_property $previous ref_name] ne $original} {
+                replace_cell $previous $original
+            }
+        } else {
+            incr retuned
+            set line [format "skew_retuned             %s %s to %s, from %.4f to %.4f ns" [get_full_name $previous] \
+                          $original $master $arrival $delayed]
+            lappend skew_lines $line
+            puts "eco round $round: [string trim $line]"
+            continue
+        }
+    }
+
+    set name eco_skew_${round}_[expr {$skewed + $capped + 1}]
     set location [lmap value [[$block findInst [get_full_name $flop]] getLocation] {
         expr {double($value) / $micron}
     }]
-    insert_buffer -buffer_cell $::ECO_SKEW_BUFFER -load_pins $clock_pin -location $location \
-        -buffer_name $name -net_name ${name}_clock
-    dict set ::skewed_flops [get_full_name $flop] 1
-    puts "eco round $round: useful skew at [get_full_name $endpoint] through $name"
+    set buffer [insert_buffer -buffer_cell [lindex $::ECO_SKEW_BUFFERS 0] -load_pins $clock_pin -location $location \
+                    -buffer_name $name -net_name ${name}_clock]
+    lassign [fit_skew_buffer $buffer $clock_pin $span_cap] kept delayed
+    if {$kept eq ""} {
+        set least [lindex $::ECO_SKEW_BUFFERS 0]
+        replace_cell $buffer $least
+        set delayed [skew_arrival $clock_pin]
+        undo_skew_buffer $buffer $clock_pin
+        incr capped
+        set line [format "skew_refused             %s at %.4f ns: %.4f ns with %s, over the cap" \
+                      [get_full_name $clock_pin] $arrival $delayed $least]
+        lappend skew_lines $line
+        puts "eco round $round: [string trim $line]"
+        continue
+    }
+    incr skewed
+    set line [format "skew                     %s %s from %.4f to %.4f ns" [get_full_name $buffer] $kept \
+                  $arrival $delayed]
+    lappend skew_lines $line
+    puts "eco round $round: useful skew at [get_full_name $endpoint] through [get_full_name $buffer] ($kept), [format {%.4f to %.4f ns} $arrival $delayed]"
 }
-puts "eco round $round: $skewed clock pins delayed"
+puts "eco round $round: $skewed clock pins delayed, $retuned skew buffers sized again, $capped held back by the span bound"
+
+# What skew did not close, data-path repair takes on in the same round:
+# the endpoints that the span bound held back, and those whose buffer gave
+# less than they needed.
+set short [sta::worst_slack_scene [sta::find_scene [scene_of $functional slow]] max]
+if {1e9 * $short < $::ECO_SETUP_MARGIN} {
+    puts [format "eco round %d: %.3f ns after useful skew, data-path repair again" $round [expr {1e9 * $short}]]
+    repair_timing -setup -setup_margin $::ECO_SETUP_MARGIN {*}$::ECO_REPAIR_OPTIONS
+}
+
+# The last near misses: each cell on the path to an endpoint under the
+# margin, the launching and capturing registers included, tries the other drive strengths
+# of its own function, one cell at a time on the input's parasitics. A size
+# stays if it gains slack at that endpoint, the worst setup slack of the
+# first mode does not fall, and hold in every mode stays above the lower of
+# its figure before and the hold margin.
+proc hold_worst {} {
+    set worst 1e9
+    foreach mode [dict keys $::ECO_MODES] {
+        set worst [expr {min($worst, 1e9 * [sta::worst_slack_scene [sta::find_scene [scene_of $mode fast]] min])}]
+    }
+    return $worst
+}
+
+proc setup_worst {} {
+    return [expr {1e9 * [sta::worst_slack_scene [sta::find_scene [scene_of [lindex [dict keys $::ECO_MODES] 0] slow]] max]}]
+}
+
+proc endpoint_slack {pin} {
+    set paths [find_timing_paths -path_delay max -scenes [scene_of [lindex [dict keys $::ECO_MODES] 0] slow] -to $pin]
+    return [expr {1e9 * [[lindex $paths 0] slack]}]
+}
+
+# The other usable drive strengths of a cell's function
+proc other_sizes {master} {
+    if {![regexp {^(.*)_([0-9]+)$} $master -> base drive]} {
+        return {}
+    }
+    set sizes {}
+    foreach cell [get_lib_cells -quiet */${base}_*] {
+        set name [get_name $cell]
+        if {![regexp {^(.*)_[0-9]+$} $name -> other_base] || $other_base ne $base
+            || $name eq $master || $name in $sizes} {
+            continue
+        }
+        set usable 1
+        foreach pattern $::DONT_USE {
+            if {[string match $pattern $name]} {
+                set usable 0
+            }
+        }
+        if {$usable} {
+            lappend sizes $name
+        }
+    }
+    return [lsort $sizes]
+}
+
+proc size_near_misses {round} {
+    set lines {}
+    set hold_floor [expr {min([hold_worst], $::ECO_HOLD_MARGIN)}]
+    set tried [dict create]
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
+                      -slack_max $::ECO_SETUP_MARGIN -sort_by_slack] {
+        set endpoint [$path pin]
+        set cells {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {![$pin is_driver] || [$pin is_top_level_port]} {
+                continue
+            }
+            set inst [$pin instance]
+            set db_inst [sta::sta_to_db_inst $inst]
+            if {[[$db_inst getMaster] isBlock] || [$db_inst isDoNotTouch]
+                || [string match ${::SPARE_PREFIX}* [$db_inst getName]]} {
+                continue
+            }
+            set clock_cell 0
+            foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+                if {[sta::is_clock $output]} {
+                    set clock_cell 1
+                }
+            }
+            if {!$clock_cell && $inst ni $cells} {
+                lappend cells $inst
+            }
+        }
+        # The capturing register: its setup time goes with its size.
+        set capture [$endpoint instance]
+        if {![$endpoint is_top_level_port] && ![[[sta::sta_to_db_inst $capture] getMaster] isBlock]
+            && ![string match ${::SPARE_PREFIX}* [get_full_name $capture]] && $capture ni $cells} {
+            lappend cells $capture
+        }
+        foreach inst $cells {
+            set name [get_full_name $inst]
+            if {[dict exists $tried $name]} {
+                continue
+            }
+            dict set tried $name 1
+            set original [get_property $inst ref_name]
+            set best_master $original
+            set best_end    [endpoint_slack $endpoint]
+            set setup_floor [setup_worst]
+            foreach master [other_sizes $original] {
+                replace_cell $inst $master
+                set end [endpoint_slack $endpoint]
+                if {$end > $best_end + 0.001 && [setup_worst] >= $setup_floor - 1e-4 && [hold_worst] >= $hold_floor} {
+                    set best_master $master
+                    set best_end $end
+                }
+            }
+            if {[get_property $inst ref_name] ne $best_master} {
+                replace_cell $inst $best_master
+            }
+            if {$best_master ne $original} {
+                set line [format "sized                    %s %s to %s, %s at %.3f ns" $name $original $best_master \
+                              [get_full_name $endpoint] $best_end]
+                lappend lines $line
+                puts "eco round $round: [string trim $line]"
+            }
+        }
+    }
+    return $lines
+}
+
+if {[setup_worst] < $::ECO_SETUP_MARGIN} {
+    lappend skew_lines {*}[size_near_misses $round]
+    puts [format "eco round %d: %.3f ns after sizing the near misses" $round [setup_worst]]
+}
 
 # Hold in every mode: the scan modes clock the ring domain from core_clk,
 # so their paths between the domains are timed only there. Where every
@@ -495,6 +808,7 @@ lappend lines "clock_cells_changed      $clock_cells (leaf buffers for useful sk
 lappend lines "clock_root_changed       $root_changed"
 lappend lines [format "disturbed_share          %.4f (limit %g)" $share $::ECO_LIMIT_SHARE]
 lappend lines {*}[slack_lines $before before]
+lappend lines {*}$skew_lines
 close [open $record w]
 
 if {$root_changed > 0} {
@@ -534,6 +848,9 @@ foreach name [dict get $round_counts removed] {
             dict set touched $net_name 1
         }
     }
+}
+foreach net_name $::undone_nets {
+    dict set touched $net_name 1
 }
 set destroyed 0
 foreach net_name [dict keys $touched] {

@@ -42,8 +42,26 @@ setting ECO_SETUP_MARGIN 0.100
 
 # The launched paths of a flop with a delayed clock keep this reserve,
 # apart from the setup margin.
-setting ECO_SKEW_BUFFER  sky130_fd_sc_hd__clkbuf_2
 setting ECO_SKEW_SLACK   0.5
+
+# Delay buffers for useful skew. A sink takes the one that delays it most
+# while its clock arrival stays within the span bound. The kit's clock
+# buffers give about 0.17, 0.19 and then 0.22 ns or more in front of one
+# flop at the slow corner; buf_2 and buf_4 fill the step between (0.195 and
+# 0.200 ns), on a leaf of one rising-edge sink.
+setting ECO_SKEW_BUFFERS [list sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 \
+                              sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4]
+
+# Every core_clk sink stays within CLOCK_MAX_SKEW of the earliest sink at
+# the slow corner in the first mode. A delayed sink is judged before its new
+# leaf is routed, with no wire on it; routed, the kit's clkbuf_1 placed at
+# its flop read 3 to 7 ps later than that, hence the reserve.
+setting ECO_SPAN_CLOCK   core_clk
+setting ECO_SPAN_RESERVE 0.010
+
+# A later round may size an earlier round's skew buffer again. Its leaf is
+# routed and extracted by then, so the reserve is smaller.
+setting ECO_SPAN_RETUNE_RESERVE 0.003
 
 # Extracted parasitics leave less to allow for than the estimates before
 # routing, and each hold buffer counts against the disturbance.
