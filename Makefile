@@ -337,12 +337,12 @@ check-latency-metal: metal-synth
 
 # The tile adds its spare cells' checks and its metal revision's, with
 # the metal revision's front-end comparison, patched bench and the
-# unpatched netlist's equivalence failure.
+# unpatched netlist's difference, shown by a trace.
 SPARE_CHECKS = check-floorplan-spares check-floorplan-spares-cases check-shares-spare-cases check-latency-spare-cases \
                check-scan-target-cases
 METAL_CHECKS = check-shares-metal scan-shift-metal scan-shift-metal-cases check-scan-target-metal \
                check-macro-resets-metal xstate-metal check-latency-metal check-front-end check-front-end-cases \
-               metal-bench metal-bench-cases metal-equiv-unpatched
+               metal-bench metal-bench-cases metal-trace-unpatched metal-trace-cases
 
 # The random-start runs cover both sizes and run with the tile's checks.
 ifeq ($(DESIGN_NAME),irsina_ntt)

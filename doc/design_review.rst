@@ -128,9 +128,11 @@ S1    The core flag would be clocked by the   high      The flag takes a core_cl
       40 ns edges and miss it                                                                   twiddles cases (make metal-bench)
 S2    The new behaviour behind a top-level    high      The change is a patch in ``eco/``       The sign-off's RTL, equivalence, bench and
       parameter could not be selected in                applied to a copy; irsina_ntt-metal     mutant checks on irsina_ntt-metal; the
-      sign-off, and the frozen RTL would be             names the copy and its synthesized      project's equivalence of the unpatched ECO
-      edited                                            netlist                                 netlist against the patched RTL, which must
-                                                                                                fail (make metal-equiv-unpatched); make
+      sign-off, and the frozen RTL would be             names the copy and its synthesized      patched bench's twiddles case on the
+      edited                                            netlist                                 unpatched ECO netlist, which must fail on
+                                                                                                STATUS bit 6 alone (make
+                                                                                                metal-trace-unpatched, and on the patched
+                                                                                                netlist make metal-trace-cases); make
                                                                                                 tile-netlist
 S3    The nearest leaf can be gated,          medium    Leaf chosen by query: no clock gate,    The metal stage's record of the leaves chosen;
       delayed or at its transition limit                no delay cell of its own, transition    the clock slew and clock tree tables and the

@@ -18,7 +18,7 @@ METAL_TB     = tb/irsina_ntt_tb.sv tb/bank_write_check.sv tb/run_bench.sh
 METAL_DATA   = $(wildcard tests/cases/*.hex)
 METAL_INPUTS = $(METAL_PATCH) rtl/files.f $(METAL_RTL) $(METAL_TB) $(METAL_DATA)
 
-.PHONY: metal-sources metal-synth metal-bench metal-bench-cases metal-equiv-unpatched metal-equiv-cases
+.PHONY: metal-sources metal-synth metal-bench metal-bench-cases metal-trace-unpatched metal-trace-cases
 
 # ---------------------------------------------------------------
 # Patched sources
@@ -95,36 +95,55 @@ metal-bench-cases: $(METAL_LIST)
 	$(foreach variant,$(METAL_VARIANTS),$(call metal_variant,$(variant)))
 
 # ---------------------------------------------------------------
-# Equivalence of the unpatched ECO netlist
+# The unpatched ECO netlist's difference, by a trace
 # ---------------------------------------------------------------
 
-# The routed ECO netlist, before any metal change, against the patched RTL.
-# The run must fail, and its points must be the new flag's alone: its two
-# synchronizer stages and the load engine's register have no partner, and
-# bit 6 of the ring output register is left open.
-METAL_EQUIV_DIR    = $(METAL_DIR)/equiv_unpatched
-METAL_EQUIV_POINTS = tests/cases/metal_equiv_unpatched.points
+# The patched bench's twiddles case on the routed ECO netlist, before any
+# metal change, in the event-driven simulator (GATE_TRACE_SIM, from the
+# tools' make include). The check passes only on a decided difference at
+# the ports: the case runs to its end, fails, and every failure that the
+# bench prints is STATUS bit 6 reading 0 where the patched tile reads 1.
+# The bench prints its first 40 failures and then counts the rest.
+METAL_TRACE_DIR     ?= $(METAL_DIR)/trace
+METAL_TRACE_NETLIST ?= $(METAL_ECO_V)
+METAL_TRACE_CASE     = +test=twiddles
+METAL_TRACE_EXPECT   = STATUS twiddles loaded flag 0, expected 1
 
-metal-equiv-unpatched: $(METAL_LIST)
-	@test -f $(METAL_ECO_V) || { echo "metal-equiv-unpatched: $(METAL_ECO_V) is missing, run make eco first"; exit 1; }
-	@if $(MAKE) --no-print-directory equiv BUILD=$(METAL_DIR) RTL_LIST=$(METAL_LIST) SYNTH_DIR=$(METAL_SYNTH) \
-	    EQUIV_NETLIST=$(METAL_ECO_V) EQUIV_DIR=$(METAL_EQUIV_DIR); then \
-	    echo "metal-equiv-unpatched: $(METAL_ECO_V) passed against the patched RTL"; exit 1; fi
-	$(PYTHON) tools/equiv_points.py $(METAL_EQUIV_DIR) --expect $(METAL_EQUIV_POINTS)
+metal-trace-unpatched: SHELL = /bin/bash
+metal-trace-unpatched: $(METAL_LIST)
+	@test -f $(METAL_TRACE_NETLIST) || { echo "metal-trace-unpatched: $(METAL_TRACE_NETLIST) is missing"; exit 1; }
+	@mkdir -p $(METAL_TRACE_DIR)
+	@rm -f $(METAL_TRACE_DIR)/twiddles.log
+	@log=$(abspath $(METAL_TRACE_DIR))/twiddles.log; \
+	(cd $(METAL_SRC) && $(call gate_trace,$(abspath $(METAL_TRACE_DIR))/cache,$(abspath $(METAL_TRACE_NETLIST)), \
+	    $(METAL_TRACE_CASE) +period_ns=13.889,$$log)); \
+	status=$$?; \
+	if [ ! -s $$log ]; then echo "metal-trace-unpatched: the simulator wrote no log (exit $$status)"; \
+	    tail -n 5 $$log.err; exit 1; fi; \
+	shown=$$(grep -c '^BENCH FAIL twiddles at ' $$log); \
+	flag=$$(grep '^BENCH FAIL twiddles at ' $$log | grep -c -F '$(METAL_TRACE_EXPECT)'); \
+	summary=$$(grep -m1 -E '^BENCH FAIL twiddles: [0-9]+ errors$$' $$log); \
+	if [ $$status -eq 0 ] || grep -q '^BENCH PASS' $$log; then \
+	    echo "metal-trace-unpatched: $(METAL_TRACE_NETLIST) passed the patched twiddles case: no difference shown"; exit 1; fi; \
+	if [ -z "$$summary" ]; then \
+	    echo "metal-trace-unpatched: the case did not run to its end (exit $$status)"; tail -n 5 $$log; exit 1; fi; \
+	if [ "$$shown" -eq 0 ] || [ "$$flag" -ne "$$shown" ]; then \
+	    echo "metal-trace-unpatched: $$flag of $$shown failures are STATUS bit 6"; \
+	    grep '^BENCH FAIL twiddles at ' $$log | grep -v -F '$(METAL_TRACE_EXPECT)' | head -n 5; exit 1; fi; \
+	echo "metal-trace-unpatched: $(METAL_TRACE_NETLIST) differs at the ports: $$(grep -m1 -F '$(METAL_TRACE_EXPECT)' $$log)"; \
+	echo "metal-trace-unpatched: $$shown failures shown, all STATUS bit 6; $${summary#BENCH FAIL }"
 
-# The comparison must also fail on the patched netlist, which is equal to
-# the RTL, and on the unpatched one with a gate swapped, which differs in
-# more points.
-METAL_EQUIV_CASES = $(METAL_DIR)/equiv_cases
+# The check must fail on the patched netlist, the metal revision's, which
+# reads bit 6 as the patched bench expects.
+METAL_TRACE_CASES = $(METAL_DIR)/trace_cases
 
-metal-equiv-cases: $(METAL_LIST)
-	@mkdir -p $(METAL_EQUIV_CASES)
-	sed -f tests/cases/eq_swapped_gate.sed $(METAL_ECO_V) > $(METAL_EQUIV_CASES)/eco_swapped.v
-	! cmp -s $(METAL_ECO_V) $(METAL_EQUIV_CASES)/eco_swapped.v
-	@for netlist in $(METAL_NETLIST) $(METAL_EQUIV_CASES)/eco_swapped.v; do \
-	    name=$$(basename $$netlist .v); \
-	    if $(MAKE) --no-print-directory metal-equiv-unpatched METAL_ECO_V=$$netlist METAL_EQUIV_DIR=$(METAL_EQUIV_CASES)/$$name \
-	        > $(METAL_EQUIV_CASES)/$$name.log 2>&1; then \
-	        echo "metal-equiv-cases: $$netlist passed the comparison"; exit 1; fi; \
-	    echo "metal-equiv-cases: $$name failed as expected: $$(grep -m1 -e '^equiv_points:' -e 'passed against' $(METAL_EQUIV_CASES)/$$name.log)"; \
-	done
+metal-trace-cases: $(METAL_LIST)
+	@test -f build/layout/metal.v || { echo "metal-trace-cases: build/layout/metal.v is missing, run make metal first"; exit 1; }
+	@mkdir -p $(METAL_TRACE_CASES)
+	@if $(MAKE) --no-print-directory metal-trace-unpatched METAL_TRACE_NETLIST=build/layout/metal.v \
+	    METAL_TRACE_DIR=$(METAL_TRACE_CASES)/metal > $(METAL_TRACE_CASES)/metal.log 2>&1; then \
+	    echo "metal-trace-cases: the check passed the patched netlist"; exit 1; fi
+	@grep -q 'passed the patched twiddles case' $(METAL_TRACE_CASES)/metal.log || \
+	    { echo "metal-trace-cases: the check failed on the patched netlist for another reason"; \
+	      cat $(METAL_TRACE_CASES)/metal.log; exit 1; }
+	@echo "metal-trace-cases: the patched netlist failed as expected: $$(grep -m1 '^metal-trace-unpatched:' $(METAL_TRACE_CASES)/metal.log)"
