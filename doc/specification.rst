@@ -367,6 +367,20 @@ cell next to the pin is a strong buffer (clkbuf_4 to clkbuf_16), and the
 long delay cells stand behind it. Only the ECO's useful skew puts a delay
 buffer in front of a single flop.
 
+The ECO's useful skew stays inside the same bound on the core_clk span as
+the tree: every sink within 0.25 ns of the earliest at ss_100C_1v60 in
+func. Each round reads the earliest sink from its input (an SRAM clock pin
+at 3.165 ns) and lets a delayed flop's clock arrive up to 0.010 ns short of
+the bound, since the new leaf is not yet routed when the arrival is read; a
+round after it may size that buffer again on its routed leaf, up to
+0.003 ns short. A flop takes the buffer of clkbuf_1, clkbuf_2, buf_2 and
+buf_4 that delays it most within the bound: the clock buffers alone step
+from about 0.19 to 0.22 ns in front of one flop, and the two data buffers
+fill that step on a leaf of one rising-edge sink. What the bound leaves
+open is closed in the same round by data-path repair and by trying the
+other drive strengths of each cell on the near-miss paths, the launching
+and capturing registers included, each kept only if it gains.
+
 The SRAM clock pins' spine replaced a tree builder's tree over the same
 pins, which was up to ten single buffers deep over pins 2.2 mm apart and
 set the latency of every other tree through the balance. No net of the
@@ -510,8 +524,9 @@ Front-end layers               the GDS of irsina_ntt-metal equal to that of
                                layer by layer; the layers that differ are
                                the masks to be made again
 Patched RTL                    the patched bench on the patched copy; the
-                               unpatched ECO netlist proved unequal to the
-                               patched RTL
+                               patched bench's twiddles case on the
+                               unpatched ECO netlist, failing on STATUS bit
+                               6 alone, and passing on the metal netlist
 Random start                   every bench case from random register
                                values at 20 seeds, both sizes
 Stand-in tile                  a behavioural tile passes every bench case,

@@ -219,16 +219,16 @@ fixed in `flow/settings_b2.mk`.
 
 ## Open items
 
-Release 1.3 is not closed: its release run (run 21) exited with status 2
-on the metal revision's hand-off check, fixed in commit 82de6c6, and the one
-`make signoff SIGNOFF_RECORD=--record` from a clean checkout of the fixed
-commit that must exit with 0 has not been run. Every sign-off verdict and
-own check of run 21 passed, and the hand-off folders built on the fixed
-commit from run 21's databases pass their checks.
+Release 1.3 is not closed until one `make signoff
+SIGNOFF_RECORD=--record` from a clean checkout exits with 0. Run 21 exited
+with status 2 on the metal revision's hand-off check, fixed in commit
+82de6c6; every sign-off verdict and own check of run 21 passed. Since
+then the timing ECO keeps its useful skew within the clock span bound
+(below), and the unpatched ECO netlist's difference from the patched RTL
+is shown by a decided trace; the release run on the commit that holds
+both is to follow.
 
-`signoff/pending` holds no sign-off item. Its three rows are the project's
-own: the release run above, and the clock span of the 75 MHz revisions
-below, which no sign-off check judges.
+`signoff/pending` holds no row.
 
 One mutant survives the bench of every revision in run 21: 'load_ready &&
 twiddle_mode' stuck at 1 in the load engine's twiddle write data, which
@@ -246,17 +246,18 @@ third.
 
 Other weaknesses:
 
-- The 75 MHz revisions hold the 0.100 ns margin by 1.9 ps (irsina_ntt-eco,
-  0.102 ns) and 1.3 ps (irsina_ntt-metal, 0.101 ns) at sign-off; the
-  flow's own extraction reads about 2 ps less. The worst paths run from
-  the mask buffer to the butterflies' output registers and the mask
-  reduction, as in release 1.1.
-- The core_clk span of irsina_ntt-eco and irsina_ntt-metal is 0.260 ns at
-  ss_100C_1v60 against the 0.25 ns bound (`make clock-tree`): the timing
-  ECO's useful-skew buffers put a few butterfly registers 0.145 ns after
-  the base's latest sink (3.425 against 3.280 ns). The base's span is
-  0.116 ns, and the sign-off's clock skew of the ECO revision is 0.228 ns.
-  Release 1.1's ECO revision had 0.398 ns.
+- The 75 MHz revisions hold the 0.100 ns margin by about 6 ps
+  (irsina_ntt-eco 0.106 ns and irsina_ntt-metal 0.105 ns in the flow's
+  timing of the rebuilt ECO; the release run's sign-off figures are to
+  follow). The worst paths run from the mask buffer to the butterflies'
+  output registers and the mask reduction, as in release 1.1.
+- The timing ECO's useful skew now keeps every core_clk sink within
+  0.25 ns of the earliest (span 0.2465 ns in the ECO revision and
+  0.2467 ns in the metal revision, `make clock-tree`, against 0.260 ns in
+  run 21). To hold the margin inside that bound, one butterfly register
+  sits behind a buf_4 and another behind a buf_2, the kit's data buffers,
+  whose delays fall between those of its clock buffers (specification,
+  section 9); the clock tree table counts them as other cells.
 - No core_clk leaf of the tile is free of delay cells: every ungated
   register sits behind a delay cell that balances its region. The metal
   stage therefore takes a leaf whose delay cells are exactly those of the
@@ -266,10 +267,10 @@ Other weaknesses:
   plan expected about 2% (about 500 cells): the 250 um reach over the
   sparse periphery alone takes 49 groups, and the control registers' 100 um
   reach 5 more.
-- The project's equivalence run of the unpatched ECO netlist against the
-  patched RTL ends undecided (exit 2), not with a counterexample, since a
-  trace that shows the flag needs a whole LOAD_TWIDDLE; the make target
-  passes only on that failure with exactly the flag's four points.
+- The unpatched ECO netlist's difference from the patched RTL is shown by
+  the patched bench's twiddles case on it (`make metal-trace-unpatched`):
+  the bench prints its first 40 failures, all STATUS bit 6, and counts
+  the rest (96 in all), so the other 56 are not read one by one.
 - The random-start runs use the simulator's two-state random start, which
   it labels a trial feature; its draws differ from Verilator's.
 - The bench's bank write and bank enable checks are bound inside the
