@@ -13,6 +13,10 @@ store port. Commands arrive over the control ring. This document gives what
 is seen at the ports and in the ring-visible registers, with the outcome of
 every case in which requests meet on one address or resource.
 
+The speed grade irsina_ntt_f80 behaves as irsina_ntt at the ports, cycle
+for cycle, with core_clk at up to 80 MHz; everything below holds for it
+unchanged but for the clock frequency.
+
 1 Ports
 =======
 
@@ -26,7 +30,7 @@ read. The layout flow stitches the chains to them.
 ================  ===  =====  =========  ===========================================
 Port              Dir  Width  Clock      Function
 ================  ===  =====  =========  ===========================================
-core_clk          in   1      -          core clock, 72 MHz (75 MHz in the ECO and metal revisions)
+core_clk          in   1      -          core clock, 72 MHz (75 MHz in the ECO and metal revisions, 80 MHz in irsina_ntt_f80)
 core_rst_n        in   1      async      core reset, low active
 load_valid        in   1      core_clk   load beat offered
 load_ready        out  1      core_clk   load beat taken
@@ -226,7 +230,8 @@ ring cycles, and the cycle count by up to five.
 -------------------
 
 Flags bit 6 is the twiddles-loaded flag of the revision irsina_ntt-metal.
-In the revisions irsina_ntt and irsina_ntt-eco it reads 0. The flag is a
+In the revisions irsina_ntt and irsina_ntt-eco and in the speed grade
+irsina_ntt_f80 it reads 0. The flag is a
 core_clk register of the load engine, and it changes only as listed below.
 
 * It rises at the second core_clk edge after the edge at which the 256th

@@ -951,3 +951,107 @@ in front of the ring chain's toggle synchronizer, 5 um away. One net
 besides the 38 touched ones was routed again (u_controller._084_). The
 stage's record, with the spares left per type and region, is kept with
 the run (``runs/excerpts/metal_record_run21.txt``).
+
+14 The 80 MHz speed grade
+=========================
+
+The speed grade irsina_ntt_f80 is the tile signed off at 80 MHz, as a
+drop-in part for irsina_ntt and irsina_ntt-eco in a chip that needs more
+transforms a second. It is a level of its own whose top module is
+irsina_ntt, and its one revision is its base: it has no timing ECO and no
+metal revision. STATUS bit 6 reads 0 in it, so it does not replace
+irsina_ntt-metal (interface, section 3.4).
+
+14.1 What stays and what changes
+--------------------------------
+
+The module name, every port with its edge, layer and pin order
+(``views/irsina_ntt.pins``), the die outline (2744.36 x 1833.28 um) and its
+die-area goal, the ten macros with their bank map, the supply pins and
+grid, the modes, ring_clk at 25 MHz, scan shift and capture at 20 MHz,
+the port budgets as fractions of the period, the routing layers, the IR
+drop limit, the latencies (L = 9, the converter's 14 steps, the one-cycle
+write path) and the DOM rules are the tile's. The behaviour at the ports
+is the same cycle by cycle: a transform takes 283 cycles, 280 unstalled in
+the STATUS count, and the top-level bench runs on the speed grade
+unchanged. A butterfly stage more would make that count 287, so no fix
+adds one. The converter's glitch registers are neither retimed nor
+merged.
+
+=====================================  =====================================
+Figure                                 irsina_ntt_f80
+=====================================  =====================================
+core_clk, func                         12.5 ns (80 MHz)
+Setup uncertainty, core_clk            0.375 ns (3%), hold 50 ps
+Load and store outside budget          5.0 ns (40%)
+Randomness outside budget              6.25 ns (50%)
+Setup slack at sign-off                at least 0.100 ns, held by the routed
+                                       database alone
+Cells                                  at most 50,000
+Standard-cell area with scan           at most about 385,000 um2 at the
+                                       floorplan (46% of the core)
+=====================================  =====================================
+
+The period and the uncertainty reach synthesis, the layout flow, the
+constraints, the project's own benches and layout checks and the hand-off
+views from the speed grade's own settings and the sign-off's mode
+variables. The shared constraint files default to 13.889 ns and 0.417 ns,
+so the tile's netlist and the released revisions do not move.
+
+14.2 Timing budget
+------------------
+
+Run 21's base needs 12.975 ns on its worst path (0.497 ns of slack at
+13.889 ns with 0.417 ns of uncertainty). At 80 MHz with the margin the
+worst path may take 12.5 - 0.375 - 0.100 = 12.025 ns, so about 0.95 ns
+must come out of the worst family: from the mask buffer's last stage
+through the refresh adder into a butterfly's gated output register. The
+masks are already reduced three edges after issue and the buffer's last
+four stages hold no logic. The path is long because one mask register
+feeds both share halves of a butterfly, which stand in the west and the
+east of the middle band. A copy of the last mask stage for each share
+half, placed beside it, removes that crossing and keeps the ports
+cycle-exact (about 96 more scan flops).
+
+The half-cycle read leaves 6.25 - 0.375 - 0.45 - 0.2 = 5.2 ns for the read
+crossbar and its wire at 80 MHz, against 5.6 ns at 75 MHz. It and the
+clock-gate enables depend on the built tree, so both are judged from the
+first placement and again after the tree.
+
+Every other family (Barrett multiply stages, add and subtract mod q, the
+write path across the macro field, the converter, the port registers, the
+controller) is tabled by its worst placed slack, logic levels, distance
+crossed and area from the first placement at 12.5 ns. A family that
+misses is fixed at its cause: in placement or sizing where those caused
+it, in the RTL where its logic depth or its fan-out across the floorplan
+did, and only by changes that keep the ports cycle-exact. The speed
+grade's changed units are files of their own under a folder of their own,
+each keeping its module name, named by the speed grade's file list and
+design file; ``rtl/`` is not touched.
+
+The tile gained about 0.4 ns from placement with ideal clocks to routing
+(run 01 against run 17), so RTL and floorplan work stops when placed setup
+slack at ss_100C_1v60 is about -0.3 ns or better; then the clock tree,
+routing and sign-off follow. If 80 MHz is missed after three different,
+well-founded attempts, the best period and the family that limits it are
+recorded and the item stays open.
+
+14.3 Area, clock and power
+--------------------------
+
+The core holds 1.907 mm2 of macros and about 337,000 um2 of cells with
+scan in the tile (45.04%). The floorplan check allows 46%, so the speed
+grade's netlist with scan may add about 48,000 um2, 385,000 um2 in all,
+measured at its first synthesis at 12.5 ns; every fix is chosen by its
+area cost against that budget and its cost is recorded.
+
+The speed grade takes the tile's floorplan, grid, scan, spare-cell and
+clock structure scripts. Its tree is the tile's in structure, so its
+insertion delay is estimated from the same stage delays as in section 9:
+3.1 to 3.5 ns at ss_100C_1v60, within the same bound of 3.6 ns, with every
+core_clk sink within 0.25 ns of the earliest and every clock network pin
+within 0.25 ns of transition at every corner and mode.
+
+Power rises with the frequency to about 136 mW at tt on the sustained
+workload, of which the SRAMs' 78 mW are estimates, and the static drop
+stays under 3%.
