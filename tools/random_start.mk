@@ -11,6 +11,7 @@ RANDOM_START_CASES  ?= test=transform test=workload test=stalls,seed=1 test=stal
                        test=core_reset test=ring_reset test=resets_together test=load_range
 RANDOM_START_LEVELS ?= irsina_ntt:rtl/files.f: irsina_ntt_b2:rtl/files_b2.f:IRSINA_NTT_B2
 RANDOM_START_PATCH  ?=
+RANDOM_START_PERIOD ?= $(if $(LEVEL_PERIOD),$(LEVEL_PERIOD),13.889)
 
 # A converter whose valid flags have no reset must fail from these starts.
 RANDOM_START_BAD        = tests/cases/random_start_no_reset.patch
@@ -46,7 +47,7 @@ define random_start_runs
 	        log=$$out/$$run.start$$seed.log; \
 	        $(RANDOM_START_SIM) --cache $$out/cache $${define:+-D$$define} $$sources \
 	            --two-state=random:$$seed --two-state-module $$top \
-	            $$(echo $$run | sed -e 's/^/+/' -e 's/,/ +/g') +period_ns=13.889 2> $$log.err | $(RANDOM_START_QUIET) > $$log; \
+	            $$(echo $$run | sed -e 's/^/+/' -e 's/,/ +/g') +period_ns=$(RANDOM_START_PERIOD) 2> $$log.err | $(RANDOM_START_QUIET) > $$log; \
 	        status=$${PIPESTATUS[0]}; runs=$$((runs + 1)); \
 	        last=$$(tail -n 1 $$log); \
 	        if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; else verdict=fail; fi; \

@@ -45,6 +45,12 @@ synth: $(SYNTH_NETLIST)
 
 SYNTH_INPUTS = tools/synth.tcl $(RTL_LIST) $(RTL_SOURCES) $(SDC_SOURCES)
 
+# A level that sets its period in its settings file (SYNTH_SETTINGS)
+# synthesizes again when that file changes.
+ifneq ($(SYNTH_SETTINGS),)
+SYNTH_INPUTS += $(SYNTH_SETTINGS)
+endif
+
 # The stamp changes only when the inputs' content changes, so synthesis is
 # not redone for a new date alone.
 $(BUILD)/synth.stamp: $(SYNTH_INPUTS) FORCE
@@ -124,7 +130,7 @@ bench-events:
 	    $(SIM) sim $(SIM_THREADS) --cache $(EVENTS_DIR)/cache --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= $(SIM_BENCH_DEFINES) \
 	        -v $(KIT_CELLS)/primitives.v -v $(KIT_CELLS)/sky130_fd_sc_hd.v -v $(KIT_SRAM) \
 	        -f $(RTL_LIST) tb/irsina_ntt_tb.sv tb/bank_write_check.sv -DBANK_WRITE_CHECK --top irsina_ntt_tb --seed 1 \
-	        $$(echo $$run | tr ',' ' ') +period_ns=13.889 > $(EVENTS_DIR)/$$run.log 2> $(EVENTS_DIR)/$$run.err; \
+	        $$(echo $$run | tr ',' ' ') +period_ns=$(if $(LEVEL_PERIOD),$(LEVEL_PERIOD),13.889) > $(EVENTS_DIR)/$$run.log 2> $(EVENTS_DIR)/$$run.err; \
 	    status=$$?; \
 	    verdict=$$(tail -n 1 $(EVENTS_DIR)/$$run.log); \
 	    echo "$$run: $$verdict (exit $$status)"; \
