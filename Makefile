@@ -4,16 +4,31 @@
 
 PYTHON ?= python3
 
-# The level that a make call builds: the tile, or with
-# DESIGN_NAME=irsina_ntt_b2 the two-butterfly derivative, whose own
-# settings take the place of the tile's where they differ
+# The level that a make call builds: the tile, the two-butterfly
+# derivative (DESIGN_NAME=irsina_ntt_b2) or the 80 MHz speed grade
+# (DESIGN_NAME=irsina_ntt_f80). A level's own settings take the place of
+# the tile's where they differ.
 DESIGN_NAME ?= irsina_ntt
 ifeq ($(DESIGN_NAME),irsina_ntt_b2)
 include flow/settings_b2.mk
+else ifeq ($(DESIGN_NAME),irsina_ntt_f80)
+include flow/settings_f80.mk
 else ifneq ($(DESIGN_NAME),irsina_ntt)
-$(error DESIGN_NAME is irsina_ntt or irsina_ntt_b2, not $(DESIGN_NAME))
+$(error DESIGN_NAME is irsina_ntt, irsina_ntt_b2 or irsina_ntt_f80, not $(DESIGN_NAME))
 endif
 BUILD ?= build
+
+# The level's revisions and the clock of its base. The tile and the
+# derivative have an ECO revision, and a level with spare cells a metal
+# revision too, unless its settings say otherwise: the speed grade is its
+# own base. LEVEL_PERIOD is the base's core_clk period and
+# LEVEL_SETUP_UNCERTAINTY its setup uncertainty, empty where the
+# constraints' own 0.417 ns holds.
+LEVEL_PERIOD            ?= 13.889
+LEVEL_SETUP_UNCERTAINTY ?=
+LEVEL_REVISIONS         ?= base eco $(if $(filter 1,$(SPARE_CELLS)),metal)
+LEVEL_LAYOUTS            = $(patsubst base,final,$(LEVEL_REVISIONS))
+level_has                = $(filter $(1),$(LEVEL_REVISIONS))
 
 SIGNOFF      ?= signoff
 BASE_CONFIG  ?= signoff/irsina_ntt.toml
@@ -27,6 +42,7 @@ export PDK_ROOT FLOW_HOME
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/path_families.mk
 include flow/stages_late.mk
 include flow/metal.mk
 include tools/xstate.mk
@@ -56,14 +72,18 @@ model-check:
 # The level's size: 4 for the tile, 2 for the derivative
 BENCH_SIZE ?= 4
 
+# The level's period and, where it has its own units, its file list
+BENCH_PERIOD ?= $(LEVEL_PERIOD)
+BENCH_ENV     = BENCH_SIZE=$(BENCH_SIZE) $(if $(BENCH_LIST),BENCH_LIST=$(BENCH_LIST))
+
 bench:
-	BENCH_SIZE=$(BENCH_SIZE) tb/run_bench.sh
+	$(BENCH_ENV) tb/run_bench.sh $(BENCH_PERIOD)
 
 # A bank that writes its last word again in a read cycle must fail the
 # bank write check.
 bench-cases:
-	BENCH_SIZE=$(BENCH_SIZE) BENCH_DIR=$(BUILD)/bench_double_write BENCH_PATCH=tests/cases/tb_double_write.patch \
-	    BENCH_EXPECT="written twice in one pass" tb/run_bench.sh 13.889 +test=transform
+	$(BENCH_ENV) BENCH_DIR=$(BUILD)/bench_double_write BENCH_PATCH=tests/cases/tb_double_write.patch \
+	    BENCH_EXPECT="written twice in one pass" tb/run_bench.sh $(BENCH_PERIOD) +test=transform
 
 # At two butterflies a bank read in every transform issue must fail the
 # bank enable count.
@@ -74,7 +94,7 @@ bench-enable-cases:
 # The stand-in tile passes every case, and each of its planted faults fails
 # the case aimed at it.
 bench-fault-tile:
-	BENCH_SIZE=$(BENCH_SIZE) FAULT_TILE_DIR=$(BUILD)/fault_tile tests/fault_tile/run_fault_tile.sh
+	BENCH_SIZE=$(BENCH_SIZE) BENCH_PERIOD=$(BENCH_PERIOD) FAULT_TILE_DIR=$(BUILD)/fault_tile tests/fault_tile/run_fault_tile.sh
 
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -213,9 +233,15 @@ eco-frozen-cases: $(LAYOUT_DIR)/eco.odb
 
 # Every flop of the routed netlists on a chain of the list, and no unused
 # spare flop on one
-check-scan-target: $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/eco.v
-	$(PYTHON) scripts/check_scan_target.py --top $(SYNTH_TOP) --chains $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/final.v
-	$(PYTHON) scripts/check_scan_target.py --top $(SYNTH_TOP) --chains $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/eco.v
+SCAN_TARGET_NETLISTS = $(foreach layout,$(filter final eco,$(LEVEL_LAYOUTS)),$(LAYOUT_DIR)/$(layout).v)
+
+define scan_target_netlist
+$(PYTHON) scripts/check_scan_target.py --top $(SYNTH_TOP) --chains $(LAYOUT_DIR)/scan_chains.txt $(1)
+
+endef
+
+check-scan-target: $(SCAN_TARGET_NETLISTS)
+	$(foreach netlist,$(SCAN_TARGET_NETLISTS),$(call scan_target_netlist,$(netlist)))
 
 # ---------------------------------------------------------------
 # Own checks: spare cells
@@ -344,26 +370,33 @@ METAL_CHECKS = check-shares-metal scan-shift-metal scan-shift-metal-cases check-
                check-macro-resets-metal xstate-metal check-latency-metal check-front-end check-front-end-cases \
                metal-bench metal-bench-cases metal-trace-unpatched metal-trace-cases
 
-# The random-start runs cover both sizes and run with the tile's checks.
+# The random-start runs cover both sizes and run with the tile's checks;
+# the speed grade runs its own, on its units at its period.
 ifeq ($(DESIGN_NAME),irsina_ntt)
 LEVEL_CHECKS = $(SPARE_CHECKS) $(METAL_CHECKS) random-start random-start-cases
+else ifeq ($(DESIGN_NAME),irsina_ntt_f80)
+LEVEL_CHECKS = $(SPARE_CHECKS) random-start random-start-cases
 endif
 
 own-checks: model-check bench bench-cases bench-fault-tile $(if $(filter irsina_ntt_b2,$(DESIGN_NAME)),bench-enable-cases) \
             check-floorplan check-floorplan-cases check-shares check-shares-cases \
             check-latency check-latency-cases check-macro-resets check-macro-resets-cases xstate xstate-cases \
-            scan-shift scan-shift-cases check-scan-target probing eco-frozen-cases clock-tree clock-tree-cases \
+            scan-shift scan-shift-cases check-scan-target probing $(if $(call level_has,eco),eco-frozen-cases) \
+            clock-tree clock-tree-cases \
             clock-slew clock-slew-cases $(LEVEL_CHECKS)
 	@echo "own checks: all passed"
 
 # ---------------------------------------------------------------
-# Sign-off: every level from a clean checkout to GDS, ECO included,
-# then the hand-off folders of both revisions
+# Sign-off: every level from a clean checkout to GDS, each with its
+# revisions, then its own checks and hand-off folders
 # ---------------------------------------------------------------
 
-# SIGNOFF_RECORD=--record renews the level's rows of runs/signoff.csv; make
-# signoff passes it to the tile only.
+# SIGNOFF_RECORD=--record renews the level's rows of runs/signoff.csv. make
+# signoff passes it to the levels of RECORD_LEVELS alone, whose release it
+# is; every other level's revisions are judged against their rows.
 SIGNOFF_RECORD ?=
+RECORD_LEVELS  ?= irsina_ntt_f80
+SIGNOFF_LEVELS  = irsina_ntt irsina_ntt_b2 irsina_ntt_f80
 
 signoff-base: final
 	$(SIGNOFF) run $(BASE_CONFIG) -j $(PNR_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(DESIGN_NAME)
@@ -381,15 +414,15 @@ signoff-metal: metal metal-synth
 correlation:
 	$(PYTHON) scripts/correlation.py \
 	    --revision $(DESIGN_NAME) $(LAYOUT_DIR)/final $(BUILD)/signoff/$(DESIGN_NAME)/report.json \
-	    --revision $(DESIGN_NAME)-eco $(LAYOUT_DIR)/eco $(BUILD)/signoff/$(DESIGN_NAME)-eco/report.json \
+	    $(if $(call level_has,eco),--revision $(DESIGN_NAME)-eco $(LAYOUT_DIR)/eco $(BUILD)/signoff/$(DESIGN_NAME)-eco/report.json) \
 	    --out $(BUILD)/correlation.txt
 
 # One level: its revisions' sign-off runs two at a time, then the own
 # checks and the hand-off folders. The tile has a third revision, the
 # metal-only change.
-SIGNOFF_REVISIONS = signoff-base signoff-eco $(if $(filter 1,$(SPARE_CELLS)),signoff-metal)
+SIGNOFF_REVISIONS = $(addprefix signoff-,$(LEVEL_REVISIONS))
 
-signoff-level: final eco $(if $(filter 1,$(SPARE_CELLS)),metal metal-synth)
+signoff-level: final $(if $(call level_has,eco),eco) $(if $(call level_has,metal),metal metal-synth)
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 $(SIGNOFF_REVISIONS) || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
@@ -402,6 +435,8 @@ signoff-level: final eco $(if $(filter 1,$(SPARE_CELLS)),metal metal-synth)
 # recorded ones.
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt signoff-level || status=1; \
-	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_b2 SIGNOFF_RECORD= signoff-level || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    case " $(RECORD_LEVELS) " in *" $$level "*) record="$(SIGNOFF_RECORD)";; *) record=;; esac; \
+	    $(MAKE) --no-print-directory DESIGN_NAME=$$level SIGNOFF_RECORD=$$record signoff-level || status=1; \
+	done; \
 	exit $$status

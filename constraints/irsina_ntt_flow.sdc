@@ -4,12 +4,20 @@
 
 # The layout is repaired against this one file. scan_en stays free, so that
 # shift paths get hold repair in the same run as the functional paths.
+# CORE_PERIOD and CORE_SETUP_UNCERTAINTY default to the base's values.
 set core_period 13.889
 if {[info exists ::env(CORE_PERIOD)]} {
     set core_period $::env(CORE_PERIOD)
 }
 if {[info exists ::CORE_PERIOD]} {
     set core_period $::CORE_PERIOD
+}
+set core_setup_uncertainty 0.417
+if {[info exists ::env(CORE_SETUP_UNCERTAINTY)]} {
+    set core_setup_uncertainty $::env(CORE_SETUP_UNCERTAINTY)
+}
+if {[info exists ::CORE_SETUP_UNCERTAINTY]} {
+    set core_setup_uncertainty $::CORE_SETUP_UNCERTAINTY
 }
 set ring_clock  ring_clk
 set ring_period 40.0
@@ -21,7 +29,7 @@ set ring_period 40.0
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 
-set_clock_uncertainty -setup 0.417 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup 1.2   [get_clocks ring_clk]
 set_clock_uncertainty -hold  0.05  [get_clocks {core_clk ring_clk}]
 

@@ -13,24 +13,30 @@ CLOCK_TREE_CORNERS   = slow fast
 CLOCK_TREE_INPUTS    = scripts/clock_tree_figures.tcl flow/settings.tcl flow/settings_late.tcl flow/reports.tcl \
                        $(wildcard constraints/*.sdc)
 
-# The tile's metal revision stands beside its two others; the derivative
-# has none.
-ifeq ($(DESIGN_NAME),irsina_ntt_b2)
-CLOCK_TREE_REVISIONS = final eco
-else
-CLOCK_TREE_REVISIONS = final eco metal
-endif
+# The level's revisions by their layout names: the tile's base, ECO and
+# metal revisions, the derivative's first two, the speed grade's base.
+CLOCK_TREE_REVISIONS = $(LEVEL_LAYOUTS)
 
-# Revisions timed at ECO_PERIOD
+# Revisions timed at ECO_PERIOD; the base at the level's own period
 CLOCK_TREE_ECO_REVISIONS = eco metal
 
-# The table's bad inputs spoil copies of the base's and the ECO's twelve
-# sessions, which is the count their scripts expect.
-CLOCK_TREE_CASE_REVISIONS = final eco
+# The table's bad inputs spoil copies of the base's and the ECO's sessions,
+# six a revision; one spoils the shift session of the last of them.
+CLOCK_TREE_CASE_REVISIONS = $(filter final eco,$(CLOCK_TREE_REVISIONS))
+CLOCK_CASE_SESSION_COUNT  = $(words $(CLOCK_TREE_CASE_REVISIONS) $(CLOCK_TREE_CASE_REVISIONS) \
+                                    $(CLOCK_TREE_CASE_REVISIONS) $(CLOCK_TREE_CASE_REVISIONS) \
+                                    $(CLOCK_TREE_CASE_REVISIONS) $(CLOCK_TREE_CASE_REVISIONS))
+CLOCK_CASE_SPOILED        = $(lastword $(CLOCK_TREE_CASE_REVISIONS))_shift_fast.txt
 
 # $(1) sessions folder, $(2) folder of the copies
 clock_case_sessions = rm -rf $(2) && mkdir -p $(2) && \
                       cp $(foreach revision,$(CLOCK_TREE_CASE_REVISIONS),$(1)/$(revision)_*_*.txt) $(2)/
+
+# The core_clk period and setup uncertainty of a revision's sessions, set
+# whatever the caller's environment holds. $(1) revision
+revision_period_env = env -u CORE_PERIOD -u CORE_SETUP_UNCERTAINTY \
+                      CORE_PERIOD=$(if $(filter $(CLOCK_TREE_ECO_REVISIONS),$(1)),$(ECO_PERIOD),$(LEVEL_PERIOD)) \
+                      $(if $(LEVEL_SETUP_UNCERTAINTY),CORE_SETUP_UNCERTAINTY=$(LEVEL_SETUP_UNCERTAINTY))
 
 CLOCK_TREE_SESSIONS = $(foreach revision,$(CLOCK_TREE_REVISIONS),$(foreach mode,$(CLOCK_TREE_MODES), \
                           $(foreach corner,$(CLOCK_TREE_CORNERS),$(CLOCK_TREE_DIR)/$(revision)_$(mode)_$(corner).txt)))
@@ -41,10 +47,9 @@ CLOCK_TREE_SESSIONS = $(foreach revision,$(CLOCK_TREE_REVISIONS),$(foreach mode,
 # Sessions
 # ---------------------------------------------------------------
 
-# The base reads its functional constraints at their own period, the ECO
-# and metal revisions at ECO_PERIOD. A CORE_PERIOD left in the caller's
-# environment would otherwise retime the base.
-clock_tree_env = env -u CORE_PERIOD $(if $(filter $(CLOCK_TREE_ECO_REVISIONS),$(1)),CORE_PERIOD=$(ECO_PERIOD)) \
+# The base reads its functional constraints at the level's period, the ECO
+# and metal revisions at ECO_PERIOD.
+clock_tree_env = $(call revision_period_env,$(1)) \
                  CLOCK_TREE_REVISION=$(1) CLOCK_TREE_MODE=$(2) CLOCK_TREE_CORNER=$(3)
 
 # $(1) revision, $(2) mode, $(3) corner
@@ -114,12 +119,16 @@ clock-tree-cases: $(CLOCK_TREE_LAYOUT)/final.odb $(CLOCK_TREE_LAYOUT)/final.slow
 	    CLOCK_TREE_DB=$(CLOCK_TREE_LAYOUT)/final.odb CLOCK_TREE_SPEF=$(CLOCK_TREE_CASES_DIR)/empty.spef \
 	    CLOCK_TREE_REPORT=$(CLOCK_TREE_CASES_DIR)/empty.txt))
 	$(call clock_case_sessions,$(CLOCK_TREE_DIR),$(CLOCK_TREE_CASES_DIR)/sessions)
-	$(PYTHON) tests/cases/clock_tree_missing_section.py $(CLOCK_TREE_CASES_DIR)/sessions $(CLOCK_TREE_CASES_DIR)/missing_section
+	$(PYTHON) tests/cases/clock_tree_missing_section.py $(CLOCK_TREE_CASES_DIR)/sessions $(CLOCK_TREE_CASES_DIR)/missing_section \
+	    $(CLOCK_CASE_SESSION_COUNT) $(CLOCK_CASE_SPOILED)
 	$(call clock_tree_case,clock_tree_missing_section,$(PYTHON) scripts/clock_tree_table.py \
-	    --sessions $(CLOCK_TREE_CASES_DIR)/missing_section --out $(CLOCK_TREE_CASES_DIR)/missing_section.rst)
-	$(PYTHON) tests/cases/clock_tree_no_span.py $(CLOCK_TREE_CASES_DIR)/sessions $(CLOCK_TREE_CASES_DIR)/no_span
+	    --sessions $(CLOCK_TREE_CASES_DIR)/missing_section --revisions $(CLOCK_TREE_CASE_REVISIONS) \
+	    --out $(CLOCK_TREE_CASES_DIR)/missing_section.rst)
+	$(PYTHON) tests/cases/clock_tree_no_span.py $(CLOCK_TREE_CASES_DIR)/sessions $(CLOCK_TREE_CASES_DIR)/no_span \
+	    $(CLOCK_CASE_SESSION_COUNT)
 	$(call clock_tree_case,clock_tree_no_span,$(PYTHON) scripts/clock_tree_table.py \
-	    --sessions $(CLOCK_TREE_CASES_DIR)/no_span --out $(CLOCK_TREE_CASES_DIR)/no_span.rst)
+	    --sessions $(CLOCK_TREE_CASES_DIR)/no_span --revisions $(CLOCK_TREE_CASE_REVISIONS) \
+	    --out $(CLOCK_TREE_CASES_DIR)/no_span.rst)
 	@for report in $(CLOCK_TREE_CASE_REPORTS); do \
 	    if [ -e $$report ]; then echo "$$report: written for a bad input"; exit 1; fi; \
 	done
@@ -139,7 +148,7 @@ CLOCK_SLEW_SESSIONS = $(foreach revision,$(CLOCK_TREE_REVISIONS),$(foreach mode,
 
 .PHONY: clock-slew clock-slew-cases
 
-clock_slew_env = env -u CORE_PERIOD $(if $(filter $(CLOCK_TREE_ECO_REVISIONS),$(1)),CORE_PERIOD=$(ECO_PERIOD)) \
+clock_slew_env = $(call revision_period_env,$(1)) \
                  CLOCK_SLEW_REVISION=$(1) CLOCK_SLEW_MODE=$(2) CLOCK_SLEW_CORNER=$(3)
 
 # A session over the limit writes its report and exits 1. The report is
@@ -220,9 +229,11 @@ clock-slew-cases: $(CLOCK_SLEW_LAYOUT)/final.odb $(CLOCK_SLEW_SLOW_SPEF) $(CLOCK
 	    CLOCK_SLEW_SDC=$(CLOCK_SLEW_CONSTRAINTS)/irsina_ntt_func.sdc CLOCK_SLEW_SPEF=$(CLOCK_SLEW_CASES_DIR)/clock_cut.spef \
 	    CLOCK_SLEW_REPORT=$(CLOCK_SLEW_CASES_DIR)/clock_cut.txt))
 	$(call clock_case_sessions,$(CLOCK_SLEW_DIR),$(CLOCK_SLEW_CASES_DIR)/sessions)
-	$(PYTHON) tests/cases/clock_slew_no_worst_line.py $(CLOCK_SLEW_CASES_DIR)/sessions $(CLOCK_SLEW_CASES_DIR)/no_worst_line
+	$(PYTHON) tests/cases/clock_slew_no_worst_line.py $(CLOCK_SLEW_CASES_DIR)/sessions $(CLOCK_SLEW_CASES_DIR)/no_worst_line \
+	    $(CLOCK_CASE_SESSION_COUNT)
 	$(call clock_slew_case,clock_slew_no_worst_line,$(PYTHON) scripts/clock_slew_table.py \
-	    --sessions $(CLOCK_SLEW_CASES_DIR)/no_worst_line --out $(CLOCK_SLEW_CASES_DIR)/no_worst_line.rst)
+	    --sessions $(CLOCK_SLEW_CASES_DIR)/no_worst_line --revisions $(CLOCK_TREE_CASE_REVISIONS) \
+	    --out $(CLOCK_SLEW_CASES_DIR)/no_worst_line.rst)
 	@for report in $(CLOCK_SLEW_CASE_REPORTS); do \
 	    if [ -e $$report ]; then echo "$$report: written for a bad input"; exit 1; fi; \
 	done

@@ -14,7 +14,16 @@ STA               ?= sta
 BASE_REVISION     = $(DESIGN_NAME)
 ECO_REVISION      = $(DESIGN_NAME)-eco
 METAL_REVISION    = $(DESIGN_NAME)-metal
-HANDOFF_REVISIONS = $(BASE_REVISION) $(ECO_REVISION) $(if $(filter 1,$(SPARE_CELLS)),$(METAL_REVISION))
+HANDOFF_REVISIONS = $(foreach revision,$(LEVEL_REVISIONS),$(HANDOFF_NAME_$(revision)))
+HANDOFF_NAME_base  = $(BASE_REVISION)
+HANDOFF_NAME_eco   = $(ECO_REVISION)
+HANDOFF_NAME_metal = $(METAL_REVISION)
+
+# Every revision's views keep the level's module name, which the checks
+# link; the scan modes clock core_clk at their own 50 ns.
+HANDOFF_MODULE      = $(SYNTH_TOP)
+HANDOFF_TEST_PERIOD = 50.0
+HANDOFF_BASE_TITLE ?= base revision at 72 MHz
 HANDOFF_MODES     = func shift capture
 HANDOFF_CORNERS   = ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 
@@ -23,8 +32,8 @@ HANDOFF_CORNERS   = ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 HANDOFF_LAYOUT_$(BASE_REVISION) = final
 HANDOFF_TARGET_$(BASE_REVISION) = $(strip $(LEVEL_ARGUMENT) final)
 HANDOFF_CONFIG_$(BASE_REVISION) = $(BASE_CONFIG)
-HANDOFF_PERIOD_$(BASE_REVISION) = 13.889
-HANDOFF_TITLE_$(BASE_REVISION)  = base revision at 72 MHz
+HANDOFF_PERIOD_$(BASE_REVISION) = $(LEVEL_PERIOD)
+HANDOFF_TITLE_$(BASE_REVISION)  = $(HANDOFF_BASE_TITLE)
 
 HANDOFF_LAYOUT_$(ECO_REVISION)  = eco
 HANDOFF_TARGET_$(ECO_REVISION)  = $(strip $(LEVEL_ARGUMENT) eco)
@@ -43,10 +52,16 @@ HANDOFF_FLOW_ss_100C_1v60 = slow
 HANDOFF_FLOW_ff_n40C_1v95 = fast
 HANDOFF_FLOW_tt_025C_1v80 = typ
 
-# The base reads its constraints at their own period and the ECO at
-# ECO_PERIOD. A CORE_PERIOD left in the caller's environment would
-# otherwise retime the base.
-handoff_env = env -u CORE_PERIOD $(if $(filter $(ECO_REVISION) $(METAL_REVISION),$(1)),CORE_PERIOD=$(ECO_PERIOD)) THREADS=$(HANDOFF_THREADS)
+# Each revision reads its constraints at its own period and the level's
+# setup uncertainty, whatever the caller's environment holds, and its
+# checks link the level's module. $(1) revision
+handoff_env = env -u CORE_PERIOD -u CORE_SETUP_UNCERTAINTY CORE_PERIOD=$(HANDOFF_PERIOD_$(1)) \
+              $(if $(LEVEL_SETUP_UNCERTAINTY),CORE_SETUP_UNCERTAINTY=$(LEVEL_SETUP_UNCERTAINTY)) \
+              HANDOFF_MODULE=$(HANDOFF_MODULE) THREADS=$(HANDOFF_THREADS)
+
+# The core_clk period that a mode's view of a revision must carry.
+# $(1) revision, $(2) mode
+handoff_core_period = $(if $(filter func,$(2)),$(HANDOFF_PERIOD_$(1)),$(HANDOFF_TEST_PERIOD))
 
 HANDOFF_STA = $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
@@ -93,14 +108,16 @@ $$($(1)_PROJECT): $(HANDOFF_CHECKS)/sdc/$(1).%.project.txt: constraints/irsina_n
         $(wildcard constraints/*.sdc) scripts/handoff_sdc_check.tcl
 	@mkdir -p $$(dir $$@)
 	$$(call handoff_session,$$(call handoff_env,$(1)) HANDOFF_FOLDER=$$($(1)_FOLDER) HANDOFF_REVISION=$(1) \
-	    HANDOFF_MODE=$$* HANDOFF_CHECK_SDC=$$< HANDOFF_CHECK_PROJECT=1 HANDOFF_CHECK_RESULT=$$@ \
+	    HANDOFF_MODE=$$* HANDOFF_CORE_PERIOD=$$(call handoff_core_period,$(1),$$*) \
+	    HANDOFF_CHECK_SDC=$$< HANDOFF_CHECK_PROJECT=1 HANDOFF_CHECK_RESULT=$$@ \
 	    $(HANDOFF_STA) scripts/handoff_sdc_check.tcl,$$(basename $$@).log)
 
 $$($(1)_WRITTEN): $(HANDOFF_CHECKS)/sdc/$(1).%.flat.txt: $$($(1)_FOLDER)/$(1).%.sdc $$($(1)_VIEWS) \
         scripts/handoff_sdc_check.tcl
 	@mkdir -p $$(dir $$@)
-	$$(call handoff_session,env -u CORE_PERIOD THREADS=$(HANDOFF_THREADS) HANDOFF_FOLDER=$$($(1)_FOLDER) \
-	    HANDOFF_REVISION=$(1) HANDOFF_MODE=$$* HANDOFF_CHECK_SDC=$$< HANDOFF_CHECK_RESULT=$$@ \
+	$$(call handoff_session,env -u CORE_PERIOD -u CORE_SETUP_UNCERTAINTY THREADS=$(HANDOFF_THREADS) \
+	    HANDOFF_FOLDER=$$($(1)_FOLDER) HANDOFF_MODULE=$(HANDOFF_MODULE) HANDOFF_REVISION=$(1) HANDOFF_MODE=$$* \
+	    HANDOFF_CORE_PERIOD=$$(call handoff_core_period,$(1),$$*) HANDOFF_CHECK_SDC=$$< HANDOFF_CHECK_RESULT=$$@ \
 	    $(HANDOFF_STA) scripts/handoff_sdc_check.tcl,$$(basename $$@).log)
 
 # Port arcs at each corner, flat and through the view
@@ -108,7 +125,8 @@ $$($(1)_FLAT) $$($(1)_VIEW): $(HANDOFF_CHECKS)/liberty/$(1).%.txt: $$($(1)_VIEWS
         scripts/liberty_check.tcl
 	@mkdir -p $$(dir $$@)
 	$$(call handoff_session,env THREADS=$(HANDOFF_THREADS) HANDOFF_FOLDER=$$($(1)_FOLDER) HANDOFF_REVISION=$(1) \
-	    HANDOFF_CORNER=$$(basename $$*) LIBERTY_DESIGN=$$(subst .,,$$(suffix $$*)) LIBERTY_RESULT=$$@ \
+	    HANDOFF_MODULE=$(HANDOFF_MODULE) HANDOFF_CORNER=$$(basename $$*) LIBERTY_DESIGN=$$(subst .,,$$(suffix $$*)) \
+	    LIBERTY_RESULT=$$@ \
 	    $(HANDOFF_STA) scripts/liberty_check.tcl,$$(basename $$@).log)
 
 # README, sign-off configuration and manifest, once both checks pass
@@ -175,17 +193,30 @@ handoff-cases: $($(BASE_REVISION)_VIEWS) $($(BASE_REVISION)_SDC) $(HANDOFF_CHECK
 	@mkdir -p $(HANDOFF_CASES_DIR)/$(BASE_REVISION)
 	$(PYTHON) tests/cases/liberty_scaled_arc.py $($(BASE_REVISION)_FOLDER)/$(BASE_REVISION).ss_100C_1v60.lib $(HANDOFF_CASE_LIB)
 	$(call handoff_session,env THREADS=$(HANDOFF_THREADS) HANDOFF_FOLDER=$($(BASE_REVISION)_FOLDER) HANDOFF_REVISION=$(BASE_REVISION) \
-	    HANDOFF_CORNER=ss_100C_1v60 LIBERTY_DESIGN=view LIBERTY_VIEW=$(HANDOFF_CASE_LIB) \
+	    HANDOFF_MODULE=$(HANDOFF_MODULE) HANDOFF_CORNER=ss_100C_1v60 LIBERTY_DESIGN=view LIBERTY_VIEW=$(HANDOFF_CASE_LIB) \
 	    LIBERTY_RESULT=$(HANDOFF_CASES_DIR)/$(BASE_REVISION).ss_100C_1v60.view.txt \
 	    $(HANDOFF_STA) scripts/liberty_check.tcl,$(HANDOFF_CASES_DIR)/$(BASE_REVISION).ss_100C_1v60.view.log)
 	$(PYTHON) scripts/liberty_check.py --expect-fail "outside the tolerance" \
 	    $(HANDOFF_CHECKS)/liberty/$(BASE_REVISION).ss_100C_1v60.flat.txt:$(HANDOFF_CASES_DIR)/$(BASE_REVISION).ss_100C_1v60.view.txt \
 	    --report $(HANDOFF_CASES_DIR)/liberty_check.rst
 	$(PYTHON) tests/cases/handoff_sdc_no_derate.py $($(BASE_REVISION)_FOLDER)/$(BASE_REVISION).func.sdc $(HANDOFF_CASE_SDC)
-	$(call handoff_session,env -u CORE_PERIOD THREADS=$(HANDOFF_THREADS) HANDOFF_FOLDER=$($(BASE_REVISION)_FOLDER) \
-	    HANDOFF_REVISION=$(BASE_REVISION) HANDOFF_MODE=func HANDOFF_CHECK_SDC=$(HANDOFF_CASE_SDC) \
+	$(call handoff_session,env -u CORE_PERIOD -u CORE_SETUP_UNCERTAINTY THREADS=$(HANDOFF_THREADS) \
+	    HANDOFF_FOLDER=$($(BASE_REVISION)_FOLDER) HANDOFF_MODULE=$(HANDOFF_MODULE) HANDOFF_REVISION=$(BASE_REVISION) \
+	    HANDOFF_MODE=func HANDOFF_CORE_PERIOD=$(HANDOFF_PERIOD_$(BASE_REVISION)) HANDOFF_CHECK_SDC=$(HANDOFF_CASE_SDC) \
 	    HANDOFF_CHECK_RESULT=$(HANDOFF_CASES_DIR)/$(BASE_REVISION).func.flat.txt \
 	    $(HANDOFF_STA) scripts/handoff_sdc_check.tcl,$(HANDOFF_CASES_DIR)/$(BASE_REVISION).func.flat.log)
 	$(PYTHON) scripts/handoff_sdc_check.py --expect-fail "slack differs" --project $(HANDOFF_CHECKS)/sdc \
 	    --flat $(HANDOFF_CASES_DIR) --written $(HANDOFF_CASES_DIR) --revision $(BASE_REVISION) --mode func \
 	    --report $(HANDOFF_CASES_DIR)/sdc_check.rst
+	$(PYTHON) tests/cases/handoff_sdc_period.py $($(BASE_REVISION)_FOLDER)/$(BASE_REVISION).func.sdc \
+	    $(HANDOFF_CASES_DIR)/period/$(BASE_REVISION).func.sdc
+	@if env -u CORE_PERIOD -u CORE_SETUP_UNCERTAINTY THREADS=$(HANDOFF_THREADS) HANDOFF_FOLDER=$($(BASE_REVISION)_FOLDER) \
+	    HANDOFF_MODULE=$(HANDOFF_MODULE) HANDOFF_REVISION=$(BASE_REVISION) HANDOFF_MODE=func \
+	    HANDOFF_CORE_PERIOD=$(HANDOFF_PERIOD_$(BASE_REVISION)) HANDOFF_CHECK_SDC=$(HANDOFF_CASES_DIR)/period/$(BASE_REVISION).func.sdc \
+	    HANDOFF_CHECK_RESULT=$(HANDOFF_CASES_DIR)/period/$(BASE_REVISION).func.flat.txt \
+	    $(HANDOFF_STA) scripts/handoff_sdc_check.tcl > $(HANDOFF_CASES_DIR)/period/$(BASE_REVISION).func.flat.log 2>&1; then \
+	    echo "handoff-cases: a view written at another period passed"; exit 1; fi
+	@grep -q '^FAIL .*core_clk period' $(HANDOFF_CASES_DIR)/period/$(BASE_REVISION).func.flat.log || \
+	    { tail -n 20 $(HANDOFF_CASES_DIR)/period/$(BASE_REVISION).func.flat.log; \
+	      echo "handoff-cases: the view at another period failed for another reason"; exit 1; }
+	@echo "handoff-cases: failed as expected: $$(grep -m1 '^FAIL' $(HANDOFF_CASES_DIR)/period/$(BASE_REVISION).func.flat.log)"

@@ -167,6 +167,9 @@ DESCRIPTIONS = {
     "irsina_ntt": ["The tile irsina_ntt is one flat hardened block in sky130hd with ten"],
     "irsina_ntt_b2": ["The derivative irsina_ntt_b2, the tile at two butterflies, is one flat",
                       "hardened block in sky130hd with the tile's ports and its ten"],
+    "irsina_ntt_f80": ["The speed grade irsina_ntt_f80, the tile at 80 MHz, is one flat hardened",
+                       "block in sky130hd with the cell name irsina_ntt, the tile's ports, pins",
+                       "and outline, and its ten"],
 }
 
 

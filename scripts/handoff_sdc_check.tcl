@@ -7,9 +7,11 @@ source [file join [file dirname [info script]] .. flow settings_late.tcl]
 
 set folder $::env(HANDOFF_FOLDER)
 set revision $::env(HANDOFF_REVISION)
+set module $::env(HANDOFF_MODULE)
 set mode $::env(HANDOFF_MODE)
 set sdc $::env(HANDOFF_CHECK_SDC)
 set result $::env(HANDOFF_CHECK_RESULT)
+set core_period $::env(HANDOFF_CORE_PERIOD)
 
 # ---------------------------------------------------------------
 # Netlist, kit Liberty and parasitics
@@ -24,7 +26,7 @@ dict for {corner library} $corners {
     read_liberty -corner $corner $::SRAM_LIB
 }
 read_verilog $folder/$revision.v
-link_design [regsub -- {-(eco|metal)$} $revision ""]
+link_design $module
 dict for {corner library} $corners {
     read_spef -corner $corner $folder/$revision.$corner.spef
 }
@@ -42,6 +44,14 @@ if {[info exists ::env(HANDOFF_CHECK_PROJECT)]} {
     set_propagated_clock [all_clocks]
 } else {
     read_sdc $sdc
+}
+
+# The revision's core_clk period, as the level's settings give it for this
+# mode: a view written at another period is no view of this revision.
+set found [get_property [get_clocks core_clk] period]
+if {abs($found - $core_period) > 1e-4} {
+    puts [format "FAIL %s %s: core_clk period %.4f ns, the revision's is %.4f ns" $revision $mode $found $core_period]
+    exit 1
 }
 
 # ---------------------------------------------------------------

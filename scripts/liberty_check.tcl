@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] .. flow settings_late.tcl]
 
 set folder   $::env(HANDOFF_FOLDER)
 set revision $::env(HANDOFF_REVISION)
-set top      [regsub -- {-(eco|metal)$} $revision ""]
+set top      $::env(HANDOFF_MODULE)
 set corner   $::env(HANDOFF_CORNER)
 set design   $::env(LIBERTY_DESIGN)
 set result   $::env(LIBERTY_RESULT)

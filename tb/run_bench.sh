@@ -13,6 +13,8 @@
 # stand-in tile, and a case with +fault=NAME plants one of its faults
 # (tests/fault_tile/run_fault_tile.sh lists them). BENCH_DEFINES adds
 # defines to the build.
+# BENCH_LIST=FILE takes the tile's sources from another file list, such as
+# the speed grade's rtl_f80/files.f.
 # BENCH_PATCH=FILE runs the bench on a copy of the RTL with FILE applied by
 # patch -p0. With BENCH_EXPECT=TEXT a case passes only if it fails and its
 # log holds TEXT.
@@ -62,6 +64,7 @@ esac
 # ---------------------------------------------------------------
 mkdir -p "$out"
 cd "$root" || exit 1
+list=${BENCH_LIST:-$list}
 if [ ! -f "$list" ]; then
     echo "bench build failed: no file list $list"
     exit 1

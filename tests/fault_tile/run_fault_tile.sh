@@ -17,7 +17,7 @@ passed=0
 failed=0
 
 # Clean tile
-if BENCH_DIR=$out BENCH_TILE=$tile tb/run_bench.sh; then
+if BENCH_DIR=$out BENCH_TILE=$tile tb/run_bench.sh "${BENCH_PERIOD:-13.889}"; then
     passed=$((passed + 1))
 else
     echo "fault tile: the clean stand-in failed the bench"
@@ -26,7 +26,7 @@ fi
 
 # Planted faults: fault, case, text of the expected failure
 while read -r fault run text; do
-    if BENCH_DIR=$out BENCH_TILE=$tile BENCH_EXPECT="$text" tb/run_bench.sh 13.889 "+$run +fault=$fault"; then
+    if BENCH_DIR=$out BENCH_TILE=$tile BENCH_EXPECT="$text" tb/run_bench.sh "${BENCH_PERIOD:-13.889}" "+$run +fault=$fault"; then
         passed=$((passed + 1))
     else
         failed=$((failed + 1))
