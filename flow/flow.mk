@@ -22,7 +22,7 @@ LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) FLOW_SDC=$(LAYOU
              THREADS=$(LAYOUT_THREADS) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT)
 
 # A derivative's own settings file (LEVEL_SETTINGS) counts as a stage input.
-FLOW_LIBRARY = flow/settings.tcl flow/setup.tcl flow/scan.tcl $(LEVEL_SETTINGS)
+FLOW_LIBRARY = flow/settings.tcl flow/setup.tcl flow/scan.tcl $(LEVEL_SETTINGS) $(SCAN_PIN_VIEW)
 
 # ---------------------------------------------------------------
 # Content stamps

@@ -365,7 +365,28 @@ proc move_south_pin {port x} {
         -pin_size {0.28 1.0} -force_to_die_boundary
 }
 
+# Position along the south edge of each scan port in a pin view, in um
+proc scan_pin_view {file} {
+    set places [dict create]
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^south\s+([0-9.]+)\s+\S+\s+(\S+)$} $line -> x port]
+            && [regexp "^($::SCAN_IN|$::SCAN_OUT)\\\[" $port]} {
+            dict set places $port $x
+        }
+    }
+    close $channel
+    if {[dict size $places] != 2 * $::SCAN_CHAINS} {
+        error "scan: $file places [dict size $places] scan ports, not [expr {2 * $::SCAN_CHAINS}]"
+    }
+    return $places
+}
+
 proc stitch_scan_chains {synchronizer_file chain_file} {
+    set kept_pins {}
+    if {$::SCAN_PIN_VIEW ne ""} {
+        set kept_pins [scan_pin_view $::SCAN_PIN_VIEW]
+    }
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[is_plain_flop $inst]} {
@@ -427,8 +448,13 @@ proc stitch_scan_chains {synchronizer_file chain_file} {
             }
             drive_scan_out "$::SCAN_OUT\[$index\]" [lindex $order end]
 
-            move_south_pin "$::SCAN_IN\[$index\]"  [lindex [centre [lindex $order 0]] 0]
-            move_south_pin "$::SCAN_OUT\[$index\]" [lindex [centre [lindex $order end]] 0]
+            foreach {port inst} [list "$::SCAN_IN\[$index\]" [lindex $order 0] "$::SCAN_OUT\[$index\]" [lindex $order end]] {
+                if {[dict size $kept_pins]} {
+                    move_south_pin $port [dict get $kept_pins $port]
+                } else {
+                    move_south_pin $port [lindex [centre $inst] 0]
+                }
+            }
 
             puts $channel "$index $class [llength $order] [join [lmap inst $order {plain_name $inst}] { }]"
             incr index

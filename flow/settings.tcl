@@ -99,6 +99,11 @@ setting SCAN_ENABLE      scan_en
 setting SCAN_IN          scan_in
 setting SCAN_OUT         scan_out
 setting SCAN_OUT_GATE    sky130_fd_sc_hd__and2_2
+
+# A level that keeps another level's pins names that level's pin view: its
+# scan ports then stay where the view has them, rather than moving under
+# their chains' ends.
+setting SCAN_PIN_VIEW    ""
 setting TEST_MODE_PORT   test_mode
 
 # ---------------------------------------------------------------

@@ -50,6 +50,9 @@ LAYOUT_PERIODS = $(CORE_PERIOD)
 CORE_WIDTH  = 2734.24
 CORE_HEIGHT = 1822.40
 
+# The tile's pins, the scan ports among them, where the tile has them
+export SCAN_PIN_VIEW = views/irsina_ntt.pins
+
 # ---------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------
