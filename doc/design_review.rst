@@ -146,3 +146,40 @@ S5    An own base-layer check would copy the  medium    ``[frozen]`` with the EC
                                                         used spares keep their names; the own   check-front-end, check-front-end-cases)
                                                         check compares the GDS below mcon
 ====  ======================================  ========  ======================================  ==============================================
+
+The 80 MHz speed grade
+======================
+
+A reading of the plan for the speed grade irsina_ntt_f80 (specification,
+section 14) against the requirements, the released RTL, run 21's timing
+and the project's scripts gave the cases below.
+
+====  ======================================  ========  ======================================  ==============================================
+Case  Failing case                            Severity  Fix                                     Covered by
+====  ======================================  ========  ======================================  ==============================================
+F1    The level's name is not its module's,   high      The level's settings name its module,   The speed grade's hand-off folder with its
+      and the scripts take one for the other            period and revisions (the base alone    Liberty and constraints checks at 12.5 ns; the
+                                                        for irsina_ntt_f80); the hand-off       bad input of a base view written at another
+                                                        checks link HANDOFF_MODULE and fail a   level's period (make handoff-cases,
+                                                        view whose core_clk period is not the   tests/cases/handoff_sdc_period.py)
+                                                        revision's
+F2    The shared constraints and synthesis    high      CORE_PERIOD and CORE_SETUP_UNCERTAINTY  make tile-netlist against release 1.1; the
+      inputs carry the 72 and 75 MHz values             from the level's settings and the       record checks of the five released revisions
+                                                        sign-off's mode variables; the shared   in the release run; the speed grade's
+                                                        files default to 13.889 and 0.417 ns;   constraints as the sign-off reads them (sdc
+                                                        benches, clock and hand-off sessions    check at 12.5 ns)
+                                                        run at the revision's period
+F3    The plan's named fix is in the RTL      high      A copy of the mask delay line's last    The placed table by path family before and
+      already, the cause lies elsewhere, and            stage for each share half (rtl_f80/),   after the copy (runs 23 and 24, make
+      its stop rule is too loose                        cycle-exact with L = 9; every family    path-families); the sign-off's setup with
+                                                        tabled from the first placement; RTL    the locked 0.100 ns goal; the locked bench
+                                                        work stops at about -0.3 ns placed
+F4    A release run with --record would       medium    Records per level: make signoff passes  The record checks of the five released
+      rewrite the tile's records                        SIGNOFF_RECORD to the levels of         revisions in release 1.4's run
+                                                        RECORD_LEVELS alone, the speed grade
+                                                        at release 1.4
+F5    The fixed outline bounds the area, and  medium    Cell area with scan at most about       The floorplan check's utilization on the speed
+      the plan gave no budget                           385,000 um2 at the floorplan (46% of    grade's netlist with scan; make path-families
+                                                        the core), measured at the first        (area against the ceiling)
+                                                        synthesis at 12.5 ns; each fix costed
+====  ======================================  ========  ======================================  ==============================================
