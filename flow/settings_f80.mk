@@ -54,6 +54,17 @@ CORE_HEIGHT = 1822.40
 export SCAN_PIN_VIEW = views/irsina_ntt.pins
 
 # ---------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------
+
+# The speed grade's placement put the controller, and with it the test
+# clock mux, about 880 um from the clock pins, where the tile's sat beside
+# them: ring_clk's edge at the mux reached 0.68 ns at ss_100C_1v60 against
+# the 0.25 ns clock-path limit. The mux goes beside the root at the pins,
+# as in the derivative.
+export CLOCK_MUX_AT_PIN = 1
+
+# ---------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------
 

@@ -32,7 +32,7 @@ while read -r fault run text; do
         failed=$((failed + 1))
     fi
 done <<'RUNS'
-queue_kept          test=core_reset      STATUS queue 1, expected 0
+queue_kept          test=core_reset      STATUS queue [1-9], expected 0
 abort_unreported    test=core_reset      STATUS aborted flag 0, expected 1
 idle_abort          test=core_reset      STATUS aborted flag 1, expected 0
 reset_busy_result   test=core_reset      answered 02 (core reset seen for

@@ -98,6 +98,10 @@ class Butterfly:
         a, b = secret
         a_share0 = rng.integers(0, Q, size=cycles)
         b_share0 = rng.integers(0, Q, size=cycles)
+        mask_first = to_bits(rng.integers(0, Q, size=cycles), 12)
+        mask_second = to_bits(rng.integers(0, Q, size=cycles), 12)
+        # The speed grade's butterfly takes each share half's masks on ports
+        # of its own, from two copies of one register: both get the same bits.
         return {
             "test_mode":        constant(cycles, 0),
             "enable":           constant(cycles, 1),
@@ -108,8 +112,12 @@ class Butterfly:
             "b_share1":         to_bits((b - b_share0) % Q, 12),
             "twiddle":          constant(cycles, self.twiddle, 12),
             "twiddle_constant": constant(cycles, self.twiddle * 65536 // Q, 16),
-            "mask_first":       to_bits(rng.integers(0, Q, size=cycles), 12),
-            "mask_second":      to_bits(rng.integers(0, Q, size=cycles), 12),
+            "mask_first":         mask_first,
+            "mask_second":        mask_second,
+            "mask_first_share0":  mask_first,
+            "mask_second_share0": mask_second,
+            "mask_first_share1":  mask_first,
+            "mask_second_share1": mask_second,
         }
 
     def expected(self, secret):
