@@ -489,3 +489,90 @@ proc balance_pass {label {target ""}} {
     }
     return $touched
 }
+
+# Clock network drivers whose net carries an edge over the clock-path
+# limit after routing take the size of their own family that leaves the
+# sharpest edge; where that is not enough, the clock buffers that the net
+# drives take the size that lightens it most while their own edges stay
+# within the limit. Only nets over the limit change. Returns the nets of
+# the cells that changed.
+proc balance_slew_repair {label limit} {
+    set touched {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set sizes [balance_root_sizes $inst]
+        if {![llength $sizes] || [balance_output_net $inst] eq "NULL"} {
+            continue
+        }
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output [sta::db_to_sta_pin $iterm]
+            }
+        }
+        if {$output eq "" || ![sta::is_clock $output]} {
+            continue
+        }
+        set slew [balance_output_slew $inst]
+        if {$slew <= $limit} {
+            continue
+        }
+        set kind [[$inst getMaster] getName]
+        set best $kind
+        set best_slew $slew
+        foreach candidate $sizes {
+            if {$candidate eq $kind} {
+                continue
+            }
+            replace_cell [sta::db_to_sta_inst $inst] $candidate
+            set trial [balance_output_slew $inst]
+            if {$trial < $best_slew} {
+                set best $candidate
+                set best_slew $trial
+            }
+        }
+        replace_cell [sta::db_to_sta_inst $inst] $best
+        puts [format "clock slew %s: %s %.3f ns over %.3f ns, %s becomes %s, %.3f ns" $label [$inst getName] \
+                  $slew $limit $kind $best $best_slew]
+        set changed {}
+        if {$best ne $kind} {
+            lappend changed $inst
+        }
+        if {$best_slew > $limit} {
+            foreach iterm [[balance_output_net $inst] getITerms] {
+                set load [$iterm getInst]
+                if {$load eq $inst || ![$iterm isInputSignal]} {
+                    continue
+                }
+                set load_kind [[$load getMaster] getName]
+                set load_best $load_kind
+                foreach candidate [balance_root_sizes $load] {
+                    if {$candidate eq $load_kind} {
+                        continue
+                    }
+                    replace_cell [sta::db_to_sta_inst $load] $candidate
+                    set trial [balance_output_slew $inst]
+                    if {$trial < $best_slew && [balance_output_slew $load] <= $limit} {
+                        set load_best $candidate
+                        set best_slew $trial
+                    }
+                    replace_cell [sta::db_to_sta_inst $load] $load_kind
+                }
+                if {$load_best ne $load_kind} {
+                    replace_cell [sta::db_to_sta_inst $load] $load_best
+                    lappend changed $load
+                    puts [format "clock slew %s: load %s becomes %s, %.3f ns on %s's net" $label [$load getName] \
+                              $load_best $best_slew [$inst getName]]
+                }
+            }
+        }
+        foreach cell $changed {
+            lappend ::balance_changed $cell
+            foreach iterm [$cell getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                    lappend touched [$iterm getNet]
+                }
+            }
+        }
+    }
+    return $touched
+}

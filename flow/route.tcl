@@ -182,6 +182,10 @@ report_corner_slack balanced
 set before [masters_now]
 set ::balance_nets {}
 global_route -start_incremental
+# A clock driver whose routed net carries an edge over the clock-path limit
+# takes a stronger size of its own kind: the speed grade's converter gate
+# drove 0.261 ns after routing, where the tree was built to 0.22 ns.
+set ::balance_nets [balance_slew_repair clock_hold $::CLOCK_SLEW_LIMIT]
 repair_design -slew_margin $::SLEW_MARGIN
 repair_timing -hold -hold_margin $::HOLD_MARGIN
 # A hold buffer can drive a long wire: in run 16 one left a 0.757 ns edge

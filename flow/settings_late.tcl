@@ -21,6 +21,9 @@ setting CLOCK_PIN_SLEW   0.15
 # Clock-path transition that the leaf trees are built to, 0.03 ns inside
 # the constraints' limit of 0.25 ns for routing detours
 setting CLOCK_BUILD_SLEW 0.22
+# The constraints' clock-path transition limit, which the routed clock
+# drivers are held to
+setting CLOCK_SLEW_LIMIT 0.25
 
 # Distribution of core_clk: the port, the cells that the structure finds
 # on its net, the inverter of the trunk and branches and the buffer at the
