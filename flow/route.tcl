@@ -192,6 +192,38 @@ repair_timing -hold -hold_margin $::HOLD_MARGIN
 # against the 0.75 ns limit, so the slews are repaired once more
 repair_design -slew_margin $::SLEW_MARGIN
 route_changes $before clock_hold
+
+# Those repairs were placed on global-route estimates. The routed result is
+# extracted once more, and where a cell's pin carries an edge over its limit
+# there, the slews are repaired on the extracted wires and the changed nets
+# routed again: the speed grade's first routed build left a repair buffer's
+# net at 0.818 ns against 0.75 ns. Macro pins keep the limits that the
+# sign-off lists for them and are left out of the count.
+proc routed_slew_misses {} {
+    with_output_to_variable text {report_check_types -max_slew -violators -corner slow}
+    set misses {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq "" || [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            continue
+        }
+        lappend misses $name
+    }
+    return $misses
+}
+extract_routed $::LAYOUT_DIR/slew_check
+set misses [routed_slew_misses]
+puts "slew check: [llength $misses] cell pins over their limit after routing[expr {[llength $misses] ? ", first [lindex $misses 0]" : ""}]"
+if {[llength $misses]} {
+    set before [masters_now]
+    set ::balance_nets {}
+    global_route -start_incremental
+    repair_design -slew_margin $::SLEW_MARGIN
+    route_changes $before slew_check
+}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $held [$inst getName]] || [string match clock_delay_* [$inst getName]]} {
         set_dont_touch [sta::db_to_sta_inst $inst]
