@@ -414,3 +414,46 @@ Static IR drop, worst rail      0.37%       0.38%           0.38%
 The test structure holds three flops more: the flag on public chain 6
 (516 flops) and the synchronizer on the ring chain (112 flops). A tester's
 patterns for the ECO revision must be regenerated for these two chains.
+
+12 The 80 MHz speed grade irsina_ntt_f80
+========================================
+
+``irsina_ntt_f80`` is the tile signed off at 80 MHz (specification,
+section 14), a drop-in part for ``irsina_ntt`` and ``irsina_ntt-eco`` in a
+chip that needs more transforms a second. Its hand-off folder,
+``build/f80/handoff/irsina_ntt_f80``, holds the same views and checks as
+the other revisions' (section 1), written at 12.5 ns, and every view
+keeps the cell name ``irsina_ntt``.
+
+What does not change for the chip: the pins, their edges, layers and
+order (its pin view equals ``views/irsina_ntt.pins``, which the sign-off's
+rebuilt check compares), the outline, the supply pins and grid, the
+macros, the modes, ring_clk at 25 MHz, scan shift and capture at 20 MHz,
+and the behaviour at the ports, cycle for cycle: a transform takes 283
+cycles, and STATUS flags bit 6 reads 0, as in the tile. It therefore does
+not replace ``irsina_ntt-metal``.
+
+What changes: core_clk may run at up to 80 MHz, with the port budgets as
+the same fractions of 12.5 ns (5.0 ns outside for load and store, 6.25 ns
+for randomness), and its own timing views, parasitics and netlist, since
+its mask delay line, butterflies and top are its own (``rtl_f80/``) and
+it was laid out again on the tile's floorplan. A chip takes either part's
+views, never both: the cell name is the same.
+
+Its written constraints gave the same slack as the project's within 1 ps
+in every mode and corner, and its Liberty views were within 8.7 ps of flat
+timing. The figures below are from its development sign-off (run 24); its
+release run is still to come.
+
+==============================  ===============  ==================
+Figure                          irsina_ntt_f80   irsina_ntt (run 22)
+==============================  ===============  ==================
+Period                          12.5 ns          13.889 ns
+Setup, func, ss_100C_1v60       0.922 ns         0.497 ns
+Hold, ff_n40C_1v95, worst mode  0.090 ns         0.103 ns
+Power at tt_025C_1v80           133.24 mW        123.92 mW
+Clock tree power                11.41 mW         9.80 mW
+Static IR drop, worst rail      0.40%            0.37%
+Clock span, func, ss            0.189 ns         0.116 ns
+Largest insertion delay, ss     3.179 ns         3.280 ns
+==============================  ===============  ==================

@@ -67,6 +67,9 @@ Run  Stage reached                      Period (ns)   WNS         TNS        Hol
 21   whole sign-off, metal: PASS        13.333        0.101       0.000      0.144      0         0      428,367      60152b0
 21   irsina_ntt_b2 sign-off: PASS       13.889        1.246       0.000      0.050      0         0      311,917      60152b0
 21   irsina_ntt_b2-eco sign-off: PASS   13.333        0.690       0.000      0.153      0         0      312,508      60152b0
+23   irsina_ntt_f80 placement (u)       12.500        0.167       0.000      -          -         -      -            789a96e
+24   irsina_ntt_f80 placement, copy     12.500        -0.136      -          -          -         -      -            b553adb
+24   irsina_ntt_f80 sign-off: PASS      12.500        0.922       0.000      0.090      0         0      425,136      b553adb
 ===  =================================  ============  ==========  =========  =========  ========  =====  ===========  ========
 
 Records: run01_first_placement.rst, run02_first_route.rst,
@@ -112,5 +115,11 @@ the metal change's record, spare report and front-end comparison in
 excerpts/metal_record_run21.txt, excerpts/spares_run21.txt and
 excerpts/front_end_run21.txt, and its pictures in layout.png,
 spares_metal.png and clock_tree.png.
+Run 23 placed the 80 MHz speed grade irsina_ntt_f80 for the first time,
+at ideal clocks, on scripts not yet committed (u). Its record holds the
+placed timing by path family and the cell area against the outline. Run
+24 (run24_f80_signoff.rst) placed the speed grade's own units, with the
+mask copy, and took it to a development sign-off (excerpt in
+excerpts/signoff_f80_run24.txt, picture in layout_f80.png).
 The sign-off command's own figures of the last runs are in signoff.csv,
 which it writes with --record.

@@ -71,3 +71,17 @@ irsina_ntt_b2-eco,setup_slack_ns,0.68958
 irsina_ntt_b2-eco,synth_cells,17301
 irsina_ntt_b2-eco,timed_endpoints,38939
 irsina_ntt_b2-eco,wire_length_um,1.91627e+06
+irsina_ntt_f80,bench_transform_cycles,283
+irsina_ntt_f80,cell_area_um2,425136
+irsina_ntt_f80,core_area_um2,4.98288e+06
+irsina_ntt_f80,die_area_um2,5.03118e+06
+irsina_ntt_f80,excepted_endpoints,2168
+irsina_ntt_f80,exceptions,14
+irsina_ntt_f80,hold_slack_ns,0.089661
+irsina_ntt_f80,max_delays_ns,102.5
+irsina_ntt_f80,period_ns,12.5
+irsina_ntt_f80,power_mw,133.238
+irsina_ntt_f80,setup_slack_ns,0.922434
+irsina_ntt_f80,synth_cells,25316
+irsina_ntt_f80,timed_endpoints,48147
+irsina_ntt_f80,wire_length_um,2.37747e+06

@@ -15,7 +15,11 @@ database in metal only, from those spares (specification section 13). A
 derivative, `irsina_ntt_b2`, is the same tile with two butterflies and no
 spare cells: the same ports, macros, clocks and modes in a smaller
 outline, with a transform of 507 cycles instead of 283, laid out and
-signed off in the base and ECO revisions (specification section 12).
+signed off in the base and ECO revisions (specification section 12). A
+speed grade, `irsina_ntt_f80`, is the tile at 80 MHz as a drop-in part for
+`irsina_ntt` and `irsina_ntt-eco`: the same module name, ports, pins,
+outline, macros and behaviour at the ports, with its own copies of three
+units (specification section 14).
 
 ![routed layout](runs/layout.png)
 
@@ -131,6 +135,29 @@ last column names an own check.
 | Clock-path transition | 0.25 ns | worst 0.228 ns | `make clock-slew`, sign-off electrical |
 | Power, sustained workload | none | 111.3 mW base, 113.8 mW ECO | sign-off |
 
+### The speed grade irsina_ntt_f80
+
+The speed grade's targets are the tile's at 12.5 ns with a setup margin of
+0.100 ns and no timing ECO behind it. Every figure is from its development
+sign-off, run 24 on commit b553adb (`runs/run24_f80_signoff.rst`), and is
+the sign-off command's unless the last column names an own check; its
+release run, with the other five revisions, is still to come (open
+items).
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Setup, func, ss_100C_1v60 | 12.5 ns, slack >= 0.100 ns (goal) | 0.922 ns | sign-off, irsina_ntt_f80 |
+| Shift and capture setup | 50 ns | 19.680 ns slack | sign-off |
+| Hold, ff_n40C_1v95 | slack >= 0 | 0.090 ns in all three modes | sign-off |
+| Transform, start to start | at most 300 cycles, the tile's behaviour | 283 cycles, the locked bench unchanged | sign-off bench |
+| Pins, outline | the tile's | pin view equal to `views/irsina_ntt.pins`, die 2744.36 x 1833.28 um | sign-off rebuilt and goals |
+| Cell area with scan | about 385,000 um2 at the floorplan (46%) | 339,496 um2, 45.09% | `make path-families`, `make check-floorplan` |
+| Size | at most 50,000 cells | 25,316 synthesized | sign-off |
+| Clock span and insertion, func, ss | 0.25 ns; 3.6 ns | 0.189 ns; 3.179 ns | `make clock-tree` |
+| Clock-path transition | 0.25 ns | worst 0.242 ns | `make clock-slew` |
+| Static IR drop | 3% | 0.40% | sign-off |
+| Power, sustained workload | none (plan about 136 mW) | 133.24 mW, clock tree 11.41 mW | sign-off |
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`:
@@ -150,21 +177,24 @@ checks of the bench with their bad inputs, and every other check, run in
 `make signoff`.
 
 Each command below builds the tile; with `DESIGN_NAME=irsina_ntt_b2` it
-builds the derivative instead, in `build/b2/`.
+builds the derivative instead, in `build/b2/`, and with
+`DESIGN_NAME=irsina_ntt_f80` the 80 MHz speed grade, in `build/f80/`, whose
+one revision is its base.
 
 Everything else:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | for both levels: rebuilds every revision to GDS (the tile's three, the derivative's two), runs the sign-off command on each, compares the flow's slack with the sign-off's, runs the own checks and builds the hand-off; `SIGNOFF_RECORD=--record` renews the tile's rows of `runs/signoff.csv` (the derivative's are never recorded again) |
-| `make own-checks` | share separation, scan shift through every chain, scan target on the routed netlists, four-state reset, latencies, memory-control resets, probing test, floorplan, the ECO's frozen grid, macros and clock root, clock tree figures, clock slew, the bench's stand-in tile with its planted faults, each with its bad inputs; for the tile also the spare cells' cases, the metal revision's checks (GDS below mcon, patched bench, the unpatched netlist's equivalence failure, shares, scan, four-state, latency, macro resets) and the random-start runs of both sizes; for the derivative the bank enable count |
-| `make handoff` | the hand-off folders `build/handoff/irsina_ntt`, `irsina_ntt-eco` and `irsina_ntt-metal` with their Liberty and constraints checks (see `doc/integration.rst`) |
+| `make signoff` | for the three levels: rebuilds every revision to GDS (the tile's three, the derivative's two, the speed grade's one), runs the sign-off command on each, compares the flow's slack with the sign-off's, runs the own checks and builds the hand-off; `SIGNOFF_RECORD=--record` renews the rows of `runs/signoff.csv` of the levels in `RECORD_LEVELS` alone (by default the speed grade's), and every other revision is judged against its rows |
+| `make own-checks` | share separation, scan shift through every chain, scan target on the routed netlists, four-state reset, latencies, memory-control resets, probing test, floorplan, the ECO's frozen grid, macros and clock root, clock tree figures, clock slew, the bench's stand-in tile with its planted faults, each with its bad inputs; for the tile also the spare cells' cases, the metal revision's checks (GDS below mcon, patched bench, the unpatched ECO netlist failing the patched bench's twiddles case on STATUS bit 6 alone, shares, scan, four-state, latency, macro resets) and the random-start runs of both sizes; for the derivative the bank enable count; for the speed grade the spare cells' cases and its own random-start runs, all at 12.5 ns |
+| `make handoff` | the hand-off folders `build/handoff/irsina_ntt`, `irsina_ntt-eco` and `irsina_ntt-metal` with their Liberty and constraints checks (see `doc/integration.rst`); for the speed grade `build/f80/handoff/irsina_ntt_f80` |
 | `make final eco metal` | the base to GDS and its views (spare cells from the `spares` stage on), then the ECO revision, then the metal-only change |
 | `make metal-sources metal-synth metal-bench` | the patched copy of the RTL and bench (`eco/twiddles_loaded.patch`), its synthesized netlist and its bench |
 | `make random-start` | every bench case from random register values, 20 seeds, both sizes |
 | `make clock-tree` / `make clock-slew` | the clock tree figures (insertion delay by sink group, span, balance, skew, network) and the clock slew at every clock network pin of every revision, in every mode at both corners; written to `build/clock_tree/clock_tree.rst` and `build/clock_slew/clock_slew.rst` |
 | `make bench` / `make bench-events` | the top-level bench, with the bank write check, in Verilator / in the event-driven simulator |
 | `make bench-cases` | the bank write check on a planted double write |
+| `make path-families` / `make path-families-cases` | the placed setup timing by path family and the cell area with scan against the outline's 46% ceiling (`scripts/path_families.txt`), written to `build/path_families/path_families.rst`; the cases are family lists that must fail |
 | `make tile-netlist` | the tile's synthesized netlist against release 1.1's digest (`make tile-netlist-reference` writes the digest from commit 839ebae) |
 
 Build outputs go to `build/` (a link to a cache folder is fine); nothing
@@ -187,14 +217,15 @@ with the sky130A kit in `$PDK_ROOT` and Python 3 with NumPy.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module a file; `rtl/files.f` lists the tile's in order and `rtl/files_b2.f` the derivative's, whose own units carry the suffix `_b2` |
+| `rtl_f80/` | the speed grade's own units (mask delay line, butterfly, top), each keeping its module name, and `rtl_f80/files.f`, its file list with the tile's other units |
 | `tb/` | the self-checking top-level testbench of both sizes (`IRSINA_NTT_B2` selects the derivative) and its bank write check |
 | `model/` | the reference model and its checks; it writes `tests/cases/` |
 | `constraints/` | SDC by mode (func, shift, capture) and for the layout flow |
-| `flow/` | floorplan, power grid, scan, placement, the clock structure and its balance, routing, hand-off and ECO scripts; `settings_b2.mk` holds the derivative's own settings |
+| `flow/` | floorplan, power grid, scan, placement, the clock structure and its balance, routing, hand-off and ECO scripts; `settings_b2.mk` and `settings_f80.mk` hold the derivative's and the speed grade's own settings |
 | `tools/` | the tool layer: make includes, synthesis and equivalence scripts, hooks |
 | `eco/` | the metal revision's RTL and bench change as one patch, and its make include |
-| `designs/` | the design files of the ECO, metal and derivative revisions |
-| `signoff/` | sign-off configurations of the five revisions, the locked limits of both levels and `pending` |
+| `designs/` | the design files of the ECO, metal and derivative revisions and of the speed grade |
+| `signoff/` | sign-off configurations of the six revisions, the locked limits of the three levels and `pending` |
 | `views/` | the pin order as placed of each level, generated by `flow/finish.tcl` and compared by the sign-off, and the digest of the tile's release 1.1 netlist |
 | `scripts/` | the own checks, the clock tree and correlation reports, the hand-off checks |
 | `tests/` | unit benches, probing test, scan, four-state and latency benches, bad inputs in `tests/cases/` |
