@@ -174,3 +174,8 @@ still clear ``CORE_PERIOD`` for their sessions and would time the speed
 grade at 13.889 ns, and ``make signoff-level`` still builds and signs off
 an ECO revision, whose configuration the level leaves empty. Both must be
 mended before the level goes past placement.
+
+Both were mended before run 24 (commit cb64074): those sessions now run at
+each revision's own period, and the speed grade's only revision is its
+base. Since then the speed grade's file list is ``rtl_f80/files.f``; this
+run's figures need ``RTL_LIST=rtl/files.f`` to be made again.
