@@ -11,12 +11,14 @@ revisions of the same pins and outline: the base at 72 MHz, the ECO
 revision at 75 MHz and, from release 1.3, the metal revision at 75 MHz,
 which adds one status flag in metal only (section 11). Every figure below
 names the run that made it, and the runs are recorded in the repository's
-``runs/`` folder. The tile's databases are those of release 1.3, run 21,
-which carry spare cells in their base layers. Where a figure below names
-run 17 (release 1.1, commit 839ebae), it is of the same netlist, pins,
-outline, grid and clock structure without the spare cells, and run 21's
-own figure is given in section 11 or in its run record. Section 10 gives
-the two-butterfly derivative, irsina_ntt_b2, added in release 1.2.
+``runs/`` folder. The tile's databases are those of release 1.3, run 22,
+which carry spare cells in their base layers (its base is run 21's byte
+for byte). Where a figure below names run 17 (release 1.1, commit
+839ebae), it is of the same netlist, pins, outline, grid and clock
+structure without the spare cells, and run 22's own figure is given in
+section 11 or in its run record. Section 10 gives the two-butterfly
+derivative, irsina_ntt_b2, added in release 1.2, and section 12 the 80 MHz
+speed grade irsina_ntt_f80 of release 1.4.
 
 1 Views
 =======
@@ -53,7 +55,7 @@ compared with flat timing of the same revision for setup and hold at
 load_data[0], rand_data[0] and ring_in_data[0] and for clock-to-output at
 store_data[0] and ring_out_data[0], rising and falling: every figure lies
 within the tolerance of 20 ps, and the largest difference was 7.9 ps
-(run 21's databases, checked on commit 82de6c6; 7.6 ps in run 17). The views' delay arcs are nominal, while their setup and hold
+(run 22; 7.6 ps in run 17). The views' delay arcs are nominal, while their setup and hold
 arcs already hold the tile's 5% derates, so the chip must apply its own
 derates to the delay arcs only.
 
@@ -149,7 +151,7 @@ constraints, which the hand-off constraints carry. The chip's clock
 nets that drive core_clk and ring_clk should keep to the same limit at
 the pins; in run 17 the pins' own transition was 0.150 ns at ss_100C_1v60
 with the driving cell of the constraints. The tile's worst clock-path
-transition is 0.239 ns at ss_100C_1v60 on all three revisions (run 21;
+transition is 0.239 ns at ss_100C_1v60 on all three revisions (run 22;
 0.240 ns in run 17).
 
 The port budgets below are the outside share of each period. They count
@@ -397,17 +399,17 @@ three flops more on those leaves move the mean insertion delay at the
 sinks by at most 2 ps (ring_clk at ss_100C_1v60) and core_clk's by under
 1 ps. The timing and power of the
 three revisions from their sign-off runs are given below (release 1.3,
-run 21); the metal revision's differ from the ECO revision's by the
+run 22); the metal revision's differ from the ECO revision's by the
 flag's few cells and wires.
 
 ==============================  ==========  ==============  ================
 Figure                          irsina_ntt  irsina_ntt-eco  irsina_ntt-metal
 ==============================  ==========  ==============  ================
 Period                          13.889 ns   13.333 ns       13.333 ns
-Setup, func, ss_100C_1v60       0.497 ns    0.102 ns        0.101 ns
+Setup, func, ss_100C_1v60       0.497 ns    0.107 ns        0.107 ns
 Hold, ff_n40C_1v95, worst mode  0.103 ns    0.144 ns        0.144 ns
 Power at tt_025C_1v80           123.92 mW   127.20 mW       127.21 mW
-Clock tree power                9.80 mW     10.25 mW        10.25 mW
+Clock tree power                9.80 mW     10.24 mW        10.25 mW
 Static IR drop, worst rail      0.37%       0.38%           0.38%
 ==============================  ==========  ==============  ================
 

@@ -861,7 +861,7 @@ points come from the placed logic cells, binned at 20 um, in three steps:
    took those nets to 0.91 ns against the 0.75 ns transition limit.
 
 The figures of the signed-off base are given below (``spares.txt`` of the
-layout, run 21, release 1.3).
+layout, runs 21 and 22, release 1.3).
 
 =====================================  ===================
 Figure                                 Value
@@ -942,7 +942,7 @@ The stage then extracts the result and stops if any mode loses more than
 below the ECO's margin where the revision held it, if hold goes negative,
 or if any pin of a touched net exceeds the 0.75 ns transition limit.
 
-The signed-off build (run 21) chose a core_clk leaf of the middle region
+The signed-off builds (runs 21 and 22) chose a core_clk leaf of the middle region
 for the flag (23 sinks, 0.128 ns at ss before the change) and a ring leaf
 of the controller for the synchronizer (19 sinks, 0.125 ns); after the
 change their worst clock pins read 0.133 and 0.136 ns. The flag went in

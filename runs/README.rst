@@ -67,6 +67,11 @@ Run  Stage reached                      Period (ns)   WNS         TNS        Hol
 21   whole sign-off, metal: PASS        13.333        0.101       0.000      0.144      0         0      428,367      60152b0
 21   irsina_ntt_b2 sign-off: PASS       13.889        1.246       0.000      0.050      0         0      311,917      60152b0
 21   irsina_ntt_b2-eco sign-off: PASS   13.333        0.690       0.000      0.153      0         0      312,508      60152b0
+22   whole sign-off, base: PASS         13.889        0.497       0.000      0.103      0         0      428,307      33c1045
+22   whole sign-off, ECO: PASS          13.333        0.107       0.000      0.144      0         0      428,391      33c1045
+22   whole sign-off, metal: PASS        13.333        0.107       0.000      0.144      0         0      428,391      33c1045
+22   irsina_ntt_b2 sign-off: PASS       13.889        1.246       0.000      0.050      0         0      311,917      33c1045
+22   irsina_ntt_b2-eco sign-off: PASS   13.333        0.690       0.000      0.153      0         0      312,508      33c1045
 23   irsina_ntt_f80 placement (u)       12.500        0.167       0.000      -          -         -      -            789a96e
 24   irsina_ntt_f80 placement, copy     12.500        -0.136      -          -          -         -      -            b553adb
 24   irsina_ntt_f80 sign-off: PASS      12.500        0.922       0.000      0.090      0         0      425,136      b553adb
@@ -115,6 +120,12 @@ the metal change's record, spare report and front-end comparison in
 excerpts/metal_record_run21.txt, excerpts/spares_run21.txt and
 excerpts/front_end_run21.txt, and its pictures in layout.png,
 spares_metal.png and clock_tree.png.
+Run 22 (run22_release.rst) is the release run of release 1.3, with the
+timing ECO's skew within the clock span bound; its report excerpts are
+excerpts/signoff_*_run22.txt and own_checks_run22.txt, the metal change's
+record and front-end comparison metal_record_run22.txt and
+front_end_run22.txt, and clock_tree.rst, clock_slew.rst and the tile's
+hand-off tables are from it.
 Run 23 placed the 80 MHz speed grade irsina_ntt_f80 for the first time,
 at ideal clocks, on scripts not yet committed (u). Its record holds the
 placed timing by path family and the cell area against the outline. Run

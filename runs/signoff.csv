@@ -14,34 +14,34 @@ irsina_ntt,synth_cells,24891
 irsina_ntt,timed_endpoints,47571
 irsina_ntt,wire_length_um,2.34665e+06
 irsina_ntt-eco,bench_transform_cycles,283
-irsina_ntt-eco,cell_area_um2,428367
+irsina_ntt-eco,cell_area_um2,428391
 irsina_ntt-eco,core_area_um2,4.98288e+06
 irsina_ntt-eco,die_area_um2,5.03118e+06
-irsina_ntt-eco,eco_disturbance_pct,0.0356614
+irsina_ntt-eco,eco_disturbance_pct,0.0768091
 irsina_ntt-eco,excepted_endpoints,2164
 irsina_ntt-eco,exceptions,14
-irsina_ntt-eco,hold_slack_ns,0.143555
+irsina_ntt-eco,hold_slack_ns,0.143569
 irsina_ntt-eco,max_delays_ns,103.333
 irsina_ntt-eco,period_ns,13.333
-irsina_ntt-eco,power_mw,127.199
-irsina_ntt-eco,setup_slack_ns,0.10186
+irsina_ntt-eco,power_mw,127.198
+irsina_ntt-eco,setup_slack_ns,0.107134
 irsina_ntt-eco,synth_cells,24891
 irsina_ntt-eco,timed_endpoints,47571
-irsina_ntt-eco,wire_length_um,2.34669e+06
+irsina_ntt-eco,wire_length_um,2.34671e+06
 irsina_ntt-metal,bench_transform_cycles,283
-irsina_ntt-metal,cell_area_um2,428367
+irsina_ntt-metal,cell_area_um2,428391
 irsina_ntt-metal,core_area_um2,4.98288e+06
 irsina_ntt-metal,die_area_um2,5.03118e+06
 irsina_ntt-metal,excepted_endpoints,2178
 irsina_ntt-metal,exceptions,14
-irsina_ntt-metal,hold_slack_ns,0.143549
+irsina_ntt-metal,hold_slack_ns,0.143562
 irsina_ntt-metal,max_delays_ns,103.333
 irsina_ntt-metal,period_ns,13.333
-irsina_ntt-metal,power_mw,127.209
-irsina_ntt-metal,setup_slack_ns,0.101329
+irsina_ntt-metal,power_mw,127.208
+irsina_ntt-metal,setup_slack_ns,0.106603
 irsina_ntt-metal,synth_cells,24845
 irsina_ntt-metal,timed_endpoints,47598
-irsina_ntt-metal,wire_length_um,2.34857e+06
+irsina_ntt-metal,wire_length_um,2.34859e+06
 irsina_ntt_b2,bench_transform_cycles,507
 irsina_ntt_b2,cell_area_um2,311917
 irsina_ntt_b2,core_area_um2,4.79084e+06

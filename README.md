@@ -29,14 +29,18 @@ units (specification section 14).
 
 ![routed layout of irsina_ntt_b2](runs/layout_b2.png)
 
+![routed layout of irsina_ntt_f80](runs/layout_f80.png)
+
 The second picture marks the spare groups of the routed metal revision
 in blue and the fifteen spares that its change used in red, over the
 logic cells in grey and the SRAMs (`scripts/spare_picture.py`, run 21).
 The third draws core_clk's distribution in the routed base, each driver
 joined by a straight line to its loads, from red at the west pin through
 the trunk and branches to the blue leaf trees (`scripts/clock_picture.py`,
-run 21). The fourth is the routed base of the derivative irsina_ntt_b2,
-of the same layout as runs 19 and 21.
+run 21, whose base run 22 rebuilt byte for byte). The fourth is the
+routed base of the derivative irsina_ntt_b2, of the same layout as runs
+19, 21 and 22, and the fifth the routed speed grade irsina_ntt_f80 of run
+24.
 
 **Release 1.3.** Release 1.3 puts spare cells into the tile's base layers
 and makes the first late change in metal. A stage between placement and
@@ -48,17 +52,21 @@ release 1.1. The change, STATUS flags bit 6, is a patch in `eco/` applied
 to a copy of the RTL and bench; a scripted stage (`flow/metal_eco.tcl`)
 wires it from the nearest unused spares on the ECO revision's routed
 database, clocks and stitches its flops, routes the touched nets again and
-adds, removes, moves and resizes no cell. Release 1.3 is run 21 on commit
-60152b0: one `make signoff SIGNOFF_RECORD=--record` from a clean checkout
-gave SIGNOFF PASS on all five revisions, the tile's three recorded and the
-derivative's two against run 19's figures, and ran every own check with
-its bad inputs at both sizes, but it exited with status 2: the metal
-revision's hand-off constraints check linked the revision's name as a
-module, so its hand-off folder was not finished (`runs/run21_release.rst`). Commit
-82de6c6 fixes the check, and on it the tile's three hand-off folders were
-built again from run 21's databases and pass their checks. A clean
-`make signoff` that exits with 0 on the fixed commit is still to be run,
-and release 1.3 is not closed until it has (open items).
+adds, removes, moves and resizes no cell. The timing ECO keeps its useful
+skew within the clock span bound (specification section 9), and the
+unpatched ECO netlist's difference from the patched RTL is shown by a
+decided trace. Release 1.3 is run 22 on commit 33c1045: one `make signoff
+SIGNOFF_RECORD=--record` from a clean checkout gave SIGNOFF PASS on all
+five revisions, the tile's three recorded and the derivative's two against
+run 19's figures, ran every own check with its bad inputs at both sizes,
+built and checked both levels' hand-off folders, and exited with 0
+(`runs/run22_release.rst`). Run 21 on 60152b0 had stopped with status 2 on
+the metal revision's hand-off check.
+
+**Release 1.4, in progress.** The speed grade `irsina_ntt_f80` is built
+and signed off in development (run 24, SIGNOFF PASS at 80 MHz with
+0.922 ns of setup slack); its release run, with the five released
+revisions judged against their records, is still to be made (open items).
 
 **Earlier releases.** Release 1.2 (run 19, commit fef2610) added the
 derivative irsina_ntt_b2. Release 1.1 (run 17, commit 839ebae) replaced
@@ -69,15 +77,15 @@ release 1.0 is run 11 on 67eec0c. The open items are listed at the end.
 ## Targets and results
 
 The targets are the specification's. Every figure of the tile is from
-run 21 on commit 60152b0 and is the sign-off command's unless the last
+run 22 on commit 33c1045 and is the sign-off command's unless the last
 column names one of the project's own checks. Runs are recorded in
 `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Base setup, func, ss_100C_1v60 | 13.889 ns, slack >= 0 | 0.497 ns | sign-off, base |
-| ECO setup, func, ss_100C_1v60 | 13.333 ns, slack >= 0.100 ns (the ECO's margin) | 0.102 ns | sign-off, ECO |
-| Metal revision setup, func, ss_100C_1v60 | 13.333 ns, the ECO's 0.100 ns margin held | 0.101 ns | sign-off, metal |
+| ECO setup, func, ss_100C_1v60 | 13.333 ns, slack >= 0.100 ns (the ECO's margin) | 0.107 ns | sign-off, ECO |
+| Metal revision setup, func, ss_100C_1v60 | 13.333 ns, the ECO's 0.100 ns margin held | 0.107 ns | sign-off, metal |
 | Hold, ff_n40C_1v95 | slack >= 0 | base 0.103 ns, ECO 0.144 ns, metal 0.144 ns, in all three modes | sign-off |
 | Shift and capture setup, ss_100C_1v60 | 50 ns | 19.399 ns slack | sign-off |
 | ring_clk | 40 ns, asynchronous | met; crossings listed and checked, the metal revision's new synchronizer included | sign-off |
@@ -92,18 +100,18 @@ column names one of the project's own checks. Runs are recorded in
 | Signal and supply layers | met1-met4; met4 and met5 | as routed; the ECO and the metal change leave met5 and via4 unchanged | sign-off |
 | Static IR drop | 3% per rail, 5 mW a macro | 0.37% base, 0.38% ECO and metal | sign-off |
 | DRC, LVS, antennas | clean | clean | sign-off |
-| ECO disturbance | at most 3% of logic instances over all rounds, spares left out | 0.036% (12 added, 1 resized), two rounds | sign-off, `build/layout/eco_round_*.txt` |
+| ECO disturbance | at most 3% of logic instances over all rounds, spares left out | 0.077% (11 added, 13 resized, 4 moved), two rounds | sign-off, `build/layout/eco_round_*.txt` |
 | Spare cells | about 2%; every logic cell within 250 um of a group | 62 groups, 868 cells (2.65% of 32,705 logic cells); farthest logic cell 215.9 um, farthest control register 104.8 um | `build/layout/spares.txt` |
 | Metal revision: base layers | every cell in place, fill included; met5, via4, pins, outline kept | frozen check passes (0 cells added, removed, resized or moved; 39 nets routed again, 38 of them touched) | sign-off, `build/layout/metal_rerouted.txt` |
 | Metal revision: layers below mcon | unchanged | no layer differs; mcon, met1 to met4 and via to via3 changed | `make check-front-end` |
-| Metal revision: function | the patched RTL; bit 6 exact within the lag | equivalence and RTL checks pass against the patched copy; patched bench 10 of 10 | sign-off, `make metal-bench` |
+| Metal revision: function | the patched RTL; bit 6 exact within the lag | equivalence and RTL checks pass against the patched copy; patched bench 10 of 10; the unpatched ECO netlist fails the patched twiddles case on STATUS bit 6 alone, the metal netlist passes it | sign-off, `make metal-bench`, `make metal-trace-unpatched` |
 | Size | 25,000 cells planned, at most 50,000 | 24,891 synthesized (24,845 patched) | sign-off |
 | Share separation | no cell joins the shares outside DOM products | passes on all netlists, unused spares left out | `make check-shares` |
-| Flow-to-sign-off correlation | within about 30 ps | setup 1 ps base, 2 ps ECO; hold 5 ps base, 4 to 6 ps ECO (the metal revision is not in the comparison) | `make correlation` |
-| Clock span, base, func, ss_100C_1v60 | all core_clk sinks within 0.25 ns | 0.116 ns (3.165 to 3.280 ns over 7,457 sinks); ECO and metal 0.260 ns (open item) | `make clock-tree` |
-| Clock insertion delay, func, ss_100C_1v60 | at most 3.6 ns (the estimate) | 3.280 ns largest in the base, 3.425 ns in the ECO and metal revisions | `make clock-tree` |
+| Flow-to-sign-off correlation | within about 30 ps | setup 1 ps base, 1 ps ECO; hold 5 ps base, 4 to 18 ps ECO (the metal revision is not in the comparison) | `make correlation` |
+| Clock span, func, ss_100C_1v60 | all core_clk sinks within 0.25 ns | base 0.116 ns (3.165 to 3.280 ns over 7,457 sinks); ECO 0.2465 ns and metal 0.2467 ns (3.165 to 3.411 ns) | `make clock-tree` |
+| Clock insertion delay, func, ss_100C_1v60 | at most 3.6 ns (the estimate) | 3.280 ns largest in the base, 3.411 ns in the ECO and metal revisions | `make clock-tree` |
 | Clock-path transition | 0.25 ns on every clock network pin | worst 0.239 ns at ss_100C_1v60, 0 pins over, all three revisions | `make clock-slew`, sign-off electrical |
-| Power, sustained workload | none | 123.9 mW base, 127.2 mW ECO and metal; clock tree 9.8 and 10.25 mW | sign-off |
+| Power, sustained workload | none | 123.9 mW base, 127.2 mW ECO and metal; clock tree 9.8 and 10.2 mW | sign-off |
 
 Timing through the SRAMs rests on their typical-only Liberty view with a
 10% derate, and power and IR drop on the 5 mW assumed for each macro, so
@@ -113,8 +121,8 @@ every figure on those paths is an estimate.
 
 The derivative's targets are the tile's, with the transform bound of 600
 cycles and at most 36,000 cells. Every figure is from run 19 on commit
-fef2610, which run 21 repeated to the last digit (the record check against
-run 19 passed on both revisions), and is the sign-off command's unless the
+fef2610, which runs 21 and 22 repeated to the last digit (the record check
+against run 19 passed on both revisions), and is the sign-off command's unless the
 last column names an own check.
 
 | Target | Specification | Measured | Source |
@@ -250,21 +258,20 @@ fixed in `flow/settings_b2.mk`.
 
 ## Open items
 
-Release 1.3 is not closed until one `make signoff
-SIGNOFF_RECORD=--record` from a clean checkout exits with 0. Run 21 exited
-with status 2 on the metal revision's hand-off check, fixed in commit
-82de6c6; every sign-off verdict and own check of run 21 passed. Since
-then the timing ECO keeps its useful skew within the clock span bound
-(below), and the unpatched ECO netlist's difference from the patched RTL
-is shown by a decided trace; the release run on the commit that holds
-both is to follow.
+Release 1.3 is closed (run 22). Release 1.4 is open: the speed grade
+irsina_ntt_f80 passed its development sign-off (run 24), every own check
+at 12.5 ns and its hand-off checks, but the release run, one clean `make
+signoff SIGNOFF_RECORD=--record` that records the speed grade alone and
+judges the five released revisions against their rows, has not been
+made.
 
 `signoff/pending` holds no row.
 
-One mutant survives the bench of every revision in run 21: 'load_ready &&
-twiddle_mode' stuck at 1 in the load engine's twiddle write data, which
-makes the twiddle data register load on every cycle (survivor 100 of the
-tile and of irsina_ntt-metal, 101 of the derivative). The banks take that
+One mutant survives the bench of every revision in runs 22 and 24:
+'load_ready && twiddle_mode' stuck at 1 in the load engine's twiddle write
+data, which makes the twiddle data register load on every cycle (survivor
+100 of the tile, of irsina_ntt-metal and of the speed grade, 101 of the
+derivative). The banks take that
 register only in the cycle after a transfer, when it holds the transferred
 beat in both versions, so no port shows the change; the argument is row
 M1 of `doc/design_review.rst`. The sign-off's mutant bars pass with it.
@@ -277,15 +284,15 @@ third.
 
 Other weaknesses:
 
-- The 75 MHz revisions hold the 0.100 ns margin by about 6 ps
-  (irsina_ntt-eco 0.106 ns and irsina_ntt-metal 0.105 ns in the flow's
-  timing of the rebuilt ECO; the release run's sign-off figures are to
-  follow). The worst paths run from the mask buffer to the butterflies'
-  output registers and the mask reduction, as in release 1.1.
-- The timing ECO's useful skew now keeps every core_clk sink within
-  0.25 ns of the earliest (span 0.2465 ns in the ECO revision and
-  0.2467 ns in the metal revision, `make clock-tree`, against 0.260 ns in
-  run 21). To hold the margin inside that bound, one butterfly register
+- The 75 MHz revisions hold the 0.100 ns margin by 7.1 ps
+  (irsina_ntt-eco, 0.107 ns) and 6.6 ps (irsina_ntt-metal, 0.107 ns) at
+  sign-off in run 22; the flow's own extraction reads about 1 ps less.
+  The worst paths run from the mask buffer to the butterflies' output
+  registers and the mask reduction, as in release 1.1.
+- The timing ECO's useful skew keeps every core_clk sink within 0.25 ns
+  of the earliest, but by only 3.5 ps in the ECO revision (span
+  0.2465 ns) and 3.3 ps in the metal revision (0.2467 ns, `make
+  clock-tree`, run 22). To hold the margin inside that bound, one butterfly register
   sits behind a buf_4 and another behind a buf_2, the kit's data buffers,
   whose delays fall between those of its clock buffers (specification,
   section 9); the clock tree table counts them as other cells.
@@ -298,6 +305,11 @@ Other weaknesses:
   plan expected about 2% (about 500 cells): the 250 um reach over the
   sparse periphery alone takes 49 groups, and the control registers' 100 um
   reach 5 more.
+- The speed grade's figures (run 24) come from the project's build
+  folder on commit b553adb, not from a clean checkout, and its release run
+  is open. Its placement put the controller 880 um from the clock pins,
+  so its test clock mux stands beside the root at the pins, as in the
+  derivative; its spare groups hold 840 cells (2.55%).
 - The unpatched ECO netlist's difference from the patched RTL is shown by
   the patched bench's twiddles case on it (`make metal-trace-unpatched`):
   the bench prints its first 40 failures, all STATUS bit 6, and counts
