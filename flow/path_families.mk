@@ -17,7 +17,7 @@ family_session = $(LAYOUT_ENV) FAMILY_DB=$(LAYOUT_DIR)/2_place.odb FAMILY_FLOORP
                  FAMILY_SDC=$(LAYOUT_FUNC_SDC) FAMILY_LIST=$(1) FAMILY_REPORT=$(2)/path_families.txt \
                  FAMILY_PATHS=$(2)/worst_paths.txt $(PNR) -exit scripts/path_families.tcl
 
-.PHONY: path-families path-families-cases
+.PHONY: path-families path-families-routed path-families-cases
 
 $(FAMILY_DIR)/path_families.rst: $(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/1_floorplan.def $(FAMILY_LIST) $(FAMILY_INPUTS)
 	@mkdir -p $(FAMILY_DIR)
@@ -27,6 +27,24 @@ $(FAMILY_DIR)/path_families.rst: $(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/1_floor
 	$(PYTHON) scripts/path_families_table.py --families $(FAMILY_LIST) --report $(FAMILY_DIR)/path_families.txt --out $@
 
 path-families: $(FAMILY_DIR)/path_families.rst
+
+# The same families on the routed base with its extracted parasitics and
+# built clock tree, where the half-cycle read and the clock-gate enables
+# are judged again
+FAMILY_ROUTED_DIR ?= $(BUILD)/path_families_routed
+
+$(FAMILY_ROUTED_DIR)/path_families.rst: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.slow.spef $(LAYOUT_DIR)/1_floorplan.def \
+        $(FAMILY_LIST) $(FAMILY_INPUTS)
+	@mkdir -p $(FAMILY_ROUTED_DIR)
+	@rm -f $(FAMILY_ROUTED_DIR)/path_families.txt $@
+	$(call run_logged,$(LAYOUT_ENV) FAMILY_DB=$(LAYOUT_DIR)/final.odb FAMILY_SPEF=$(LAYOUT_DIR)/final.slow.spef \
+	    FAMILY_FLOORPLAN_DEF=$(LAYOUT_DIR)/1_floorplan.def FAMILY_SDC=$(LAYOUT_FUNC_SDC) FAMILY_LIST=$(FAMILY_LIST) \
+	    FAMILY_REPORT=$(FAMILY_ROUTED_DIR)/path_families.txt FAMILY_PATHS=$(FAMILY_ROUTED_DIR)/worst_paths.txt \
+	    $(PNR) -exit scripts/path_families.tcl,$(FAMILY_ROUTED_DIR)/path_families.log)
+	@grep -E '^(core_clk|family|cell area)' $(FAMILY_ROUTED_DIR)/path_families.log
+	$(PYTHON) scripts/path_families_table.py --families $(FAMILY_LIST) --report $(FAMILY_ROUTED_DIR)/path_families.txt --out $@
+
+path-families-routed: $(FAMILY_ROUTED_DIR)/path_families.rst
 
 # Each tests/cases/path_family_*.txt is a family list with one bad family.
 # The generator must stop on it with the FAIL line of its expect line, and

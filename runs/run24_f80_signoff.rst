@@ -15,7 +15,7 @@ project's build folder on commit b553adb, 4 threads a layout session and
     make signoff-base DESIGN_NAME=irsina_ntt_f80 SIGNOFF_RECORD=--record
     make own-checks DESIGN_NAME=irsina_ntt_f80
     make handoff handoff-cases correlation DESIGN_NAME=irsina_ntt_f80
-    make path-families layout_pictures DESIGN_NAME=irsina_ntt_f80
+    make path-families path-families-routed layout_pictures DESIGN_NAME=irsina_ntt_f80
 
 It is a development run, not the release run of release 1.4, which must
 still be made from a clean checkout with the other five revisions.
@@ -82,6 +82,27 @@ No mask net crosses the band now. The worst placed family is a multiply
 stage at -0.136 ns, inside the stop rule of about -0.3 ns placed, so no
 other RTL or floorplan change was made; after the tree and routing it had
 positive slack, and every family was above the 0.100 ns margin.
+
+The same families on the routed database, with the built clock tree and
+the flow's extracted parasitics at ss_100C_1v60 (``make
+path-families-routed``), judge again the two that depend on the tree:
+the half-cycle read has 2.054 ns and the clock-gate enables 5.521 ns.
+
+==========================================  ==========  ======  ============  ===========
+Family                                      Slack (ns)  Levels  Start to end  Longest net
+==========================================  ==========  ======  ============  ===========
+Mask buffer to refresh and output register  0.922       25      42 um         14 um
+Mask buffer to share 0's output registers   0.926       20      37 um         11 um
+Mask buffer to share 1's output registers   0.922       25      42 um         14 um
+Barrett and Shoup multiply stages           1.001       27      105 um        17 um
+Add and subtract mod q                      1.013       25      391 um        323 um
+Half-cycle SRAM read (read crossbar)        2.054       7       2266 um       699 um
+Write crossbar to the SRAM write port       1.840       25      3051 um       562 um
+Share converter (dom_*)                     5.509       16      732 um        538 um
+Port registers (load, store, rand)          2.460       11      51 um         73 um
+Controller                                  6.108       18      2078 um       559 um
+Clock-gate enables                          5.521       10      125 um        919 um
+==========================================  ==========  ======  ============  ===========
 
 3 Fixes on the way
 ------------------

@@ -11,6 +11,9 @@ setting FAMILY_SDC           constraints/irsina_ntt_func.sdc
 setting FAMILY_LIST          scripts/path_families.txt
 setting FAMILY_REPORT        build/path_families/path_families.txt
 setting FAMILY_PATHS         build/path_families/worst_paths.txt
+# Parasitics of a routed database at the slow corner; without them the
+# database is timed as placed, on placement estimates and ideal clocks.
+setting FAMILY_SPEF          ""
 
 # The floorplan check's ceiling: 45% utilization and its 1% tolerance
 setting FAMILY_UTILIZATION_LIMIT 0.46
@@ -74,9 +77,20 @@ if {$failures} {
 # ---------------------------------------------------------------
 
 read_db $::FAMILY_DB
-set ::clock_tree_built 0
-read_constraints $::FAMILY_SDC
-estimate_parasitics -placement
+if {$::FAMILY_SPEF eq ""} {
+    set ::clock_tree_built 0
+    read_constraints $::FAMILY_SDC
+    estimate_parasitics -placement
+} else {
+    if {![file isfile $::FAMILY_SPEF] || [file size $::FAMILY_SPEF] == 0} {
+        fail "missing or empty file $::FAMILY_SPEF"
+        exit 1
+    }
+    set ::clock_tree_built 1
+    read_constraints $::FAMILY_SDC
+    set_propagated_clock [all_clocks]
+    read_spef -corner slow $::FAMILY_SPEF
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

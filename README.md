@@ -202,7 +202,7 @@ Everything else:
 | `make clock-tree` / `make clock-slew` | the clock tree figures (insertion delay by sink group, span, balance, skew, network) and the clock slew at every clock network pin of every revision, in every mode at both corners; written to `build/clock_tree/clock_tree.rst` and `build/clock_slew/clock_slew.rst` |
 | `make bench` / `make bench-events` | the top-level bench, with the bank write check, in Verilator / in the event-driven simulator |
 | `make bench-cases` | the bank write check on a planted double write |
-| `make path-families` / `make path-families-cases` | the placed setup timing by path family and the cell area with scan against the outline's 46% ceiling (`scripts/path_families.txt`), written to `build/path_families/path_families.rst`; the cases are family lists that must fail |
+| `make path-families` / `make path-families-cases` | the placed setup timing by path family and the cell area with scan against the outline's 46% ceiling (`scripts/path_families.txt`), written to `build/path_families/path_families.rst`; the cases are family lists that must fail; `make path-families-routed` times the same families on the routed base with its tree and extracted parasitics |
 | `make tile-netlist` | the tile's synthesized netlist against release 1.1's digest (`make tile-netlist-reference` writes the digest from commit 839ebae) |
 
 Build outputs go to `build/` (a link to a cache folder is fine); nothing
