@@ -79,6 +79,17 @@ Span after (latest sink)        0.2412 ns            0.2465 ns
 Margin met                      no                   yes
 ==============================  ===================  ===================
 
+The rule took three builds on run 21's base before the release run,
+each judged by the ECO stage's own extracted timing. The first capped
+each delayed sink 0.015 ns short of the bound and chose clkbuf_2 or
+clkbuf_1: span 0.2363 ns but setup 0.084 ns. The second took the reserve
+to 0.010 ns, from the 3 to 7 ps that the first build's new leaves read
+late once routed, and added the sizing pass over the near-miss paths:
+span 0.2404 ns, setup 0.099 ns, one butterfly register 1 ps short, whose
+path no single size change improved. The third added buf_2 and buf_4,
+whose delays lie between the clock buffers', and the second round's
+sizing of a skew buffer on its routed leaf, which is the rule above.
+
 Round 2 is the result. The sign-off's disturbance is 0.077% of the frozen
 logic cells (11 added, 13 resized, 4 moved), against 0.036% in run 21 and
 the 3% limit. Of the skew buffers, one butterfly register sits behind a
