@@ -56,7 +56,7 @@ include flow/front_end.mk
 .PHONY: ci metal-function model-check bench bench-cases bench-enable-cases bench-fault-tile bench-signoff equiv-placed early probing signoff \
         signoff-base signoff-eco signoff-metal signoff-level own-checks check-shares check-shares-cases scan-shift \
         scan-shift-cases check-latency check-latency-cases check-macro-resets check-macro-resets-cases \
-        eco-frozen-cases correlation tile-netlist tile-netlist-cases tile-netlist-reference
+        eco-frozen-cases correlation tile-netlist tile-netlist-cases tile-netlist-reference level-comparison
 
 # ---------------------------------------------------------------
 # Reference model
@@ -430,8 +430,8 @@ signoff-level: final $(if $(call level_has,eco),eco) $(if $(call level_has,metal
 	$(MAKE) --no-print-directory -j3 handoff handoff-cases || status=1; \
 	exit $$status
 
-# Both levels, the tile first. The derivative's released databases are
-# never recorded again: its sign-off always compares its figures with the
+# Every level, the tile first. Only the levels of RECORD_LEVELS are
+# recorded: every other level's sign-off compares its figures with the
 # recorded ones.
 signoff:
 	status=0; \
@@ -440,3 +440,27 @@ signoff:
 	    $(MAKE) --no-print-directory DESIGN_NAME=$$level SIGNOFF_RECORD=$$record signoff-level || status=1; \
 	done; \
 	exit $$status
+
+# The tile's base and ECO revisions beside the speed grade, from the
+# reports that make signoff leaves: sign-off figures and setup reports,
+# clock tree figures, floorplan checks, and the path families on each
+# routed database, which this target times first.
+COMPARISON_REVISIONS = irsina_ntt:build:final: irsina_ntt-eco:build:eco:_eco irsina_ntt_f80:build/f80:final:
+comparison_arguments = $(foreach entry,$(COMPARISON_REVISIONS),$(call comparison_revision,$(subst :, ,$(entry))))
+comparison_revision  = --revision $(word 1,$(1)) $(word 2,$(1))/signoff/$(word 1,$(1))/report.json \
+                       $(word 2,$(1))/clock_tree/$(word 3,$(1))_func_slow.txt \
+                       $(word 2,$(1))/path_families_$(if $(word 4,$(1)),eco,routed)/path_families.txt \
+                       $(word 2,$(1))/signoff/$(word 1,$(1))/timing/func/ss_100C_1v60/setup.rpt \
+                       $(word 2,$(1))/checks/floorplan_spares.log
+
+level-comparison:
+	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt path-families-routed path-families-eco
+	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_f80 path-families-routed
+	$(PYTHON) scripts/level_comparison.py $(comparison_arguments) --paths 5 --out build/level_comparison.rst
+	@# Bad input: the base's report given for the ECO revision must stop the table.
+	@if $(PYTHON) scripts/level_comparison.py $(subst build/signoff/irsina_ntt-eco/report.json,build/signoff/irsina_ntt/report.json,$(comparison_arguments)) \
+	    --out build/level_comparison_case.rst > build/level_comparison_case.log 2>&1; then \
+	    echo "level comparison: a report of another revision passed"; exit 1; fi
+	@grep -q '^FAIL .*the report is of irsina_ntt, not irsina_ntt-eco' build/level_comparison_case.log \
+	    || { cat build/level_comparison_case.log; exit 1; }
+	@echo "level comparison case: failed as expected: $$(cat build/level_comparison_case.log)"

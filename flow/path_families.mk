@@ -17,7 +17,7 @@ family_session = $(LAYOUT_ENV) FAMILY_DB=$(LAYOUT_DIR)/2_place.odb FAMILY_FLOORP
                  FAMILY_SDC=$(LAYOUT_FUNC_SDC) FAMILY_LIST=$(1) FAMILY_REPORT=$(2)/path_families.txt \
                  FAMILY_PATHS=$(2)/worst_paths.txt $(PNR) -exit scripts/path_families.tcl
 
-.PHONY: path-families path-families-routed path-families-cases
+.PHONY: path-families path-families-routed path-families-eco path-families-cases
 
 $(FAMILY_DIR)/path_families.rst: $(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/1_floorplan.def $(FAMILY_LIST) $(FAMILY_INPUTS)
 	@mkdir -p $(FAMILY_DIR)
@@ -45,6 +45,24 @@ $(FAMILY_ROUTED_DIR)/path_families.rst: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/fi
 	$(PYTHON) scripts/path_families_table.py --families $(FAMILY_LIST) --report $(FAMILY_ROUTED_DIR)/path_families.txt --out $@
 
 path-families-routed: $(FAMILY_ROUTED_DIR)/path_families.rst
+
+# The same families on the ECO revision's routed database at ECO_PERIOD,
+# for levels that have one
+FAMILY_ECO_DIR ?= $(BUILD)/path_families_eco
+
+$(FAMILY_ECO_DIR)/path_families.rst: $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco.slow.spef $(LAYOUT_DIR)/1_floorplan.def \
+        $(FAMILY_LIST) $(FAMILY_INPUTS)
+	@mkdir -p $(FAMILY_ECO_DIR)
+	@rm -f $(FAMILY_ECO_DIR)/path_families.txt $@
+	$(call run_logged,$(LAYOUT_ENV) CORE_PERIOD=$(ECO_PERIOD) FAMILY_DB=$(LAYOUT_DIR)/eco.odb FAMILY_SPEF=$(LAYOUT_DIR)/eco.slow.spef \
+	    FAMILY_FLOORPLAN_DEF=$(LAYOUT_DIR)/1_floorplan.def FAMILY_SDC=$(LAYOUT_FUNC_SDC) FAMILY_LIST=$(FAMILY_LIST) \
+	    FAMILY_REPORT=$(FAMILY_ECO_DIR)/path_families.txt FAMILY_PATHS=$(FAMILY_ECO_DIR)/worst_paths.txt \
+	    $(PNR) -exit scripts/path_families.tcl,$(FAMILY_ECO_DIR)/path_families.log)
+	@grep -E '^(core_clk|family|cell area)' $(FAMILY_ECO_DIR)/path_families.log
+	$(PYTHON) scripts/path_families_table.py --families $(FAMILY_LIST) --report $(FAMILY_ECO_DIR)/path_families.txt --out $@
+
+path-families-eco: $(if $(call level_has,eco),$(FAMILY_ECO_DIR)/path_families.rst)
+	@$(if $(call level_has,eco),true,echo "FAIL $(DESIGN_NAME) has no ECO revision"; exit 1)
 
 # Each tests/cases/path_family_*.txt is a family list with one bad family.
 # The generator must stop on it with the FAIL line of its expect line, and
