@@ -145,13 +145,17 @@ early: $(LAYOUT_DIR)/2_place.odb
 # Continuous integration
 # ---------------------------------------------------------------
 
-ci: model-check bench-signoff tile-netlist tile-netlist-cases place equiv-placed early check-floorplan check-floorplan-cases \
-    metal-function
+ci: model-check bench-signoff tile-netlist tile-netlist-cases equiv place equiv-placed early check-floorplan \
+    check-floorplan-cases metal-function
 	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_b2 bench-signoff BENCH_CHECKS=$(CI_B2_CHECKS)
+	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_f80 equiv bench-signoff BENCH_CHECKS=$(CI_F80_CHECKS)
 	@echo "ci: all checks passed"
 
-# The derivative's checks in CI
-CI_B2_CHECKS ?= lock,design,bench
+# The derivative's and the speed grade's checks in CI. The proof of the
+# RTL against the synthesized netlist (make equiv) joins the sign-off's
+# proof of the synthesized netlist against the routed one.
+CI_B2_CHECKS  ?= lock,design,bench
+CI_F80_CHECKS ?= lock,design,bench
 
 # The metal revision's patched copy and its bench, as the sign-off reads them
 metal-function: metal-sources
