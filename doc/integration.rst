@@ -444,11 +444,11 @@ views, never both: the cell name is the same.
 
 Its written constraints gave the same slack as the project's within 1 ps
 in every mode and corner, and its Liberty views were within 8.7 ps of flat
-timing. The figures below are from its development sign-off (run 24); its
-release run is still to come.
+timing. The figures below are from release 1.4's run 25, which repeated
+its development sign-off of run 24 to the last digit.
 
 ==============================  ===============  ==================
-Figure                          irsina_ntt_f80   irsina_ntt (run 22)
+Figure                          irsina_ntt_f80   irsina_ntt (run 25)
 ==============================  ===============  ==================
 Period                          12.5 ns          13.889 ns
 Setup, func, ss_100C_1v60       0.922 ns         0.497 ns

@@ -75,6 +75,12 @@ Run  Stage reached                      Period (ns)   WNS         TNS        Hol
 23   irsina_ntt_f80 placement (u)       12.500        0.167       0.000      -          -         -      -            789a96e
 24   irsina_ntt_f80 placement, copy     12.500        -0.136      -          -          -         -      -            b553adb
 24   irsina_ntt_f80 sign-off: PASS      12.500        0.922       0.000      0.090      0         0      425,136      b553adb
+25   whole sign-off, base: PASS         13.889        0.497       0.000      0.103      0         0      428,307      f5298d7
+25   whole sign-off, ECO: PASS          13.333        0.107       0.000      0.144      0         0      428,391      f5298d7
+25   whole sign-off, metal: PASS        13.333        0.107       0.000      0.144      0         0      428,391      f5298d7
+25   irsina_ntt_b2 sign-off: PASS       13.889        1.246       0.000      0.050      0         0      311,917      f5298d7
+25   irsina_ntt_b2-eco sign-off: PASS   13.333        0.690       0.000      0.153      0         0      312,508      f5298d7
+25   irsina_ntt_f80 sign-off: PASS      12.500        0.922       0.000      0.090      0         0      425,136      f5298d7
 ===  =================================  ============  ==========  =========  =========  ========  =====  ===========  ========
 
 Records: run01_first_placement.rst, run02_first_route.rst,
@@ -83,7 +89,9 @@ run06_shift_hold.rst, run07_signoff.rst, run08_capture.rst,
 run09_correlation.rst, run10_release.rst, run11_release.rst,
 run12_clock_structure.rst, run13_release_attempt.rst, run14_release.rst,
 run15_sram_spine.rst, run16_release_attempt.rst, run17_release.rst,
-run18_derivative.rst, run19_release.rst.
+run18_derivative.rst, run19_release.rst, run20_spares_metal.rst,
+run21_release.rst, run22_release.rst, run23_f80_placement.rst,
+run24_f80_signoff.rst, run25_release.rst.
 Runs 10 and 11 are release 1.0. Runs 13, 14, 16 and 17 are release runs
 of release 1.1: run 13's sign-off passed on both revisions but two
 bad-input cases of its own checks failed for another reason; run 14
@@ -132,5 +140,12 @@ placed timing by path family and the cell area against the outline. Run
 24 (run24_f80_signoff.rst) placed the speed grade's own units, with the
 mask copy, and took it to a development sign-off (excerpt in
 excerpts/signoff_f80_run24.txt, picture in layout_f80.png).
+Run 25 (run25_release.rst) is the release run of release 1.4: all six
+revisions, the speed grade recorded and the other five against their
+records, with the tile's base and ECO revisions set beside the speed
+grade; its excerpts are excerpts/signoff_*_run25.txt and
+own_checks_run25.txt, the speed grade's hand-off tables
+handoff_sdc_check_f80.rst and handoff_liberty_check_f80.rst, and its
+picture layout_f80.png is redrawn from it.
 The sign-off command's own figures of the last runs are in signoff.csv,
 which it writes with --record.

@@ -39,8 +39,8 @@ joined by a straight line to its loads, from red at the west pin through
 the trunk and branches to the blue leaf trees (`scripts/clock_picture.py`,
 run 21, whose base run 22 rebuilt byte for byte). The fourth is the
 routed base of the derivative irsina_ntt_b2, of the same layout as runs
-19, 21 and 22, and the fifth the routed speed grade irsina_ntt_f80 of run
-24.
+19, 21, 22 and 25, and the fifth the routed speed grade irsina_ntt_f80 of
+run 25, whose layout is run 24's byte for byte.
 
 **Release 1.3.** Release 1.3 puts spare cells into the tile's base layers
 and makes the first late change in metal. A stage between placement and
@@ -63,10 +63,16 @@ built and checked both levels' hand-off folders, and exited with 0
 (`runs/run22_release.rst`). Run 21 on 60152b0 had stopped with status 2 on
 the metal revision's hand-off check.
 
-**Release 1.4, in progress.** The speed grade `irsina_ntt_f80` is built
-and signed off in development (run 24, SIGNOFF PASS at 80 MHz with
-0.922 ns of setup slack); its release run, with the five released
-revisions judged against their records, is still to be made (open items).
+**Release 1.4.** Release 1.4 adds the speed grade `irsina_ntt_f80`, the
+tile signed off at 80 MHz with its own copy of the mask delay line's last
+stage for each share half (specification section 14). Release 1.4 is run
+25 on commit f5298d7: one `make signoff SIGNOFF_RECORD=--record` from a
+clean checkout gave SIGNOFF PASS on all six revisions, recorded the speed
+grade alone (setup 0.922 ns against the 0.100 ns goal), judged the five
+released revisions against their rows (all met their record checks), ran
+every own check with its bad inputs at all three levels, built and checked
+every hand-off folder, and exited with 0 (`runs/run25_release.rst`, with
+the tile's base and ECO revisions set beside the speed grade).
 
 **Earlier releases.** Release 1.2 (run 19, commit fef2610) added the
 derivative irsina_ntt_b2. Release 1.1 (run 17, commit 839ebae) replaced
@@ -77,9 +83,10 @@ release 1.0 is run 11 on 67eec0c. The open items are listed at the end.
 ## Targets and results
 
 The targets are the specification's. Every figure of the tile is from
-run 22 on commit 33c1045 and is the sign-off command's unless the last
-column names one of the project's own checks. Runs are recorded in
-`runs/`.
+run 22 on commit 33c1045, which release 1.4's run 25 repeated (the
+record check of all three revisions passed), and is the sign-off
+command's unless the last column names one of the project's own checks.
+Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -146,11 +153,10 @@ last column names an own check.
 ### The speed grade irsina_ntt_f80
 
 The speed grade's targets are the tile's at 12.5 ns with a setup margin of
-0.100 ns and no timing ECO behind it. Every figure is from its development
-sign-off, run 24 on commit b553adb (`runs/run24_f80_signoff.rst`), and is
-the sign-off command's unless the last column names an own check; its
-release run, with the other five revisions, is still to come (open
-items).
+0.100 ns and no timing ECO behind it. Every figure is from release 1.4's
+run 25 on commit f5298d7 (`runs/run25_release.rst`), which repeated its
+development sign-off of run 24 to the last digit, and is the sign-off
+command's unless the last column names an own check.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -165,6 +171,8 @@ items).
 | Clock-path transition | 0.25 ns | worst 0.242 ns | `make clock-slew` |
 | Static IR drop | 3% | 0.40% | sign-off |
 | Power, sustained workload | none (plan about 136 mW) | 133.24 mW, clock tree 11.41 mW | sign-off |
+| Hand-off views at 12.5 ns, cell `irsina_ntt` | written constraints within 1 ps, Liberty within 20 ps | 9 slack comparisons within 1 ps; 60 Liberty figures, worst 8.7 ps | `make handoff` (`runs/handoff_*_f80.rst`) |
+| Function | the RTL | the synthesized netlist proved equal to the RTL (scan held off); the routed netlist proved equal to the synthesized one; the locked bench, gate-level runs and mutants pass | `make equiv` (CI), sign-off |
 
 ## Building and testing
 
@@ -176,11 +184,13 @@ For the tile it runs the reference model's checks at both sizes, the
 sign-off command's lock, design, bench, coverage and mutant checks, the
 comparison of the tile's synthesized netlist with release 1.1's and its
 bad input, synthesis and placement with their stage checks, the
-equivalence proof of the placed netlist, the sign-off's early check of the
-placed layout, and the floorplan and scan target check with its bad
-inputs. For the metal revision it builds the patched copy of the RTL and
-bench and runs the sign-off command's lock, design and bench checks on
-it, and for the derivative the same three. The bank write and enable
+equivalence proofs of the synthesized and the placed netlist against the
+RTL, the sign-off's early check of the placed layout, and the floorplan
+and scan target check with its bad inputs. For the metal revision it
+builds the patched copy of the RTL and bench and runs the sign-off
+command's lock, design and bench checks on it, and for the derivative the
+same three. For the speed grade it runs the same three and the proof of
+its synthesized netlist against its RTL. The bank write and enable
 checks of the bench with their bad inputs, and every other check, run in
 `make signoff`.
 
@@ -203,6 +213,7 @@ Everything else:
 | `make bench` / `make bench-events` | the top-level bench, with the bank write check, in Verilator / in the event-driven simulator |
 | `make bench-cases` | the bank write check on a planted double write |
 | `make path-families` / `make path-families-cases` | the placed setup timing by path family and the cell area with scan against the outline's 46% ceiling (`scripts/path_families.txt`), written to `build/path_families/path_families.rst`; the cases are family lists that must fail; `make path-families-routed` times the same families on the routed base with its tree and extracted parasitics |
+| `make level-comparison` | after `make signoff`: the path families on the routed base and ECO revision of the tile (`make path-families-eco` times the ECO revision at 13.333 ns) and on the speed grade, then one table of the tile's base and ECO revisions beside the speed grade, written to `build/level_comparison.rst` (`scripts/level_comparison.py`), with its bad input |
 | `make tile-netlist` | the tile's synthesized netlist against release 1.1's digest (`make tile-netlist-reference` writes the digest from commit 839ebae) |
 
 Build outputs go to `build/` (a link to a cache folder is fine); nothing
@@ -258,16 +269,10 @@ fixed in `flow/settings_b2.mk`.
 
 ## Open items
 
-Release 1.3 is closed (run 22). Release 1.4 is open: the speed grade
-irsina_ntt_f80 passed its development sign-off (run 24), every own check
-at 12.5 ns and its hand-off checks, but the release run, one clean `make
-signoff SIGNOFF_RECORD=--record` that records the speed grade alone and
-judges the five released revisions against their rows, has not been
-made.
-
+Release 1.4 is closed (run 25). No item of it is open, and
 `signoff/pending` holds no row.
 
-One mutant survives the bench of every revision in runs 22 and 24:
+One mutant survives the bench of every revision in runs 22, 24 and 25:
 'load_ready && twiddle_mode' stuck at 1 in the load engine's twiddle write
 data, which makes the twiddle data register load on every cycle (survivor
 100 of the tile, of irsina_ntt-metal and of the speed grade, 101 of the
@@ -305,11 +310,20 @@ Other weaknesses:
   plan expected about 2% (about 500 cells): the 250 um reach over the
   sparse periphery alone takes 49 groups, and the control registers' 100 um
   reach 5 more.
-- The speed grade's figures (run 24) come from the project's build
-  folder on commit b553adb, not from a clean checkout, and its release run
-  is open. Its placement put the controller 880 um from the clock pins,
-  so its test clock mux stands beside the root at the pins, as in the
-  derivative; its spare groups hold 840 cells (2.55%).
+- The speed grade's placement put the controller 880 um from the clock
+  pins, so its test clock mux stands beside the root at the pins, as in
+  the derivative; its spare groups hold 840 cells (2.55%). Its worst
+  path, from a mask copy to a butterfly output register, has 0.922 ns;
+  no margin was spent to make it smaller or faster.
+- The sign-off's comparison of the RTL with the synthesized netlist
+  leaves about 300 compare points of the butterflies' multiply partial
+  products (308 of 23,319 in the tile, 310 of 23,607 in the speed grade)
+  on 20,000 random cycles rather than a proof. The project's own
+  equivalence run proves the synthesized netlist equal to the RTL with
+  scan held off (`make equiv`, both levels in CI), and the sign-off's
+  equivalence check proves the routed netlist equal to the synthesized
+  one, so together they cover those points; with scan_en = 1 the
+  netlists are judged by the scan checks alone.
 - The unpatched ECO netlist's difference from the patched RTL is shown by
   the patched bench's twiddles case on it (`make metal-trace-unpatched`):
   the bench prints its first 40 failures, all STATUS bit 6, and counts
