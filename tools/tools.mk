@@ -14,7 +14,8 @@ PNR_THREADS ?= 8
 
 # Options of the layout tool's own, which the stage scripts read
 PNR_HOOKS = tools/pnr_hooks.tcl
-export PNR_HOOKS
+PNR_POWER_HOOKS = tools/pnr_power.tcl
+export PNR_HOOKS PNR_POWER_HOOKS
 PNR   = laypnr -threads $(PNR_THREADS) -no_init -no_splash
 SIM   = poppy
 EQUIV = eqcheck
