@@ -22,12 +22,31 @@ proc balance_is_gate {inst} {
     return [string match $::CLOCK_GATE_CELLS [[$inst getMaster] getName]]
 }
 
+# A gate that drives one SRAM clock pin alone is part of that pin's sink
+proc balance_is_macro_gate {inst} {
+    if {![balance_is_gate $inst]} {
+        return 0
+    }
+    set net [balance_output_net $inst]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return [expr {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]}]
+}
+
 # Roots of the leaf trees
 proc balance_roots {} {
     set roots {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {([string match clock_region_* $name] && ![string match *_macros $name]) || [balance_is_gate $inst]
+        if {([string match clock_region_* $name] && ![string match *_macros $name])
+            || ([balance_is_gate $inst] && ![balance_is_macro_gate $inst])
             || ([string match clock_gated_* $name] && ![string match *_entry $name]
                 && ![string match *_repeater $name])} {
             lappend roots $inst
@@ -110,6 +129,10 @@ proc balance_mux_inputs {mux} {
 proc balance_entry {inst} {
     set block [ord::get_db_block]
     if {[string match *dbITerm* $inst]} {
+        set driver [[$inst getNet] getFirstOutput]
+        if {$driver ne "NULL" && [balance_is_macro_gate [$driver getInst]]} {
+            return [[$driver getInst] findITerm CLK]
+        }
         return $inst
     }
     if {[balance_is_gate $inst]} {
@@ -348,11 +371,12 @@ proc balance_pass {label {target ""}} {
         # An SRAM clock pin is light, but a long delay cell's own output edge
         # is slow (0.247 ns at the pin in a build that let one drive it), so
         # the cell next to the pin is a strong one and the long delay cells
-        # stand behind it, where new cells of a pin's chain go in.
+        # stand behind it, where new cells of a pin's chain go in. A gate of
+        # the pin's own passes a slow edge on, so it counts as the pin.
         set strong [dict filter $delays script {cell delay} {expr {$cell in $::CLOCK_DELAY_STRONG_CELLS}}]
         set usable $delays
         set master [[$entry getInst] getMaster]
-        set at_pin [$master isBlock]
+        set at_pin [expr {[$master isBlock] || [balance_is_macro_gate [$entry getInst]]}]
         if {[string match *clkinv* [$master getName]] || ($at_pin && ![llength $chain])} {
             set usable $strong
         }

@@ -134,6 +134,39 @@ proc mean_of {values} {
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# The SRAM clock pin that a gate drives alone, or nothing
+proc macro_gate_pin {gate} {
+    set loads {}
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend loads $load
+                }
+            }
+        }
+    }
+    if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+        return [lindex $loads 0]
+    }
+    return ""
+}
+
+# A macro clock gate stands beside its pin, outside the macro's halo on
+# the pin's edge, where the leaf wire to the pin is a few microns long
+proc place_macro_gate {gate pin} {
+    set macro [[$pin getInst] getBBox]
+    set box   [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::micron - 2.0}]
+    if {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax]} {
+        set y [expr {[to_microns [$macro yMin]] - $::MACRO_HALO - 3.0}]
+    } else {
+        set y [expr {[to_microns [$macro yMax]] + $::MACRO_HALO + 0.5}]
+    }
+    $gate setLocation [expr {round($x * $::micron)}] [expr {round($y * $::micron)}]
+    $gate setPlacementStatus PLACED
+}
+
 set port_term [$block findBTerm $::CLOCK_PORT]
 set port_y    [to_microns [[$port_term getBBox] yMin]]
 
@@ -143,6 +176,7 @@ set gates [dict create north {} middle {} south {}]
 set sink_xs [dict create north {} middle {} south {}]
 set mux   ""
 set mux_pins {}
+set macro_gates 0
 foreach pin [get_pins -of_objects [get_nets $::CLOCK_PORT] -filter "direction == input"] {
     set iterm  [sta::sta_to_db_pin $pin]
     set inst   [$iterm getInst]
@@ -151,6 +185,13 @@ foreach pin [get_pins -of_objects [get_nets $::CLOCK_PORT] -filter "direction ==
         set band [band_of [to_microns [[$iterm getBBox] yMin]]]
         dict lappend macro_sinks $band $pin
         dict lappend sink_xs $band [to_microns [[$iterm getBBox] xMin]]
+    } elseif {[string match $::CLOCK_GATE_CELLS $master] && [macro_gate_pin $inst] ne ""} {
+        set macro_pin [macro_gate_pin $inst]
+        place_macro_gate $inst $macro_pin
+        set band [band_of [to_microns [[$macro_pin getBBox] yMin]]]
+        dict lappend macro_sinks $band $pin
+        dict lappend sink_xs $band [to_microns [[$macro_pin getBBox] xMin]]
+        incr macro_gates
     } elseif {[string match $::CLOCK_GATE_CELLS $master]} {
         set gated [gated_places $inst]
         set band [band_of [mean_of [lmap place $gated {lindex $place 1}]]]
@@ -171,6 +212,9 @@ foreach pin [get_pins -of_objects [get_nets $::CLOCK_PORT] -filter "direction ==
 foreach band {north middle south} {
     puts [format "clock structure: %-6s band %5d flops, %2d SRAM clock pins, %d gates" $band \
               [llength [dict get $sinks $band]] [llength [dict get $macro_sinks $band]] [llength [dict get $gates $band]]]
+}
+if {$macro_gates} {
+    puts "clock structure: $macro_gates SRAM clock pins behind gates of their own, each gate beside its pin"
 }
 if {[llength $mux_pins] != 1} {
     error "clock structure: expected one test clock mux input on $::CLOCK_PORT, found [llength $mux_pins]"
@@ -310,7 +354,13 @@ proc macro_taps {region band y} {
         if {![$iterm isInputSignal]} {
             continue
         }
-        set west [to_microns [[[$iterm getInst] getBBox] xMin]]
+        set inst [$iterm getInst]
+        set place [$iterm getBBox]
+        if {![[$inst getMaster] isBlock]} {
+            set place [[macro_gate_pin $inst] getBBox]
+            set inst [[macro_gate_pin $inst] getInst]
+        }
+        set west [to_microns [[$inst getBBox] xMin]]
         set column -1
         for {set i 0} {$i < [llength $::column_lows]} {incr i} {
             if {abs([lindex $::column_lows $i] - $west) < 1.0} {
@@ -318,10 +368,9 @@ proc macro_taps {region band y} {
             }
         }
         if {$column < 0} {
-            error "clock structure: [[$iterm getInst] getName] stands in no macro column"
+            error "clock structure: [$inst getName] stands in no macro column"
         }
-        dict lappend columns $column [list [sta::db_to_sta_pin $iterm] \
-                                            [to_microns [[$iterm getBBox] xMin]]]
+        dict lappend columns $column [list [sta::db_to_sta_pin $iterm] [to_microns [$place xMin]]]
     }
     set order [lsort -integer [dict keys $columns]]
     set centre [lindex $order [expr {[llength $order] / 2}]]
@@ -420,6 +469,7 @@ foreach band {north middle south} {
             if {$part eq $band} {
                 continue
             }
+
             foreach side {west east} {
                 set group {}
                 foreach member $members {

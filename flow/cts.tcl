@@ -26,11 +26,13 @@ source [file join [file dirname [info script]] clock_structure.tcl]
 
 # The tree builder can leave a clock of ten registers or fewer hanging on
 # its port, mux or gate. Such a net gets one buffer, so every register is
-# reached through a built tree. Spare flops have their clock tied off.
+# reached through a built tree. Spare flops have their clock tied off, and
+# an SRAM clock pin behind a gate of its own has the gate beside it.
 set bare_nets {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set db_pin [sta::sta_to_db_pin $pin]
-    if {[string match ${::SPARE_PREFIX}* [[$db_pin getInst] getName]]} {
+    if {[string match ${::SPARE_PREFIX}* [[$db_pin getInst] getName]]
+        || [[[$db_pin getInst] getMaster] isBlock]} {
         continue
     }
     set net [$db_pin getNet]
@@ -70,7 +72,12 @@ report_corner_slack tree
 # Timing repair
 # ---------------------------------------------------------------
 
-repair_timing -setup -setup_margin $::SETUP_MARGIN
+set repair_options {}
+if {$::POWER_RECOVERY} {
+    source $::env(PNR_POWER_HOOKS)
+    set repair_options $::POWER_REPAIR_OPTIONS
+}
+repair_timing -setup -setup_margin $::SETUP_MARGIN {*}$repair_options
 repair_timing -hold -hold_margin $::HOLD_MARGIN
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -321,7 +321,7 @@ if {[llength $bare]} {
 set required [dict create \
     core_clk {ungated gated sram sram_west sram_east port_in port_out} \
     ring_clk {ungated port_in port_out}]
-set group_names {ungated gated sram sram_west sram_east port_in port_out}
+set group_names {ungated gated sram sram_gated sram_west sram_east port_in port_out}
 
 set means [dict create]
 foreach clock $clocks {
@@ -350,6 +350,9 @@ foreach clock $clocks {
         set values [dict get $arrivals $pin $clock]
         set entry [list [dict get $values latency] [dict get $values levels] [get_full_name $pin]]
         dict lappend members sram $entry
+        if {[dict get $values gated]} {
+            dict lappend members sram_gated $entry
+        }
         set place unplaced
         if {[dict exists $side $pin]} {
             set place [dict get $side $pin]
@@ -401,6 +404,19 @@ foreach clock $clocks {
                 $earliest_pin [ns $earliest] $latest_pin $largest \
                 [format "spread %.4f %s bound %.3f" $spread $spread_verdict $::CLOCK_MAX_SKEW] \
                 [format "largest %.4f %s estimate %.3f" $largest $largest_verdict $::CLOCK_INSERTION_ESTIMATE]]
+
+    # SRAM clock pins behind gates of their own, against their estimate
+    set gated_srams [lsort -real -index 0 [dict get $members sram_gated]]
+    if {[llength $gated_srams]} {
+        lassign [lindex $gated_srams end] gated_latest - gated_latest_pin
+        set gated_verdict [expr {[ns $gated_latest] <= $::CLOCK_MACRO_GATE_ESTIMATE ? "within" : "OVER"}]
+        record [format "gated sram %s pins %d latest %s %.4f %s estimate %.3f" $clock [llength $gated_srams] \
+                    $gated_latest_pin [ns $gated_latest] $gated_verdict $::CLOCK_MACRO_GATE_ESTIMATE]
+        if {$gated_verdict eq "OVER"} {
+            fail [format "%s reaches the gated SRAM clock pin %s at %.4f ns, over its estimate %.3f ns" \
+                      $clock $gated_latest_pin [ns $gated_latest] $::CLOCK_MACRO_GATE_ESTIMATE]
+        }
+    }
 
     # Network size by kind of cell
     set kinds [dict create buffers 0 delays 0 gates 0 muxes 0 other 0]

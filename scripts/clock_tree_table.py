@@ -47,6 +47,7 @@ PATTERNS = {
     "bounded":    re.compile(r"skew (setup|hold) (\S+) (\S+) bounded paths (\d+)$"),
     "balance":    re.compile(rf"balance (\S+) gated-ungated (?:({NUMBER}) (within|OVER)|n/a -) "
                              rf"west-east (?:({NUMBER}) (within|OVER)|n/a -) bound ({NUMBER})$"),
+    "gated_sram": re.compile(rf"gated sram (\S+) pins (\d+) latest (\S+) ({NUMBER}) (within|OVER) estimate ({NUMBER})$"),
     "end":        re.compile(r"end$"),
 }
 
@@ -111,6 +112,8 @@ def read_session(path, revision, mode, corner):
             session["bounded"].append(fields)
         elif kind == "balance":
             session["balance"][fields[0]] = fields[1:]
+        elif kind == "gated_sram":
+            session.setdefault("gated_sram", {})[fields[0]] = fields[1:]
         elif kind == "end":
             session["end"] = True
         session["seen"].add(kind)
