@@ -71,7 +71,7 @@ floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 # Placement
 # ---------------------------------------------------------------
 
-PLACE_INPUTS = $(LAYOUT_SDC) $(wildcard constraints/*.sdc) $(FLOW_LIBRARY) flow/place.tcl
+PLACE_INPUTS = $(LAYOUT_SDC) $(wildcard constraints/*.sdc) $(FLOW_LIBRARY) flow/place.tcl $(PNR_POWER_HOOKS)
 
 $(LAYOUT_DIR)/place.stamp: $(PLACE_INPUTS) $(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_DIR)/synchronizers.txt FORCE
 	$(call content_stamp,$@,$(PLACE_INPUTS) $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/synchronizers.txt,)

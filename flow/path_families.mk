@@ -17,7 +17,7 @@ family_session = $(LAYOUT_ENV) FAMILY_DB=$(LAYOUT_DIR)/2_place.odb FAMILY_FLOORP
                  FAMILY_SDC=$(LAYOUT_FUNC_SDC) FAMILY_LIST=$(1) FAMILY_REPORT=$(2)/path_families.txt \
                  FAMILY_PATHS=$(2)/worst_paths.txt $(PNR) -exit scripts/path_families.tcl
 
-.PHONY: path-families path-families-routed path-families-eco path-families-cases
+.PHONY: path-families path-families-cts path-families-routed path-families-eco path-families-cases
 
 $(FAMILY_DIR)/path_families.rst: $(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/1_floorplan.def $(FAMILY_LIST) $(FAMILY_INPUTS)
 	@mkdir -p $(FAMILY_DIR)
@@ -48,6 +48,22 @@ path-families-routed: $(FAMILY_ROUTED_DIR)/path_families.rst
 
 # The same families on the ECO revision's routed database at ECO_PERIOD,
 # for levels that have one
+# After the tree and its repair, on placement estimates with the built
+# clocks: the step between the placed and the routed tables
+FAMILY_CTS_DIR ?= $(BUILD)/path_families_cts
+
+$(FAMILY_CTS_DIR)/path_families.rst: $(LAYOUT_DIR)/3_cts.odb $(LAYOUT_DIR)/1_floorplan.def $(FAMILY_LIST) $(FAMILY_INPUTS)
+	@mkdir -p $(FAMILY_CTS_DIR)
+	@rm -f $(FAMILY_CTS_DIR)/path_families.txt $@
+	$(call run_logged,$(LAYOUT_ENV) FAMILY_DB=$(LAYOUT_DIR)/3_cts.odb FAMILY_CLOCKS=built \
+	    FAMILY_FLOORPLAN_DEF=$(LAYOUT_DIR)/1_floorplan.def FAMILY_SDC=$(LAYOUT_FUNC_SDC) FAMILY_LIST=$(FAMILY_LIST) \
+	    FAMILY_REPORT=$(FAMILY_CTS_DIR)/path_families.txt FAMILY_PATHS=$(FAMILY_CTS_DIR)/worst_paths.txt \
+	    $(PNR) -exit scripts/path_families.tcl,$(FAMILY_CTS_DIR)/path_families.log)
+	@grep -E '^(core_clk|family|cell area)' $(FAMILY_CTS_DIR)/path_families.log
+	$(PYTHON) scripts/path_families_table.py --families $(FAMILY_LIST) --report $(FAMILY_CTS_DIR)/path_families.txt --out $@
+
+path-families-cts: $(FAMILY_CTS_DIR)/path_families.rst
+
 FAMILY_ECO_DIR ?= $(BUILD)/path_families_eco
 
 $(FAMILY_ECO_DIR)/path_families.rst: $(LAYOUT_DIR)/eco.odb $(LAYOUT_DIR)/eco.slow.spef $(LAYOUT_DIR)/1_floorplan.def \

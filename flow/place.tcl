@@ -38,6 +38,13 @@ require_constrained $::LAYOUT_DIR/check_setup_floorplan.rpt */SCD
 # Global placement
 # ---------------------------------------------------------------
 
+# Where power counts, placement and the repairs give the slack beyond
+# their target to power. The placer's own buffering stays: placed without
+# it, the flops spread so far that the leaf trees grew three levels deeper.
+if {$::POWER_RECOVERY} {
+    source $::env(PNR_POWER_HOOKS)
+    {*}$::POWER_PREPARE
+}
 global_placement -timing_driven -density $::PLACE_DENSITY
 
 # ---------------------------------------------------------------

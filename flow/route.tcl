@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] settings_late.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
-read_db $::LAYOUT_DIR/3_cts.odb
+read_db $::LAYOUT_DIR/[expr {$::POWER_RECOVERY ? "3_recover.odb" : "3_cts.odb"}]
 set ::clock_tree_built 1
 read_constraints $::FLOW_SDC
 set_propagated_clock [all_clocks]
@@ -65,7 +65,12 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::SLEW_MARGIN
 set_case_analysis 0 [get_ports test_mode]
 
-repair_timing -setup -setup_margin $::SETUP_MARGIN
+set repair_options {}
+if {$::POWER_RECOVERY} {
+    source $::env(PNR_POWER_HOOKS)
+    set repair_options $::POWER_REPAIR_OPTIONS
+}
+repair_timing -setup -setup_margin $::SETUP_MARGIN {*}$repair_options
 repair_timing -hold -hold_margin $::HOLD_MARGIN
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

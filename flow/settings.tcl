@@ -118,6 +118,12 @@ setting PLACE_DENSITY    0.60
 # again after routing: its case analysis hides it from later repairs
 setting SLEW_MARGIN      25
 
+# Where power counts, placement and every timing repair give the slack
+# beyond their target to power, and a recovery stage after the tree
+# (flow/recover.tcl) gives back the rest. The tool's own options for it
+# come from its power hook file.
+setting POWER_RECOVERY   0
+
 # Cells without logic, left out of the logic netlists
 setting PHYSICAL_CELLS   {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_*}
 

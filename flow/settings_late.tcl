@@ -17,6 +17,12 @@ setting CLOCK_MAX_SKEW   0.25
 # Largest insertion delay that the distribution was planned for, in ns at
 # ss_100C_1v60 (the specification's clock distribution section)
 setting CLOCK_INSERTION_ESTIMATE 3.6
+
+# Largest insertion delay of an SRAM clock pin behind a gate of its own.
+# The gate is balanced into the pin's sink, so the pin lands on the flops'
+# mean arrival (about 3.2 ns at ss_100C_1v60 on the tile's routed tree)
+# within the balance step and the pins' own spread.
+setting CLOCK_MACRO_GATE_ESTIMATE 3.45
 setting CLOCK_PIN_SLEW   0.15
 # Clock-path transition that the leaf trees are built to, 0.03 ns inside
 # the constraints' limit of 0.25 ns for routing detours
@@ -85,6 +91,11 @@ setting HOLD_MARGIN      0.15
 setting SHIFT_SDC        constraints/irsina_ntt_shift.sdc
 setting SHIFT_HOLD_MARGIN 0.2
 setting SETUP_MARGIN     0.05
+
+# Setup slack that the power recovery keeps on every path, where a level
+# sets POWER_RECOVERY: the sign-off's 0.100 ns goal and 0.150 ns for the
+# wires to come and the flow's correlation with the sign-off
+setting RECOVERY_MARGIN  0.25
 
 # ---------------------------------------------------------------
 # Routing

@@ -36,7 +36,7 @@ endef
 
 HAND_OFF_VIEWS = odb def v pg.v lef sdc pins slow.spef fast.spef typ.spef slow.lib fast.lib typ.lib
 
-.PHONY: spares cts route final eco layout_pictures
+.PHONY: spares cts recover route final eco layout_pictures
 
 # ---------------------------------------------------------------
 # Spare cells
@@ -62,7 +62,7 @@ spares: $(LAYOUT_DIR)/2_spares.odb
 # Clock tree
 # ---------------------------------------------------------------
 
-CTS_INPUTS = $(LATE_SDC) $(LATE_LIBRARY) flow/cts.tcl flow/clock_structure.tcl flow/clock_balance.tcl flow/shift_hold.tcl $(PNR_HOOKS)
+CTS_INPUTS = $(LATE_SDC) $(LATE_LIBRARY) flow/cts.tcl flow/clock_structure.tcl flow/clock_balance.tcl flow/shift_hold.tcl $(PNR_HOOKS) $(PNR_POWER_HOOKS)
 
 $(LAYOUT_DIR)/cts.stamp: $(CTS_INPUTS) $(CTS_START).odb FORCE
 	$(call content_stamp,$@,$(CTS_INPUTS) $(CTS_START).def,$(SPARE_CELLS))
@@ -76,13 +76,32 @@ $(LAYOUT_DIR)/3_cts.odb $(LAYOUT_DIR)/3_cts.def &: $(LAYOUT_DIR)/cts.stamp
 cts: $(LAYOUT_DIR)/3_cts.odb
 
 # ---------------------------------------------------------------
+# Power recovery
+# ---------------------------------------------------------------
+
+# A level that sets POWER_RECOVERY routes from the recovered database.
+POWER_RECOVERY ?= 0
+ROUTE_START     = $(LAYOUT_DIR)/$(if $(filter 1,$(POWER_RECOVERY)),3_recover,3_cts)
+
+RECOVER_INPUTS = $(LATE_SDC) $(LATE_LIBRARY) flow/recover.tcl
+
+$(LAYOUT_DIR)/recover.stamp: $(RECOVER_INPUTS) $(LAYOUT_DIR)/3_cts.odb FORCE
+	$(call content_stamp,$@,$(RECOVER_INPUTS) $(LAYOUT_DIR)/3_cts.def,)
+
+$(LAYOUT_DIR)/3_recover.odb $(LAYOUT_DIR)/3_recover.def &: $(LAYOUT_DIR)/recover.stamp
+	$(call run_measured,$(LATE_ENV) $(PNR) -exit flow/recover.tcl,$(LAYOUT_DIR)/3_recover.log)
+	@grep -E '^(slack|port registers|Design area)' $(LAYOUT_DIR)/3_recover.log
+
+recover: $(LAYOUT_DIR)/3_recover.odb
+
+# ---------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------
 
-ROUTE_INPUTS = $(LATE_SDC) $(LATE_LIBRARY) flow/route.tcl flow/clock_balance.tcl flow/extract.tcl
+ROUTE_INPUTS = $(LATE_SDC) $(LATE_LIBRARY) flow/route.tcl flow/clock_balance.tcl flow/extract.tcl $(PNR_POWER_HOOKS)
 
-$(LAYOUT_DIR)/route.stamp: $(ROUTE_INPUTS) $(LAYOUT_DIR)/3_cts.odb FORCE
-	$(call content_stamp,$@,$(ROUTE_INPUTS) $(LAYOUT_DIR)/3_cts.def,$(SRAM_GATE_AREA))
+$(LAYOUT_DIR)/route.stamp: $(ROUTE_INPUTS) $(ROUTE_START).odb FORCE
+	$(call content_stamp,$@,$(ROUTE_INPUTS) $(ROUTE_START).def,$(SRAM_GATE_AREA))
 
 $(LAYOUT_DIR)/4_route.odb $(LAYOUT_DIR)/4_route.def &: $(LAYOUT_DIR)/route.stamp
 	$(call run_measured,$(LATE_ENV) $(PNR) -exit flow/route.tcl,$(LAYOUT_DIR)/4_route.log)

@@ -14,6 +14,7 @@ setting FAMILY_PATHS         build/path_families/worst_paths.txt
 # Parasitics of a routed database at the slow corner; without them the
 # database is timed as placed, on placement estimates and ideal clocks.
 setting FAMILY_SPEF          ""
+setting FAMILY_CLOCKS        ideal
 
 # The floorplan check's ceiling: 45% utilization and its 1% tolerance
 setting FAMILY_UTILIZATION_LIMIT 0.46
@@ -77,7 +78,12 @@ if {$failures} {
 # ---------------------------------------------------------------
 
 read_db $::FAMILY_DB
-if {$::FAMILY_SPEF eq ""} {
+if {$::FAMILY_SPEF eq "" && $::FAMILY_CLOCKS eq "built"} {
+    set ::clock_tree_built 1
+    read_constraints $::FAMILY_SDC
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+} elseif {$::FAMILY_SPEF eq ""} {
     set ::clock_tree_built 0
     read_constraints $::FAMILY_SDC
     estimate_parasitics -placement
