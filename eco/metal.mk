@@ -14,7 +14,7 @@ METAL_NETLIST = $(METAL_SYNTH)/irsina_ntt.synth.v
 METAL_ECO_V   = build/layout/eco.v
 
 METAL_RTL    = $(shell sed -e 's/[\#].*//' -e 's|//.*||' rtl/files.f)
-METAL_TB     = tb/irsina_ntt_tb.sv tb/bank_write_check.sv tb/run_bench.sh
+METAL_TB     = tb/irsina_ntt_tb.sv tb/bank_write_check.sv tb/macro_clock_check.sv tb/run_bench.sh
 METAL_DATA   = $(wildcard tests/cases/*.hex)
 METAL_INPUTS = $(METAL_PATCH) rtl/files.f $(METAL_RTL) $(METAL_TB) $(METAL_DATA)
 

@@ -54,6 +54,7 @@ def check(path, top):
         return 1
 
     pin_bits = 0
+    gate_bits = 0
     registers = set()
     for macro in macros:
         for pin in CONTROL_PINS:
@@ -64,6 +65,19 @@ def check(path, top):
             pin_bits += len(bits)
             registers |= registers_behind(bits, driver)
 
+        # A port clock behind a gate of its own: the gate's enable is memory
+        # control too
+        for pin in ("clk0", "clk1"):
+            for bit in macro.inputs.get(pin, []):
+                gate = driver.get(bit)
+                if gate is not None and "dlclkp" in gate.type:
+                    enable = gate.inputs.get("GATE", [])
+                    if not enable:
+                        print(f"FAIL the gate {gate.name} of {macro.name}/{pin} has no enable")
+                        return 1
+                    gate_bits += len(enable)
+                    registers |= registers_behind(enable, driver)
+
     asynchronous = []
     for register in sorted(registers, key=lambda cell: cell.name):
         for pin in ASYNC_PINS:
@@ -71,7 +85,8 @@ def check(path, top):
             if bits and not all(constant_high(bit, driver) for bit in bits):
                 asynchronous.append(f"{register.name} ({register.type}, {pin})")
 
-    print(f"macros {len(macros)}, control pin bits {pin_bits}, registers behind them {len(registers)}")
+    print(f"macros {len(macros)}, control pin bits {pin_bits}, macro clock gate enables {gate_bits}, "
+          f"registers behind them {len(registers)}")
     if not registers:
         print("FAIL no register found behind the memory control pins")
         return 1

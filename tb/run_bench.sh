@@ -88,6 +88,17 @@ if [ -n "$check_source" ]; then
     defines="$defines -DBANK_WRITE_CHECK"
 fi
 
+# So is the macro clock check, which writes its summary beside each case's log.
+clock_summary=""
+if [ -n "$check_source" ]; then
+    if [ ! -f tb/macro_clock_check.sv ]; then
+        echo "bench build failed: no tb/macro_clock_check.sv in $root"
+        exit 1
+    fi
+    check_source="$check_source tb/macro_clock_check.sv"
+    clock_summary=yes
+fi
+
 # At size 2 the bank enables are counted too, from the macros' pins.
 if [ -n "$check_source" ] && [ "$size" = 2 ]; then
     check_source="$check_source tb/bank_enable_check.sv"
@@ -149,8 +160,10 @@ printf '%s\n' "$CASES" | while IFS= read -r plusargs; do
     name=$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g')
     log="$out/$name.log"
     start=$(date +%s.%N)
+    rm -f "$out/$name.macro_clocks"
     # shellcheck disable=SC2086
-    "$out/obj/irsina_ntt_tb" +verilator+quiet $plusargs "+period_ns=$period" > "$log" 2>&1
+    "$out/obj/irsina_ntt_tb" +verilator+quiet $plusargs "+period_ns=$period" \
+        ${clock_summary:+"+macro_clocks=$out/$name.macro_clocks"} > "$log" 2>&1
     status=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     last=$(tail -1 "$log")
