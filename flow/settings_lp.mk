@@ -1,0 +1,94 @@
+# ---------------------------------------------------------------
+# settings_lp.mk : settings of the 75 MHz low-power part
+# ---------------------------------------------------------------
+
+# Included by the Makefile for DESIGN_NAME=irsina_ntt_lp, ahead of the
+# tile's defaults. The low-power part is the tile's module, irsina_ntt, under
+# a level name of its own, and it is its own base: no ECO or metal revision.
+LEVEL_ARGUMENT = DESIGN_NAME=irsina_ntt_lp
+LEVEL_SETTINGS = flow/settings_lp.mk
+
+# ---------------------------------------------------------------
+# Sources, build folder and sign-off
+# ---------------------------------------------------------------
+
+BUILD       = build/lp
+SYNTH_TOP   = irsina_ntt
+RTL_LIST    = rtl_lp/files.f
+DESIGN_JSON = designs/irsina_ntt_lp.json
+BASE_CONFIG = signoff/irsina_ntt_lp.toml
+ECO_CONFIG  =
+
+# Its one revision, and the hand-off folder's title for it
+LEVEL_REVISIONS    = base
+HANDOFF_BASE_TITLE = 75 MHz low-power part
+
+export DESIGN = irsina_ntt
+
+# ---------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------
+
+# Synthesis and the layout stages read these through the functional and
+# flow constraints, whose own defaults are the tile's 13.889 and 0.417 ns.
+# The setup uncertainty is 3% of the period.
+LEVEL_PERIOD            = 13.333
+LEVEL_SETUP_UNCERTAINTY = 0.400
+export CORE_PERIOD            = $(LEVEL_PERIOD)
+export CORE_SETUP_UNCERTAINTY = $(LEVEL_SETUP_UNCERTAINTY)
+
+# The environment carries no content into the stage stamps, so synthesis
+# counts this file among its inputs.
+SYNTH_SETTINGS = $(LEVEL_SETTINGS)
+LAYOUT_PERIODS = $(CORE_PERIOD)
+
+# ---------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------
+
+# The tile's outline, so that the part drops into the same slot
+CORE_WIDTH  = 2734.24
+CORE_HEIGHT = 1822.40
+
+# The tile's pins, the scan ports among them, where the tile has them
+export SCAN_PIN_VIEW = views/irsina_ntt.pins
+
+# ---------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------
+
+# The test clock mux beside the root at the pins, as in the speed grade,
+# whose units this part takes
+export CLOCK_MUX_AT_PIN = 1
+
+# ---------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------
+
+# The placer leaves the netlist alone, the repairs change only failing
+# paths and aim at the sign-off's 0.100 ns setup goal plus 0.050 ns for
+# the flow's correlation with the sign-off, and the recovery stage after
+# the tree gives the slack beyond its margin back to power.
+export POWER_RECOVERY = 1
+export SETUP_MARGIN   = 0.15
+
+# Hold and slew repairs keep less in hand than the tile's 0.15 ns and 25%:
+# every hold and repair buffer toggles with its data. The tile's routed
+# hold came within 45 ps of the sign-off's (run 25's correlation table).
+export HOLD_MARGIN = 0.10
+export SLEW_MARGIN = 15
+
+# ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+
+export SPARE_CELLS = 1
+
+# ---------------------------------------------------------------
+# Benches and own checks
+# ---------------------------------------------------------------
+
+# The bench and the random starts run on the part's units at its period.
+BENCH_LIST          = $(RTL_LIST)
+RANDOM_START_DIR    = $(BUILD)/random_start
+RANDOM_START_LEVELS = irsina_ntt:$(RTL_LIST):
