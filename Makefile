@@ -5,16 +5,19 @@
 PYTHON ?= python3
 
 # The level that a make call builds: the tile, the two-butterfly
-# derivative (DESIGN_NAME=irsina_ntt_b2) or the 80 MHz speed grade
-# (DESIGN_NAME=irsina_ntt_f80). A level's own settings take the place of
+# derivative (DESIGN_NAME=irsina_ntt_b2), the 80 MHz speed grade
+# (DESIGN_NAME=irsina_ntt_f80) or the 75 MHz low-power part
+# (DESIGN_NAME=irsina_ntt_lp). A level's own settings take the place of
 # the tile's where they differ.
 DESIGN_NAME ?= irsina_ntt
 ifeq ($(DESIGN_NAME),irsina_ntt_b2)
 include flow/settings_b2.mk
 else ifeq ($(DESIGN_NAME),irsina_ntt_f80)
 include flow/settings_f80.mk
+else ifeq ($(DESIGN_NAME),irsina_ntt_lp)
+include flow/settings_lp.mk
 else ifneq ($(DESIGN_NAME),irsina_ntt)
-$(error DESIGN_NAME is irsina_ntt, irsina_ntt_b2 or irsina_ntt_f80, not $(DESIGN_NAME))
+$(error DESIGN_NAME is irsina_ntt, irsina_ntt_b2, irsina_ntt_f80 or irsina_ntt_lp, not $(DESIGN_NAME))
 endif
 BUILD ?= build
 
@@ -51,12 +54,14 @@ include flow/handoff.mk
 include flow/clock_tree.mk
 include eco/metal.mk
 include flow/front_end.mk
+include flow/power_measures.mk
 
 
-.PHONY: ci metal-function model-check bench bench-cases bench-enable-cases bench-fault-tile bench-signoff equiv-placed early probing signoff \
+.PHONY: ci metal-function model-check bench bench-cases bench-enable-cases bench-macro-clock-cases register-groups bench-fault-tile bench-signoff equiv-placed early probing signoff \
         signoff-base signoff-eco signoff-metal signoff-level own-checks check-shares check-shares-cases scan-shift \
         scan-shift-cases check-latency check-latency-cases check-macro-resets check-macro-resets-cases \
-        eco-frozen-cases correlation tile-netlist tile-netlist-cases tile-netlist-reference level-comparison
+        eco-frozen-cases correlation tile-netlist tile-netlist-cases tile-netlist-reference f80-netlist \
+        f80-netlist-reference level-comparison power-comparison power-measures
 
 # ---------------------------------------------------------------
 # Reference model
@@ -77,7 +82,7 @@ BENCH_PERIOD ?= $(LEVEL_PERIOD)
 BENCH_ENV     = BENCH_SIZE=$(BENCH_SIZE) $(if $(BENCH_LIST),BENCH_LIST=$(BENCH_LIST))
 
 bench:
-	$(BENCH_ENV) tb/run_bench.sh $(BENCH_PERIOD)
+	$(BENCH_ENV) BENCH_DIR=$(BUILD)/bench tb/run_bench.sh $(BENCH_PERIOD)
 
 # A bank that writes its last word again in a read cycle must fail the
 # bank write check.
@@ -91,6 +96,28 @@ bench-enable-cases:
 	BENCH_SIZE=2 BENCH_DIR=$(BUILD)/bench_enable_cases BENCH_PATCH=tests/cases/tb_extra_read_enable.patch \
 	    BENCH_EXPECT="banks read in each share" tb/run_bench.sh 13.889 +test=transform
 
+# The low-power part's macro gates each stay open for the edge after a
+# selected edge; a gate that follows the select alone must fail the macro
+# clock check.
+bench-macro-clock-cases:
+	$(BENCH_ENV) BENCH_DIR=$(BUILD)/bench_macro_clock_case BENCH_PATCH=tests/cases/lp_gate_select_alone.patch \
+	    BENCH_EXPECT="clock stopped after a selected edge" tb/run_bench.sh $(BENCH_PERIOD) +test=workload
+
+LP_CHECKS = bench-macro-clock-cases
+
+# Idle edges of every register group in the workload run, on the speed
+# grade's units before any register gate: the table that chose the
+# low-power part's gates
+register-groups:
+	@mkdir -p $(BUILD)/register_groups
+	{ sed -e 's/#.*//' rtl_f80/files.f; echo tb/register_group_count.sv; } > $(BUILD)/register_groups/files.f
+	-BENCH_LIST=$(BUILD)/register_groups/files.f BENCH_DIR=$(BUILD)/register_groups tb/run_bench.sh 13.333 +test=workload
+	@grep -q "^BENCH PASS" $(BUILD)/register_groups/test=workload.log || { echo "register groups: the workload run failed"; exit 1; }
+	@grep "^REG_GROUP" $(BUILD)/register_groups/test=workload.log > $(BUILD)/register_groups/counts.txt
+	@test $$(wc -l < $(BUILD)/register_groups/counts.txt) -eq $$(grep -c "^bind" tb/register_group_count.sv) \
+	    || { echo "register groups: a group printed no count"; exit 1; }
+	cat $(BUILD)/register_groups/counts.txt
+
 # The stand-in tile passes every case, and each of its planted faults fails
 # the case aimed at it.
 bench-fault-tile:
@@ -102,34 +129,57 @@ bench-signoff:
 	$(SIGNOFF) run $(BASE_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/ci_function
 
 # ---------------------------------------------------------------
-# The tile's frozen netlist
+# Frozen netlists
 # ---------------------------------------------------------------
 
-# The tile's synthesized netlist must stay byte-equal to release 1.1's,
-# whose SHA-256 views/irsina_ntt.synth.sha256 holds.
+# A released level's synthesized netlist must stay byte-equal to its
+# release's, whose SHA-256 the level's digest file holds: the tile's from
+# release 1.1, the speed grade's from release 1.4.
 TILE_RELEASE        = 839ebae
 TILE_NETLIST_DIGEST = views/irsina_ntt.synth.sha256
+F80_RELEASE         = f5298d7
+F80_NETLIST_DIGEST  = views/irsina_ntt_f80.synth.sha256
+
+# One level's check: its name, digest file, release commit and netlist.
+# A netlist with one gate swapped must fail the comparison.
+define frozen_netlist
+	@test "$(DESIGN_NAME)" = $(1) || { echo "$@: $(1)'s check, not $(DESIGN_NAME)'s"; exit 1; }
+	$(PYTHON) scripts/netlist_digest.py --check $(2) $(SYNTH_NETLIST)
+	@mkdir -p $(BUILD)/netlist_cases
+	sed -f tests/cases/eq_swapped_gate.sed $(SYNTH_NETLIST) > $(BUILD)/netlist_cases/swapped_gate.v
+	$(PYTHON) scripts/netlist_digest.py --check $(2) $(BUILD)/netlist_cases/swapped_gate.v \
+	    --expect-fail "differs from release"
+endef
+
+# Rewrites a digest from the release commit's own sources, synthesized in
+# a scratch checkout
+define frozen_reference
+	rm -rf $(BUILD)/netlist_reference
+	mkdir -p $(BUILD)/netlist_reference
+	git archive $(3) | tar -x -C $(BUILD)/netlist_reference
+	$(MAKE) --no-print-directory -C $(BUILD)/netlist_reference DESIGN_NAME=$(1) synth BUILD=$(4)
+	$(PYTHON) scripts/netlist_digest.py --write $(2) --release $(3) --level $(1) --target $@ \
+	    $(BUILD)/netlist_reference/$(4)/synth/irsina_ntt.synth.v
+endef
 
 tile-netlist: $(SYNTH_NETLIST)
 	@test "$(DESIGN_NAME)" = irsina_ntt || { echo "tile-netlist: the tile's check, not $(DESIGN_NAME)'s"; exit 1; }
 	$(PYTHON) scripts/netlist_digest.py --check $(TILE_NETLIST_DIGEST) $(SYNTH_NETLIST)
 
-# A netlist with one gate swapped must fail the comparison.
 tile-netlist-cases: $(SYNTH_NETLIST)
 	@mkdir -p $(BUILD)/netlist_cases
 	sed -f tests/cases/eq_swapped_gate.sed $(SYNTH_NETLIST) > $(BUILD)/netlist_cases/swapped_gate.v
 	$(PYTHON) scripts/netlist_digest.py --check $(TILE_NETLIST_DIGEST) $(BUILD)/netlist_cases/swapped_gate.v \
 	    --expect-fail "differs from release"
 
-# Rewrites the digest from the release commit's own sources, synthesized
-# in a scratch checkout.
 tile-netlist-reference:
-	rm -rf $(BUILD)/netlist_reference
-	mkdir -p $(BUILD)/netlist_reference
-	git archive $(TILE_RELEASE) | tar -x -C $(BUILD)/netlist_reference
-	$(MAKE) --no-print-directory -C $(BUILD)/netlist_reference synth BUILD=build
-	$(PYTHON) scripts/netlist_digest.py --write $(TILE_NETLIST_DIGEST) --release $(TILE_RELEASE) \
-	    $(BUILD)/netlist_reference/build/synth/irsina_ntt.synth.v
+	$(call frozen_reference,irsina_ntt,$(TILE_NETLIST_DIGEST),$(TILE_RELEASE),build)
+
+f80-netlist: $(SYNTH_NETLIST)
+	$(call frozen_netlist,irsina_ntt_f80,$(F80_NETLIST_DIGEST))
+
+f80-netlist-reference:
+	$(call frozen_reference,irsina_ntt_f80,$(F80_NETLIST_DIGEST),$(F80_RELEASE),build/f80)
 
 # ---------------------------------------------------------------
 # Placed design: equivalence and early sign-off
@@ -148,14 +198,17 @@ early: $(LAYOUT_DIR)/2_place.odb
 ci: model-check bench-signoff tile-netlist tile-netlist-cases equiv place equiv-placed early check-floorplan \
     check-floorplan-cases metal-function
 	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_b2 bench-signoff BENCH_CHECKS=$(CI_B2_CHECKS)
-	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_f80 equiv bench-signoff BENCH_CHECKS=$(CI_F80_CHECKS)
+	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_f80 f80-netlist equiv bench-signoff BENCH_CHECKS=$(CI_F80_CHECKS)
+	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_lp equiv bench-signoff BENCH_CHECKS=$(CI_LP_CHECKS)
 	@echo "ci: all checks passed"
 
-# The derivative's and the speed grade's checks in CI. The proof of the
-# RTL against the synthesized netlist (make equiv) joins the sign-off's
-# proof of the synthesized netlist against the routed one.
+# The derivative's, the speed grade's and the low-power part's checks in
+# CI. The proof of the RTL against the synthesized netlist (make equiv)
+# joins the sign-off's proof of the synthesized netlist against the routed
+# one.
 CI_B2_CHECKS  ?= lock,design,bench
 CI_F80_CHECKS ?= lock,design,bench
+CI_LP_CHECKS  ?= lock,design,bench
 
 # The metal revision's patched copy and its bench, as the sign-off reads them
 metal-function: metal-sources
@@ -214,6 +267,10 @@ check-macro-resets-cases: $(SYNTH_NETLIST)
 	$(PYTHON) tests/cases/reset_async_address.py $(SYNTH_NETLIST) $(CHECKS_DIR)/cases/reset_async_address.v
 	$(PYTHON) scripts/check_macro_resets.py --top $(SYNTH_TOP) $(CHECKS_DIR)/cases/reset_async_address.v \
 	    --expect-fail "asynchronous reset behind memory control"
+	$(if $(filter irsina_ntt_lp,$(DESIGN_NAME)),$(PYTHON) tests/cases/reset_async_gate_enable.py $(SYNTH_NETLIST) \
+	    $(CHECKS_DIR)/cases/reset_async_gate_enable.v)
+	$(if $(filter irsina_ntt_lp,$(DESIGN_NAME)),$(PYTHON) scripts/check_macro_resets.py --top $(SYNTH_TOP) \
+	    $(CHECKS_DIR)/cases/reset_async_gate_enable.v --expect-fail "asynchronous reset behind memory control")
 
 probing:
 	tests/probing/run_probing.sh --files $(RTL_LIST) --work $(BUILD)/unit_converter/probing
@@ -380,6 +437,8 @@ ifeq ($(DESIGN_NAME),irsina_ntt)
 LEVEL_CHECKS = $(SPARE_CHECKS) $(METAL_CHECKS) random-start random-start-cases
 else ifeq ($(DESIGN_NAME),irsina_ntt_f80)
 LEVEL_CHECKS = $(SPARE_CHECKS) random-start random-start-cases
+else ifeq ($(DESIGN_NAME),irsina_ntt_lp)
+LEVEL_CHECKS = $(SPARE_CHECKS) random-start random-start-cases $(LP_CHECKS)
 endif
 
 own-checks: model-check bench bench-cases bench-fault-tile $(if $(filter irsina_ntt_b2,$(DESIGN_NAME)),bench-enable-cases) \
@@ -399,20 +458,24 @@ own-checks: model-check bench bench-cases bench-fault-tile $(if $(filter irsina_
 # signoff passes it to the levels of RECORD_LEVELS alone, whose release it
 # is; every other level's revisions are judged against their rows.
 SIGNOFF_RECORD ?=
-RECORD_LEVELS  ?= irsina_ntt_f80
-SIGNOFF_LEVELS  = irsina_ntt irsina_ntt_b2 irsina_ntt_f80
+RECORD_LEVELS  ?= irsina_ntt_lp
+SIGNOFF_LEVELS  = irsina_ntt irsina_ntt_b2 irsina_ntt_f80 irsina_ntt_lp
+
+# Cores of one sign-off run; the layout keeps PNR_THREADS, so that its
+# results repeat
+SIGNOFF_THREADS ?= $(PNR_THREADS)
 
 signoff-base: final
-	$(SIGNOFF) run $(BASE_CONFIG) -j $(PNR_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(DESIGN_NAME)
+	$(SIGNOFF) run $(BASE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(DESIGN_NAME)
 
 # The tile's spare count leaves the spares out of the ECO's disturbance.
 SPARE_SIGNOFF_VARS = $(if $(filter 1,$(SPARE_CELLS)),-D spare_cells=$$(sed -n 's/^spare_cells *//p' $(LAYOUT_DIR)/spares.txt))
 
 signoff-eco: eco
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(PNR_THREADS) $(SPARE_SIGNOFF_VARS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(DESIGN_NAME)-eco
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SPARE_SIGNOFF_VARS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(DESIGN_NAME)-eco
 
 signoff-metal: metal metal-synth
-	$(SIGNOFF) run $(METAL_CONFIG) -j $(PNR_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(DESIGN_NAME)-metal
+	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(DESIGN_NAME)-metal
 
 # The flow's routed slack beside the sign-off's, for both revisions
 correlation:
@@ -434,22 +497,30 @@ signoff-level: final $(if $(call level_has,eco),eco) $(if $(call level_has,metal
 	$(MAKE) --no-print-directory -j3 handoff handoff-cases || status=1; \
 	exit $$status
 
-# Every level, the tile first. Only the levels of RECORD_LEVELS are
-# recorded: every other level's sign-off compares its figures with the
-# recorded ones.
-signoff:
-	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	    case " $(RECORD_LEVELS) " in *" $$level "*) record="$(SIGNOFF_RECORD)";; *) record=;; esac; \
-	    $(MAKE) --no-print-directory DESIGN_NAME=$$level SIGNOFF_RECORD=$$record signoff-level || status=1; \
-	done; \
-	exit $$status
+# Every level, SIGNOFF_LEVEL_JOBS of them side by side, each in its own
+# build folder. Only the levels of RECORD_LEVELS are recorded: every other
+# level's sign-off compares its figures with the recorded ones. Side by
+# side, each sign-off run takes SIGNOFF_LEVEL_THREADS cores, while the
+# layout stages keep theirs.
+SIGNOFF_LEVEL_JOBS    ?= 3
+SIGNOFF_LEVEL_THREADS ?= 4
 
-# The tile's base and ECO revisions beside the speed grade, from the
-# reports that make signoff leaves: sign-off figures and setup reports,
-# clock tree figures, floorplan checks, and the path families on each
-# routed database, which this target times first.
-COMPARISON_REVISIONS = irsina_ntt:build:final: irsina_ntt-eco:build:eco:_eco irsina_ntt_f80:build/f80:final:
+signoff:
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_LEVEL_JOBS) $(addprefix signoff-of-,$(SIGNOFF_LEVELS))
+
+signoff-of-%:
+	record=; case " $(RECORD_LEVELS) " in *" $* "*) record="$(SIGNOFF_RECORD)";; esac; \
+	$(MAKE) --no-print-directory DESIGN_NAME=$* SIGNOFF_RECORD=$$record SIGNOFF_THREADS=$(SIGNOFF_LEVEL_THREADS) \
+	    signoff-level > $(BUILD)/signoff_$*.log 2>&1; \
+	status=$$?; tail -n 30 $(BUILD)/signoff_$*.log; echo "signoff of $*: exit $$status"; exit $$status
+
+# The tile's 75 MHz revision beside the low-power part, from the reports
+# that make signoff leaves: sign-off figures and setup reports, clock tree
+# figures, floorplan checks, and the path families on each routed
+# database, which this target times first. Release 1.4's table set the
+# tile's base and ECO revisions beside the speed grade
+# (COMPARISON_REVISIONS="irsina_ntt:build:final: irsina_ntt-eco:build:eco:_eco irsina_ntt_f80:build/f80:final:").
+COMPARISON_REVISIONS ?= irsina_ntt-eco:build:eco:_eco irsina_ntt_lp:build/lp:final:
 comparison_arguments = $(foreach entry,$(COMPARISON_REVISIONS),$(call comparison_revision,$(subst :, ,$(entry))))
 comparison_revision  = --revision $(word 1,$(1)) $(word 2,$(1))/signoff/$(word 1,$(1))/report.json \
                        $(word 2,$(1))/clock_tree/$(word 3,$(1))_func_slow.txt \
@@ -457,9 +528,20 @@ comparison_revision  = --revision $(word 1,$(1)) $(word 2,$(1))/signoff/$(word 1
                        $(word 2,$(1))/signoff/$(word 1,$(1))/timing/func/ss_100C_1v60/setup.rpt \
                        $(word 2,$(1))/checks/floorplan_spares.log
 
+# The power of the tile's 75 MHz revision beside the low-power part's, by
+# group, unit and SRAM port, from their sign-off folders, and the bad
+# folders that the table must refuse
+POWER_COMPARISON = --revision irsina_ntt-eco build/signoff/irsina_ntt-eco \
+                   --revision irsina_ntt_lp build/lp/signoff/irsina_ntt_lp
+
+power-comparison:
+	$(PYTHON) scripts/power_table.py $(POWER_COMPARISON) --out build/power_comparison.rst
+	sh tests/cases/power_table_cases.sh build/lp/signoff/irsina_ntt_lp irsina_ntt_lp build/power_table_cases
+
 level-comparison:
 	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt path-families-routed path-families-eco
 	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_f80 path-families-routed
+	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_lp path-families-routed
 	$(PYTHON) scripts/level_comparison.py $(comparison_arguments) --paths 5 --out build/level_comparison.rst
 	@# Bad input: the base's report given for the ECO revision must stop the table.
 	@if $(PYTHON) scripts/level_comparison.py $(subst build/signoff/irsina_ntt-eco/report.json,build/signoff/irsina_ntt/report.json,$(comparison_arguments)) \

@@ -170,6 +170,9 @@ DESCRIPTIONS = {
     "irsina_ntt_f80": ["The speed grade irsina_ntt_f80, the tile at 80 MHz, is one flat hardened",
                        "block in sky130hd with the cell name irsina_ntt, the tile's ports, pins",
                        "and outline, and its ten"],
+    "irsina_ntt_lp": ["The low-power part irsina_ntt_lp, the tile at 75 MHz within 115 mW, is one",
+                      "flat hardened block in sky130hd with the cell name irsina_ntt, the tile's",
+                      "ports, pins and outline, and its ten"],
 }
 
 

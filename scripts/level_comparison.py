@@ -82,8 +82,12 @@ def read_clock(path):
     if len(matches) != 1 or matches[0] is None:
         raise Unreadable(f"{path}: no single readable core_clk span line")
     match = matches[0]
+    networks = [re.match(r"network core_clk cells \d+ buffers \d+ delays \d+ gates (\d+) ", line)
+                for line in text.splitlines() if line.startswith("network core_clk ")]
+    if len(networks) != 1 or networks[0] is None:
+        raise Unreadable(f"{path}: no single readable core_clk network line")
     return {"sinks": int(match.group(1)), "earliest": float(match.group(2)), "latest": float(match.group(3)),
-            "span": float(match.group(4)), "insertion": float(match.group(6))}
+            "span": float(match.group(4)), "insertion": float(match.group(6)), "gates": int(networks[0].group(1))}
 
 
 def read_families(path):
@@ -202,6 +206,7 @@ def main():
     row("Clock span, func, ss (ns)", each(lambda r: f"{r['clock']['span']:.4f}"))
     row("Earliest and latest sink (ns)", each(lambda r: f"{r['clock']['earliest']:.3f} to {r['clock']['latest']:.3f}"))
     row("Largest insertion delay (ns)", each(lambda r: f"{r['clock']['insertion']:.3f}"))
+    row("Clock gates on core_clk", each(lambda r: f"{r['clock']['gates']}"))
     row("Sign-off clock skew (ns)", each(lambda r: f"{r['signoff']['clock_skew_ns']:.3f}"))
     row("Clock tree power (mW)", each(lambda r: f"{r['signoff']['clock_power_mw']:.2f}"))
     row("Total power, tt_025C_1v80 (mW)", each(lambda r: f"{r['signoff']['power_mw']:.2f}"))
