@@ -129,10 +129,6 @@ proc balance_mux_inputs {mux} {
 proc balance_entry {inst} {
     set block [ord::get_db_block]
     if {[string match *dbITerm* $inst]} {
-        set driver [[$inst getNet] getFirstOutput]
-        if {$driver ne "NULL" && [balance_is_macro_gate [$driver getInst]]} {
-            return [[$driver getInst] findITerm CLK]
-        }
         return $inst
     }
     if {[balance_is_gate $inst]} {
@@ -371,12 +367,13 @@ proc balance_pass {label {target ""}} {
         # An SRAM clock pin is light, but a long delay cell's own output edge
         # is slow (0.247 ns at the pin in a build that let one drive it), so
         # the cell next to the pin is a strong one and the long delay cells
-        # stand behind it, where new cells of a pin's chain go in. A gate of
-        # the pin's own passes a slow edge on, so it counts as the pin.
+        # stand behind it, where new cells of a pin's chain go in. Behind a
+        # gate of the pin's own they stand between the gate and the pin, so
+        # that they stop with the pin's clock.
         set strong [dict filter $delays script {cell delay} {expr {$cell in $::CLOCK_DELAY_STRONG_CELLS}}]
         set usable $delays
         set master [[$entry getInst] getMaster]
-        set at_pin [expr {[$master isBlock] || [balance_is_macro_gate [$entry getInst]]}]
+        set at_pin [$master isBlock]
         if {[string match *clkinv* [$master getName]] || ($at_pin && ![llength $chain])} {
             set usable $strong
         }
