@@ -86,8 +86,10 @@ bench:
 
 # A bank that writes its last word again in a read cycle must fail the
 # bank write check.
+BENCH_DOUBLE_WRITE = $(if $(filter irsina_ntt_lp,$(DESIGN_NAME)),tests/cases/tb_double_write_lp.patch,tests/cases/tb_double_write.patch)
+
 bench-cases:
-	$(BENCH_ENV) BENCH_DIR=$(BUILD)/bench_double_write BENCH_PATCH=tests/cases/tb_double_write.patch \
+	$(BENCH_ENV) BENCH_DIR=$(BUILD)/bench_double_write BENCH_PATCH=$(BENCH_DOUBLE_WRITE) \
 	    BENCH_EXPECT="written twice in one pass" tb/run_bench.sh $(BENCH_PERIOD) +test=transform
 
 # At two butterflies a bank read in every transform issue must fail the
