@@ -45,7 +45,7 @@ proc balance_roots {} {
     set roots {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {([string match clock_region_* $name] && ![string match *_macros $name])
+        if {([string match clock_region_* $name] && ![string match *_macros $name] && ![string match *_gates $name])
             || ([balance_is_gate $inst] && ![balance_is_macro_gate $inst])
             || ([string match clock_gated_* $name] && ![string match *_entry $name]
                 && ![string match *_repeater $name])} {

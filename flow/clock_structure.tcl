@@ -445,9 +445,14 @@ foreach band {north middle south} {
 
     lassign [dict get $places $band] x y
     set strays {}
+    set gate_pins {}
     foreach gate [dict get $gates $band] {
         $gate setLocation [expr {round(($x + 5.0) * $::micron)}] [expr {round($y * $::micron)}]
-        lappend loads [clock_pin $gate]
+        if {$::CLOCK_GATE_DRIVER && [llength [gated_places $gate]] <= $::CLOCK_GATE_DRIVER} {
+            lappend gate_pins [clock_pin $gate]
+        } else {
+            lappend loads [clock_pin $gate]
+        }
         lappend leaf_nets [output_net $gate]
 
         # Flops of a gate that the placer put in another band get a tree of
@@ -500,6 +505,16 @@ foreach band {north middle south} {
     }
     foreach {stray gate} $strays {
         dict lappend stray_gates $gate $stray
+    }
+
+    # Where the level asks for it, the band's small gates share a buffer of
+    # their own beside them: fourteen gates with their delay cells on the
+    # north branch's net left its edge at 0.278 ns after routing. A large
+    # gate, whose deep tree is the band's latest, stays on the branch.
+    if {[llength $gate_pins]} {
+        set gate_driver [add_driver clock_region_${band}_gates $::CLOCK_LEAF_ROOT_CELL $gate_pins \
+                             [list [expr {$x + 5.0}] $y]]
+        lappend loads [input_pin $gate_driver]
     }
     set branch [add_driver clock_branch_$band $::CLOCK_TRUNK_CELL $loads [dict get $places ${band}_branch]]
     dict set branch_loads $band [input_pin $branch]

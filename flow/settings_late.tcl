@@ -41,6 +41,10 @@ setting CLOCK_TRUNK_CELL     sky130_fd_sc_hd__clkinv_16
 setting CLOCK_LEAF_ROOT_CELL sky130_fd_sc_hd__clkbuf_16
 setting CLOCK_MUX_DRIVE_CELL sky130_fd_sc_hd__clkinv_2
 setting CLOCK_MUX_AT_PIN     0
+
+# The gates of a band with at most this many sinks on a buffer of their
+# own; 0 leaves every gate on the branch's net
+setting CLOCK_GATE_DRIVER    0
 setting CLOCK_ROOT_ENTRY_CELL sky130_fd_sc_hd__clkinv_4
 
 # Split point of the trunk, as a share of the way from the west core edge

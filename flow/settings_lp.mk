@@ -61,6 +61,13 @@ export SCAN_PIN_VIEW = views/irsina_ntt.pins
 # whose units this part takes
 export CLOCK_MUX_AT_PIN = 1
 
+# The north band holds fourteen gates. Those of at most 60 flops (the mask
+# reduction's, the twiddle data's and share 1's load capture) hang on a
+# buffer of their own. The larger ones stay on the branch: behind the
+# buffer the randomness entries' trees became the band's latest and took
+# every other tree 0.14 ns later.
+export CLOCK_GATE_DRIVER = 60
+
 # ---------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------
