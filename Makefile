@@ -223,7 +223,7 @@ metal-function: metal-sources
 CHECKS_DIR = $(BUILD)/checks
 
 # Extra writeback stages go into the level's own address unit.
-LAT_WRITEBACK_CASE ?= tests/cases/lat_writeback_stages.patch
+LAT_WRITEBACK_CASE ?= $(if $(filter irsina_ntt_lp,$(DESIGN_NAME)),tests/cases/lat_writeback_stages_lp.patch,tests/cases/lat_writeback_stages.patch)
 
 check-shares: $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.v
 	$(PYTHON) scripts/check_shares.py --top $(SYNTH_TOP) --work $(CHECKS_DIR)/shares_synth $(SYNTH_NETLIST)

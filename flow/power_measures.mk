@@ -3,17 +3,19 @@
 # ---------------------------------------------------------------
 
 # Each measure is judged by the sign-off's power on the workload with the
-# measure taken out of the low-power part: its clock gates held open in a
-# copy of the RTL, or the layout built without the power flow. The gates
-# stay in such a copy, so the cells and the clock structure are the part's.
+# measure taken out of the low-power part, in a copy of the RTL: the macro
+# gates held open (an idle port then sees edges with its select off), the
+# register gates turned back into load enables (scripts/ungate_registers.py),
+# or the layout built without the power flow.
 MEASURE_DIR = build/lp_measures
 MEASURES    = no_macro_gates no_register_gates no_recovery
 
 no_macro_gates_FILES    = rtl_lp/sram_bank.v
-no_macro_gates_EDIT     = s/\.GATE ([^)]*)/.GATE (1'"'"'b1)/
+no_macro_gates_EDIT     = sed -e 's/\.GATE ([^)]*)/.GATE (1'"'"'b1)/'
+no_register_gates_EDIT  = $(PYTHON) scripts/ungate_registers.py
 no_register_gates_FILES = rtl_lp/load_engine.v rtl_lp/load_share.v rtl_lp/mask_reduce.v rtl_lp/store_share.v \
                           rtl_lp/rand_buffer.v
-no_register_gates_EDIT  = s/\.enable    (.*),$$/.enable    (1'"'"'b1),/
+
 no_recovery_FILES       =
 no_recovery_FLOW        = POWER_RECOVERY=0 SETUP_MARGIN=0.05
 
@@ -24,10 +26,11 @@ no_recovery_FLOW        = POWER_RECOVERY=0 SETUP_MARGIN=0.05
 
 # The variant's sources, file list and design file. Every edited file must
 # change, so an edit that no longer matches stops the build.
-$(MEASURE_DIR)/%/files.f: rtl_lp/files.f designs/irsina_ntt_lp.json $(RTL_SOURCES) flow/power_measures.mk
+$(MEASURE_DIR)/%/files.f: rtl_lp/files.f designs/irsina_ntt_lp.json $(RTL_SOURCES) flow/power_measures.mk \
+                          scripts/ungate_registers.py
 	@rm -rf $(MEASURE_DIR)/$*/rtl && mkdir -p $(MEASURE_DIR)/$*/rtl
 	@for source in $($*_FILES); do \
-	    sed -e '$($*_EDIT)' $$source > $(MEASURE_DIR)/$*/rtl/$$(basename $$source); \
+	    $($*_EDIT) $$source > $(MEASURE_DIR)/$*/rtl/$$(basename $$source) || exit 1; \
 	    if cmp -s $$source $(MEASURE_DIR)/$*/rtl/$$(basename $$source); then \
 	        echo "power measure $*: the edit leaves $$source unchanged"; exit 1; fi; \
 	done
