@@ -65,6 +65,13 @@ M1    The twiddle data register loads in      low       No change. The register 
                                                         beat at the transfer in both versions   hold load_data[31:0], both shares of lane 0,
                                                                                                 so the enable is kept for masking (irsina_ntt
                                                                                                 interface, section 4.2)
+M2    A twiddle bank's write port is          low       Open. Behind its gate the port is       Open: the sign-off's mutant check of the
+      selected at every edge in the                     clocked only in a twiddle load's        low-power part (survivor 104, run 26). No
+      low-power part (the wrapper's                     cycles and the one after each beat,     trace of it was run and no better test
+      ~write_enable stuck at 0, a mutant                so the mutant adds a write after each   written
+      of the sign-off's mutant check)                   beat, which the next beat overwrites,
+                                                        and one after the last beat, whose
+                                                        effect was not traced
 ====  ======================================  ========  ======================================  ==============================================
 
 Derivative with two butterflies
@@ -182,4 +189,42 @@ F5    The fixed outline bounds the area, and  medium    Cell area with scan at m
       the plan gave no budget                           385,000 um2 at the floorplan (46% of    grade's netlist with scan; make path-families
                                                         the core), measured at the first        (area against the ceiling)
                                                         synthesis at 12.5 ns; each fix costed
+====  ======================================  ========  ======================================  ==============================================
+
+The 75 MHz low-power part
+=========================
+
+A reading of the plan for the low-power part irsina_ntt_lp (specification,
+section 15) against the requirements, the released repository, the kit's
+SRAM views and netlist and the sign-off's documented checks gave the cases
+below.
+
+====  ======================================  ========  ======================================  ==============================================
+Case  Failing case                            Severity  Fix                                     Covered by
+====  ======================================  ========  ======================================  ==============================================
+L1    A gated macro clock stops low in the    high      Each port's gate is open in every       The macro clock check, bound to every macro
+      middle of the macro's access: the                 cycle in which the port is selected     port in the project's own bench runs
+      macro registers its chip select on the            and in the cycle after it (enable =     (tb/macro_clock_check.sv); its bad input, a
+      rising edge and keeps the wordline on             select or the previous cycle's          gate that follows the select alone (make
+      through the low phase, and the kit's              select), so the macro registers its     bench-macro-clock-cases,
+      model cannot show it                              deselect before its clock stops; the    tests/cases/lp_gate_select_alone.patch). The
+                                                        previous-cycle flops take no reset      check also failed the first bank wrapper,
+                                                                                                whose synchronous reset cleared the
+                                                                                                previous-cycle select at the edge after a
+                                                                                                selected edge
+L2    The tile's clock structure would not    medium    Gates whose only load is a macro        The clock tree figures of the low-power part
+      build the gated macro pins as planned             clock pin are a class of their own:     (span over every core_clk sink with the gated
+                                                        placed beside the pin outside the       macro pins, their insertion against
+                                                        macro's halo, fed from the column's     CLOCK_MACRO_GATE_ESTIMATE, clock-path
+                                                        tap, balanced as part of the pin's      transition); the path families after the
+                                                        sink with its delay cells between       tree and after routing; the record checks
+                                                        the gate and the pin and a strong       of the released revisions, whose routed
+                                                        cell next to the pin                    databases come out unchanged
+L3    The power estimate had no margin        medium    The twiddle bank B measure is dropped;  The sign-off's power on the workload against
+                                                        the register gates are chosen from a    the locked 115 mW goal, with the table by
+                                                        table of flop count, enable and idle    group and unit beside irsina_ntt-eco's (make
+                                                        fraction (make register-groups); the    power-measures, which also takes each
+                                                        repairs aim at the 0.100 ns goal        measure out in turn)
+                                                        plus a reserve; every measure is
+                                                        judged by the sign-off's power
 ====  ======================================  ========  ======================================  ==============================================

@@ -17,8 +17,9 @@ for byte). Where a figure below names run 17 (release 1.1, commit
 839ebae), it is of the same netlist, pins, outline, grid and clock
 structure without the spare cells, and run 22's own figure is given in
 section 11 or in its run record. Section 10 gives the two-butterfly
-derivative, irsina_ntt_b2, added in release 1.2, and section 12 the 80 MHz
-speed grade irsina_ntt_f80 of release 1.4.
+derivative, irsina_ntt_b2, added in release 1.2, section 12 the 80 MHz
+speed grade irsina_ntt_f80 of release 1.4, and section 13 the 75 MHz
+low-power part irsina_ntt_lp.
 
 1 Views
 =======
@@ -459,3 +460,49 @@ Static IR drop, worst rail      0.40%            0.37%
 Clock span, func, ss            0.189 ns         0.116 ns
 Largest insertion delay, ss     3.179 ns         3.280 ns
 ==============================  ===============  ==================
+
+13 The 75 MHz low-power part irsina_ntt_lp
+==========================================
+
+``irsina_ntt_lp`` is the tile signed off at 75 MHz within 115 mW at tt on
+the sustained workload (specification, section 15), a drop-in part for
+``irsina_ntt`` and ``irsina_ntt-eco`` in a chip whose power budget for the
+tile is 115 mW. Its hand-off folder, ``build/lp/handoff/irsina_ntt_lp``,
+holds the same views and checks as the other revisions' (section 1),
+written at 13.333 ns, and every view keeps the cell name ``irsina_ntt``.
+
+What does not change for the chip: the pins, their edges, layers and
+order (its pin view equals ``views/irsina_ntt.pins``), the outline, the
+supply pins and grid, the macros, the modes, ring_clk at 25 MHz, scan
+shift and capture at 20 MHz, the port budgets as fractions of the period,
+and the behaviour at the ports, cycle for cycle, with STATUS flags bit 6
+reading 0. It therefore does not replace ``irsina_ntt-metal``.
+
+What changes: the power it draws, and its own timing views, parasitics and
+netlist. Each SRAM port's clock stands behind a gate of its own, and
+register groups that hold their value for long stretches stand behind
+gates too, so the part's clock network differs from the tile's inside the
+block, not at its clock pin. A chip takes one part's views, never two: the
+cell name is the same.
+
+The chip's power budget for the tile takes the figures below, the
+sign-off's at tt_025C_1v80 on the sustained workload at 75 MHz, from run
+26 (``runs/power_run26.rst`` gives them by unit and SRAM port). Each
+SRAM macro counts 5 mW of assumed power on top of its typical view.
+
+==============================  ===============  ================
+Group                           irsina_ntt_lp    irsina_ntt-eco
+==============================  ===============  ================
+SRAM macros, assumed            50.00 mW         50.00 mW
+SRAM macros, typical view       17.79 mW         28.95 mW
+Clock network                   10.54 mW         10.24 mW
+Flip-flops                      15.54 mW         17.16 mW
+Combinational cells             19.30 mW         20.85 mW
+Total                           113.17 mW        127.20 mW
+==============================  ===============  ================
+
+Its written constraints gave the same slack as the project's within 1 ps
+in every comparison, and its Liberty views were within 8.5 ps of flat
+timing. Its setup slack at ss_100C_1v60 is 0.389 ns at 13.333 ns and its
+hold slack at ff_n40C_1v95 0.133 ns (shift and capture) and 0.179 ns
+(func). The part's release run has not been made (README, open items).

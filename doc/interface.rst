@@ -14,8 +14,9 @@ is seen at the ports and in the ring-visible registers, with the outcome of
 every case in which requests meet on one address or resource.
 
 The speed grade irsina_ntt_f80 behaves as irsina_ntt at the ports, cycle
-for cycle, with core_clk at up to 80 MHz; everything below holds for it
-unchanged but for the clock frequency.
+for cycle, with core_clk at up to 80 MHz, and the low-power part
+irsina_ntt_lp does the same at up to 75 MHz. Everything below holds for
+both unchanged but for the clock frequency.
 
 1 Ports
 =======
@@ -30,7 +31,7 @@ read. The layout flow stitches the chains to them.
 ================  ===  =====  =========  ===========================================
 Port              Dir  Width  Clock      Function
 ================  ===  =====  =========  ===========================================
-core_clk          in   1      -          core clock, 72 MHz (75 MHz in the ECO and metal revisions, 80 MHz in irsina_ntt_f80)
+core_clk          in   1      -          core clock, 72 MHz (75 MHz in the ECO and metal revisions and irsina_ntt_lp, 80 MHz in irsina_ntt_f80)
 core_rst_n        in   1      async      core reset, low active
 load_valid        in   1      core_clk   load beat offered
 load_ready        out  1      core_clk   load beat taken
@@ -230,8 +231,8 @@ ring cycles, and the cycle count by up to five.
 -------------------
 
 Flags bit 6 is the twiddles-loaded flag of the revision irsina_ntt-metal.
-In the revisions irsina_ntt and irsina_ntt-eco and in the speed grade
-irsina_ntt_f80 it reads 0. The flag is a
+In the revisions irsina_ntt and irsina_ntt-eco, the speed grade
+irsina_ntt_f80 and the low-power part irsina_ntt_lp it reads 0. The flag is a
 core_clk register of the load engine, and it changes only as listed below.
 
 * It rises at the second core_clk edge after the edge at which the 256th

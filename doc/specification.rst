@@ -1055,3 +1055,196 @@ within 0.25 ns of transition at every corner and mode.
 Power rises with the frequency to about 136 mW at tt on the sustained
 workload, of which the SRAMs' 78 mW are estimates, and the static drop
 stays under 3%.
+
+15 The 75 MHz low-power part
+============================
+
+The low-power part irsina_ntt_lp is the tile at 75 MHz for a chip whose
+power budget for the tile is 115 mW, which irsina_ntt-eco exceeds. It is a
+drop-in replacement for irsina_ntt and irsina_ntt-eco, a level of its own
+whose top module is irsina_ntt, and its one revision is its base. STATUS
+bit 6 reads 0 in it, so it does not replace irsina_ntt-metal (interface,
+section 3.4).
+
+15.1 What stays and what changes
+--------------------------------
+
+Everything that section 14.1 lists as staying stays: the module name, the
+ports with their edges, layers and pin order as placed
+(``views/irsina_ntt.pins``), the die outline, the ten macros and their bank
+map, the grid, the modes and their clocks, the port budgets as fractions
+of the period, the latencies, the DOM rules and the behaviour at the ports
+cycle by cycle. The locked top-level bench runs on it unchanged (283
+cycles, STATUS count 280). The part starts from the speed grade's units,
+the mask copy for each share half included, which leaves setup slack at
+75 MHz to spend on power.
+
+=====================================  =====================================
+Figure                                 irsina_ntt_lp
+=====================================  =====================================
+core_clk, func                         13.333 ns (75 MHz)
+Setup uncertainty, core_clk            0.400 ns (3%), hold 50 ps
+Setup slack at sign-off                at least 0.100 ns, without a timing
+                                       ECO
+Power at tt_025C_1v80                  at most 115 mW on the sign-off's
+                                       workload run, each SRAM macro's
+                                       assumed 5 mW included
+Standard-cell area with scan           at most 46% of the core at the
+                                       floorplan
+=====================================  =====================================
+
+The changed units are files of their own in ``rtl_lp/`` under their own
+module names, named by ``rtl_lp/files.f`` and ``designs/irsina_ntt_lp.json``.
+``rtl/`` and ``rtl_f80/`` are not touched: the tile's synthesized netlist
+stays equal to release 1.1's and the speed grade's to release 1.4's (make
+tile-netlist, make f80-netlist).
+
+15.2 Where the power is
+-----------------------
+
+The starting point is the sign-off's power of irsina_ntt-eco on the
+workload run at 13.333 ns, 127.2 mW, with its per-instance power summed by
+group (``scripts/power_table.py``).
+
+================================  =========
+Group                             mW
+================================  =========
+SRAM macros, assumed              50.000
+SRAM macros, typical view         28.949
+Clock network                     10.243
+Flip-flops                        17.155
+Combinational cells               20.850
+Total                             127.198
+================================  =========
+
+The SRAM view charges the same energy on every edge of a port's clock pin,
+whatever its chip select says, about 1.45 mW a port. Every port of
+irsina_ntt-eco is clocked on every core_clk edge, while in the workload
+run a coefficient bank's write port is selected at 62.3% of the edges, its
+read port at 64.0%, a twiddle bank's read port at 58.9% and its write port
+at 1.7% (the single twiddle load). Of the flops' 15 mW of internal power
+about 12.8 mW is drawn at their clock pins (about 3 uW a flop at 75 MHz),
+whether their data changes or not.
+
+The budget by measure is given below, each measure judged by the
+sign-off's power with the measure taken out of the part (make
+power-measures, run 26 on its third build, which drew 113.23 mW).
+
+==========================================  ===========  ==================
+Measure                                     Plan (mW)    Sign-off (mW)
+==========================================  ===========  ==================
+Speed grade's units at 75 MHz               +0.8         not isolated
+Macro clock gates with the extra edge       -11          -11.64
+Register gates                              -2           not isolated
+Power flow and recovery                     -1 to -2     -1.23
+Total, from irsina_ntt-eco's 127.20         112 to 115   113.17 (final)
+==========================================  ===========  ==================
+
+15.3 Macro clock gates
+----------------------
+
+Each macro port's clock pin stands behind a clock gate of its own in the
+bank wrapper (``rtl_lp/sram_bank.v``), a latch-based gate with a test
+enable. It is sdlclkp_2, one size above the kit's smallest: in a trial
+build sdlclkp_1 drove the pin at 0.152 ns at tt, over the sign-off's
+0.150 ns bar on clock-pin transition. The macro registers its chip select
+on the rising edge and keeps the port's wordline, sense and write enables
+on through the clock's low phase, so a clock that stopped low after a
+selected edge would leave the port active. The rule is therefore:
+
+* A port's clock stops only after an edge at which the port is
+  deselected. Its gate is open in every cycle in which the port is
+  selected and in the cycle after it (enable = select or the previous
+  cycle's select). The previous-cycle flop takes no reset, since a reset
+  that cleared it at the edge after a selected edge would close the gate
+  too early.
+* Test mode forces every gate open through its test enable, as it does
+  the butterfly gates, so scan shift and capture see the tile's macros.
+* Each gate stands beside its pin on that port's edge of the macro,
+  outside the halo, and is balanced as part of the pin's sink.
+
+The macro clock check (``tb/macro_clock_check.sv``) is bound to every
+macro port in the project's own bench runs and fails a run in which a
+port's clock does not rise at the core_clk edge after a selected edge.
+In the workload run the extra edges add 7% to a coefficient write port's
+edges, 9% to a read port's and 3% to a twiddle read port's.
+
+15.4 Register gates
+-------------------
+
+Register groups of at least 32 flops that hold their value for at least a
+fifth of the workload run stand behind the tile's gate wrapper, enabled by
+their own load condition. The table below gives the groups from the
+workload run on the speed grade's units before any gate (make
+register-groups, 15,201 core_clk edges), with the flops' clock-pin power
+at about 3 uW each (2.98 uW for a store skid flop that is never loaded, in
+irsina_ntt-eco's per-instance power).
+
+==============================================  ======  =====================================  ======  ==========
+Group                                           Flops   Enable                                 Idle    Gated
+==============================================  ======  =====================================  ======  ==========
+Randomness entries (two)                        2x197   rand_ready with the entry's tail bit   64.4%   yes
+Mask bits and mask reduction                    600     a group issued or in flight in the     28.2%   yes
+                                                        first seven stages
+Mask delay line                                 480     the same                               28.2%   no
+Twiddle load data                               32      load_ready and twiddle mode            98.3%   yes
+Load capture registers, share 0 and share 1     2x48    capture                                91.6%   share 1
+Store entries, share 0 and share 1              6x48    capture into the entry                 96.6%   share 1
+Store skid and output registers                 4x48    skid_load, output_load                 90-100% no
+Read port addresses                             56      issue of a transform or a store        30.7%   no
+==============================================  ======  =====================================  ======  ==========
+
+A gate's registers must lie in one clock band. Where the placer spreads
+them across a macro row, the clock structure gives the far ones a tree of
+their own through a channel, and such trees came out up to 0.45 ns later
+than the others after routing, where they set the routed balance's target
+and pushed every other tree later. Moving those registers into the gate's
+band congested the channels. Share 0's load capture and store entries,
+the read port's addresses and the mask delay line lie across the north
+macro row in the placed tile, so they keep their enables; the load and
+store units choose by a parameter per instance (GATED). The store skid
+and output registers load on store_ready, an input, and a gate there
+would move the store port's input budget onto the gate's early clock. The
+mask line's enable comes from the address unit's stage valids, so
+positions that hold no issued group keep stale masks, which no butterfly
+samples; the ports stay cycle-exact.
+
+15.5 Power in the layout
+------------------------
+
+The tile's repair after the tree sizes the whole design for slack: in the
+speed grade it resized 10,403 cells, 7,651 of them up, which took the
+multiply family from -0.136 ns placed to +1.003 ns after the tree (path
+families after the tree, make path-families-cts) and held to +1.001 ns
+routed. The 0.4 ns that section 14.2's stop rule took from the tile's
+records is that repair, not the tree or the routing. The low-power part
+gives it up: its repairs change only the cells of failing paths and aim at
+the 0.100 ns goal plus 0.050 ns for the flow's correlation with the
+sign-off (``SETUP_MARGIN``), placement and repair give the slack beyond
+their target to power, and a recovery stage after the tree
+(``flow/recover.tcl``) takes cells to smaller sizes and repair buffers out
+where every path keeps 0.250 ns on placement estimates, then repairs
+slew, capacitance, fanout and hold again. The hold and slew repairs keep
+0.10 ns and 15% in hand instead of the tile's 0.15 ns and 25%, since each
+of their buffers toggles with its data. For it, placed slack at
+ss_100C_1v60 with ideal clocks must be about 0 or better before the tree.
+
+15.6 Clock structure
+--------------------
+
+The low-power part takes the tile's clock structure scripts, with two
+additions. A band's gates of at most 60 flops share a buffer of their own
+beside them (``CLOCK_GATE_DRIVER``): the north band holds fourteen gates,
+which with their delay cells left the branch's edge at 0.278 ns after
+routing. Gates whose only load is a macro clock pin are a class of their
+own. Such a gate hangs on its macro column's tap in place of the pin and
+stands beside the pin. The balance measures the pin and puts its delay
+cells between the gate and the pin, with a strong cell next to the pin, so
+that they stop with the pin's clock; in front of the gate they had drawn
+0.75 mW in a trial build. The gated pins' insertion delay is estimated at
+3.45 ns at most at ss_100C_1v60 (``CLOCK_MACRO_GATE_ESTIMATE``):
+the pins land on the flops' mean arrival, about 3.2 ns on the tile's
+routed tree, within the balance step and the pins' spread. Every core_clk
+sink, the gated macro pins included, lies within 0.25 ns of the earliest,
+and every clock network pin within 0.25 ns of transition. The tile has no
+such gates, so its routed databases do not change.

@@ -81,6 +81,9 @@ Run  Stage reached                      Period (ns)   WNS         TNS        Hol
 25   irsina_ntt_b2 sign-off: PASS       13.889        1.246       0.000      0.050      0         0      311,917      f5298d7
 25   irsina_ntt_b2-eco sign-off: PASS   13.333        0.690       0.000      0.153      0         0      312,508      f5298d7
 25   irsina_ntt_f80 sign-off: PASS      12.500        0.922       0.000      0.090      0         0      425,136      f5298d7
+26   irsina_ntt_lp, build 1 (flow)      13.333        0.329       0.000      0.020      -         0      -            working
+26   irsina_ntt_lp, build 3 sign-off    13.333        0.322       0.000      0.079      -         0      -            working
+26   irsina_ntt_lp sign-off: record     13.333        0.389       0.000      0.133      -         0      425,731      a397636
 ===  =================================  ============  ==========  =========  =========  ========  =====  ===========  ========
 
 Records: run01_first_placement.rst, run02_first_route.rst,
@@ -91,7 +94,7 @@ run12_clock_structure.rst, run13_release_attempt.rst, run14_release.rst,
 run15_sram_spine.rst, run16_release_attempt.rst, run17_release.rst,
 run18_derivative.rst, run19_release.rst, run20_spares_metal.rst,
 run21_release.rst, run22_release.rst, run23_f80_placement.rst,
-run24_f80_signoff.rst, run25_release.rst.
+run24_f80_signoff.rst, run25_release.rst, run26_low_power.rst.
 Runs 10 and 11 are release 1.0. Runs 13, 14, 16 and 17 are release runs
 of release 1.1: run 13's sign-off passed on both revisions but two
 bad-input cases of its own checks failed for another reason; run 14
@@ -147,5 +150,13 @@ grade; its excerpts are excerpts/signoff_*_run25.txt and
 own_checks_run25.txt, the speed grade's hand-off tables
 handoff_sdc_check_f80.rst and handoff_liberty_check_f80.rst, and its
 picture layout_f80.png is redrawn from it.
+Run 26 built the low-power part irsina_ntt_lp in the project's build
+folder, five builds judged by the sign-off's power (116.66, 115.32,
+113.23, 113.35 and 113.17 mW against the 115 mW goal); builds 1 and 3 ran
+on uncommitted working trees whose changes landed in the commits named in
+its record, and the final build's inputs are those of commit a397636. Its
+record is run26_low_power.rst, its excerpts
+excerpts/signoff_lp_run26.txt and own_checks_lp_run26.txt, its power
+beside irsina_ntt-eco's power_run26.rst, and its picture layout_lp.png.
 The sign-off command's own figures of the last runs are in signoff.csv,
 which it writes with --record.

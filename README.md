@@ -19,7 +19,12 @@ signed off in the base and ECO revisions (specification section 12). A
 speed grade, `irsina_ntt_f80`, is the tile at 80 MHz as a drop-in part for
 `irsina_ntt` and `irsina_ntt-eco`: the same module name, ports, pins,
 outline, macros and behaviour at the ports, with its own copies of three
-units (specification section 14).
+units (specification section 14). A low-power part, `irsina_ntt_lp`, is
+the tile at 75 MHz within 115 mW as a drop-in part for the same two
+revisions: each SRAM port's clock stands behind a gate of its own, register
+groups that hold their value for long stretches stand behind gates, and
+the layout spends no slack that the 0.100 ns margin does not need
+(specification section 15).
 
 ![routed layout](runs/layout.png)
 
@@ -31,6 +36,8 @@ units (specification section 14).
 
 ![routed layout of irsina_ntt_f80](runs/layout_f80.png)
 
+![routed layout of irsina_ntt_lp](runs/layout_lp.png)
+
 The second picture marks the spare groups of the routed metal revision
 in blue and the fifteen spares that its change used in red, over the
 logic cells in grey and the SRAMs (`scripts/spare_picture.py`, run 21).
@@ -40,7 +47,8 @@ the trunk and branches to the blue leaf trees (`scripts/clock_picture.py`,
 run 21, whose base run 22 rebuilt byte for byte). The fourth is the
 routed base of the derivative irsina_ntt_b2, of the same layout as runs
 19, 21, 22 and 25, and the fifth the routed speed grade irsina_ntt_f80 of
-run 25, whose layout is run 24's byte for byte.
+run 25, whose layout is run 24's byte for byte. The sixth is the routed
+low-power part of run 26's final build.
 
 **Release 1.3.** Release 1.3 puts spare cells into the tile's base layers
 and makes the first late change in metal. A stage between placement and
@@ -73,6 +81,12 @@ released revisions against their rows (all met their record checks), ran
 every own check with its bad inputs at all three levels, built and checked
 every hand-off folder, and exited with 0 (`runs/run25_release.rst`, with
 the tile's base and ECO revisions set beside the speed grade).
+
+**Release 1.5 (open).** Release 1.5 adds the low-power part
+`irsina_ntt_lp`. Its development sign-off is run 26 (`runs/run26_low_power.rst`,
+figures below); its release run, one clean-checkout `make signoff` of all
+seven revisions with the low-power part recorded, has not been made, so
+release 1.5 is not closed. The open items are listed at the end.
 
 **Earlier releases.** Release 1.2 (run 19, commit fef2610) added the
 derivative irsina_ntt_b2. Release 1.1 (run 17, commit 839ebae) replaced
@@ -174,6 +188,33 @@ command's unless the last column names an own check.
 | Hand-off views at 12.5 ns, cell `irsina_ntt` | written constraints within 1 ps, Liberty within 20 ps | 9 slack comparisons within 1 ps; 60 Liberty figures, worst 8.7 ps | `make handoff` (`runs/handoff_*_f80.rst`) |
 | Function | the RTL | the synthesized netlist proved equal to the RTL (scan held off); the routed netlist proved equal to the synthesized one; the locked bench, gate-level runs and mutants pass | `make equiv` (CI), sign-off |
 
+### The low-power part irsina_ntt_lp
+
+The low-power part's targets are the tile's at 13.333 ns with a setup
+margin of 0.100 ns, no timing ECO behind it, and at most 115 mW at tt on
+the sign-off's workload run. Every figure is from run 26's final build in
+the project's build folder, whose build inputs are those of commit
+a397636, and is the sign-off command's unless the last column names an
+own check.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Setup, func, ss_100C_1v60 | 13.333 ns, slack >= 0.100 ns (goal) | 0.389 ns | sign-off, irsina_ntt_lp |
+| Power, sustained workload, tt_025C_1v80 | at most 115 mW (goal) | 113.17 mW (irsina_ntt-eco 127.20 mW); SRAMs 17.79 mW Liberty and 50 mW assumed, clock network 10.54 mW | sign-off (`runs/power_run26.rst`) |
+| Shift and capture setup | 50 ns | 18.675 ns slack | sign-off |
+| Hold, ff_n40C_1v95 | slack >= 0 | 0.179 ns func, 0.133 ns shift and capture | sign-off |
+| Transform, start to start | at most 300 cycles, the tile's behaviour | 283 cycles, the locked bench unchanged | sign-off bench |
+| Pins, outline | the tile's | pin view equal to `views/irsina_ntt.pins`, die 2744.36 x 1833.28 um | sign-off rebuilt and goals |
+| Cell area with scan | at most 46% at the floorplan | 333,467 um2, 44.97% | `make path-families`, `make check-floorplan` |
+| Size | at most 50,000 cells | 24,312 synthesized | sign-off |
+| Clock span and insertion, func, ss | 0.25 ns; 3.6 ns; gated SRAM pins 3.45 ns | 0.1495 ns; 3.314 ns; 3.314 ns | `make clock-tree` |
+| Clock-path transition | 0.25 ns at every pin of the clock network | worst 0.2509 ns, 10 pins over (open) | `make clock-slew` |
+| Clock-pin transition, tt | 0.15 ns | 0.099 ns | sign-off |
+| Static IR drop | 3% | 0.32% | sign-off |
+| Macro clocks | a port's clock stops only after a deselected edge | no stop in the nine bench cases; the gate that follows the select alone fails | `make bench`, `make bench-macro-clock-cases` |
+| Hand-off views at 13.333 ns, cell `irsina_ntt` | written constraints within 1 ps, Liberty within 20 ps | 9 slack comparisons within 1 ps; 60 Liberty figures, worst 8.5 ps | `make handoff` |
+| Function | the RTL | the synthesized netlist proved equal to the RTL (scan held off, in CI); the routed netlist proved equal to the synthesized one; the locked bench, gate-level runs and mutants pass, one control mutant surviving | sign-off, `make equiv` |
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`:
@@ -189,21 +230,24 @@ RTL, the sign-off's early check of the placed layout, and the floorplan
 and scan target check with its bad inputs. For the metal revision it
 builds the patched copy of the RTL and bench and runs the sign-off
 command's lock, design and bench checks on it, and for the derivative the
-same three. For the speed grade it runs the same three and the proof of
-its synthesized netlist against its RTL. The bank write and enable
+same three. For the speed grade it runs the same three, the proof of its
+synthesized netlist against its RTL and the comparison of that netlist
+with release 1.4's, and for the low-power part the same three and the
+proof. The bank write and enable
 checks of the bench with their bad inputs, and every other check, run in
 `make signoff`.
 
 Each command below builds the tile; with `DESIGN_NAME=irsina_ntt_b2` it
 builds the derivative instead, in `build/b2/`, and with
-`DESIGN_NAME=irsina_ntt_f80` the 80 MHz speed grade, in `build/f80/`, whose
-one revision is its base.
+`DESIGN_NAME=irsina_ntt_f80` the 80 MHz speed grade, in `build/f80/`, and
+with `DESIGN_NAME=irsina_ntt_lp` the low-power part, in `build/lp/`, each of
+whose one revision is its base.
 
 Everything else:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | for the three levels: rebuilds every revision to GDS (the tile's three, the derivative's two, the speed grade's one), runs the sign-off command on each, compares the flow's slack with the sign-off's, runs the own checks and builds the hand-off; `SIGNOFF_RECORD=--record` renews the rows of `runs/signoff.csv` of the levels in `RECORD_LEVELS` alone (by default the speed grade's), and every other revision is judged against its rows |
+| `make signoff` | for the four levels, three side by side (`SIGNOFF_LEVEL_JOBS`), each in its own build folder with its log in `build/signoff_LEVEL.log`: rebuilds every revision to GDS (the tile's three, the derivative's two, the speed grade's and the low-power part's one), runs the sign-off command on each, compares the flow's slack with the sign-off's, runs the own checks and builds the hand-off; `SIGNOFF_RECORD=--record` renews the rows of `runs/signoff.csv` of the levels in `RECORD_LEVELS` alone (by default the low-power part's), and every other revision is judged against its rows |
 | `make own-checks` | share separation, scan shift through every chain, scan target on the routed netlists, four-state reset, latencies, memory-control resets, probing test, floorplan, the ECO's frozen grid, macros and clock root, clock tree figures, clock slew, the bench's stand-in tile with its planted faults, each with its bad inputs; for the tile also the spare cells' cases, the metal revision's checks (GDS below mcon, patched bench, the unpatched ECO netlist failing the patched bench's twiddles case on STATUS bit 6 alone, shares, scan, four-state, latency, macro resets) and the random-start runs of both sizes; for the derivative the bank enable count; for the speed grade the spare cells' cases and its own random-start runs, all at 12.5 ns |
 | `make handoff` | the hand-off folders `build/handoff/irsina_ntt`, `irsina_ntt-eco` and `irsina_ntt-metal` with their Liberty and constraints checks (see `doc/integration.rst`); for the speed grade `build/f80/handoff/irsina_ntt_f80` |
 | `make final eco metal` | the base to GDS and its views (spare cells from the `spares` stage on), then the ECO revision, then the metal-only change |
@@ -214,7 +258,11 @@ Everything else:
 | `make bench-cases` | the bank write check on a planted double write |
 | `make path-families` / `make path-families-cases` | the placed setup timing by path family and the cell area with scan against the outline's 46% ceiling (`scripts/path_families.txt`), written to `build/path_families/path_families.rst`; the cases are family lists that must fail; `make path-families-routed` times the same families on the routed base with its tree and extracted parasitics |
 | `make level-comparison` | after `make signoff`: the path families on the routed base and ECO revision of the tile (`make path-families-eco` times the ECO revision at 13.333 ns) and on the speed grade, then one table of the tile's base and ECO revisions beside the speed grade, written to `build/level_comparison.rst` (`scripts/level_comparison.py`), with its bad input |
-| `make tile-netlist` | the tile's synthesized netlist against release 1.1's digest (`make tile-netlist-reference` writes the digest from commit 839ebae) |
+| `make tile-netlist` | the tile's synthesized netlist against release 1.1's digest (`make tile-netlist-reference` writes the digest from commit 839ebae); `make DESIGN_NAME=irsina_ntt_f80 f80-netlist` the speed grade's against release 1.4's (commit f5298d7) |
+| `make power-comparison` | after `make signoff`: the power of irsina_ntt-eco beside the low-power part's by group, unit and SRAM port (`scripts/power_table.py`), written to `build/power_comparison.rst`, with eight bad folders that must fail |
+| `make power-measures` | the low-power part with each measure taken out in turn (macro gates held open, register gates turned back into load enables, the layout without the power flow), each built to GDS under `build/lp_measures/` and judged by the sign-off's power |
+| `make register-groups` | every register group's idle edges in the workload run, on the speed grade's units (`tb/register_group_count.sv`) |
+| `make path-families-cts` | the path families after the tree and its repair, on placement estimates |
 
 Build outputs go to `build/` (a link to a cache folder is fine); nothing
 built is committed.
@@ -237,15 +285,16 @@ with the sky130A kit in `$PDK_ROOT` and Python 3 with NumPy.
 |---|---|
 | `rtl/` | the RTL, one module a file; `rtl/files.f` lists the tile's in order and `rtl/files_b2.f` the derivative's, whose own units carry the suffix `_b2` |
 | `rtl_f80/` | the speed grade's own units (mask delay line, butterfly, top), each keeping its module name, and `rtl_f80/files.f`, its file list with the tile's other units |
-| `tb/` | the self-checking top-level testbench of both sizes (`IRSINA_NTT_B2` selects the derivative) and its bank write check |
+| `rtl_lp/` | the low-power part's own units (bank wrapper, gated register groups, address unit, top) and `rtl_lp/files.f`, its file list with the speed grade's and the tile's other units |
+| `tb/` | the self-checking top-level testbench of both sizes (`IRSINA_NTT_B2` selects the derivative), its bank write and macro clock checks, and the register groups' idle count |
 | `model/` | the reference model and its checks; it writes `tests/cases/` |
 | `constraints/` | SDC by mode (func, shift, capture) and for the layout flow |
-| `flow/` | floorplan, power grid, scan, placement, the clock structure and its balance, routing, hand-off and ECO scripts; `settings_b2.mk` and `settings_f80.mk` hold the derivative's and the speed grade's own settings |
+| `flow/` | floorplan, power grid, scan, placement, the clock structure and its balance, routing, hand-off and ECO scripts; `settings_b2.mk`, `settings_f80.mk` and `settings_lp.mk` hold the derivative's, the speed grade's and the low-power part's own settings; `power_measures.mk` the power measures |
 | `tools/` | the tool layer: make includes, synthesis and equivalence scripts, hooks |
 | `eco/` | the metal revision's RTL and bench change as one patch, and its make include |
-| `designs/` | the design files of the ECO, metal and derivative revisions and of the speed grade |
-| `signoff/` | sign-off configurations of the six revisions, the locked limits of the three levels and `pending` |
-| `views/` | the pin order as placed of each level, generated by `flow/finish.tcl` and compared by the sign-off, and the digest of the tile's release 1.1 netlist |
+| `designs/` | the design files of the ECO, metal and derivative revisions, the speed grade and the low-power part |
+| `signoff/` | sign-off configurations of the seven revisions, the locked limits of the four levels and `pending` |
+| `views/` | the pin order as placed of each level, generated by `flow/finish.tcl` and compared by the sign-off, and the digests of the tile's release 1.1 netlist and the speed grade's release 1.4 netlist |
 | `scripts/` | the own checks, the clock tree and correlation reports, the hand-off checks |
 | `tests/` | unit benches, probing test, scan, four-state and latency benches, bad inputs in `tests/cases/` |
 | `doc/` | specification, interface, DOM converter, design review, integration notes |
@@ -269,8 +318,54 @@ fixed in `flow/settings_b2.mk`.
 
 ## Open items
 
-Release 1.4 is closed (run 25). No item of it is open, and
+Release 1.4 is closed (run 25). Release 1.5 is open: the low-power part
+is signed off in its development run (run 26) but the release run of all
+seven revisions from a clean checkout has not been made.
 `signoff/pending` holds no row.
+
+Open items and weaknesses of the low-power part:
+
+- The project's own clock slew check fails on the final build by at most
+  0.9 ps: 10 clock network pins read 0.2503 to 0.2509 ns at ss_100C_1v60
+  against its 0.25 ns limit, on the middle band's SRAM root net and the
+  north branch's net (`make DESIGN_NAME=irsina_ntt_lp clock-slew`). The
+  sign-off's electrical and clock checks pass. The root and branch cells
+  are the kit's largest, and the routed slew repair found no size that
+  helps.
+- The measures were taken out of run 26's third build, not its final one
+  (which adds the small gates' buffer, 0.06 mW less). The register gates'
+  variant did not build there, so the register gates' gain is not
+  isolated by the sign-off (the table of `make register-groups` estimates
+  about 2 mW).
+- Share 0's load capture and store entries, the read port's addresses and
+  the mask delay line keep their enables: their registers lie across the
+  north macro row in the placed tile, and gated, their trees came out up
+  to 0.45 ns late after routing. The gates are chosen per instance from
+  that placement (parameter GATED), so a different placement could leave
+  a gated group across a row again; the clock structure then builds a
+  tree of its own for it, as for the converter.
+- The macro gates are sdlclkp_2, one size above the kit's smallest, which
+  drove a pin at 0.152 ns at tt in a trial build.
+- The gated SRAM pins' insertion estimate (3.45 ns) was committed after
+  trial trees in this session, not before the first tree.
+- The macro clock check runs in the project's own bench runs only; the
+  sign-off's bench, gate-level and mutant runs, the four-state and the
+  random-start runs do not build it in. Its rule rests on the kit's SRAM
+  netlist (chip select registered on the rising edge, wordline enabled in
+  the low phase), which no simulation here shows. The bank wrapper whose
+  reset cleared the previous-cycle select, which the check caught, has no
+  bad input of its own.
+- One control mutant survives the low-power part's sign-off: a twiddle
+  bank's `~write_enable` stuck at 0 (survivor 104, row M2 of
+  `doc/design_review.rst`). Behind its gate it adds one write after each
+  beat of a twiddle load; why the one after the last beat shows at no
+  port was not traced, and no better test has been written.
+- The recovery stage's power recovery was taken back by the layout tool
+  in the first builds ("it saved no area, or it cost slack"); the gain of
+  the power flow comes mostly from repairs that change failing paths
+  alone.
+
+Earlier items:
 
 One mutant survives the bench of every revision in runs 22, 24 and 25:
 'load_ready && twiddle_mode' stuck at 1 in the load engine's twiddle write
