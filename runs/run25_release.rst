@@ -134,6 +134,14 @@ Static IR drop, worst rail                         0.37%           0.38%        
 =================================================  ==============  ==============  ==============
 
 Path family slacks are in ns at ss_100C_1v60 on each revision's routed database with the
+flow's extracted parasitics; every other figure is the sign-off's or the clock tree report's.
+
+The script's output went on with a table of the five worst sign-off setup
+paths of each revision, which was cut off when this record was committed.
+Run 25's reports went with its build folder, and the project's build
+folder holds reports of other runs for the tile (a base report with
+0.491 ns of setup), so those tables are not restored here; the release
+run of release 1.5, which would write them again, has not been made.
 
 What the table shows:
 
@@ -167,7 +175,8 @@ What the table shows:
 ---------------------------
 
 The worst setup paths of func mode at ss_100C_1v60 from each revision's
-sign-off report are in the tables at the end of section 3. In the tile
+sign-off report were read from run 25's reports; their tables are not
+kept (section 3). In the tile
 and its ECO revision they run from the mask delay line's shared last
 stage to the butterflies' share-1 output registers, then into the mask
 reduction and, in the ECO revision, a multiply stage; in the speed grade from the share halves' own
