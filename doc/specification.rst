@@ -1127,17 +1127,17 @@ about 12.8 mW is drawn at their clock pins (about 3 uW a flop at 75 MHz),
 whether their data changes or not.
 
 The budget by measure is given below, each measure judged by the
-sign-off's power with the measure taken out of the part (make
-power-measures, run 26 on its third build, which drew 113.23 mW).
+sign-off's power with the measure taken out of the part's final build
+(make power-measures, run 26).
 
 ==========================================  ===========  ==================
 Measure                                     Plan (mW)    Sign-off (mW)
 ==========================================  ===========  ==================
 Speed grade's units at 75 MHz               +0.8         not isolated
-Macro clock gates with the extra edge       -11          -11.64
-Register gates                              -2           not isolated
-Power flow and recovery                     -1 to -2     -1.23
-Total, from irsina_ntt-eco's 127.20         112 to 115   113.17 (final)
+Macro clock gates with the extra edge       -11          -11.70
+Register gates                              -2           -3.68
+Power flow and recovery                     -1 to -2     -1.19
+Total, from irsina_ntt-eco's 127.20         112 to 115   113.17
 ==========================================  ===========  ==================
 
 15.3 Macro clock gates

@@ -137,24 +137,28 @@ it stays open (row M2 of the design review).
 3 Measures taken out
 --------------------
 
-Each measure was taken out of build 3 in turn (``make power-measures``,
-which builds the variant to GDS and runs the sign-off's power on it).
+Each measure was taken out of the final build in turn (``make
+power-measures``, which builds each variant to GDS and runs the sign-off's
+power on it; ``power_measures_run26.rst`` has the tables by group and
+unit).
 
 ============================================  ==========  ========
 Variant                                       Power (mW)  Measure
 ============================================  ==========  ========
-build 3                                       113.227     -
-macro gates held open                         124.863     -11.64
-layout without the power flow                 114.452     -1.23
+final build                                   113.17      -
+macro gates held open                         124.87      -11.70
+register gates turned back into enables       116.85      -3.68
+layout without the power flow                 114.36      -1.19
 ============================================  ==========  ========
 
-The register gates' variant was not built on build 3: holding the gates
-open changed the function, since the gated registers load only behind
-them, and the variant that turns them back into load enables
-(``scripts/ungate_registers.py``) failed its tree step on the wrapper that
-it had left without loads. The script now removes the wrapper too; the
-variant was not run again. Builds 1 and 2 differ by more than the
-register gates alone, so no figure of this run isolates them.
+The register gates gain more than the 2 mW that their table foretold
+(about 2.5 mW at the flops' clock pins for the groups gated): without
+them the flops draw 1.88 mW more, the clock tree's buffers 0.93 mW more
+and the logic 1.01 mW more, where the gated registers' hold multiplexers
+come back. An earlier try of this variant, on build 3, held the register
+gates open instead, which changed the function (the gated registers
+load only behind them) and failed the workload; the variant now turns
+them back into load enables (``scripts/ungate_registers.py``).
 
 4 Layout trials that failed
 ---------------------------

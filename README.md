@@ -325,6 +325,11 @@ seven revisions from a clean checkout has not been made.
 
 Open items and weaknesses of the low-power part:
 
+- Release 1.5's run has not been made, so the part's figures are its
+  development sign-off's (run 26), and the comparison of run 25's record
+  lacks its worst-path tables, which were cut off when it was committed
+  and cannot be restored from run 25's reports.
+
 - The project's own clock slew check fails on the final build by at most
   0.9 ps: 10 clock network pins read 0.2503 to 0.2509 ns at ss_100C_1v60
   against its 0.25 ns limit, on the middle band's SRAM root net and the
@@ -332,11 +337,9 @@ Open items and weaknesses of the low-power part:
   sign-off's electrical and clock checks pass. The root and branch cells
   are the kit's largest, and the routed slew repair found no size that
   helps.
-- The measures were taken out of run 26's third build, not its final one
-  (which adds the small gates' buffer, 0.06 mW less). The register gates'
-  variant did not build there, so the register gates' gain is not
-  isolated by the sign-off (the table of `make register-groups` estimates
-  about 2 mW).
+- The speed grade's units' own cost at 75 MHz is not isolated by the
+  sign-off; the other measures are (macro gates -11.70 mW, register gates
+  -3.68 mW, power flow -1.19 mW, `runs/power_measures_run26.rst`).
 - Share 0's load capture and store entries, the read port's addresses and
   the mask delay line keep their enables: their registers lie across the
   north macro row in the placed tile, and gated, their trees came out up
