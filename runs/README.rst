@@ -157,6 +157,10 @@ on uncommitted working trees whose changes landed in the commits named in
 its record, and the final build's inputs are those of commit a397636. Its
 record is run26_low_power.rst, its excerpts
 excerpts/signoff_lp_run26.txt and own_checks_lp_run26.txt, its power
-beside irsina_ntt-eco's power_run26.rst, and its picture layout_lp.png.
+beside irsina_ntt-eco's power_run26.rst, its measures taken out one at
+a time power_measures_run26.rst, the level comparison with
+irsina_ntt-eco comparison_run26.rst (with irsina_ntt-eco's sign-off of
+this session, excerpts/signoff_eco_run26.txt), and its picture
+layout_lp.png.
 The sign-off command's own figures of the last runs are in signoff.csv,
 which it writes with --record.
