@@ -23,7 +23,7 @@ units (specification section 14). A low-power part, `irsina_ntt_lp`, is
 the tile at 75 MHz within 115 mW as a drop-in part for the same two
 revisions: each SRAM port's clock stands behind a gate of its own, register
 groups that hold their value for long stretches stand behind gates, and
-the layout spends no slack that the 0.100 ns margin does not need
+the layout's repairs change only the paths that fail their margin
 (specification section 15).
 
 ![routed layout](runs/layout.png)
