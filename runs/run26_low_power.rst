@@ -179,9 +179,9 @@ them back into load enables (``scripts/ungate_registers.py``).
   capture and store entries, the read port's addresses, the mask delay
   line), and the store skid and output registers keep their enables
   because they load on store_ready, an input.
-* The repair after the tree without ``-few_cells`` sized 8,096 cells and
-  took setup from -0.127 to +1.121 ns; the power flow repairs only failing
-  paths.
+* The repair after the tree in the layout tool's default mode sized 8,096
+  cells and took setup from -0.127 to +1.121 ns; the power flow repairs
+  only failing paths.
 * The recovery stage's ``repair_timing -recover_power`` was taken back by
-  the tool in the first builds ("it saved no area, or it cost slack") and
+  the tool in the first builds, which it judged by area and slack, and
   removed 1,892 buffers and put in 2,024 in build 3.

@@ -364,7 +364,7 @@ Open items and weaknesses of the low-power part:
   beat of a twiddle load; why the one after the last beat shows at no
   port was not traced, and no better test has been written.
 - The recovery stage's power recovery was taken back by the layout tool
-  in the first builds ("it saved no area, or it cost slack"); the gain of
+  in the first builds, which it judged by area and slack; the gain of
   the power flow comes mostly from repairs that change failing paths
   alone.
 
