@@ -44,6 +44,35 @@ foreach {layer share} $::LAYER_ADJUSTMENT {
     set_global_routing_layer_adjustment $layer $share
 }
 
+# Where the level asks for it, the clock structure's long nets (root,
+# trunk, branches, band roots, SRAM taps and spines) keep a multiple of
+# the clock layers' spacing from their neighbours. Their wire capacitance
+# is mostly coupling to the signal wires beside them: on the low-power
+# part's first routed build the middle band's SRAM root and the north
+# branch, each about 600 to 850 um of wire, left edges of 0.2509 ns at
+# ss_100C_1v60 against the 0.25 ns clock-path limit, and their drivers
+# are the library's largest clock cells.
+if {$::CLOCK_STRUCTURE_SPACING > 1} {
+    set spacing {}
+    foreach layer [split $::CLOCK_LAYERS -] {
+        lappend spacing $layer *$::CLOCK_STRUCTURE_SPACING
+    }
+    create_ndr -name clock_structure -spacing $spacing
+    set spaced 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^clock_(root|trunk|branch|region|macro)_} [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                assign_ndr -ndr clock_structure -net [[$iterm getNet] getName]
+                incr spaced
+            }
+        }
+    }
+    puts "clock structure: $spaced nets routed at $::CLOCK_STRUCTURE_SPACING times the spacing of $::CLOCK_LAYERS"
+}
+
 global_route -congestion_iterations 50 \
              -congestion_report_file $::LAYOUT_DIR/congestion.rpt \
              -verbose

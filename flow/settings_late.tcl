@@ -30,6 +30,9 @@ setting CLOCK_BUILD_SLEW 0.22
 # The constraints' clock-path transition limit, which the routed clock
 # drivers are held to
 setting CLOCK_SLEW_LIMIT 0.25
+# Multiple of the clock layers' spacing that the clock structure's nets
+# keep from other wires after routing; 1 routes them as any other net
+setting CLOCK_STRUCTURE_SPACING 1
 
 # Distribution of core_clk: the port, the cells that the structure finds
 # on its net, the inverter of the trunk and branches and the buffer at the

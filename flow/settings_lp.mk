@@ -68,6 +68,14 @@ export CLOCK_MUX_AT_PIN = 1
 # every other tree 0.14 ns later.
 export CLOCK_GATE_DRIVER = 60
 
+# The clock structure's nets keep twice the spacing of met3 and met4 from
+# other wires. Routed at the default spacing, the middle band's SRAM root
+# and the north branch left ten clock pins at up to 0.2509 ns at
+# ss_100C_1v60 against the 0.25 ns clock-path limit (run 26); their
+# drivers are the library's largest clock cells, and most of their wire
+# capacitance is coupling to the signal wires beside them.
+export CLOCK_STRUCTURE_SPACING = 2
+
 # ---------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------
