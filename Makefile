@@ -57,7 +57,7 @@ include flow/front_end.mk
 include flow/power_measures.mk
 
 
-.PHONY: ci metal-function model-check bench bench-cases bench-enable-cases bench-macro-clock-cases register-groups bench-fault-tile bench-signoff equiv-placed early probing signoff \
+.PHONY: ci metal-function model-check bench bench-cases bench-enable-cases bench-macro-clock-cases bench-mutant-cases register-groups bench-fault-tile bench-signoff equiv-placed early probing signoff \
         signoff-base signoff-eco signoff-metal signoff-level own-checks check-shares check-shares-cases scan-shift \
         scan-shift-cases check-latency check-latency-cases check-macro-resets check-macro-resets-cases \
         eco-frozen-cases correlation tile-netlist tile-netlist-cases tile-netlist-reference f80-netlist \
@@ -105,7 +105,16 @@ bench-macro-clock-cases:
 	$(BENCH_ENV) BENCH_DIR=$(BUILD)/bench_macro_clock_case BENCH_PATCH=tests/cases/lp_gate_select_alone.patch \
 	    BENCH_EXPECT="clock stopped after a selected edge" tb/run_bench.sh $(BENCH_PERIOD) +test=workload
 
-LP_CHECKS = bench-macro-clock-cases
+# The sign-off's mutant check drew the first twiddle bank's write port
+# selected at every edge (port 0's chip select stuck active), which its
+# bench, built without the checks bound inside the design, passes: the
+# repeated writes leave every word that a transform reads as loaded. The
+# project's bank write check must fail on it.
+bench-mutant-cases:
+	$(BENCH_ENV) BENCH_DIR=$(BUILD)/bench_mutant_case BENCH_PATCH=tests/cases/lp_twiddle_port_selected.patch \
+	    BENCH_EXPECT="written twice in one pass" tb/run_bench.sh $(BENCH_PERIOD) +test=transform
+
+LP_CHECKS = bench-macro-clock-cases bench-mutant-cases
 
 # Idle edges of every register group in the workload run, on the speed
 # grade's units before any register gate: the table that chose the
@@ -201,7 +210,7 @@ ci: model-check bench-signoff tile-netlist tile-netlist-cases equiv place equiv-
     check-floorplan-cases metal-function
 	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_b2 bench-signoff BENCH_CHECKS=$(CI_B2_CHECKS)
 	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_f80 f80-netlist equiv bench-signoff BENCH_CHECKS=$(CI_F80_CHECKS)
-	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_lp equiv bench-signoff BENCH_CHECKS=$(CI_LP_CHECKS)
+	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_lp equiv bench-signoff bench $(LP_CHECKS) BENCH_CHECKS=$(CI_LP_CHECKS)
 	@echo "ci: all checks passed"
 
 # The derivative's, the speed grade's and the low-power part's checks in

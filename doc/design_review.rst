@@ -65,13 +65,19 @@ M1    The twiddle data register loads in      low       No change. The register 
                                                         beat at the transfer in both versions   hold load_data[31:0], both shares of lane 0,
                                                                                                 so the enable is kept for masking (irsina_ntt
                                                                                                 interface, section 4.2)
-M2    A twiddle bank's write port is          low       Open. Behind its gate the port is       Open: the sign-off's mutant check of the
-      selected at every edge in the                     clocked only in a twiddle load's        low-power part (survivor 104, run 26). No
-      low-power part (the wrapper's                     cycles and the one after each beat,     trace of it was run and no better test
-      ~write_enable stuck at 0, a mutant                so the mutant adds a write after each   written
-      of the sign-off's mutant check)                   beat, which the next beat overwrites,
-                                                        and one after the last beat, whose
-                                                        effect was not traced
+M2    A twiddle bank's write port is          low       No change to the design. Behind its     The sign-off's mutant check of the
+      selected at every edge in the                     gate the port is clocked only in a      low-power part lists it as survivor 104
+      low-power part (the wrapper's                     twiddle load's cycles and the one       (run 26): its bench is built without the
+      ~write_enable stuck at 0, a mutant                after each beat. A trace of the         checks bound inside the design. The
+      of the sign-off's mutant check)                   transform case with the mutant in the   project's bench runs catch it in all nine
+                                                        first twiddle bank: beats 0 to 3 in     cases (bank write check: address 04 written
+                                                        consecutive cycles, then a cycle        twice in one pass; macro clock check: port 0
+                                                        without a beat in which the port wrote  clock stopped after a selected edge). make
+                                                        address 04 with the data then on its    bench-mutant-cases plants it in that bank
+                                                        inputs, before beat 4 wrote it again.   alone (tests/cases/
+                                                        The sign-off's bench passed on it, so   lp_twiddle_port_selected.patch) and must
+                                                        the repeated writes left every word     fail the bank write check; it runs in CI and
+                                                        that a transform reads as loaded        in the own checks
 ====  ======================================  ========  ======================================  ==============================================
 
 Derivative with two butterflies
