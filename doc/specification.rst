@@ -1232,7 +1232,7 @@ ss_100C_1v60 with ideal clocks must be about 0 or better before the tree.
 15.6 Clock structure
 --------------------
 
-The low-power part takes the tile's clock structure scripts, with two
+The low-power part takes the tile's clock structure scripts, with three
 additions. A band's gates of at most 60 flops share a buffer of their own
 beside them (``CLOCK_GATE_DRIVER``): the north band holds fourteen gates,
 which with their delay cells left the branch's edge at 0.278 ns after
@@ -1248,3 +1248,13 @@ routed tree, within the balance step and the pins' spread. Every core_clk
 sink, the gated macro pins included, lies within 0.25 ns of the earliest,
 and every clock network pin within 0.25 ns of transition. The tile has no
 such gates, so its routed databases do not change.
+
+The structure's own nets (root, trunk, branches, band roots, SRAM column
+taps and spines) are routed at twice the met3 and met4 spacing
+(``CLOCK_STRUCTURE_SPACING``). Their drivers are the library's largest
+clock cells, and most of their wire capacitance is coupling to the
+signal wires beside them. At the default spacing the middle band's SRAM
+root and the north branch, each 600 to 850 um of wire carrying more loads
+than the tile's, left ten clock pins at up to 0.2509 ns at ss_100C_1v60
+(run 26); spaced, the worst pin of the same placement reads 0.2413 ns.
+The other levels route these nets at the default spacing.

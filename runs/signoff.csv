@@ -86,16 +86,16 @@ irsina_ntt_f80,synth_cells,25316
 irsina_ntt_f80,timed_endpoints,48147
 irsina_ntt_f80,wire_length_um,2.37747e+06
 irsina_ntt_lp,bench_transform_cycles,283
-irsina_ntt_lp,cell_area_um2,425731
+irsina_ntt_lp,cell_area_um2,426065
 irsina_ntt_lp,core_area_um2,4.98288e+06
 irsina_ntt_lp,die_area_um2,5.03118e+06
 irsina_ntt_lp,excepted_endpoints,2164
 irsina_ntt_lp,exceptions,14
-irsina_ntt_lp,hold_slack_ns,0.133267
+irsina_ntt_lp,hold_slack_ns,0.143617
 irsina_ntt_lp,max_delays_ns,103.333
 irsina_ntt_lp,period_ns,13.333
-irsina_ntt_lp,power_mw,113.168
-irsina_ntt_lp,setup_slack_ns,0.389216
+irsina_ntt_lp,power_mw,113.115
+irsina_ntt_lp,setup_slack_ns,0.487715
 irsina_ntt_lp,synth_cells,24312
 irsina_ntt_lp,timed_endpoints,48375
-irsina_ntt_lp,wire_length_um,2.38387e+06
+irsina_ntt_lp,wire_length_um,2.40718e+06
