@@ -19,13 +19,14 @@ RANDOM_START_BAD_SEEDS ?= 1 2 3
 RANDOM_START_BAD_CASE  ?= test=transform
 RANDOM_START_BAD_TEXT  ?= left the tile after only
 
+# The bank write and macro clock checks are bound as in the bench runs.
 # The macro model prints every access, which the logs leave out.
 RANDOM_START_SIM = $(SIM) sim $(SIM_THREADS) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -DBANK_WRITE_CHECK \
                    -v $(KIT_CELLS)/primitives.v -v $(KIT_CELLS)/sky130_fd_sc_hd.v -v $(KIT_SRAM) \
-                   tb/irsina_ntt_tb.sv tb/bank_write_check.sv --top irsina_ntt_tb --seed 1
+                   tb/irsina_ntt_tb.sv tb/bank_write_check.sv tb/macro_clock_check.sv --top irsina_ntt_tb --seed 1
 RANDOM_START_QUIET = grep -v -E '^ *[0-9]+ (Reading|Writing) '
 
-.PHONY: random-start random-start-cases
+.PHONY: random-start random-start-cases random-start-clock-cases
 
 # Arguments: folder, seeds, cases, expected text (empty for passing runs),
 # then for each level top:list:define. A run passes with exit 0 and
@@ -76,3 +77,14 @@ random-start-cases: SHELL = /bin/bash
 random-start-cases: RANDOM_START_PATCH = $(RANDOM_START_BAD)
 random-start-cases:
 	$(call random_start_runs,$(RANDOM_START_DIR)/cases,$(RANDOM_START_BAD_SEEDS),$(RANDOM_START_BAD_CASE),$(RANDOM_START_BAD_TEXT),$(RANDOM_START_LEVELS))
+
+# A macro clock gate that follows the select alone must fail the macro
+# clock check from these starts too (the low-power part's case).
+RANDOM_START_CLOCK_BAD  ?= tests/cases/lp_gate_select_alone.patch
+RANDOM_START_CLOCK_CASE ?= test=workload
+RANDOM_START_CLOCK_TEXT ?= clock stopped after a selected edge
+
+random-start-clock-cases: SHELL = /bin/bash
+random-start-clock-cases: RANDOM_START_PATCH = $(RANDOM_START_CLOCK_BAD)
+random-start-clock-cases:
+	$(call random_start_runs,$(RANDOM_START_DIR)/clock_cases,$(RANDOM_START_BAD_SEEDS),$(RANDOM_START_CLOCK_CASE),$(RANDOM_START_CLOCK_TEXT),$(RANDOM_START_LEVELS))
