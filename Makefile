@@ -114,7 +114,7 @@ bench-mutant-cases:
 	$(BENCH_ENV) BENCH_DIR=$(BUILD)/bench_mutant_case BENCH_PATCH=tests/cases/lp_twiddle_port_selected.patch \
 	    BENCH_EXPECT="written twice in one pass" tb/run_bench.sh $(BENCH_PERIOD) +test=transform
 
-LP_CHECKS = bench-macro-clock-cases bench-mutant-cases
+LP_CHECKS = bench-macro-clock-cases bench-mutant-cases random-start-clock-cases
 
 # Idle edges of every register group in the workload run, on the speed
 # grade's units before any register gate: the table that chose the
