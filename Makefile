@@ -470,7 +470,9 @@ own-checks: model-check bench bench-cases bench-fault-tile $(if $(filter irsina_
 # is; every other level's revisions are judged against their rows.
 SIGNOFF_RECORD ?=
 RECORD_LEVELS  ?= irsina_ntt_lp
-SIGNOFF_LEVELS  = irsina_ntt irsina_ntt_b2 irsina_ntt_f80 irsina_ntt_lp
+# The tile's level, the longest, starts first, the others follow in the
+# second slot.
+SIGNOFF_LEVELS  = irsina_ntt irsina_ntt_lp irsina_ntt_f80 irsina_ntt_b2
 
 # Cores of one sign-off run; the layout keeps PNR_THREADS, so that its
 # results repeat
@@ -500,9 +502,12 @@ correlation:
 # metal-only change.
 SIGNOFF_REVISIONS = $(addprefix signoff-,$(LEVEL_REVISIONS))
 
+# A level's revisions are signed off SIGNOFF_REVISION_JOBS at a time.
+SIGNOFF_REVISION_JOBS ?= 2
+
 signoff-level: final $(if $(call level_has,eco),eco) $(if $(call level_has,metal),metal metal-synth)
 	status=0; \
-	$(MAKE) --no-print-directory -k -j2 $(SIGNOFF_REVISIONS) || status=1; \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_REVISION_JOBS) $(SIGNOFF_REVISIONS) || status=1; \
 	$(MAKE) --no-print-directory correlation || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory -j3 handoff handoff-cases || status=1; \
@@ -512,9 +517,13 @@ signoff-level: final $(if $(call level_has,eco),eco) $(if $(call level_has,metal
 # build folder. Only the levels of RECORD_LEVELS are recorded: every other
 # level's sign-off compares its figures with the recorded ones. Side by
 # side, each sign-off run takes SIGNOFF_LEVEL_THREADS cores, while the
-# layout stages keep theirs.
-SIGNOFF_LEVEL_JOBS    ?= 3
-SIGNOFF_LEVEL_THREADS ?= 4
+# layout stages keep theirs, and a level signs off one revision at a time:
+# a sign-off's routing check holds two sessions of about 8 GB each, and
+# three levels side by side with two revisions each ran out of the
+# machine's 47 GB (run 28).
+SIGNOFF_LEVEL_JOBS            ?= 2
+SIGNOFF_LEVEL_THREADS         ?= 6
+SIGNOFF_LEVEL_REVISION_JOBS   ?= 1
 
 signoff:
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_LEVEL_JOBS) $(addprefix signoff-of-,$(SIGNOFF_LEVELS))
@@ -522,7 +531,7 @@ signoff:
 signoff-of-%:
 	record=; case " $(RECORD_LEVELS) " in *" $* "*) record="$(SIGNOFF_RECORD)";; esac; \
 	$(MAKE) --no-print-directory DESIGN_NAME=$* SIGNOFF_RECORD=$$record SIGNOFF_THREADS=$(SIGNOFF_LEVEL_THREADS) \
-	    signoff-level > $(BUILD)/signoff_$*.log 2>&1; \
+	    SIGNOFF_REVISION_JOBS=$(SIGNOFF_LEVEL_REVISION_JOBS) signoff-level > $(BUILD)/signoff_$*.log 2>&1; \
 	status=$$?; tail -n 30 $(BUILD)/signoff_$*.log; echo "signoff of $*: exit $$status"; exit $$status
 
 # The tile's 75 MHz revision beside the low-power part, from the reports
