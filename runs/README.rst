@@ -84,6 +84,15 @@ Run  Stage reached                      Period (ns)   WNS         TNS        Hol
 26   irsina_ntt_lp, build 1 (flow)      13.333        0.329       0.000      0.020      -         0      -            working
 26   irsina_ntt_lp, build 3 sign-off    13.333        0.322       0.000      0.079      -         0      -            working
 26   irsina_ntt_lp sign-off: record     13.333        0.389       0.000      0.133      -         0      425,731      a397636
+27   irsina_ntt_lp sign-off: record     13.333        0.488       0.000      0.144      -         0      426,065      c5abd41
+28   release run: stopped (memory)      -             -           -          -          -         -      -            a9a45bd
+29   whole sign-off, base: PASS         13.889        0.497       0.000      0.103      0         0      428,307      187d4cd
+29   whole sign-off, ECO: PASS          13.333        0.107       0.000      0.144      0         0      428,391      187d4cd
+29   whole sign-off, metal: PASS        13.333        0.107       0.000      0.144      0         0      428,391      187d4cd
+29   irsina_ntt_b2 sign-off: PASS       13.889        1.246       0.000      0.050      0         0      311,917      187d4cd
+29   irsina_ntt_b2-eco: disk full       13.333        -           -          -          -         -      -            187d4cd
+29   irsina_ntt_f80 sign-off: PASS      12.500        0.922       0.000      0.090      0         0      425,136      187d4cd
+29   irsina_ntt_lp sign-off: record     13.333        0.488       0.000      0.144      0         0      426,065      187d4cd
 ===  =================================  ============  ==========  =========  =========  ========  =====  ===========  ========
 
 Records: run01_first_placement.rst, run02_first_route.rst,
@@ -94,7 +103,8 @@ run12_clock_structure.rst, run13_release_attempt.rst, run14_release.rst,
 run15_sram_spine.rst, run16_release_attempt.rst, run17_release.rst,
 run18_derivative.rst, run19_release.rst, run20_spares_metal.rst,
 run21_release.rst, run22_release.rst, run23_f80_placement.rst,
-run24_f80_signoff.rst, run25_release.rst, run26_low_power.rst.
+run24_f80_signoff.rst, run25_release.rst, run26_low_power.rst,
+run27_lp_clock_spacing.rst, run28_release_attempt.rst, run29_release.rst.
 Runs 10 and 11 are release 1.0. Runs 13, 14, 16 and 17 are release runs
 of release 1.1: run 13's sign-off passed on both revisions but two
 bad-input cases of its own checks failed for another reason; run 14
@@ -162,5 +172,17 @@ a time power_measures_run26.rst, the level comparison with
 irsina_ntt-eco comparison_run26.rst (with irsina_ntt-eco's sign-off of
 this session, excerpts/signoff_eco_run26.txt), and its picture
 layout_lp.png.
+Run 27 (run27_lp_clock_spacing.rst) rebuilt the low-power part with its
+clock structure's nets at twice the spacing, in the project's build
+folder on the inputs of commit c5abd41, and recorded its sign-off.
+Run 28 (run28_release_attempt.rst), the first release run of release
+1.5, ran out of memory with three levels side by side and was stopped.
+Run 29 (run29_release.rst) is the release run of release 1.5 on commit
+187d4cd: six revisions passed and the low-power part was recorded, but
+the disk filled during irsina_ntt_b2-eco's sign-off and the tile's
+hand-off checks, so it did not exit with 0; those parts were then run on
+their own in its build folder (marked in its record). Its excerpts are
+excerpts/signoff_*_run29.txt, its power beside irsina_ntt-eco's
+power_run29.rst, and layout_lp.png is redrawn from it.
 The sign-off command's own figures of the last runs are in signoff.csv,
 which it writes with --record.

@@ -87,13 +87,23 @@ clock-to-output.
 3 The tile's 72 and 75 MHz revisions beside the speed grade
 -----------------------------------------------------------
 
-Written by ``make level-comparison`` from this run's reports. Setup
-slacks by path family are the flow's, on each routed database with its
-built tree and extracted parasitics at ss_100C_1v60, the ECO revision's
-at 13.333 ns; the family list is ``scripts/path_families.txt``. The
-routed cell area is the sign-off's, standard cells without fill, taps and
-decap, spare cells included; the floorplan figures are the netlist with
-scan before any repair.
+The table and the worst-path tables below are the whole output of
+``make level-comparison`` (``scripts/level_comparison.py``) with
+``COMPARISON_REVISIONS`` naming the tile's base and ECO revisions and the
+speed grade, written from the reports of release 1.5's run 29
+(``runs/run29_release.rst``), not from run 25's: run 25's reports went
+with its build folder, and the table first committed here was cut off
+after its figures. Run 29 rebuilt the three revisions from the same
+inputs; their sign-off figures repeat run 25's recorded ones (their
+record checks passed), and every row of the table equals the one first
+committed from run 25, with one row more, the clock gates on core_clk,
+which the script has counted since. Setup slacks by path family are the
+flow's, on each routed database with its built tree and extracted
+parasitics at ss_100C_1v60, the ECO revision's at 13.333 ns; the family
+list is ``scripts/path_families.txt``. The routed cell area is the
+sign-off's, standard cells without fill, taps and decap, spare cells
+included; the floorplan figures are the netlist with scan before any
+repair.
 
 =================================================  ==============  ==============  ==============
 Figure                                             irsina_ntt      irsina_ntt-eco  irsina_ntt_f80
@@ -127,6 +137,7 @@ Hold, capture, ff_n40C_1v95 (ns)                   0.103           0.144        
 Clock span, func, ss (ns)                          0.1157          0.2465          0.1886
 Earliest and latest sink (ns)                      3.165 to 3.280  3.165 to 3.411  2.990 to 3.179
 Largest insertion delay (ns)                       3.280           3.411           3.179
+Clock gates on core_clk                            5               5               5
 Sign-off clock skew (ns)                           0.080           0.214           0.151
 Clock tree power (mW)                              9.80            10.24           11.41
 Total power, tt_025C_1v80 (mW)                     123.92          127.20          133.24
@@ -136,12 +147,41 @@ Static IR drop, worst rail                         0.37%           0.38%        
 Path family slacks are in ns at ss_100C_1v60 on each revision's routed database with the
 flow's extracted parasitics; every other figure is the sign-off's or the clock tree report's.
 
-The script's output went on with a table of the five worst sign-off setup
-paths of each revision, which was cut off when this record was committed.
-Run 25's reports went with its build folder, and the project's build
-folder holds reports of other runs for the tile (a base report with
-0.491 ns of setup), so those tables are not restored here; the release
-run of release 1.5, which would write them again, has not been made.
+Worst setup paths of irsina_ntt, func, ss_100C_1v60, sign-off:
+
+==========  ========  ==========================================  ============================================================
+Slack (ns)  Group     Startpoint                                  Endpoint
+==========  ========  ==========================================  ============================================================
+0.497       core_clk  u_mask_buffer.g_stage[3].masks[0]$_DFF_P_   g_butterfly[0].u_butterfly.u_share1.first_output[10]$_DFF_P_
+0.517       core_clk  u_mask_buffer.g_stage[3].masks[72]$_DFF_P_  g_butterfly[3].u_butterfly.u_share1.first_output[10]$_DFF_P_
+0.610       core_clk  u_rand_buffer.mask_bits[153]$_DFF_P_        g_mask[6].u_mask_reduce.quotient[11]$_DFF_P_
+0.625       core_clk  u_mask_buffer.g_stage[3].masks[24]$_DFF_P_  g_butterfly[1].u_butterfly.u_share1.first_output[10]$_DFF_P_
+0.630       core_clk  u_rand_buffer.mask_bits[153]$_DFF_P_        g_mask[6].u_mask_reduce.quotient[12]$_DFF_P_
+==========  ========  ==========================================  ============================================================
+
+Worst setup paths of irsina_ntt-eco, func, ss_100C_1v60, sign-off:
+
+==========  ========  ======================================================  ===================================================================
+Slack (ns)  Group     Startpoint                                              Endpoint
+==========  ========  ======================================================  ===================================================================
+0.107       core_clk  u_mask_buffer.g_stage[3].masks[0]$_DFF_P_               g_butterfly[0].u_butterfly.u_share1.first_output[10]$_DFF_P_
+0.112       core_clk  u_mask_buffer.g_stage[3].masks[72]$_DFF_P_              g_butterfly[3].u_butterfly.u_share1.first_output[10]$_DFF_P_
+0.113       core_clk  g_butterfly[3].u_butterfly.u_share1.operand[2]$_DFF_P_  g_butterfly[3].u_butterfly.u_share1.twiddle_low_partial[12]$_DFF_P_
+0.129       core_clk  u_rand_buffer.mask_bits[81]$_DFF_P_                     g_mask[3].u_mask_reduce.quotient[12]$_DFF_P_
+0.131       core_clk  u_rand_buffer.mask_bits[81]$_DFF_P_                     g_mask[3].u_mask_reduce.quotient[10]$_DFF_P_
+==========  ========  ======================================================  ===================================================================
+
+Worst setup paths of irsina_ntt_f80, func, ss_100C_1v60, sign-off:
+
+==========  ========  =====================================  =============================================================
+Slack (ns)  Group     Startpoint                             Endpoint
+==========  ========  =====================================  =============================================================
+0.922       core_clk  u_mask_buffer.last_share1[84]$_DFF_P_  g_butterfly[3].u_butterfly.u_share1.second_output[10]$_DFF_P_
+0.926       core_clk  u_mask_buffer.last_share0[36]$_DFF_P_  g_butterfly[1].u_butterfly.u_share0.second_output[0]$_DFF_P_
+0.930       core_clk  u_mask_buffer.last_share0[36]$_DFF_P_  g_butterfly[1].u_butterfly.u_share0.second_output[2]$_DFF_P_
+0.959       core_clk  u_mask_buffer.last_share0[36]$_DFF_P_  g_butterfly[1].u_butterfly.u_share0.second_output[7]$_DFF_P_
+0.960       core_clk  u_mask_buffer.last_share0[36]$_DFF_P_  g_butterfly[1].u_butterfly.u_share0.second_output[9]$_DFF_P_
+==========  ========  =====================================  =============================================================
 
 What the table shows:
 
@@ -174,13 +214,13 @@ What the table shows:
 4 Worst paths after routing
 ---------------------------
 
-The worst setup paths of func mode at ss_100C_1v60 from each revision's
-sign-off report were read from run 25's reports; their tables are not
-kept (section 3). In the tile
-and its ECO revision they run from the mask delay line's shared last
-stage to the butterflies' share-1 output registers, then into the mask
-reduction and, in the ECO revision, a multiply stage; in the speed grade from the share halves' own
-mask copies to the output registers, 0.922 ns and up.
+The five worst setup paths of func mode at ss_100C_1v60 of each
+revision are the tables at the end of section 3, from run 29's sign-off
+reports of the same layouts. In the tile and its ECO revision they run
+from the mask delay line's shared last stage to the butterflies' share-1
+output registers, then into the mask reduction and, in the ECO revision,
+a multiply stage; in the speed grade from the share halves' own mask
+copies to the output registers, 0.922 ns and up.
 
 5 Not done here
 ---------------
