@@ -486,23 +486,24 @@ block, not at its clock pin. A chip takes one part's views, never two: the
 cell name is the same.
 
 The chip's power budget for the tile takes the figures below, the
-sign-off's at tt_025C_1v80 on the sustained workload at 75 MHz, from run
-26 (``runs/power_run26.rst`` gives them by unit and SRAM port). Each
-SRAM macro counts 5 mW of assumed power on top of its typical view.
+sign-off's at tt_025C_1v80 on the sustained workload at 75 MHz, from
+release 1.5's run 29 (``runs/power_run29.rst`` gives them by unit and
+SRAM port). Each SRAM macro counts 5 mW of assumed power on top of its
+typical view.
 
 ==============================  ===============  ================
 Group                           irsina_ntt_lp    irsina_ntt-eco
 ==============================  ===============  ================
 SRAM macros, assumed            50.00 mW         50.00 mW
 SRAM macros, typical view       17.79 mW         28.95 mW
-Clock network                   10.54 mW         10.24 mW
-Flip-flops                      15.54 mW         17.16 mW
-Combinational cells             19.30 mW         20.85 mW
-Total                           113.17 mW        127.20 mW
+Clock network                   10.44 mW         10.24 mW
+Flip-flops                      15.53 mW         17.16 mW
+Combinational cells             19.35 mW         20.85 mW
+Total                           113.12 mW        127.20 mW
 ==============================  ===============  ================
 
 Its written constraints gave the same slack as the project's within 1 ps
-in every comparison, and its Liberty views were within 8.5 ps of flat
-timing. Its setup slack at ss_100C_1v60 is 0.389 ns at 13.333 ns and its
-hold slack at ff_n40C_1v95 0.133 ns (shift and capture) and 0.179 ns
-(func). The part's release run has not been made (README, open items).
+in every comparison, and its Liberty views were within 7.4 ps of flat
+timing. Its setup slack at ss_100C_1v60 is 0.488 ns at 13.333 ns and its
+hold slack at ff_n40C_1v95 0.144 ns (shift and capture) and 0.179 ns
+(func).

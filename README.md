@@ -48,7 +48,7 @@ run 21, whose base run 22 rebuilt byte for byte). The fourth is the
 routed base of the derivative irsina_ntt_b2, of the same layout as runs
 19, 21, 22 and 25, and the fifth the routed speed grade irsina_ntt_f80 of
 run 25, whose layout is run 24's byte for byte. The sixth is the routed
-low-power part of run 26's final build.
+low-power part of run 29, whose layout is run 27's byte for byte.
 
 **Release 1.3.** Release 1.3 puts spare cells into the tile's base layers
 and makes the first late change in metal. A stage between placement and
@@ -83,10 +83,19 @@ every hand-off folder, and exited with 0 (`runs/run25_release.rst`, with
 the tile's base and ECO revisions set beside the speed grade).
 
 **Release 1.5 (open).** Release 1.5 adds the low-power part
-`irsina_ntt_lp`. Its development sign-off is run 26 (`runs/run26_low_power.rst`,
-figures below); its release run, one clean-checkout `make signoff` of all
-seven revisions with the low-power part recorded, has not been made, so
-release 1.5 is not closed. The open items are listed at the end.
+`irsina_ntt_lp`, the tile at 75 MHz within 115 mW (specification section
+15). Its release run, run 29 on commit 187d4cd, one `make signoff
+SIGNOFF_RECORD=--record` from a clean checkout, recorded the low-power
+part (setup 0.488 ns against the 0.100 ns goal, 113.12 mW against the
+115 mW goal, the figures of its development run 27 to the last digit)
+and gave SIGNOFF PASS on six of the seven revisions, each released one
+meeting its record check, but the machine's disk filled while
+irsina_ntt_b2-eco was being signed off and the tile's hand-off checks
+were being written, so those two ended in errors and the run did not
+exit with 0. Both were then run on their own in the same build folder
+(`runs/run29_release.rst`). Release 1.5 is not closed: it needs one
+clean `make signoff` that exits with 0. Run 28, the first release run,
+ran out of memory with three levels side by side and was stopped.
 
 **Earlier releases.** Release 1.2 (run 19, commit fef2610) added the
 derivative irsina_ntt_b2. Release 1.1 (run 17, commit 839ebae) replaced
@@ -192,28 +201,28 @@ command's unless the last column names an own check.
 
 The low-power part's targets are the tile's at 13.333 ns with a setup
 margin of 0.100 ns, no timing ECO behind it, and at most 115 mW at tt on
-the sign-off's workload run. Every figure is from run 26's final build in
-the project's build folder, whose build inputs are those of commit
-a397636, and is the sign-off command's unless the last column names an
-own check.
+the sign-off's workload run. Every figure is from release 1.5's run 29 on
+commit 187d4cd (`runs/run29_release.rst`), which repeated its development
+sign-off of run 27 to the last digit, and is the sign-off command's unless
+the last column names an own check.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, func, ss_100C_1v60 | 13.333 ns, slack >= 0.100 ns (goal) | 0.389 ns | sign-off, irsina_ntt_lp |
-| Power, sustained workload, tt_025C_1v80 | at most 115 mW (goal) | 113.17 mW (irsina_ntt-eco 127.20 mW); SRAMs 17.79 mW Liberty and 50 mW assumed, clock network 10.54 mW | sign-off (`runs/power_run26.rst`) |
-| Shift and capture setup | 50 ns | 18.675 ns slack | sign-off |
-| Hold, ff_n40C_1v95 | slack >= 0 | 0.179 ns func, 0.133 ns shift and capture | sign-off |
+| Setup, func, ss_100C_1v60 | 13.333 ns, slack >= 0.100 ns (goal) | 0.488 ns | sign-off, irsina_ntt_lp |
+| Power, sustained workload, tt_025C_1v80 | at most 115 mW (goal) | 113.12 mW (irsina_ntt-eco 127.20 mW); SRAMs 17.79 mW Liberty and 50 mW assumed, clock network 10.44 mW | sign-off (`runs/power_run29.rst`) |
+| Shift and capture setup | 50 ns | 18.662 ns slack | sign-off |
+| Hold, ff_n40C_1v95 | slack >= 0 | 0.179 ns func, 0.144 ns shift and capture | sign-off |
 | Transform, start to start | at most 300 cycles, the tile's behaviour | 283 cycles, the locked bench unchanged | sign-off bench |
 | Pins, outline | the tile's | pin view equal to `views/irsina_ntt.pins`, die 2744.36 x 1833.28 um | sign-off rebuilt and goals |
 | Cell area with scan | at most 46% at the floorplan | 333,467 um2, 44.97% | `make path-families`, `make check-floorplan` |
 | Size | at most 50,000 cells | 24,312 synthesized | sign-off |
-| Clock span and insertion, func, ss | 0.25 ns; 3.6 ns; gated SRAM pins 3.45 ns | 0.1495 ns; 3.314 ns; 3.314 ns | `make clock-tree` |
-| Clock-path transition | 0.25 ns at every pin of the clock network | worst 0.2509 ns, 10 pins over (open) | `make clock-slew` |
-| Clock-pin transition, tt | 0.15 ns | 0.099 ns | sign-off |
+| Clock span and insertion, func, ss | 0.25 ns; 3.6 ns; gated SRAM pins 3.45 ns | 0.157 ns; 3.331 ns; 3.313 ns | `make clock-tree` |
+| Clock-path transition | 0.25 ns at every pin of the clock network | worst 0.241 ns at ss_100C_1v60, 0 pins over; the clock structure's nets at twice the spacing | `make clock-slew`, sign-off electrical |
+| Clock-pin transition, tt | 0.15 ns | 0.098 ns | sign-off |
 | Static IR drop | 3% | 0.32% | sign-off |
-| Macro clocks | a port's clock stops only after a deselected edge | no stop in the nine bench cases; the gate that follows the select alone fails | `make bench`, `make bench-macro-clock-cases` |
-| Hand-off views at 13.333 ns, cell `irsina_ntt` | written constraints within 1 ps, Liberty within 20 ps | 9 slack comparisons within 1 ps; 60 Liberty figures, worst 8.5 ps | `make handoff` |
-| Function | the RTL | the synthesized netlist proved equal to the RTL (scan held off, in CI); the routed netlist proved equal to the synthesized one; the locked bench, gate-level runs and mutants pass, one control mutant surviving | sign-off, `make equiv` |
+| Macro clocks | a port's clock stops only after a deselected edge | no stop in the nine bench cases or the 180 random-start runs; the gate that follows the select alone fails in the bench and from three random starts | `make bench`, `make random-start`, `make bench-macro-clock-cases random-start-clock-cases` |
+| Hand-off views at 13.333 ns, cell `irsina_ntt` | written constraints within 1 ps, Liberty within 20 ps | 9 slack comparisons within 1 ps; 60 Liberty figures, worst 7.4 ps | `make handoff` |
+| Function | the RTL | the synthesized netlist proved equal to the RTL (scan held off, in CI); the routed netlist proved equal to the synthesized one; the locked bench, gate-level runs and mutants pass; one control mutant survives the sign-off's bench and is caught by the project's bench runs (design review row M2) | sign-off, `make equiv`, `make bench-mutant-cases` |
 
 ## Building and testing
 
@@ -232,10 +241,13 @@ builds the patched copy of the RTL and bench and runs the sign-off
 command's lock, design and bench checks on it, and for the derivative the
 same three. For the speed grade it runs the same three, the proof of its
 synthesized netlist against its RTL and the comparison of that netlist
-with release 1.4's, and for the low-power part the same three and the
-proof. The bank write and enable
-checks of the bench with their bad inputs, and every other check, run in
-`make signoff`.
+with release 1.4's, and for the low-power part the same three, the
+proof, its own bench with the bank write and macro clock checks bound,
+and its cases (the macro gate that follows the select alone, in the
+bench and from random starts, and the sign-off's surviving control
+mutant planted in a twiddle bank). The bank write and enable checks of
+the bench with their bad inputs, and every other check, run in `make
+signoff`.
 
 Each command below builds the tile; with `DESIGN_NAME=irsina_ntt_b2` it
 builds the derivative instead, in `build/b2/`, and with
@@ -247,17 +259,17 @@ Everything else:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | for the four levels, three side by side (`SIGNOFF_LEVEL_JOBS`), each in its own build folder with its log in `build/signoff_LEVEL.log`: rebuilds every revision to GDS (the tile's three, the derivative's two, the speed grade's and the low-power part's one), runs the sign-off command on each, compares the flow's slack with the sign-off's, runs the own checks and builds the hand-off; `SIGNOFF_RECORD=--record` renews the rows of `runs/signoff.csv` of the levels in `RECORD_LEVELS` alone (by default the low-power part's), and every other revision is judged against its rows |
-| `make own-checks` | share separation, scan shift through every chain, scan target on the routed netlists, four-state reset, latencies, memory-control resets, probing test, floorplan, the ECO's frozen grid, macros and clock root, clock tree figures, clock slew, the bench's stand-in tile with its planted faults, each with its bad inputs; for the tile also the spare cells' cases, the metal revision's checks (GDS below mcon, patched bench, the unpatched ECO netlist failing the patched bench's twiddles case on STATUS bit 6 alone, shares, scan, four-state, latency, macro resets) and the random-start runs of both sizes; for the derivative the bank enable count; for the speed grade the spare cells' cases and its own random-start runs, all at 12.5 ns |
+| `make signoff` | for the four levels, two side by side (`SIGNOFF_LEVEL_JOBS`), the tile's first, each in its own build folder with its log in `build/signoff_LEVEL.log` and signing off one revision at a time: rebuilds every revision to GDS (the tile's three, the derivative's two, the speed grade's and the low-power part's one), runs the sign-off command on each, compares the flow's slack with the sign-off's, runs the own checks and builds the hand-off; `SIGNOFF_RECORD=--record` renews the rows of `runs/signoff.csv` of the levels in `RECORD_LEVELS` alone (by default the low-power part's), and every other revision is judged against its rows |
+| `make own-checks` | share separation, scan shift through every chain, scan target on the routed netlists, four-state reset, latencies, memory-control resets, probing test, floorplan, the ECO's frozen grid, macros and clock root, clock tree figures, clock slew, the bench's stand-in tile with its planted faults, each with its bad inputs; for the tile also the spare cells' cases, the metal revision's checks (GDS below mcon, patched bench, the unpatched ECO netlist failing the patched bench's twiddles case on STATUS bit 6 alone, shares, scan, four-state, latency, macro resets) and the random-start runs of both sizes; for the derivative the bank enable count; for the speed grade the spare cells' cases and its own random-start runs, all at 12.5 ns; for the low-power part the spare cells' cases, its random-start runs and its macro clock and mutant cases (`make bench-macro-clock-cases bench-mutant-cases random-start-clock-cases`), at 13.333 ns |
 | `make handoff` | the hand-off folders `build/handoff/irsina_ntt`, `irsina_ntt-eco` and `irsina_ntt-metal` with their Liberty and constraints checks (see `doc/integration.rst`); for the speed grade `build/f80/handoff/irsina_ntt_f80` |
 | `make final eco metal` | the base to GDS and its views (spare cells from the `spares` stage on), then the ECO revision, then the metal-only change |
 | `make metal-sources metal-synth metal-bench` | the patched copy of the RTL and bench (`eco/twiddles_loaded.patch`), its synthesized netlist and its bench |
-| `make random-start` | every bench case from random register values, 20 seeds, both sizes |
+| `make random-start` | every bench case from random register values, 20 seeds, both sizes, with the bank write and macro clock checks bound |
 | `make clock-tree` / `make clock-slew` | the clock tree figures (insertion delay by sink group, span, balance, skew, network) and the clock slew at every clock network pin of every revision, in every mode at both corners; written to `build/clock_tree/clock_tree.rst` and `build/clock_slew/clock_slew.rst` |
 | `make bench` / `make bench-events` | the top-level bench, with the bank write check, in Verilator / in the event-driven simulator |
 | `make bench-cases` | the bank write check on a planted double write |
 | `make path-families` / `make path-families-cases` | the placed setup timing by path family and the cell area with scan against the outline's 46% ceiling (`scripts/path_families.txt`), written to `build/path_families/path_families.rst`; the cases are family lists that must fail; `make path-families-routed` times the same families on the routed base with its tree and extracted parasitics |
-| `make level-comparison` | after `make signoff`: the path families on the routed base and ECO revision of the tile (`make path-families-eco` times the ECO revision at 13.333 ns) and on the speed grade, then one table of the tile's base and ECO revisions beside the speed grade, written to `build/level_comparison.rst` (`scripts/level_comparison.py`), with its bad input |
+| `make level-comparison` | after `make signoff`: the path families on the routed base and ECO revision of the tile (`make path-families-eco` times the ECO revision at 13.333 ns), the speed grade and the low-power part, then one table of irsina_ntt-eco beside the low-power part with the worst setup paths of each, written to `build/level_comparison.rst` (`scripts/level_comparison.py`), with its bad input; `COMPARISON_REVISIONS` names other revisions, as release 1.4's table did |
 | `make tile-netlist` | the tile's synthesized netlist against release 1.1's digest (`make tile-netlist-reference` writes the digest from commit 839ebae); `make DESIGN_NAME=irsina_ntt_f80 f80-netlist` the speed grade's against release 1.4's (commit f5298d7) |
 | `make power-comparison` | after `make signoff`: the power of irsina_ntt-eco beside the low-power part's by group, unit and SRAM port (`scripts/power_table.py`), written to `build/power_comparison.rst`, with eight bad folders that must fail |
 | `make power-measures` | the low-power part with each measure taken out in turn (macro gates held open, register gates turned back into load enables, the layout without the power flow), each built to GDS under `build/lp_measures/` and judged by the sign-off's power |
@@ -318,28 +330,19 @@ fixed in `flow/settings_b2.mk`.
 
 ## Open items
 
-Release 1.4 is closed (run 25). Release 1.5 is open: the low-power part
-is signed off in its development run (run 26) but the release run of all
-seven revisions from a clean checkout has not been made.
+Release 1.4 is closed (run 25). Release 1.5 is open: its release run
+(run 29) recorded the low-power part and gave SIGNOFF PASS on six of the
+seven revisions, but a full disk ended irsina_ntt_b2-eco's sign-off and
+the tile's hand-off checks in errors, so the run did not exit with 0; a
+clean `make signoff` with at least 45 GB free is still to be made.
 `signoff/pending` holds no row.
 
 Open items and weaknesses of the low-power part:
 
-- Release 1.5's run has not been made, so the part's figures are its
-  development sign-off's (run 26), and the comparison of run 25's record
-  lacks its worst-path tables, which were cut off when it was committed
-  and cannot be restored from run 25's reports.
-
-- The project's own clock slew check fails on the final build by at most
-  0.9 ps: 10 clock network pins read 0.2503 to 0.2509 ns at ss_100C_1v60
-  against its 0.25 ns limit, on the middle band's SRAM root net and the
-  north branch's net (`make DESIGN_NAME=irsina_ntt_lp clock-slew`). The
-  sign-off's electrical and clock checks pass. The root and branch cells
-  are the kit's largest, and the routed slew repair found no size that
-  helps.
 - The speed grade's units' own cost at 75 MHz is not isolated by the
   sign-off; the other measures are (macro gates -11.70 mW, register gates
-  -3.68 mW, power flow -1.19 mW, `runs/power_measures_run26.rst`).
+  -3.68 mW, power flow -1.19 mW, `runs/power_measures_run26.rst`, on run
+  26's final build, before the clock structure's nets were spaced).
 - Share 0's load capture and store entries, the read port's addresses and
   the mask delay line keep their enables: their registers lie across the
   north macro row in the placed tile, and gated, their trees came out up
@@ -350,23 +353,36 @@ Open items and weaknesses of the low-power part:
 - The macro gates are sdlclkp_2, one size above the kit's smallest, which
   drove a pin at 0.152 ns at tt in a trial build.
 - The gated SRAM pins' insertion estimate (3.45 ns) was committed after
-  trial trees in this session, not before the first tree.
-- The macro clock check runs in the project's own bench runs only; the
-  sign-off's bench, gate-level and mutant runs, the four-state and the
-  random-start runs do not build it in. Its rule rests on the kit's SRAM
+  trial trees, not before the first tree.
+- The clock structure's nets keep twice the met3 and met4 spacing by a
+  rule that states no widths; the router takes the layers' own and says
+  so in its log. The worst clock network pin keeps 8.7 ps under the
+  0.25 ns limit at ss_100C_1v60.
+- The macro clock check runs in the project's own bench and random-start
+  runs; the sign-off's bench, gate-level and mutant runs and the
+  four-state runs do not build it in. Its rule rests on the kit's SRAM
   netlist (chip select registered on the rising edge, wordline enabled in
   the low phase), which no simulation here shows. The bank wrapper whose
-  reset cleared the previous-cycle select, which the check caught, has no
-  bad input of its own.
-- One control mutant survives the low-power part's sign-off: a twiddle
-  bank's `~write_enable` stuck at 0 (survivor 104, row M2 of
-  `doc/design_review.rst`). Behind its gate it adds one write after each
-  beat of a twiddle load; why the one after the last beat shows at no
-  port was not traced, and no better test has been written.
+  reset cleared the previous-cycle select, which the check caught during
+  development, has no bad input of its own.
+- One control mutant survives the sign-off's mutant check of the
+  low-power part: a twiddle bank's `~write_enable` stuck at 0 (survivor
+  104, row M2 of `doc/design_review.rst`). The sign-off's bench is built
+  without the checks bound inside the design; the project's bench runs
+  catch it in all nine cases, and `make bench-mutant-cases` plants it and
+  must fail the bank write check. What the repeated write after a load's
+  last beat does was not traced, because the check ends the run at its
+  first failure.
 - The recovery stage's power recovery was taken back by the layout tool
   in the first builds, which it judged by area and slack; the gain of
   the power flow comes mostly from repairs that change failing paths
   alone.
+- `make signoff` runs two levels side by side, each signing off one
+  revision at a time: with three levels and two revisions each, the
+  machine's memory ran out in the sign-off's routing check (run 28). A
+  whole run's build folder takes about 40 GB; run 29 began with less
+  free and filled the disk. Nothing in the flow checks the free space
+  before it starts.
 
 Earlier items:
 
@@ -415,10 +431,11 @@ Other weaknesses:
   no margin was spent to make it smaller or faster.
 - The sign-off's comparison of the RTL with the synthesized netlist
   leaves about 300 compare points of the butterflies' multiply partial
-  products (308 of 23,319 in the tile, 310 of 23,607 in the speed grade)
-  on 20,000 random cycles rather than a proof. The project's own
-  equivalence run proves the synthesized netlist equal to the RTL with
-  scan held off (`make equiv`, both levels in CI), and the sign-off's
+  products (308 of 23,319 in the tile, 310 of 23,607 in the speed grade,
+  307 of 23,687 in the low-power part) on 20,000 random cycles rather
+  than a proof. The project's own equivalence run proves the synthesized
+  netlist equal to the RTL with scan held off (`make equiv`, all three
+  levels in CI), and the sign-off's
   equivalence check proves the routed netlist equal to the synthesized
   one, so together they cover those points; with scan_en = 1 the
   netlists are judged by the scan checks alone.
