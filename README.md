@@ -106,8 +106,8 @@ release 1.0 is run 11 on 67eec0c. The open items are listed at the end.
 ## Targets and results
 
 The targets are the specification's. Every figure of the tile is from
-run 22 on commit 33c1045, which release 1.4's run 25 repeated (the
-record check of all three revisions passed), and is the sign-off
+run 22 on commit 33c1045, which release 1.4's run 25 and release 1.5's
+run 29 repeated (the record check of all three revisions passed), and is the sign-off
 command's unless the last column names one of the project's own checks.
 Runs are recorded in `runs/`.
 
@@ -377,6 +377,11 @@ Open items and weaknesses of the low-power part:
   in the first builds, which it judged by area and slack; the gain of
   the power flow comes mostly from repairs that change failing paths
   alone.
+- The flow's routed hold figure, timed with scan_en free, lies 55 ps
+  under the low-power part's func-mode sign-off hold (20 ps under its
+  shift mode) and 60 ps under irsina_ntt_b2-eco's in both modes (run
+  29), against the specification's correlation of about 30 ps; the flow
+  is the pessimistic side, and which path sets its figure was not read.
 - `make signoff` runs two levels side by side, each signing off one
   revision at a time: with three levels and two revisions each, the
   machine's memory ran out in the sign-off's routing check (run 28). A
