@@ -16,8 +16,10 @@ module rand_buffer (
 
     // While ready is high, rand_data goes straight into the entry that the
     // tail points at, and that entry's full flag takes rand_valid. A cycle
-    // without a beat leaves the entry free again. ready counts the cycle as
-    // a transfer, so it is a plain register with no path from rand_valid.
+    // without a beat leaves the entry free again. The next ready comes from
+    // the occupancy after the edge, which counts the beat transferred in
+    // this cycle, so ready is high exactly while an entry is free; its
+    // register takes rand_valid as an input path, as the full flags do.
     // The entry enables depend on registers only, never on pop.
 
     reg  [255:0] entry_data_0;
@@ -31,7 +33,7 @@ module rand_buffer (
     assign head_valid = full[head];
     assign head_data  = head ? entry_data_1 : entry_data_0;
     assign tail       = full[head] ? ~head : head;
-    assign held       = {1'b0, full[0]} + {1'b0, full[1]} + {1'b0, rand_ready} - {1'b0, pop};
+    assign held       = {1'b0, full[0]} + {1'b0, full[1]} + {1'b0, rand_ready & rand_valid} - {1'b0, pop};
 
     // Entry data
     always @(posedge clk) begin

@@ -71,7 +71,9 @@ module status_copy (
     // ---------------------------------------------------------------
 
     // The copy follows the held count while no toggle is in flight, so a
-    // ring reset alone keeps the core's value.
+    // ring reset alone keeps the core's value. The hold between a reply's
+    // two count bytes comes before the clear of a core reset, so both
+    // bytes come from one value; the clear follows at the next edge.
     assign cycles_stable = (toggle_seen == toggle_previous);
 
     always @(posedge clk or negedge rst_n) begin
@@ -80,10 +82,12 @@ module status_copy (
             cycle_count     <= 16'd0;
         end else begin
             toggle_previous <= toggle_seen;
-            if (core_in_reset) begin
-                cycle_count <= 16'd0;
-            end else if (cycles_stable && !hold) begin
-                cycle_count <= cycles_seen;
+            if (!hold) begin
+                if (core_in_reset) begin
+                    cycle_count <= 16'd0;
+                end else if (cycles_stable) begin
+                    cycle_count <= cycles_seen;
+                end
             end
         end
     end
