@@ -143,12 +143,13 @@ bench-signoff:
 # Frozen netlists
 # ---------------------------------------------------------------
 
-# A released level's synthesized netlist must stay byte-equal to its
-# release's, whose SHA-256 the level's digest file holds: the tile's from
-# release 1.1, the speed grade's from release 1.4.
-TILE_RELEASE        = 839ebae
+# A released level's synthesized netlist must stay byte-equal to the one
+# of its reference commit, whose SHA-256 the level's digest file holds:
+# both levels' from 2ddcbee, the mend of the randomness buffer's ready and
+# the count copy's hold.
+TILE_RELEASE        = 2ddcbee
 TILE_NETLIST_DIGEST = views/irsina_ntt.synth.sha256
-F80_RELEASE         = f5298d7
+F80_RELEASE         = 2ddcbee
 F80_NETLIST_DIGEST  = views/irsina_ntt_f80.synth.sha256
 
 # One level's check: its name, digest file, release commit and netlist.
