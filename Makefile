@@ -468,9 +468,11 @@ own-checks: model-check bench bench-cases bench-fault-tile $(if $(filter irsina_
 
 # SIGNOFF_RECORD=--record renews the level's rows of runs/signoff.csv. make
 # signoff passes it to the levels of RECORD_LEVELS alone, whose release it
-# is; every other level's revisions are judged against their rows.
+# is; every other level's revisions are judged against their rows. The
+# mend of the randomness buffer and the count copy moved every level's
+# layout, so every level is recorded.
 SIGNOFF_RECORD ?=
-RECORD_LEVELS  ?= irsina_ntt_lp
+RECORD_LEVELS  ?= irsina_ntt irsina_ntt_lp irsina_ntt_f80 irsina_ntt_b2
 # The tile's level, the longest, starts first, the others follow in the
 # second slot.
 SIGNOFF_LEVELS  = irsina_ntt irsina_ntt_lp irsina_ntt_f80 irsina_ntt_b2
@@ -526,7 +528,16 @@ SIGNOFF_LEVEL_JOBS            ?= 2
 SIGNOFF_LEVEL_THREADS         ?= 6
 SIGNOFF_LEVEL_REVISION_JOBS   ?= 1
 
+# A whole run's build folder takes about 40 GB, and a full disk ends the
+# sign-off's tools in errors (run 29), so the run does not start with less.
+SIGNOFF_FREE_GB ?= 45
+
 signoff:
+	@mkdir -p $(BUILD)
+	@free=$$(df -Pk $(BUILD)/ | awk 'NR == 2 { print int($$4 / 1048576) }'); \
+	test -n "$$free" || { echo "signoff: free space of $(BUILD) not read"; exit 1; }; \
+	test $$free -ge $(SIGNOFF_FREE_GB) || { echo "signoff: $$free GB free under $(BUILD), $(SIGNOFF_FREE_GB) GB needed"; exit 1; }; \
+	echo "signoff: $$free GB free under $(BUILD)"
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_LEVEL_JOBS) $(addprefix signoff-of-,$(SIGNOFF_LEVELS))
 
 signoff-of-%:
