@@ -207,7 +207,7 @@ early: $(LAYOUT_DIR)/2_place.odb
 # Continuous integration
 # ---------------------------------------------------------------
 
-ci: model-check bench-signoff tile-netlist tile-netlist-cases equiv place equiv-placed early check-floorplan \
+ci: model-check unit-benches bench-signoff tile-netlist tile-netlist-cases equiv place equiv-placed early check-floorplan \
     check-floorplan-cases metal-function
 	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_b2 bench-signoff BENCH_CHECKS=$(CI_B2_CHECKS)
 	$(MAKE) --no-print-directory DESIGN_NAME=irsina_ntt_f80 f80-netlist equiv bench-signoff BENCH_CHECKS=$(CI_F80_CHECKS)
@@ -431,6 +431,24 @@ check-latency-metal: metal-synth
 	    --work $(CHECKS_DIR)/latency_metal
 
 # ---------------------------------------------------------------
+# Own checks: unit benches
+# ---------------------------------------------------------------
+
+# The controller's bench and the randomness buffer's on both copies, each
+# with its planted faults
+.PHONY: unit-benches unit-bench-controller unit-bench-rand-buffer
+
+UNIT_THREADS ?= 4
+
+unit-benches: unit-bench-controller unit-bench-rand-buffer
+
+unit-bench-controller:
+	BUILD_DIR=$(abspath $(BUILD))/unit_controller THREADS=$(UNIT_THREADS) tests/unit/controller/run.sh
+
+unit-bench-rand-buffer:
+	BUILD_DIR=$(abspath $(BUILD))/unit_rand_buffer THREADS=$(UNIT_THREADS) tests/unit/rand_buffer/run.sh
+
+# ---------------------------------------------------------------
 # All own checks
 # ---------------------------------------------------------------
 
@@ -453,7 +471,7 @@ else ifeq ($(DESIGN_NAME),irsina_ntt_lp)
 LEVEL_CHECKS = $(SPARE_CHECKS) random-start random-start-cases $(LP_CHECKS)
 endif
 
-own-checks: model-check bench bench-cases bench-fault-tile $(if $(filter irsina_ntt_b2,$(DESIGN_NAME)),bench-enable-cases) \
+own-checks: model-check unit-benches bench bench-cases bench-fault-tile $(if $(filter irsina_ntt_b2,$(DESIGN_NAME)),bench-enable-cases) \
             check-floorplan check-floorplan-cases check-shares check-shares-cases \
             check-latency check-latency-cases check-macro-resets check-macro-resets-cases xstate xstate-cases \
             scan-shift scan-shift-cases check-scan-target probing $(if $(call level_has,eco),eco-frozen-cases) \

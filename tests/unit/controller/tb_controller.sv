@@ -468,6 +468,72 @@ module tb_controller;
     endtask
 
     // ---------------------------------------------------------------
+    // STATUS across a core reset
+    // ---------------------------------------------------------------
+
+    // A STATUS whose header is sampled at ring edge h meets a core reset of
+    // the minimum length that falls delay ns after edge h + edge_offset.
+    // The count bytes must both come from the count of the NTT run just
+    // before, or both be 0.
+    task automatic status_across_reset(input integer edge_offset, input real delay, input [2:0] slot,
+                                       inout integer old_replies, inout integer zero_replies);
+        reg [15:0] old_count;
+        reg [15:0] count;
+        reg [7:0]  flags;
+        integer    waited;
+        integer    index;
+        begin
+            command(8'h03, {5'd0, slot}, 8'h01);
+            wait_idle;
+            old_count = cycles_of(3'd3, slot);
+            status(8'h00, 8'h00, old_count);
+            ring_cycles(8);
+
+            fork
+                send_frame({8'h21, 8'h06, 8'h11, 8'h22, 8'h33, 8'h44}, 6);
+                begin
+                    repeat (edge_offset + 1) @(posedge bench_ring_clk);
+                    #(delay);
+                    core_reset(160.0);
+                end
+            join
+
+            waited = 0;
+            while (replies_done <= replies_read && waited < 100) begin
+                @(posedge bench_ring_clk);
+                waited = waited + 1;
+            end
+            #1;
+            if (replies_done <= replies_read) begin
+                fail($sformatf("reset at h+%0d+%0.1f ns: no reply", edge_offset, delay));
+            end else begin
+                index        = replies_read % 64;
+                replies_read = replies_read + 1;
+                flags        = reply_store[index][2];
+                count        = {reply_store[index][4], reply_store[index][5]};
+                if (reply_length[index] != 6 || reply_store[index][0] !== 8'hA1 || reply_store[index][1] !== 8'h06
+                        || reply_store[index][3] !== 8'h00) begin
+                    fail($sformatf("reset at h+%0d+%0.1f ns: reply %0d bytes, %h %h _ %h", edge_offset, delay,
+                                   reply_length[index], reply_store[index][0], reply_store[index][1], reply_store[index][3]));
+                end
+                if (flags !== 8'h00 && flags !== 8'h20) begin
+                    fail($sformatf("reset at h+%0d+%0.1f ns: flags %h", edge_offset, delay, flags));
+                end
+                if (count === old_count) begin
+                    old_replies = old_replies + 1;
+                end else if (count === 16'h0000) begin
+                    zero_replies = zero_replies + 1;
+                end else begin
+                    fail($sformatf("reset at h+%0d+%0.1f ns: count %h, expected %h or 0000", edge_offset, delay, count, old_count));
+                end
+            end
+
+            ring_cycles(30);
+            status(8'h00, 8'h00, 16'h0000);
+        end
+    endtask
+
+    // ---------------------------------------------------------------
     // Cases
     // ---------------------------------------------------------------
 
@@ -475,6 +541,8 @@ module tb_controller;
     integer phase;
     integer offset;
     integer fault_result;
+    integer old_replies;
+    integer zero_replies;
 
     initial begin
         fault_result = 8'h02;
@@ -735,6 +803,24 @@ module tb_controller;
         wait_idle;
         expect_starts(first_start, 1);
         status(8'h00, 8'h00, cycles_of(3'd3, 3'd0));
+        end_case;
+
+        // ---------------------------------------------------------------
+        // Core reset falling from the header's edge to the edge that forms
+        // count[7:0], at four phases within each ring period
+        begin_case("status count across a minimum core reset");
+        old_replies  = 0;
+        zero_replies = 0;
+        for (offset = 0; offset <= 6; offset = offset + 1) begin
+            for (phase = 0; phase < 4; phase = phase + 1) begin
+                status_across_reset(offset, 1.0 + 12.5 * phase, offset[2:0] + 3'd1, old_replies, zero_replies);
+            end
+        end
+        if (old_replies == 0 || zero_replies == 0) begin
+            fail($sformatf("the sweep gave %0d old counts and %0d zero counts, so it never crossed the clear",
+                           old_replies, zero_replies));
+        end
+        $display("status across reset: %0d old counts, %0d zero counts", old_replies, zero_replies);
         end_case;
 
         // ---------------------------------------------------------------
