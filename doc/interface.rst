@@ -25,8 +25,9 @@ The ports are listed below by interface. All inputs are sampled and all
 outputs are driven by registers at the boundary, except the clocks, the
 resets and the static test inputs. store_ready also drives the load enables
 of the store output and skid registers, so that a beat taken is never
-repeated. In the RTL scan_out is tied low and scan_in and scan_en are not
-read. The layout flow stitches the chains to them.
+repeated. rand_valid likewise reaches the rand_ready register, which counts
+a beat taken at the same edge. In the RTL scan_out is tied low and scan_in
+and scan_en are not read. The layout flow stitches the chains to them.
 
 ================  ===  =====  =========  ===========================================
 Port              Dir  Width  Clock      Function
@@ -98,7 +99,9 @@ edges that the synchronous reset of the memory control needs (section 2.1), the 
 abort flag (section 4.3), which reaches the ring logic at the second
 ring_clk edge, and the fall of a pending ring request as seen by the core. The
 minimum ring reset is four ring periods, for the reset synchronizer and the
-two-stage ring forwarding path.
+two-stage ring forwarding path. Outside the cases that this table leaves
+free, both clocks run without a stop, except that ring_clk is not used in
+test mode (section 10).
 
 2.1 Core reset
 --------------
@@ -106,6 +109,7 @@ two-stage ring forwarding path.
 While the core reset is asserted:
 
 * load_ready, rand_ready and store_valid are low, so no beat transfers;
+* the randomness buffer is emptied;
 * the running and the queued command are aborted;
 * the ring node refuses commands and records the abort (section 4.3).
 
@@ -138,7 +142,9 @@ again before a reply can be formed (section 3.4).
 After the release the ring node parses and forwards nothing until it has
 seen one ring cycle with ring_in_valid low, so that a frame cut by the reset
 is dropped whole. A command still crossing when the ring reset asserts runs
-only if the core has already taken it.
+only if the core has already taken it. Nothing records whether such a
+command ran, and after the release only STATUS busy and queue show it,
+while the core still holds it.
 
 3 Control ring
 ==============
@@ -186,7 +192,8 @@ early gives a shortened reply.
 =======  =================================================================
 Result   Meaning
 =======  =================================================================
-0x01     accepted: the command will run
+0x01     accepted: the command will run unless a ring reset cuts its
+         crossing (section 2.2)
 0x02     refused: the queue is full, or the previous command is still
          crossing to the core
 0x03     refused: the core is in reset, or its reset has not yet been seen
@@ -219,21 +226,25 @@ flags      7     0
 queue      1:0   commands held by the core: 0, 1 or 2
 queue      7:2   0
 count      15:0  core cycles of the last finished NTT or INTT, from its first
-                 group issue to the capture of its last write (0 after a
-                 core reset; a ring reset alone keeps it)
+                 group issue to the capture of its last write. Past 16
+                 bits it saturates at 0xFFFF. It reads 0 after a core
+                 reset, and a ring reset alone keeps it
 =========  ====  ===========================================================
 
 The sticky flags are cleared when the flags byte of a STATUS reply that
 carries them is driven on ring_out. The copies lag the core by up to three
-ring cycles, and the cycle count by up to five.
+ring cycles, and the cycle count by up to five. Both count bytes of a reply
+come from one value of the copy, so a reply formed during a core reset
+carries either the old count or 0.
 
 3.4 Twiddles loaded
 -------------------
 
 Flags bit 6 is the twiddles-loaded flag of the revision irsina_ntt-metal.
-In the revisions irsina_ntt and irsina_ntt-eco, the speed grade
-irsina_ntt_f80 and the low-power part irsina_ntt_lp it reads 0. The flag is a
-core_clk register of the load engine, and it changes only as listed below.
+In the revisions irsina_ntt, irsina_ntt-eco, irsina_ntt_b2 and
+irsina_ntt_b2-eco, the speed grade irsina_ntt_f80 and the low-power part
+irsina_ntt_lp it reads 0. The flag is a core_clk register of the load
+engine, and it changes only as listed below.
 
 * It rises at the second core_clk edge after the edge at which the 256th
   beat of a LOAD_TWIDDLE transfers, one edge after that beat is written to
@@ -307,13 +318,26 @@ following hold, and refuses it otherwise:
   back at rest);
 * the core holds fewer than two commands, as the ring sees it.
 
-Commands run in the order accepted. The queued command starts in the core
-cycle after the running command finishes, so a queued transform starts
-without waiting for the ring. The ring's copy of the command count lags the
+At the rated clocks the handshake comes back to rest at the eighth or ninth
+ring edge after the edge that sampled byte 3 of the previous accepted
+command (section 3.2), so a command decided from the ninth edge on is not
+refused for the crossing.
+
+Commands run in the order accepted. The queued command starts at the first
+core_clk edge after the running command finishes (section 4.2), so a queued
+transform starts without waiting for the ring. After a STORE it starts at
+the second edge, because the store engine registers the transfer of the
+last beat one edge late. The ring's copy of the command count lags the
 core by up to three ring cycles. It can therefore refuse a command for a
 queue that has just emptied, but never accepts one for a full queue,
 because the count rises with the acknowledge, and the crossing comes to rest
 only after the acknowledge has fallen again.
+
+Counted from the finish of the running command, a queued LOAD or
+LOAD_TWIDDLE raises load_ready at the third core_clk edge, and a queued
+STORE first raises store_valid at the 21st edge when neither randomness nor
+store_ready holds it up. After a STORE each comes one edge later, at the
+fourth and the 22nd edge.
 
 4.2 Commands
 ------------
@@ -364,16 +388,18 @@ flops before any ring logic reads it. The first two form a reset
 synchronizer that core_rst_n clears asynchronously, and the other two are
 plain flops, so every ring register sees one consistent value. While the
 flag is set the ring node drops its request, refuses commands with result
-0x03, and sets the sticky flag aborted if the core held a command or a
-command was crossing.
+0x03, and sets the sticky flag aborted if the core held a command, a
+command was crossing or a command was refused with 0x03.
 
 The flag is seen by the ring logic from the second ring edge after
 core_rst_n falls until the fourth ring edge after core_rst_n rises, where
 it clears. A command whose byte 3 is sampled at any edge from the second
 after the fall to the third after the rise is therefore refused with 0x03,
 and one sampled at the fourth edge after the rise is decided by the queue
-and the crossing alone. An edge that meets a change of core_rst_n may count
-on either side of it.
+and the crossing alone. When the core held a command or one was crossing,
+aborted is set at the third ring edge after core_rst_n falls, so the first
+flags byte formed from the fourth edge on carries it. An edge that meets a
+change of core_rst_n may count on either side of it.
 
 5 Load port
 ===========
@@ -399,10 +425,10 @@ beats.
 7 Randomness
 ============
 
-The tile holds up to two beats in a buffer behind the port, and rand_ready
-is high whenever the buffer has room, between commands too. Each consumer
-takes whole beats from the buffer. Bits that a consumer does not use are
-dropped with the beat.
+The tile holds up to two beats in a buffer behind the port. rand_ready is
+high while the buffer has room and low while it holds two beats, between
+commands too. Each consumer takes whole beats from the buffer. Bits that a
+consumer does not use are dropped with the beat.
 
 7.1 Transform
 -------------
@@ -410,7 +436,8 @@ dropped with the beat.
 Each issued group of a transform takes one beat. Bits [24k + 23 : 24k],
 k = 0..7, are reduced mod q to the mask of output k of the group, where
 butterfly j (0..3) produces outputs 2j (first output) and 2j + 1 (second
-output). In the first group of a layer, bits [196:192] set the layer's
+output). The mask is added to share 0 of its output and subtracted from
+share 1. In the first group of a layer, bits [196:192] set the layer's
 start index. Bits [255:197] are not used. A group is issued only with its
 beat in hand, so a stop of the randomness port pauses issue but never
 stalls a group between read and write-back.

@@ -113,10 +113,11 @@ section 8). Layer l (0 to 6 forward) has word partner bit m = 6 - l, and
 the inverse runs m = 0 to 6. A word pair is two words that differ in bit m,
 and it carries two radix-2 butterflies, one on the low and one on the high
 coefficients. A group is two word pairs: the four words that differ only in
-bit m and in the neighbour bit n (n = m + 1, or n = 5 at m = 6). The bank
-map puts the four words of every group in four different banks at every
-layer and start index, so a group is read and written in one cycle. The
-reference model checks this exhaustively.
+bit m and in the neighbour bit n (n = m + 1, or n = 5 at m = 6). Group g's
+words carry the five bits of g, lowest first, in the word bits other than m
+and n. The bank map puts the four words of every group in four different
+banks at every layer and start index, so a group is read and written in one
+cycle. The reference model checks this exhaustively.
 
 Each layer issues its 32 groups one a cycle, in the order
 g = (s + i) mod 32, where s is a random start index drawn for the layer.
@@ -232,7 +233,10 @@ gates' test enables are forced on.
 ================
 
 Each port is registered at the boundary, so the inside path is a wire and
-one buffer chain. The outside budgets are the specification's: 40% of the
+one buffer chain. Two inputs go further: store_ready drives the load
+enables of the store output and skid registers, and rand_valid passes a
+few gates into the randomness buffer's full flags and its rand_ready
+register. The outside budgets are the specification's: 40% of the
 core period for load and store (5.56 ns at 72 MHz, 5.33 ns at 75 MHz), 50%
 for randomness (6.94 ns and 6.67 ns), 35% of 40 ns for the ring ports
 (14 ns), and in shift and capture modes the same fractions of 50 ns, with
@@ -569,9 +573,9 @@ of every unit that both top levels have, is the tile's.
 
 The units of the build at 2 are listed below. The planned column is the
 tile's measured size (section 2) less two butterflies of 2,828 cells and
-four mask generators of 315 cells. The measured column is the synthesis
-of irsina_ntt_b2 by the tile's synthesis script and constraints (before
-scan, at 13.889 ns, slow corner), counted by top-level instance.
+four mask generators of 315 cells. The measured column is the first
+synthesis of irsina_ntt_b2 by the tile's synthesis script and constraints
+(before scan, at 13.889 ns, slow corner), counted by top-level instance.
 
 ==========================  =========  =====================================  =======  ========
 Unit                        Instances  Function                               Planned  Measured
@@ -599,9 +603,10 @@ The measured total is 17,311 cells, 3% under the plan. The plan kept the
 crossbars at the tile's size, but each read crossbar now selects two words
 instead of four, and each write crossbar chooses one of two words for a
 bank instead of one of four. The top-level glue holds the select between
-the two halves of the mask bits (96 AND-OR cells). The tile's current
-netlist, from the same script, has 24,901 cells (section 2 gives its first
-synthesis), so the derivative is 7,590 cells smaller.
+the two halves of the mask bits (96 AND-OR cells). The current netlists,
+from the same script, have 24,738 cells for the tile (section 2 gives its
+first synthesis) and 17,286 for the derivative, which is 7,452 cells
+smaller.
 
 12.2 Issue
 ----------
@@ -1095,9 +1100,9 @@ Standard-cell area with scan           at most 46% of the core at the
 
 The changed units are files of their own in ``rtl_lp/`` under their own
 module names, named by ``rtl_lp/files.f`` and ``designs/irsina_ntt_lp.json``.
-``rtl/`` and ``rtl_f80/`` are not touched: the tile's synthesized netlist
-stays equal to release 1.1's and the speed grade's to release 1.4's (make
-tile-netlist, make f80-netlist).
+The low-power part changes no file of ``rtl/`` or ``rtl_f80/``, and the
+tile's and the speed grade's synthesized netlists must keep their reference
+digests (make tile-netlist, make f80-netlist).
 
 15.2 Where the power is
 -----------------------
@@ -1180,19 +1185,19 @@ register-groups, 15,201 core_clk edges), with the flops' clock-pin power
 at about 3 uW each (2.98 uW for a store skid flop that is never loaded, in
 irsina_ntt-eco's per-instance power).
 
-==============================================  ======  =====================================  ======  ==========
-Group                                           Flops   Enable                                 Idle    Gated
-==============================================  ======  =====================================  ======  ==========
-Randomness entries (two)                        2x197   rand_ready with the entry's tail bit   64.4%   yes
-Mask bits and mask reduction                    600     a group issued or in flight in the     28.2%   yes
+==============================================  ======  =====================================  =======  ==========
+Group                                           Flops   Enable                                 Idle     Gated
+==============================================  ======  =====================================  =======  ==========
+Randomness entries (two)                        2x197   rand_ready with the entry's tail bit   64.4%    yes
+Mask bits and mask reduction                    600     a group issued or in flight in the     28.2%    yes
                                                         first seven stages
-Mask delay line                                 480     the same                               28.2%   no
-Twiddle load data                               32      load_ready and twiddle mode            98.3%   yes
-Load capture registers, share 0 and share 1     2x48    capture                                91.6%   share 1
-Store entries, share 0 and share 1              6x48    capture into the entry                 96.6%   share 1
-Store skid and output registers                 4x48    skid_load, output_load                 90-100% no
-Read port addresses                             56      issue of a transform or a store        30.7%   no
-==============================================  ======  =====================================  ======  ==========
+Mask delay line                                 480     the same                               28.2%    no
+Twiddle load data                               32      load_ready and twiddle mode            98.3%    yes
+Load capture registers, share 0 and share 1     2x48    capture                                91.6%    share 1
+Store entries, share 0 and share 1              6x48    capture into the entry                 96.6%    share 1
+Store skid and output registers                 4x48    skid_load, output_load                 90-100%  no
+Read port addresses                             56      issue of a transform or a store        30.7%    no
+==============================================  ======  =====================================  =======  ==========
 
 A gate's registers must lie in one clock band. Where the placer spreads
 them across a macro row, the clock structure gives the far ones a tree of
