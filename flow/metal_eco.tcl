@@ -231,56 +231,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc nearest_spare {type point} {
-    set best {}
-    set best_distance 1e12
-    foreach inst [dict get $::spares $type] {
-        if {[dict exists $::taken [$inst getName]] || ![unused $inst]} {
-            continue
-        }
-        set d [distance [location $inst] $point]
-        if {$d < $best_distance} {
-            set best $inst
-            set best_distance $d
-        }
-    }
-    if {$best eq ""} {
-        error "metal: no unused spare $type left"
-    }
-    return $best
-}
-
-# The two flops of one group, nearest to a point
-proc nearest_flop_pair {point} {
-    set best {}
-    set best_distance 1e12
-    foreach first [dict get $::spares flop] {
-        if {![string match *_flop0 [$first getName]]} {
-            continue
-        }
-        set second [$::block findInst [string map {_flop0 _flop1} [$first getName]]]
-        if {[dict exists $::taken [$first getName]] || [dict exists $::taken [$second getName]]
-            || ![unused $first] || ![unused $second]} {
-            continue
-        }
-        set d [distance [location $first] $point]
-        if {$d < $best_distance} {
-            set best [list $first $second]
-            set best_distance $d
-        }
-    }
-    if {$best eq ""} {
-        error "metal: no unused pair of spare flops left"
-    }
-    return $best
-}
-
 # ---------------------------------------------------------------
 # Spares for the change
 # ---------------------------------------------------------------
 
-# Each cell takes the unused spare of its type nearest to the pins of the
-# existing nets that it joins and of the cells already chosen.
+# Each cell takes the unused spare of its type with the least wire to what
+# it joins: for an existing net, its nearest pin, since the router taps
+# the net there, and for a cell of the change, that cell. A net's centroid
+# led a spare away from short taps into a long, weakly driven wire on
+# another placement. The first pass goes in the change's order; the next
+# ones choose each cell again with all others placed, until none moves.
 proc net_points {net} {
     set points {}
     foreach iterm [$net getITerms] {
@@ -289,56 +249,154 @@ proc net_points {net} {
     return $points
 }
 
-proc centroid {points} {
-    set x 0.0
-    set y 0.0
+proc nearest_point {points here} {
+    set best 1e12
     foreach point $points {
-        set x [expr {$x + [lindex $point 0]}]
-        set y [expr {$y + [lindex $point 1]}]
+        set best [expr {min($best, [distance $point $here])}]
     }
-    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    return $best
+}
+
+# The cell's links as lists of points: each one costs the distance to its
+# nearest point.
+proc cell_links {name pins} {
+    set links {}
+    dict for {pin symbol} $pins {
+        if {[dict exists $::nets $symbol]} {
+            set net [dict get $::nets $symbol]
+            if {[llength [$net getITerms]] <= $::METAL_REFERENCE_FANOUT} {
+                lappend links [net_points $net]
+            }
+        }
+        dict for {other other_at} $::placed_at {
+            if {$other eq $name} {
+                continue
+            }
+            set other_pins [lindex [lsearch -inline -index 0 $::METAL_CELLS $other] 2]
+            if {$symbol in [dict values $other_pins]} {
+                lappend links [list $other_at]
+            }
+        }
+    }
+    if {$name eq $::METAL_CHANGED_REGISTER_INPUT} {
+        lappend links [list [location $::out_flop]]
+    }
+    return $links
+}
+
+proc link_cost {links here} {
+    set cost 0.0
+    foreach points $links {
+        set cost [expr {$cost + [nearest_point $points $here]}]
+    }
+    return $cost
+}
+
+proc free_spare {inst} {
+    expr {![dict exists $::taken [$inst getName]] && [unused $inst]}
+}
+
+proc cheapest_spare {type links} {
+    set best {}
+    set best_cost 1e12
+    foreach inst [dict get $::spares $type] {
+        if {![free_spare $inst]} {
+            continue
+        }
+        set cost [link_cost $links [location $inst]]
+        if {$cost < $best_cost} {
+            set best $inst
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        error "metal: no unused spare $type left"
+    }
+    return $best
+}
+
+# The two flops of one group, costed at the first
+proc cheapest_flop_pair {links} {
+    set best {}
+    set best_cost 1e12
+    foreach first [dict get $::spares flop] {
+        if {![string match *_flop0 [$first getName]]} {
+            continue
+        }
+        set second [$::block findInst [string map {_flop0 _flop1} [$first getName]]]
+        if {![free_spare $first] || ![free_spare $second]} {
+            continue
+        }
+        set cost [link_cost $links [location $first]]
+        if {$cost < $best_cost} {
+            set best [list $first $second]
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        error "metal: no unused pair of spare flops left"
+    }
+    return $best
+}
+
+proc choose_cell {cell} {
+    lassign $cell name type pins
+    set links [cell_links $name $pins]
+    if {[llength $links] == 0} {
+        error "metal: cell $name joins nothing placed yet"
+    }
+    if {$type eq "flop_pair"} {
+        set pair [cheapest_flop_pair $links]
+        foreach inst $pair half {first second} {
+            dict set ::taken [$inst getName] 1
+            dict set ::chosen ${name}_$half $inst
+        }
+        dict set ::placed_at $name [location [lindex $pair 0]]
+        return [[lindex $pair 0] getName]
+    }
+    set inst [cheapest_spare $type $links]
+    dict set ::taken [$inst getName] 1
+    dict set ::chosen $name $inst
+    dict set ::placed_at $name [location $inst]
+    return [$inst getName]
+}
+
+proc release_cell {cell} {
+    lassign $cell name type
+    set halves [list ""]
+    if {$type eq "flop_pair"} {
+        set halves {_first _second}
+    }
+    foreach half $halves {
+        dict unset ::taken [[dict get $::chosen $name$half] getName]
+        dict unset ::chosen $name$half
+    }
+    dict unset ::placed_at $name
 }
 
 set taken  [dict create]
 set chosen [dict create]
 set placed_at [dict create]
 foreach cell $::METAL_CELLS {
-    lassign $cell name type pins
-    set points {}
-    dict for {pin symbol} $pins {
-        if {[dict exists $nets $symbol]} {
-            set net [dict get $nets $symbol]
-            if {[llength [$net getITerms]] <= $::METAL_REFERENCE_FANOUT} {
-                lappend points {*}[net_points $net]
-            }
-        }
-        foreach {other other_at} $placed_at {
-            set other_pins [lindex [lsearch -inline -index 0 $::METAL_CELLS $other] 2]
-            if {$symbol in [dict values $other_pins]} {
-                lappend points $other_at
-            }
+    choose_cell $cell
+}
+for {set pass 2} {$pass <= 6} {incr pass} {
+    set moved 0
+    foreach cell $::METAL_CELLS {
+        lassign $cell name type
+        set before [[dict get $chosen [expr {$type eq "flop_pair" ? "${name}_first" : $name}]] getName]
+        release_cell $cell
+        if {[choose_cell $cell] ne $before} {
+            incr moved
         }
     }
-    if {$name eq $::METAL_CHANGED_REGISTER_INPUT} {
-        lappend points [location $::out_flop]
+    puts "metal: choice pass $pass moved $moved cells"
+    if {$moved == 0} {
+        break
     }
-    if {[llength $points] == 0} {
-        error "metal: cell $name joins nothing placed yet"
-    }
-    set point [centroid $points]
-    if {$type eq "flop_pair"} {
-        set pair [nearest_flop_pair $point]
-        foreach inst $pair half {first second} {
-            dict set taken [$inst getName] 1
-            dict set chosen ${name}_$half $inst
-        }
-        dict set placed_at $name [location [lindex $pair 0]]
-    } else {
-        set inst [nearest_spare $type $point]
-        dict set taken [$inst getName] 1
-        dict set chosen $name $inst
-        dict set placed_at $name [location $inst]
-    }
+}
+if {$moved != 0} {
+    error "metal: the spares' choice still moved $moved cells after six passes"
 }
 
 # ---------------------------------------------------------------
