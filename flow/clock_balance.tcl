@@ -512,8 +512,8 @@ proc balance_pass {label {target ""}} {
 }
 
 # Clock network drivers whose net carries an edge over the clock-path
-# limit after routing take the size of their own family that leaves the
-# sharpest edge; where that is not enough, the clock buffers that the net
+# limit after routing take the size of their own family (a root's, or one
+# of CLOCK_SLEW_SIZES) that leaves the sharpest edge; where that is not enough, the clock buffers that the net
 # drives take the size that lightens it most while their own edges stay
 # within the limit. Only nets over the limit change. Returns the nets of
 # the cells that changed.
@@ -521,6 +521,13 @@ proc balance_slew_repair {label limit} {
     set touched {}
     foreach inst [[ord::get_db_block] getInsts] {
         set sizes [balance_root_sizes $inst]
+        if {![llength $sizes]} {
+            foreach family $::CLOCK_SLEW_SIZES {
+                if {[[$inst getMaster] getName] in $family} {
+                    set sizes $family
+                }
+            }
+        }
         if {![llength $sizes] || [balance_output_net $inst] eq "NULL"} {
             continue
         }

@@ -459,7 +459,8 @@ foreach band {north middle south} {
         # their own behind the gate, so that the gate's tree does not reach
         # across the macro row for them: a buffer beside the gate drives one
         # at their centre on each side through a repeater at the mouth of
-        # the channel nearest to them. While the
+        # the channel nearest to them, or where the level asks for it
+        # halfway through that channel. While the
         # trees are built the first buffer hangs on the band root's net,
         # which carries the same clock, and it moves behind the gate
         # afterwards.
@@ -490,6 +491,10 @@ foreach band {north middle south} {
                 set name clock_gated_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]_${part}_$side
                 set stray [add_driver $name $::CLOCK_LEAF_ROOT_CELL [lmap member $group {lindex $member 0}] $centre]
                 set mouth [list [nearest_channel [lindex $centre 0]] [channel_mouth $band $part]]
+                if {$::CLOCK_STRAY_REPEATER_AT eq "middle"} {
+                    set mouth [list [lindex $mouth 0] \
+                                   [expr {([channel_mouth $band $part] + [channel_mouth $part $band]) / 2.0}]]
+                }
                 set repeater [add_driver ${name}_repeater $::CLOCK_LEAF_ROOT_CELL [list [input_pin $stray]] $mouth]
                 set entry [add_driver ${name}_entry $::CLOCK_LEAF_ROOT_CELL [list [input_pin $repeater]] \
                                [list [expr {$x + 10.0}] $y]]
@@ -515,6 +520,14 @@ foreach band {north middle south} {
         set gate_driver [add_driver clock_region_${band}_gates $::CLOCK_LEAF_ROOT_CELL $gate_pins \
                              [list [expr {$x + 5.0}] $y]]
         lappend loads [input_pin $gate_driver]
+    }
+    # Where the level asks for it, an outer band's loads hang on a repeater
+    # at the channel's mouth on the band's side, so that the branch's wire
+    # through the macro row carries one load
+    if {$::CLOCK_OUTER_REPEATER && $band ne "middle"} {
+        set outer [add_driver clock_branch_${band}_repeater $::CLOCK_LEAF_ROOT_CELL $loads \
+                       [list $::channel_x [channel_mouth $band middle]]]
+        set loads [list [input_pin $outer]]
     }
     set branch [add_driver clock_branch_$band $::CLOCK_TRUNK_CELL $loads [dict get $places ${band}_branch]]
     dict set branch_loads $band [input_pin $branch]

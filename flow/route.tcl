@@ -189,10 +189,27 @@ proc route_changes {before label} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    # A clock structure net routed again gives up its spacing rule. After
+    # the signal wires, the channels between SRAM columns have no met4
+    # tracks left at twice the spacing, and the router took the low-power
+    # part's north branch down to met2 for 340 um (0.42 ns at its far
+    # pins, 0.28 ns when routed again on met3 and met4 without the rule).
+    set unspaced 0
     dict for {name net} $touched {
-        if {[$block findNet $name] ne "NULL" && [$net getWire] ne "NULL"} {
+        if {[$block findNet $name] eq "NULL"} {
+            continue
+        }
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq "clock_structure"} {
+            $net setNonDefaultRule NULL
+            incr unspaced
+        }
+        if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
+    }
+    if {$unspaced} {
+        puts "$label: $unspaced clock structure nets routed again at the default spacing"
     }
     puts "$label: [dict size $moving] cells placed, [dict size $touched] nets routed again"
     global_route -end_incremental -congestion_report_file $::LAYOUT_DIR/congestion_$label.rpt
@@ -255,6 +272,10 @@ if {[llength $misses]} {
     set before [masters_now]
     set ::balance_nets {}
     global_route -start_incremental
+    # The misses count clock pins too, and the hold step's routing can move
+    # a clock net after its drivers were sized: the low-power part's delay
+    # chains left pins at 0.345 ns there.
+    set ::balance_nets [balance_slew_repair slew_check $::CLOCK_SLEW_LIMIT]
     repair_design -slew_margin $::SLEW_MARGIN
     route_changes $before slew_check
 }

@@ -56,6 +56,13 @@ setting CLOCK_SPLIT_SHARE    0.45
 # Share of the way that the north and south roots are pulled from their
 # sinks' mean x towards the branch channel
 setting CLOCK_OUTER_ROOT_PULL 0.0
+# Where the repeater on the way to a gate's flops in another band stands:
+# at the channel's mouth on the gate's side (gate) or halfway through the
+# channel (middle)
+setting CLOCK_STRAY_REPEATER_AT gate
+# A repeater between an outer band's branch and its loads, at the channel
+# mouth on the band's side (0 or 1)
+setting CLOCK_OUTER_REPEATER 0
 setting CLOCK_LEAF_OPTIONS {}
 
 # Leaf trees are balanced by delay cells at their roots, a cell a pass,
@@ -69,6 +76,9 @@ setting CLOCK_DELAY_CELLS    {sky130_fd_sc_hd__clkdlybuf4s50_1 0.95 sky130_fd_sc
                               sky130_fd_sc_hd__clkbuf_8 0.17 sky130_fd_sc_hd__clkbuf_16 0.16}
 setting CLOCK_ROOT_SIZES     {{sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
                               {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}}
+# Further families within which the clock slew repair may swap a driver,
+# such as delay cells of one delay and two strengths
+setting CLOCK_SLEW_SIZES     {}
 # Slowest edge that a swap may leave at the loads of the cell swapped, well
 # inside the clock-path limit of 0.25 ns
 setting CLOCK_BALANCE_SLEW   0.20

@@ -68,6 +68,37 @@ export CLOCK_MUX_AT_PIN = 1
 # every other tree 0.14 ns later.
 export CLOCK_GATE_DRIVER = 60
 
+# The north and south bands' loads hang on a repeater at the channel's
+# mouth on the band's side, their roots stand halfway from their sinks'
+# mean x towards the branch channel, and the repeater on the way to a
+# gate's flops in another band stands halfway through the channel. On the
+# layout of the mended RTL the north band's sinks lay further east: from
+# the root at their mean x the north branch carried 0.205 pF over
+# 1,080 um, and its far pins saw 0.28 ns at ss_100C_1v60 even on met3 and
+# met4; a single twiddle data flop in the middle band sat 760 um of wire
+# from its repeater at the north mouth (0.278 ns).
+export CLOCK_OUTER_REPEATER    = 1
+export CLOCK_OUTER_ROOT_PULL   = 0.5
+export CLOCK_STRAY_REPEATER_AT = middle
+
+# The outer bands' repeater adds a clkbuf_16 stage of about 0.15 ns to
+# the flops' mean arrival, on which the gated SRAM clock pins land, so
+# their estimate moves from 3.45 to 3.60 ns, the insertion bound of every
+# sink. It was set after the first build with the repeater read 3.492 ns.
+export CLOCK_MACRO_GATE_ESTIMATE = 3.60
+
+# The routed clock slew repair works to 0.24 ns, so that the nets that it
+# cannot change after the last routing keep some room under the 0.25 ns
+# limit: a clock gate of the largest size was left at 0.2507 ns.
+export CLOCK_SLEW_LIMIT = 0.24
+
+# The clock slew repair may take a delay cell to the stronger cell of the
+# same delay: placed apart, a clkdlybuf4s50_1 drove 72 um to the next cell
+# of its chain at 0.266 ns.
+export CLOCK_SLEW_SIZES = {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2} \
+                          {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2} \
+                          {sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2}
+
 # The clock structure's nets keep twice the spacing of met3 and met4 from
 # other wires. Routed at the default spacing, the middle band's SRAM root
 # and the north branch left ten clock pins at up to 0.2509 ns at
