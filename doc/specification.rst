@@ -1193,7 +1193,7 @@ Mask bits and mask reduction                    600     a group issued or in fli
                                                         first seven stages
 Mask delay line                                 480     the same                               28.2%    no
 Twiddle load data                               32      load_ready and twiddle mode            98.3%    yes
-Load capture registers, share 0 and share 1     2x48    capture                                91.6%    share 1
+Load capture registers, share 0 and share 1     2x48    capture                                91.6%    no
 Store entries, share 0 and share 1              6x48    capture into the entry                 96.6%    share 1
 Store skid and output registers                 4x48    skid_load, output_load                 90-100%  no
 Read port addresses                             56      issue of a transform or a store        30.7%    no
@@ -1207,7 +1207,11 @@ and pushed every other tree later. Moving those registers into the gate's
 band congested the channels. Share 0's load capture and store entries,
 the read port's addresses and the mask delay line lie across the north
 macro row in the placed tile, so they keep their enables; the load and
-store units choose by a parameter per instance (GATED). The store skid
+store units choose by a parameter per instance (GATED). Share 1's load
+capture registers keep theirs too: on the layout of the mended randomness
+buffer and count copy, 12 of the 48 lay in the middle band, and the gate
+and the buffer that fed their tree through the channel were left at
+0.252 ns, over the clock-path limit, with no size that helped. The store skid
 and output registers load on store_ready, an input, and a gate there
 would move the store port's input budget onto the gate's early clock. The
 mask line's enable comes from the address unit's stage valids, so
@@ -1262,4 +1266,26 @@ signal wires beside them. At the default spacing the middle band's SRAM
 root and the north branch, each 600 to 850 um of wire carrying more loads
 than the tile's, left ten clock pins at up to 0.2509 ns at ss_100C_1v60
 (run 26); spaced, the worst pin of the same placement reads 0.2413 ns.
-The other levels route these nets at the default spacing.
+The other levels route these nets at the default spacing. A structure net
+that the balance rounds or the last slew repair must route again gives
+up the rule: after the signal wires, the channels between SRAM columns
+have no met4 tracks left at twice the spacing, and the router took the
+north branch down to met2 for 340 um (0.42 ns at its far pins).
+
+Three more settings hold the clock-path limit on the layout of the mended
+randomness buffer and count copy, whose north band's sinks lie further
+east. The north and south bands' loads hang on a clkbuf_16 at the
+channel's mouth on the band's side (``CLOCK_OUTER_REPEATER``), so the
+branch's wire through the macro row carries one load; from the root at
+the sinks' mean x the north branch had carried 0.205 pF over 1,080 um,
+and its far pins saw 0.28 ns even on met3 and met4. Those roots stand
+halfway from the sinks' mean x towards the branch channel
+(``CLOCK_OUTER_ROOT_PULL``). The repeater on the way to a gate's flops in
+another band stands halfway through the channel
+(``CLOCK_STRAY_REPEATER_AT``): at the north mouth, a single twiddle data
+flop in the middle band lay 760 um of wire from it (0.278 ns). The routed
+clock slew repair works to 0.24 ns (``CLOCK_SLEW_LIMIT``) and may take a
+delay cell to the stronger cell of the same delay (``CLOCK_SLEW_SIZES``),
+and it runs once more on the last routed result where any pin is over its
+limit. The extra stage moves the outer bands' trees, and with them the
+balance's target, later by about one clkbuf_16.

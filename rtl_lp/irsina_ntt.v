@@ -273,7 +273,7 @@ module irsina_ntt #(
     );
 
     load_share #(
-        .GATED (1)
+        .GATED (0)
     ) u_load_share1 (
         .clk       (core_clk),
         .test_mode (test_mode),
