@@ -1241,8 +1241,8 @@ ss_100C_1v60 with ideal clocks must be about 0 or better before the tree.
 15.6 Clock structure
 --------------------
 
-The low-power part takes the tile's clock structure scripts, with three
-additions. A band's gates of at most 60 flops share a buffer of their own
+The low-power part takes the tile's clock structure scripts, with the
+additions below. A band's gates of at most 60 flops share a buffer of their own
 beside them (``CLOCK_GATE_DRIVER``): the north band holds fourteen gates,
 which with their delay cells left the branch's edge at 0.278 ns after
 routing. Gates whose only load is a macro clock pin are a class of their
@@ -1250,42 +1250,39 @@ own. Such a gate hangs on its macro column's tap in place of the pin and
 stands beside the pin. The balance measures the pin and puts its delay
 cells between the gate and the pin, with a strong cell next to the pin, so
 that they stop with the pin's clock; in front of the gate they had drawn
-0.75 mW in a trial build. The gated pins' insertion delay is estimated at
-3.45 ns at most at ss_100C_1v60 (``CLOCK_MACRO_GATE_ESTIMATE``):
-the pins land on the flops' mean arrival, about 3.2 ns on the tile's
-routed tree, within the balance step and the pins' spread. Every core_clk
+0.75 mW in a trial build. The gated pins land on the flops' mean arrival
+within the balance step and the pins' spread, so their insertion delay is
+estimated from it (``CLOCK_MACRO_GATE_ESTIMATE``): 3.45 ns at ss_100C_1v60
+on a mean of about 3.2 ns, and 3.60 ns with the outer bands' repeater
+below. Every core_clk
 sink, the gated macro pins included, lies within 0.25 ns of the earliest,
 and every clock network pin within 0.25 ns of transition. The tile has no
 such gates, so its routed databases do not change.
 
-The structure's own nets (root, trunk, branches, band roots, SRAM column
-taps and spines) are routed at twice the met3 and met4 spacing
-(``CLOCK_STRUCTURE_SPACING``). Their drivers are the library's largest
-clock cells, and most of their wire capacitance is coupling to the
-signal wires beside them. At the default spacing the middle band's SRAM
-root and the north branch, each 600 to 850 um of wire carrying more loads
-than the tile's, left ten clock pins at up to 0.2509 ns at ss_100C_1v60
-(run 26); spaced, the worst pin of the same placement reads 0.2413 ns.
-The other levels route these nets at the default spacing. A structure net
-that the balance rounds or the last slew repair must route again gives
-up the rule: after the signal wires, the channels between SRAM columns
-have no met4 tracks left at twice the spacing, and the router took the
-north branch down to met2 for 340 um (0.42 ns at its far pins).
+The north and south bands' loads hang on a clkbuf_16 at the channel's
+mouth on the band's side (``CLOCK_OUTER_REPEATER``), so the branch's wire
+through the macro row carries one load, and those bands' roots stand
+halfway from their sinks' mean x towards the branch channel
+(``CLOCK_OUTER_ROOT_PULL``). On the layout of the mended randomness buffer
+and count copy, whose north band's sinks lie further east, the north
+branch had carried 0.205 pF over 1,080 um from a root at the sinks' mean
+x, and its far pins saw 0.28 ns at ss_100C_1v60 even on met3 and met4.
+The added stage moves the outer bands' trees, and with them the balance's
+target, later by about one clkbuf_16 (0.15 ns). The routed clock slew repair works to 0.24 ns
+(``CLOCK_SLEW_LIMIT``) and may take a delay cell to the stronger cell of
+the same delay (``CLOCK_SLEW_SIZES``): placed apart, a clkdlybuf4s50_1
+drove 72 um to the next cell of its chain at 0.266 ns. Like every level,
+the part runs the routed slew check and its repair again on each routed
+result, up to three times.
 
-Three more settings hold the clock-path limit on the layout of the mended
-randomness buffer and count copy, whose north band's sinks lie further
-east. The north and south bands' loads hang on a clkbuf_16 at the
-channel's mouth on the band's side (``CLOCK_OUTER_REPEATER``), so the
-branch's wire through the macro row carries one load; from the root at
-the sinks' mean x the north branch had carried 0.205 pF over 1,080 um,
-and its far pins saw 0.28 ns even on met3 and met4. Those roots stand
-halfway from the sinks' mean x towards the branch channel
-(``CLOCK_OUTER_ROOT_PULL``). The repeater on the way to a gate's flops in
-another band stands halfway through the channel
-(``CLOCK_STRAY_REPEATER_AT``): at the north mouth, a single twiddle data
-flop in the middle band lay 760 um of wire from it (0.278 ns). The routed
-clock slew repair works to 0.24 ns (``CLOCK_SLEW_LIMIT``) and may take a
-delay cell to the stronger cell of the same delay (``CLOCK_SLEW_SIZES``),
-and it runs once more on the last routed result where any pin is over its
-limit. The extra stage moves the outer bands' trees, and with them the
-balance's target, later by about one clkbuf_16.
+The structure's own nets keep the default spacing. Runs 27 to 29 routed
+them at twice the met3 and met4 spacing (``CLOCK_STRUCTURE_SPACING``),
+when the middle band's SRAM root and the north branch, each 600 to 850 um
+of wire, had left ten clock pins at up to 0.2509 ns at the default
+spacing (run 26). On the mended layout the spaced nets crowded the branch
+channel: two repair nets routed again there went 3.5 mm round the macro
+row (1.9 ns at their loads), and in another build the balance left an
+SRAM clock pin at 4.23 ns. A spaced net that the flow routes again gives
+up the rule, because after the signal wires the channels have no met4
+tracks left at twice the spacing (the north branch went down to met2 for
+340 um, 0.42 ns at its far pins).

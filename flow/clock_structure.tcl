@@ -459,8 +459,7 @@ foreach band {north middle south} {
         # their own behind the gate, so that the gate's tree does not reach
         # across the macro row for them: a buffer beside the gate drives one
         # at their centre on each side through a repeater at the mouth of
-        # the channel nearest to them, or where the level asks for it
-        # halfway through that channel. While the
+        # the channel nearest to them. While the
         # trees are built the first buffer hangs on the band root's net,
         # which carries the same clock, and it moves behind the gate
         # afterwards.
@@ -491,10 +490,6 @@ foreach band {north middle south} {
                 set name clock_gated_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]_${part}_$side
                 set stray [add_driver $name $::CLOCK_LEAF_ROOT_CELL [lmap member $group {lindex $member 0}] $centre]
                 set mouth [list [nearest_channel [lindex $centre 0]] [channel_mouth $band $part]]
-                if {$::CLOCK_STRAY_REPEATER_AT eq "middle"} {
-                    set mouth [list [lindex $mouth 0] \
-                                   [expr {([channel_mouth $band $part] + [channel_mouth $part $band]) / 2.0}]]
-                }
                 set repeater [add_driver ${name}_repeater $::CLOCK_LEAF_ROOT_CELL [list [input_pin $stray]] $mouth]
                 set entry [add_driver ${name}_entry $::CLOCK_LEAF_ROOT_CELL [list [input_pin $repeater]] \
                                [list [expr {$x + 10.0}] $y]]

@@ -265,19 +265,27 @@ proc routed_slew_misses {} {
     }
     return $misses
 }
-extract_routed $::LAYOUT_DIR/slew_check
-set misses [routed_slew_misses]
-puts "slew check: [llength $misses] cell pins over their limit after routing[expr {[llength $misses] ? ", first [lindex $misses 0]" : ""}]"
-if {[llength $misses]} {
+# The changed nets are routed again through what the rest left free, and
+# on the low-power part's layout of the mended RTL two of them went 3.5 mm
+# round a macro row (1.9 ns at their loads, and a setup miss of 0.18 ns),
+# so the check runs again on each result, up to SLEW_CHECK_ROUNDS times.
+for {set round 1} {$round <= $::SLEW_CHECK_ROUNDS} {incr round} {
+    set label [expr {$round == 1 ? "slew_check" : "slew_check_$round"}]
+    extract_routed $::LAYOUT_DIR/$label
+    set misses [routed_slew_misses]
+    puts "slew check: [llength $misses] cell pins over their limit after routing[expr {[llength $misses] ? ", first [lindex $misses 0]" : ""}]"
+    if {![llength $misses]} {
+        break
+    }
     set before [masters_now]
     set ::balance_nets {}
     global_route -start_incremental
     # The misses count clock pins too, and the hold step's routing can move
     # a clock net after its drivers were sized: the low-power part's delay
     # chains left pins at 0.345 ns there.
-    set ::balance_nets [balance_slew_repair slew_check $::CLOCK_SLEW_LIMIT]
+    set ::balance_nets [balance_slew_repair $label $::CLOCK_SLEW_LIMIT]
     repair_design -slew_margin $::SLEW_MARGIN
-    route_changes $before slew_check
+    route_changes $before $label
 }
 foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $held [$inst getName]] || [string match clock_delay_* [$inst getName]]} {

@@ -30,6 +30,8 @@ setting CLOCK_BUILD_SLEW 0.22
 # The constraints' clock-path transition limit, which the routed clock
 # drivers are held to
 setting CLOCK_SLEW_LIMIT 0.25
+# Rounds of the routed slew check, each on the result of the one before
+setting SLEW_CHECK_ROUNDS 3
 # Multiple of the clock layers' spacing that the clock structure's nets
 # keep from other wires after routing; 1 routes them as any other net
 setting CLOCK_STRUCTURE_SPACING 1
@@ -56,10 +58,6 @@ setting CLOCK_SPLIT_SHARE    0.45
 # Share of the way that the north and south roots are pulled from their
 # sinks' mean x towards the branch channel
 setting CLOCK_OUTER_ROOT_PULL 0.0
-# Where the repeater on the way to a gate's flops in another band stands:
-# at the channel's mouth on the gate's side (gate) or halfway through the
-# channel (middle)
-setting CLOCK_STRAY_REPEATER_AT gate
 # A repeater between an outer band's branch and its loads, at the channel
 # mouth on the band's side (0 or 1)
 setting CLOCK_OUTER_REPEATER 0

@@ -69,17 +69,13 @@ export CLOCK_MUX_AT_PIN = 1
 export CLOCK_GATE_DRIVER = 60
 
 # The north and south bands' loads hang on a repeater at the channel's
-# mouth on the band's side, their roots stand halfway from their sinks'
-# mean x towards the branch channel, and the repeater on the way to a
-# gate's flops in another band stands halfway through the channel. On the
-# layout of the mended RTL the north band's sinks lay further east: from
-# the root at their mean x the north branch carried 0.205 pF over
-# 1,080 um, and its far pins saw 0.28 ns at ss_100C_1v60 even on met3 and
-# met4; a single twiddle data flop in the middle band sat 760 um of wire
-# from its repeater at the north mouth (0.278 ns).
+# mouth on the band's side, and their roots stand halfway from their
+# sinks' mean x towards the branch channel. On the layout of the mended
+# RTL the north band's sinks lay further east: from the root at their mean
+# x the north branch carried 0.205 pF over 1,080 um, and its far pins saw
+# 0.28 ns at ss_100C_1v60 even on met3 and met4.
 export CLOCK_OUTER_REPEATER    = 1
 export CLOCK_OUTER_ROOT_PULL   = 0.5
-export CLOCK_STRAY_REPEATER_AT = middle
 
 # The outer bands' repeater adds a clkbuf_16 stage of about 0.15 ns to
 # the flops' mean arrival, on which the gated SRAM clock pins land, so
@@ -99,13 +95,13 @@ export CLOCK_SLEW_SIZES = {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clk
                           {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2} \
                           {sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2}
 
-# The clock structure's nets keep twice the spacing of met3 and met4 from
-# other wires. Routed at the default spacing, the middle band's SRAM root
-# and the north branch left ten clock pins at up to 0.2509 ns at
-# ss_100C_1v60 against the 0.25 ns clock-path limit (run 26); their
-# drivers are the library's largest clock cells, and most of their wire
-# capacitance is coupling to the signal wires beside them.
-export CLOCK_STRUCTURE_SPACING = 2
+# The clock structure's nets keep the default spacing. Spaced at twice
+# the met3 and met4 spacing (runs 27 to 29), on the mended layout they
+# crowded the branch channel: routed again there, two repair nets went
+# 3.5 mm round the macro row (1.9 ns at their loads), and in another build
+# the balance left an SRAM clock pin at 4.23 ns. With the outer repeater
+# and the pulled roots the default spacing holds every clock pin under
+# 0.25 ns.
 
 # ---------------------------------------------------------------
 # Power
