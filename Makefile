@@ -21,6 +21,13 @@ $(error DESIGN_NAME is irsina_ntt, irsina_ntt_b2, irsina_ntt_f80 or irsina_ntt_l
 endif
 BUILD ?= build
 
+# Scan ports stand where the level's committed pin view puts them, so that
+# a new placement moves no pin of the hand-off: on the layout of the mended
+# RTL the tile's chains ended elsewhere and its scan ports moved, which the
+# sign-off's pin view check refused. The speed grade and the low-power
+# part name the tile's view in their settings.
+export SCAN_PIN_VIEW ?= views/$(DESIGN_NAME).pins
+
 # The level's revisions and the clock of its base. The tile and the
 # derivative have an ECO revision, and a level with spare cells a metal
 # revision too, unless its settings say otherwise: the speed grade is its
