@@ -6,7 +6,8 @@
 # Usage: scan_target_spares.py CASE NETLIST CHAIN_LIST SPARE OUTPUT_NETLIST OUTPUT_CHAIN_LIST
 #
 #   off_chain  the spare takes the D, CLK and RESET_B nets of the first flop
-#              of chain 6 and drives a net of its own, and stays off the chains
+#              of chain 6 with a reset and drives a net of its own, and stays
+#              off the chains
 #   stitched   the unused spare is stitched in front of the second flop of
 #              chain 6 and listed there
 #   listed     the unused spare is listed in front of the second flop of
@@ -67,11 +68,16 @@ if not tie.endswith("_low") or any(pin_net(cell, pin) != tie for pin in ("D", "S
     sys.exit(f"{spare} is not an unused spare")
 
 if case == "off_chain":
-    first = instance(flops[0])
+    # A chain may start on a flop without a reset, which the spare's reset
+    # pin could not copy
+    source = next((flop for flop in flops if re.search(r"\.RESET_B\(", instance(flop).group(2))), None)
+    if source is None:
+        sys.exit(f"no flop with a reset on chain {CHAIN}")
+    first = instance(source)
     nets = {pin: pin_net(first, pin) for pin in ("D", "CLK", "RESET_B")}
     text = text[:cell.start()] + with_pins(cell, {**nets, "Q": "spare_used_q"}) + text[cell.end():]
     declare("spare_used_q")
-    print(f"{spare} takes D, CLK and RESET_B of {flops[0]} and stays off the chains")
+    print(f"{spare} takes D, CLK and RESET_B of {source} and stays off the chains")
 elif case == "stitched":
     second = instance(flops[1])
     scan_data, scan_enable = pin_net(second, "SCD"), pin_net(second, "SCE")
