@@ -287,6 +287,65 @@ for {set round 1} {$round <= $::SLEW_CHECK_ROUNDS} {incr round} {
     repair_design -slew_margin $::SLEW_MARGIN
     route_changes $before $label
 }
+# ---------------------------------------------------------------
+# Antennas of the routed result
+# ---------------------------------------------------------------
+
+# The router's own antenna check read the derivative's routed database as
+# clean, while OpenROAD's check_antennas, which the sign-off runs, found a
+# met4 wire into an SRAM data pin at a side-area ratio of 1459 against 400
+# (run 32). The routed result is therefore checked by OpenROAD too, and
+# each pin that it reports gets a diode beside it; the pin's net is routed
+# again with the diode on it.
+proc antenna_misses {stem} {
+    write_def $stem.def
+    exec env ANTENNA_DEF=$stem.def ANTENNA_REPORT=$stem.rpt ANTENNA_SRAM_LEF=$::SRAM_ANTENNA_LEF \
+        {*}$::EXTRACTOR -exit [file join [file dirname [info script]] antenna_check.tcl] > $stem.log 2>@ stderr
+    if {![file exists $stem.rpt]} {
+        error "antenna check: no report in $stem.rpt"
+    }
+    set misses {}
+    set pin ""
+    set channel [open $stem.rpt]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $misses} {
+            lappend misses $pin
+        }
+    }
+    close $channel
+    return $misses
+}
+
+set diode_master [[ord::get_db] findMaster $::DIODE_CELL]
+set ::diodes 0
+for {set round 1} {$round <= 2} {incr round} {
+    set misses [antenna_misses $::LAYOUT_DIR/antenna_check_$round]
+    puts "antenna check $round: [llength $misses] pins over a ratio[expr {[llength $misses] ? ": [join $misses {, }]" : ""}]"
+    if {![llength $misses]} {
+        break
+    }
+    set before [masters_now]
+    set ::balance_nets {}
+    global_route -start_incremental
+    foreach name $misses {
+        set slash [string last / $name]
+        set iterm [[[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]] \
+                       findITerm [string range $name [expr {$slash + 1}] end]]
+        set box [$iterm getBBox]
+        set diode [odb::dbInst_create [ord::get_db_block] $diode_master antenna_diode_${round}_[incr ::diodes]]
+        $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect [$iterm getNet]
+        lappend ::balance_nets [$iterm getNet]
+    }
+    route_changes $before antenna_$round
+}
+if {[llength $misses]} {
+    error "antenna check: [llength $misses] pins still over a ratio after two rounds"
+}
+
 foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $held [$inst getName]] || [string match clock_delay_* [$inst getName]]} {
         set_dont_touch [sta::db_to_sta_inst $inst]

@@ -118,6 +118,9 @@ setting RECOVERY_MARGIN  0.25
 
 setting SRAM_GATE_AREA   0.06
 setting DIODE_CELL       sky130_fd_sc_hd__diode_2
+# The SRAM's LEF with a gate area on each input, which the antenna check
+# of the routed result reads
+setting SRAM_ANTENNA_LEF $::LAYOUT_DIR/$::SRAM_CELL.antenna.lef
 setting ANTENNA_MARGIN   30
 setting FILL_CELLS       {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 

@@ -98,7 +98,7 @@ recover: $(LAYOUT_DIR)/3_recover.odb
 # Routing
 # ---------------------------------------------------------------
 
-ROUTE_INPUTS = $(LATE_SDC) $(LATE_LIBRARY) flow/route.tcl flow/clock_balance.tcl flow/extract.tcl $(PNR_POWER_HOOKS)
+ROUTE_INPUTS = $(LATE_SDC) $(LATE_LIBRARY) flow/route.tcl flow/clock_balance.tcl flow/extract.tcl flow/antenna_check.tcl $(PNR_POWER_HOOKS)
 
 $(LAYOUT_DIR)/route.stamp: $(ROUTE_INPUTS) $(ROUTE_START).odb FORCE
 	$(call content_stamp,$@,$(ROUTE_INPUTS) $(ROUTE_START).def,$(SRAM_GATE_AREA))
@@ -128,6 +128,9 @@ SRAM_ANTENNA_LEF = $(LAYOUT_DIR)/$(SRAM_CELL).antenna.lef
 $(SRAM_ANTENNA_LEF): $(SRAM_DIR)/lef/$(SRAM_CELL).lef
 	@mkdir -p $(dir $@)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA $(SRAM_GATE_AREA) ;' $< > $@
+
+# The routing stage's antenna check of its result reads it too
+$(LAYOUT_DIR)/route.stamp: $(SRAM_ANTENNA_LEF)
 
 GDS_SOURCES = --lyt $(PLATFORM_DIR)/sky130hd.lyt \
               --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
