@@ -93,6 +93,15 @@ Run  Stage reached                      Period (ns)   WNS         TNS        Hol
 29   irsina_ntt_b2-eco: disk full       13.333        -           -          -          -         -      -            187d4cd
 29   irsina_ntt_f80 sign-off: PASS      12.500        0.922       0.000      0.090      0         0      425,136      187d4cd
 29   irsina_ntt_lp sign-off: record     13.333        0.488       0.000      0.144      0         0      426,065      187d4cd
+30   irsina_ntt_lp, build 11, 4 checks  13.333        0.403       0.000      0.061      -         -      -            e47aafd
+31   whole sign-off, base: FAIL         13.889        0.678       0.000      0.119      0         0      421,140      e47aafd
+31   irsina_ntt_f80 sign-off: record    12.500        0.829       0.000      0.127      0         0      423,778      e47aafd
+31   irsina_ntt_lp sign-off: record     13.333        0.403       0.000      0.061      0         0      424,971      e47aafd
+32   whole sign-off, base: record       13.889        0.604       0.000      0.050      0         0      422,249      0c77f93
+32   whole sign-off, ECO: record        13.333        0.110       0.000      0.168      0         0      422,277      0c77f93
+32   whole sign-off, metal: record      13.333        0.110       0.000      0.167      0         0      422,277      0c77f93
+32   irsina_ntt_b2 sign-off: FAIL       13.889        0.526       0.000      0.118      0         0      312,707      0c77f93
+32   irsina_ntt_b2-eco sign-off: FAIL   13.333        -0.000      -0.000     -          0         0      -            0c77f93
 ===  =================================  ============  ==========  =========  =========  ========  =====  ===========  ========
 
 Records: run01_first_placement.rst, run02_first_route.rst,
@@ -104,7 +113,9 @@ run15_sram_spine.rst, run16_release_attempt.rst, run17_release.rst,
 run18_derivative.rst, run19_release.rst, run20_spares_metal.rst,
 run21_release.rst, run22_release.rst, run23_f80_placement.rst,
 run24_f80_signoff.rst, run25_release.rst, run26_low_power.rst,
-run27_lp_clock_spacing.rst, run28_release_attempt.rst, run29_release.rst.
+run27_lp_clock_spacing.rst, run28_release_attempt.rst, run29_release.rst,
+run30_mended_layouts.rst, run31_release_attempt.rst,
+run32_tile_derivative.rst.
 Runs 10 and 11 are release 1.0. Runs 13, 14, 16 and 17 are release runs
 of release 1.1: run 13's sign-off passed on both revisions but two
 bad-input cases of its own checks failed for another reason; run 14
@@ -184,5 +195,17 @@ hand-off checks, so it did not exit with 0; those parts were then run on
 their own in its build folder (marked in its record). Its excerpts are
 excerpts/signoff_*_run29.txt, its power beside irsina_ntt-eco's
 power_run29.rst, and layout_lp.png is redrawn from it.
+Run 30 (run30_mended_layouts.rst) laid every level out again on the
+mended randomness buffer and count copy in the project's build folder and
+took the low-power part's clock network through eleven builds to a
+layout within its limits. Run 31 (run31_release_attempt.rst), the release
+run of commit e47aafd, signed off and recorded the speed grade and the
+low-power part (excerpts/signoff_f80_run31.txt, signoff_lp_run31.txt);
+the tile failed the pin view check and its level and the derivative's
+were stopped. Run 32 (run32_tile_derivative.rst) signed off the tile's
+three revisions in the project's build folder with the scan ports from
+the committed pin view and recorded them (excerpts/signoff_*_run32.txt);
+both derivative revisions failed. signoff.csv keeps run 19's rows for the
+derivative.
 The sign-off command's own figures of the last runs are in signoff.csv,
 which it writes with --record.

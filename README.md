@@ -38,17 +38,18 @@ the layout's repairs change only the paths that fail their margin
 
 ![routed layout of irsina_ntt_lp](runs/layout_lp.png)
 
-The second picture marks the spare groups of the routed metal revision
-in blue and the fifteen spares that its change used in red, over the
-logic cells in grey and the SRAMs (`scripts/spare_picture.py`, run 21).
-The third draws core_clk's distribution in the routed base, each driver
-joined by a straight line to its loads, from red at the west pin through
-the trunk and branches to the blue leaf trees (`scripts/clock_picture.py`,
-run 21, whose base run 22 rebuilt byte for byte). The fourth is the
-routed base of the derivative irsina_ntt_b2, of the same layout as runs
-19, 21, 22 and 25, and the fifth the routed speed grade irsina_ntt_f80 of
-run 25, whose layout is run 24's byte for byte. The sixth is the routed
-low-power part of run 29, whose layout is run 27's byte for byte.
+The pictures are of the layouts before the mend of release 1.5 and were
+not drawn again from runs 31 and 32. The second marks the spare groups of
+the routed metal revision in blue and the fifteen spares that its change
+used in red, over the logic cells in grey and the SRAMs
+(`scripts/spare_picture.py`, run 21). The third draws core_clk's
+distribution in the routed base, each driver joined by a straight line to
+its loads, from red at the west pin through the trunk and branches to the
+blue leaf trees (`scripts/clock_picture.py`, run 21). The fourth is the
+routed base of the derivative irsina_ntt_b2 of runs 19 to 25, the fifth
+the routed speed grade irsina_ntt_f80 of run 25, and the sixth the routed
+low-power part of run 29; the low-power part's clock structure has since
+gained the outer bands' repeaters (specification section 15.6).
 
 **Release 1.3.** Release 1.3 puts spare cells into the tile's base layers
 and makes the first late change in metal. A stage between placement and
@@ -84,18 +85,23 @@ the tile's base and ECO revisions set beside the speed grade).
 
 **Release 1.5 (open).** Release 1.5 adds the low-power part
 `irsina_ntt_lp`, the tile at 75 MHz within 115 mW (specification section
-15). Its release run, run 29 on commit 187d4cd, one `make signoff
-SIGNOFF_RECORD=--record` from a clean checkout, recorded the low-power
-part (setup 0.488 ns against the 0.100 ns goal, 113.12 mW against the
-115 mW goal, the figures of its development run 27 to the last digit)
-and gave SIGNOFF PASS on six of the seven revisions, each released one
-meeting its record check, but the machine's disk filled while
-irsina_ntt_b2-eco was being signed off and the tile's hand-off checks
-were being written, so those two ended in errors and the run did not
-exit with 0. Both were then run on their own in the same build folder
-(`runs/run29_release.rst`). Release 1.5 is not closed: it needs one
-clean `make signoff` that exits with 0. Run 28, the first release run,
-ran out of memory with three levels side by side and was stopped.
+15), and mends two faults that every level carried at its ports: with one
+beat held and rand_valid low, rand_ready fell every other cycle
+(interface section 7), and a STATUS reply formed across a core reset
+could carry the old count's high byte with a low byte of 0 (interface
+section 3.3). The mend (commit 2ddcbee, listed under RTL freeze) changes
+every synthesized netlist, so every level was laid out again (run 30).
+The release run of the mended RTL, run 31 on commit e47aafd, gave SIGNOFF
+PASS on the speed grade and the low-power part and recorded them, but the
+tile's pin view check failed: its scan ports had followed the new
+placement. Every level now places its scan ports from its committed pin
+view (fc02ca9). The tile's three revisions were then laid out and signed
+off again in the project's build folder (run 32, SIGNOFF PASS on all
+three, recorded), and so was the derivative, whose base fails the
+sign-off's antenna check on one net into an SRAM data pin. Release 1.5 is
+not closed: the derivative is not signed off on the mended RTL, and no
+single clean `make signoff` has exited with 0 (`runs/run29_release.rst`,
+`runs/run31_release_attempt.rst`, `runs/run32_tile_derivative.rst`).
 
 **Earlier releases.** Release 1.2 (run 19, commit fef2610) added the
 derivative irsina_ntt_b2. Release 1.1 (run 17, commit 839ebae) replaced
@@ -106,42 +112,38 @@ release 1.0 is run 11 on 67eec0c. The open items are listed at the end.
 ## Targets and results
 
 The targets are the specification's. Every figure of the tile is from
-run 22 on commit 33c1045, which release 1.4's run 25 and release 1.5's
-run 29 repeated (the record check of all three revisions passed), and is the sign-off
-command's unless the last column names one of the project's own checks.
-Runs are recorded in `runs/`.
+run 32 in the project's build folder on the inputs of commit 0c77f93
+(`runs/run32_tile_derivative.rst`), the mended RTL with its committed
+scan ports, recorded in `runs/signoff.csv`, and is the sign-off command's
+unless the last column names one of the project's own checks. Rows marked
+run 22 are own checks of the RTL before the mend that were not read again
+on run 32's layout. Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Base setup, func, ss_100C_1v60 | 13.889 ns, slack >= 0 | 0.497 ns | sign-off, base |
-| ECO setup, func, ss_100C_1v60 | 13.333 ns, slack >= 0.100 ns (the ECO's margin) | 0.107 ns | sign-off, ECO |
-| Metal revision setup, func, ss_100C_1v60 | 13.333 ns, the ECO's 0.100 ns margin held | 0.107 ns | sign-off, metal |
-| Hold, ff_n40C_1v95 | slack >= 0 | base 0.103 ns, ECO 0.144 ns, metal 0.144 ns, in all three modes | sign-off |
-| Shift and capture setup, ss_100C_1v60 | 50 ns | 19.399 ns slack | sign-off |
+| Base setup, func, ss_100C_1v60 | 13.889 ns, slack >= 0 | 0.604 ns | sign-off, base |
+| ECO setup, func, ss_100C_1v60 | 13.333 ns, slack >= 0.100 ns (the ECO's margin) | 0.110 ns | sign-off, ECO |
+| Metal revision setup, func, ss_100C_1v60 | 13.333 ns, the ECO's 0.100 ns margin held | 0.110 ns | sign-off, metal |
+| Hold, ff_n40C_1v95 | slack >= 0 | base 0.050 ns in all three modes; ECO 0.177 ns func, 0.168 ns shift and capture; metal 0.177 and 0.167 ns | sign-off |
+| Shift and capture setup, ss_100C_1v60 | 50 ns | 19.515 ns slack | sign-off |
 | ring_clk | 40 ns, asynchronous | met; crossings listed and checked, the metal revision's new synchronizer included | sign-off |
 | Uncertainty, OCV | 3% setup, 50 ps hold, 5% OCV | in the constraints; sdc check passes in all three modes | sign-off |
-| Port budgets | load/store 40%, randomness 50%, ring 35% | sdc and clocks checks pass; port registers within 0.050 ns of the mean | sign-off |
 | Transform, start to start | at most 300 cycles | 283 cycles | sign-off bench |
-| Butterfly read-to-writeback | at most 10 cycles | 9 cycles | `make check-latency` |
-| Converter latency | at most 14 cycles | 14 steps | `make check-latency` |
-| Write path to bank pins | one cycle | no register between | `make check-latency` |
-| Outline | rectangle 1.5:1, 45% utilization | die 2744.36 x 1833.28 um (5,031,180 um2, goal 5,031,200), core 45.04% at the floorplan over the functional netlist with scan; 46.06% placed, 46.22% with spares | sign-off, `make check-floorplan`, `spares.txt` |
-| Pins | wide ports north, lane-interleaved; ring west/east | as placed, committed in `views/irsina_ntt.pins`, unchanged from release 1.0; rebuilt check passes on all three revisions | sign-off |
-| Signal and supply layers | met1-met4; met4 and met5 | as routed; the ECO and the metal change leave met5 and via4 unchanged | sign-off |
+| Butterfly read-to-writeback, converter, write path | 10 cycles, 14 cycles, one cycle | 9, 14 steps, no register between (run 22) | `make check-latency` |
+| Outline | rectangle 1.5:1, 45% utilization | die 2744.36 x 1833.28 um (5,031,180 um2); 46.05% placed, 46.21% with spares | sign-off, `spares.txt` |
+| Pins | wide ports north, lane-interleaved; ring west/east | as committed in `views/irsina_ntt.pins`, unchanged from release 1.0, the scan ports placed from it; rebuilt check passes on all three revisions | sign-off |
 | Static IR drop | 3% per rail, 5 mW a macro | 0.37% base, 0.38% ECO and metal | sign-off |
 | DRC, LVS, antennas | clean | clean | sign-off |
-| ECO disturbance | at most 3% of logic instances over all rounds, spares left out | 0.077% (11 added, 13 resized, 4 moved), two rounds | sign-off, `build/layout/eco_round_*.txt` |
-| Spare cells | about 2%; every logic cell within 250 um of a group | 62 groups, 868 cells (2.65% of 32,705 logic cells); farthest logic cell 215.9 um, farthest control register 104.8 um | `build/layout/spares.txt` |
-| Metal revision: base layers | every cell in place, fill included; met5, via4, pins, outline kept | frozen check passes (0 cells added, removed, resized or moved; 39 nets routed again, 38 of them touched) | sign-off, `build/layout/metal_rerouted.txt` |
-| Metal revision: layers below mcon | unchanged | no layer differs; mcon, met1 to met4 and via to via3 changed | `make check-front-end` |
-| Metal revision: function | the patched RTL; bit 6 exact within the lag | equivalence and RTL checks pass against the patched copy; patched bench 10 of 10; the unpatched ECO netlist fails the patched twiddles case on STATUS bit 6 alone, the metal netlist passes it | sign-off, `make metal-bench`, `make metal-trace-unpatched` |
-| Size | 25,000 cells planned, at most 50,000 | 24,891 synthesized (24,845 patched) | sign-off |
-| Share separation | no cell joins the shares outside DOM products | passes on all netlists, unused spares left out | `make check-shares` |
-| Flow-to-sign-off correlation | within about 30 ps | setup 1 ps base, 1 ps ECO; hold 5 ps base, 4 to 18 ps ECO (the metal revision is not in the comparison) | `make correlation` |
-| Clock span, func, ss_100C_1v60 | all core_clk sinks within 0.25 ns | base 0.116 ns (3.165 to 3.280 ns over 7,457 sinks); ECO 0.2465 ns and metal 0.2467 ns (3.165 to 3.411 ns) | `make clock-tree` |
-| Clock insertion delay, func, ss_100C_1v60 | at most 3.6 ns (the estimate) | 3.280 ns largest in the base, 3.411 ns in the ECO and metal revisions | `make clock-tree` |
-| Clock-path transition | 0.25 ns on every clock network pin | worst 0.239 ns at ss_100C_1v60, 0 pins over, all three revisions | `make clock-slew`, sign-off electrical |
-| Power, sustained workload | none | 123.9 mW base, 127.2 mW ECO and metal; clock tree 9.8 and 10.2 mW | sign-off |
+| ECO disturbance | at most 3% of logic instances over all rounds, spares left out | 0.034% (1 added, 9 resized, 2 moved), one round | sign-off, `build/layout/eco_round_1.txt` |
+| Spare cells | about 2%; every logic cell within 250 um of a group | 64 groups, 896 cells (2.75% of 32,597 logic cells); farthest logic cell 225.9 um, farthest control register 101.4 um | `build/layout/spares.txt` |
+| Metal revision: base layers | every cell in place, fill included; met5, via4, pins, outline kept | frozen check passes (0 cells added, removed, resized or moved; 40 nets touched, 4 more routed again); 15 spares used | sign-off, `build/layout/metal_rerouted.txt` |
+| Metal revision: function | the patched RTL; bit 6 exact within the lag | equivalence and RTL checks pass against the patched copy | sign-off |
+| Size | 25,000 cells planned, at most 50,000 | 24,728 synthesized (24,697 patched) | sign-off |
+| Flow-to-sign-off correlation | within about 30 ps | setup 1 ps base and ECO; hold 5 ps base, 63 to 72 ps ECO (flow pessimistic) | `make correlation` |
+| Clock span, func, ss_100C_1v60 | all core_clk sinks within 0.25 ns | 0.150 ns base and ECO (3.224 to 3.375 ns over 7,457 sinks) | `make clock-tree` |
+| Clock insertion delay, func, ss_100C_1v60 | at most 3.6 ns (the estimate) | 3.375 ns largest | `make clock-tree` |
+| Clock-path transition | 0.25 ns on every clock network pin | worst 0.239 ns at ss_100C_1v60, 0 pins over, base and ECO | `make clock-slew`, sign-off electrical |
+| Power, sustained workload | none | 123.63 mW base, 126.87 mW ECO, 126.89 mW metal; clock network 9.97 and 10.41 mW | sign-off |
 
 Timing through the SRAMs rests on their typical-only Liberty view with a
 10% derate, and power and IR drop on the 5 mW assumed for each macro, so
@@ -150,78 +152,79 @@ every figure on those paths is an estimate.
 ### The derivative irsina_ntt_b2
 
 The derivative's targets are the tile's, with the transform bound of 600
-cycles and at most 36,000 cells. Every figure is from run 19 on commit
-fef2610, which runs 21 and 22 repeated to the last digit (the record check
-against run 19 passed on both revisions), and is the sign-off command's unless the
-last column names an own check.
+cycles and at most 36,000 cells. It is **not signed off on the mended
+RTL**: run 32 laid it out again with its committed scan ports, and its
+base fails the sign-off's antenna check on one net (net717, met4 into
+`u_twiddle_a.u_macro/din0[24]`, side-area ratio 1459 against 400), which
+the flow's own antenna check on the same routed database reads as clean;
+the cause was not traced. Its ECO revision, from that base, is in run
+32's record. The figures below are those of release 1.2's run 19 on
+commit fef2610, on the RTL before the mend, which runs 21 to 25
+repeated; `runs/signoff.csv` keeps that run's rows for both revisions.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured (run 19, RTL before the mend) | Source |
 |---|---|---|---|
 | Base setup, func, ss_100C_1v60 | 13.889 ns, slack >= 0 | 1.246 ns | sign-off, irsina_ntt_b2 |
 | ECO setup, func, ss_100C_1v60 | 13.333 ns, slack >= 0.100 ns | 0.690 ns | sign-off, irsina_ntt_b2-eco |
 | Hold, ff_n40C_1v95 | slack >= 0 | base 0.050 ns, ECO 0.153 ns, all three modes | sign-off |
 | Transform, start to start | at most 600 cycles | 507 cycles | sign-off bench and goals |
-| Butterfly read-to-writeback, converter, write path | 10 cycles, 14 cycles, one cycle | 9, 14, no register between | `make DESIGN_NAME=irsina_ntt_b2 check-latency` |
 | Outline | 1.5:1, 45% from its own netlist with scan | die 2691.00 x 1797.92 um (4,838,203 um2, goal 4,838,210), 45.00% at the floorplan, channels 70.5 um | sign-off, `make check-floorplan` |
-| Pins | the tile's edges, layers and interleaved order | as placed, committed in `views/irsina_ntt_b2.pins`; rebuilt check passes on both revisions | sign-off |
-| Static IR drop | 3% per rail | 0.34% base, 0.35% ECO | sign-off |
-| DRC, LVS, antennas | clean | clean | sign-off |
-| ECO disturbance | at most 3% | 0.82% (148 added, 61 resized, 4 moved), one round; the base already met 75 MHz and the round repaired hold | sign-off |
-| Size | about 18,000 cells planned, at most 36,000 | 17,301 synthesized | sign-off |
-| Clock span, func, ss_100C_1v60 | all core_clk sinks within 0.25 ns | 0.172 ns (3.090 to 3.262 ns over 6,024 sinks); sign-off clock skew 0.151 ns | `make clock-tree`, sign-off |
-| Clock insertion delay | at most 3.6 ns (its estimate) | 3.262 ns largest | `make clock-tree` |
-| Clock-path transition | 0.25 ns | worst 0.228 ns | `make clock-slew`, sign-off electrical |
+| Size | about 18,000 cells planned, at most 36,000 | 17,301 synthesized (17,276 on the mended RTL) | sign-off |
 | Power, sustained workload | none | 111.3 mW base, 113.8 mW ECO | sign-off |
 
 ### The speed grade irsina_ntt_f80
 
 The speed grade's targets are the tile's at 12.5 ns with a setup margin of
-0.100 ns and no timing ECO behind it. Every figure is from release 1.4's
-run 25 on commit f5298d7 (`runs/run25_release.rst`), which repeated its
-development sign-off of run 24 to the last digit, and is the sign-off
-command's unless the last column names an own check.
+0.100 ns and no timing ECO behind it. Every figure is from release run 31
+on commit e47aafd (`runs/run31_release_attempt.rst`), the mended RTL,
+recorded in `runs/signoff.csv`, and is the sign-off command's unless the
+last column names an own check. Its own checks with their bad inputs and
+its hand-off checks passed in that run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, func, ss_100C_1v60 | 12.5 ns, slack >= 0.100 ns (goal) | 0.922 ns | sign-off, irsina_ntt_f80 |
-| Shift and capture setup | 50 ns | 19.680 ns slack | sign-off |
-| Hold, ff_n40C_1v95 | slack >= 0 | 0.090 ns in all three modes | sign-off |
+| Setup, func, ss_100C_1v60 | 12.5 ns, slack >= 0.100 ns (goal) | 0.829 ns | sign-off, irsina_ntt_f80 |
+| Shift and capture setup | 50 ns | 19.539 ns slack | sign-off |
+| Hold, ff_n40C_1v95 | slack >= 0 | 0.158 ns func, 0.127 ns shift and capture | sign-off |
 | Transform, start to start | at most 300 cycles, the tile's behaviour | 283 cycles, the locked bench unchanged | sign-off bench |
 | Pins, outline | the tile's | pin view equal to `views/irsina_ntt.pins`, die 2744.36 x 1833.28 um | sign-off rebuilt and goals |
-| Cell area with scan | about 385,000 um2 at the floorplan (46%) | 339,496 um2, 45.09% | `make path-families`, `make check-floorplan` |
-| Size | at most 50,000 cells | 25,316 synthesized | sign-off |
-| Clock span and insertion, func, ss | 0.25 ns; 3.6 ns | 0.189 ns; 3.179 ns | `make clock-tree` |
-| Clock-path transition | 0.25 ns | worst 0.242 ns | `make clock-slew` |
+| Utilization with scan | about 46% at the floorplan | 45.08% | `make check-floorplan` |
+| Size | at most 50,000 cells | 25,377 synthesized | sign-off |
+| Clock span and insertion, func, ss | 0.25 ns; 3.6 ns | 0.143 ns; 3.328 ns | `make clock-tree` |
+| Clock-path transition | 0.25 ns | worst 0.226 ns | `make clock-slew` |
 | Static IR drop | 3% | 0.40% | sign-off |
-| Power, sustained workload | none (plan about 136 mW) | 133.24 mW, clock tree 11.41 mW | sign-off |
-| Hand-off views at 12.5 ns, cell `irsina_ntt` | written constraints within 1 ps, Liberty within 20 ps | 9 slack comparisons within 1 ps; 60 Liberty figures, worst 8.7 ps | `make handoff` (`runs/handoff_*_f80.rst`) |
+| Power, sustained workload | none (plan about 136 mW) | 132.94 mW, clock network 11.01 mW | sign-off |
+| Hand-off views at 12.5 ns, cell `irsina_ntt` | written constraints within 1 ps, Liberty within 20 ps | passed | `make handoff` |
 | Function | the RTL | the synthesized netlist proved equal to the RTL (scan held off); the routed netlist proved equal to the synthesized one; the locked bench, gate-level runs and mutants pass | `make equiv` (CI), sign-off |
 
 ### The low-power part irsina_ntt_lp
 
 The low-power part's targets are the tile's at 13.333 ns with a setup
 margin of 0.100 ns, no timing ECO behind it, and at most 115 mW at tt on
-the sign-off's workload run. Every figure is from release 1.5's run 29 on
-commit 187d4cd (`runs/run29_release.rst`), which repeated its development
-sign-off of run 27 to the last digit, and is the sign-off command's unless
-the last column names an own check.
+the sign-off's workload run. Every figure is from release run 31 on
+commit e47aafd (`runs/run31_release_attempt.rst`), which repeated its
+development build of run 30 byte for byte and recorded it, and is the
+sign-off command's unless the last column names one of the project's own
+checks. Its hand-off checks and its own checks passed in that run but
+one: the scan target check's off-chain bad input could not be built,
+since chain 6 began with a flop without a reset; its generator was mended
+after the run (0c77f93) and passes on run 31's netlist, and the own checks
+were not run again as a whole.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, func, ss_100C_1v60 | 13.333 ns, slack >= 0.100 ns (goal) | 0.488 ns | sign-off, irsina_ntt_lp |
-| Power, sustained workload, tt_025C_1v80 | at most 115 mW (goal) | 113.12 mW (irsina_ntt-eco 127.20 mW); SRAMs 17.79 mW Liberty and 50 mW assumed, clock network 10.44 mW | sign-off (`runs/power_run29.rst`) |
-| Shift and capture setup | 50 ns | 18.662 ns slack | sign-off |
-| Hold, ff_n40C_1v95 | slack >= 0 | 0.179 ns func, 0.144 ns shift and capture | sign-off |
+| Setup, func, ss_100C_1v60 | 13.333 ns, slack >= 0.100 ns (goal) | 0.403 ns | sign-off, irsina_ntt_lp |
+| Power, sustained workload, tt_025C_1v80 | at most 115 mW (goal) | 114.20 mW; SRAMs 67.77 mW (Liberty and the 5 mW assumed), clock network 11.30 mW | sign-off |
+| Shift and capture setup | 50 ns | 18.436 ns slack | sign-off |
+| Hold, ff_n40C_1v95 | slack >= 0 | 0.154 ns func, 0.061 ns shift and capture | sign-off |
 | Transform, start to start | at most 300 cycles, the tile's behaviour | 283 cycles, the locked bench unchanged | sign-off bench |
 | Pins, outline | the tile's | pin view equal to `views/irsina_ntt.pins`, die 2744.36 x 1833.28 um | sign-off rebuilt and goals |
-| Cell area with scan | at most 46% at the floorplan | 333,467 um2, 44.97% | `make path-families`, `make check-floorplan` |
-| Size | at most 50,000 cells | 24,312 synthesized | sign-off |
-| Clock span and insertion, func, ss | 0.25 ns; 3.6 ns; gated SRAM pins 3.45 ns | 0.157 ns; 3.331 ns; 3.313 ns | `make clock-tree` |
-| Clock-path transition | 0.25 ns at every pin of the clock network | worst 0.241 ns at ss_100C_1v60, 0 pins over; the clock structure's nets at twice the spacing | `make clock-slew`, sign-off electrical |
-| Clock-pin transition, tt | 0.15 ns | 0.098 ns | sign-off |
-| Static IR drop | 3% | 0.32% | sign-off |
+| Utilization with scan | at most 46% at the floorplan | 44.98% | `make check-floorplan` |
+| Size | at most 50,000 cells | 24,257 synthesized | sign-off |
+| Clock span and insertion, func, ss | 0.25 ns; 3.6 ns; gated SRAM pins 3.60 ns (estimate) | 0.209 ns; 3.585 ns; 3.497 ns | `make clock-tree` |
+| Clock-path transition | 0.25 ns at every pin of the clock network | worst 0.231 ns at ss_100C_1v60, 0 pins over | `make clock-slew`, sign-off electrical |
+| Static IR drop | 3% | 0.33% | sign-off |
 | Macro clocks | a port's clock stops only after a deselected edge | no stop in the nine bench cases or the 180 random-start runs; the gate that follows the select alone fails in the bench and from three random starts | `make bench`, `make random-start`, `make bench-macro-clock-cases random-start-clock-cases` |
-| Hand-off views at 13.333 ns, cell `irsina_ntt` | written constraints within 1 ps, Liberty within 20 ps | 9 slack comparisons within 1 ps; 60 Liberty figures, worst 7.4 ps | `make handoff` |
 | Function | the RTL | the synthesized netlist proved equal to the RTL (scan held off, in CI); the routed netlist proved equal to the synthesized one; the locked bench, gate-level runs and mutants pass; one control mutant survives the sign-off's bench and is caught by the project's bench runs (design review row M2) | sign-off, `make equiv`, `make bench-mutant-cases` |
 
 ## Building and testing
@@ -232,8 +235,9 @@ The test command, which CI runs through `.ci/run`:
 
 For the tile it runs the reference model's checks at both sizes, the
 sign-off command's lock, design, bench, coverage and mutant checks, the
-comparison of the tile's synthesized netlist with release 1.1's and its
-bad input, synthesis and placement with their stage checks, the
+unit benches of the controller and of both randomness buffers with their
+planted faults, the comparison of the tile's synthesized netlist with its
+reference digest and its bad input, synthesis and placement with their stage checks, the
 equivalence proofs of the synthesized and the placed netlist against the
 RTL, the sign-off's early check of the placed layout, and the floorplan
 and scan target check with its bad inputs. For the metal revision it
@@ -241,7 +245,7 @@ builds the patched copy of the RTL and bench and runs the sign-off
 command's lock, design and bench checks on it, and for the derivative the
 same three. For the speed grade it runs the same three, the proof of its
 synthesized netlist against its RTL and the comparison of that netlist
-with release 1.4's, and for the low-power part the same three, the
+with its reference digest, and for the low-power part the same three, the
 proof, its own bench with the bank write and macro clock checks bound,
 and its cases (the macro gate that follows the select alone, in the
 bench and from random starts, and the sign-off's surviving control
@@ -259,7 +263,7 @@ Everything else:
 
 | Command | What it does |
 |---|---|
-| `make signoff` | for the four levels, two side by side (`SIGNOFF_LEVEL_JOBS`), the tile's first, each in its own build folder with its log in `build/signoff_LEVEL.log` and signing off one revision at a time: rebuilds every revision to GDS (the tile's three, the derivative's two, the speed grade's and the low-power part's one), runs the sign-off command on each, compares the flow's slack with the sign-off's, runs the own checks and builds the hand-off; `SIGNOFF_RECORD=--record` renews the rows of `runs/signoff.csv` of the levels in `RECORD_LEVELS` alone (by default the low-power part's), and every other revision is judged against its rows |
+| `make signoff` | stops at once with less than 45 GB free under `build/` (`SIGNOFF_FREE_GB`), then for the four levels, two side by side (`SIGNOFF_LEVEL_JOBS`), the tile's first, each in its own build folder with its log in `build/signoff_LEVEL.log` and signing off one revision at a time: rebuilds every revision to GDS (the tile's three, the derivative's two, the speed grade's and the low-power part's one), runs the sign-off command on each, compares the flow's slack with the sign-off's, runs the own checks and builds the hand-off; `SIGNOFF_RECORD=--record` renews the rows of `runs/signoff.csv` of the levels in `RECORD_LEVELS` alone (by default all four, since the mended RTL moved every layout), and every other revision is judged against its rows |
 | `make own-checks` | share separation, scan shift through every chain, scan target on the routed netlists, four-state reset, latencies, memory-control resets, probing test, floorplan, the ECO's frozen grid, macros and clock root, clock tree figures, clock slew, the bench's stand-in tile with its planted faults, each with its bad inputs; for the tile also the spare cells' cases, the metal revision's checks (GDS below mcon, patched bench, the unpatched ECO netlist failing the patched bench's twiddles case on STATUS bit 6 alone, shares, scan, four-state, latency, macro resets) and the random-start runs of both sizes; for the derivative the bank enable count; for the speed grade the spare cells' cases and its own random-start runs, all at 12.5 ns; for the low-power part the spare cells' cases, its random-start runs and its macro clock and mutant cases (`make bench-macro-clock-cases bench-mutant-cases random-start-clock-cases`), at 13.333 ns |
 | `make handoff` | the hand-off folders `build/handoff/irsina_ntt`, `irsina_ntt-eco` and `irsina_ntt-metal` with their Liberty and constraints checks (see `doc/integration.rst`); for the speed grade `build/f80/handoff/irsina_ntt_f80` |
 | `make final eco metal` | the base to GDS and its views (spare cells from the `spares` stage on), then the ECO revision, then the metal-only change |
@@ -270,7 +274,8 @@ Everything else:
 | `make bench-cases` | the bank write check on a planted double write |
 | `make path-families` / `make path-families-cases` | the placed setup timing by path family and the cell area with scan against the outline's 46% ceiling (`scripts/path_families.txt`), written to `build/path_families/path_families.rst`; the cases are family lists that must fail; `make path-families-routed` times the same families on the routed base with its tree and extracted parasitics |
 | `make level-comparison` | after `make signoff`: the path families on the routed base and ECO revision of the tile (`make path-families-eco` times the ECO revision at 13.333 ns), the speed grade and the low-power part, then one table of irsina_ntt-eco beside the low-power part with the worst setup paths of each, written to `build/level_comparison.rst` (`scripts/level_comparison.py`), with its bad input; `COMPARISON_REVISIONS` names other revisions, as release 1.4's table did |
-| `make tile-netlist` | the tile's synthesized netlist against release 1.1's digest (`make tile-netlist-reference` writes the digest from commit 839ebae); `make DESIGN_NAME=irsina_ntt_f80 f80-netlist` the speed grade's against release 1.4's (commit f5298d7) |
+| `make tile-netlist` | the tile's synthesized netlist against its reference digest (`make tile-netlist-reference` writes the digest from commit 2ddcbee, the mended randomness buffer and count copy; releases 1.1 to 1.4 held commit 839ebae's); `make DESIGN_NAME=irsina_ntt_f80 f80-netlist` the speed grade's against its own from the same commit (release 1.4 held f5298d7's) |
+| `make unit-benches` | the controller's unit bench (STATUS, crossing and reset cases, among them a STATUS with a minimum core reset falling at each ring edge of the reply) and the randomness buffer's on the tile's and the low-power part's copies, each with its planted faults (`tests/unit/`) |
 | `make power-comparison` | after `make signoff`: the power of irsina_ntt-eco beside the low-power part's by group, unit and SRAM port (`scripts/power_table.py`), written to `build/power_comparison.rst`, with eight bad folders that must fail |
 | `make power-measures` | the low-power part with each measure taken out in turn (macro gates held open, register gates turned back into load enables, the layout without the power flow), each built to GDS under `build/lp_measures/` and judged by the sign-off's power |
 | `make register-groups` | every register group's idle edges in the workload run, on the speed grade's units (`tb/register_group_count.sv`) |
@@ -306,7 +311,7 @@ with the sky130A kit in `$PDK_ROOT` and Python 3 with NumPy.
 | `eco/` | the metal revision's RTL and bench change as one patch, and its make include |
 | `designs/` | the design files of the ECO, metal and derivative revisions, the speed grade and the low-power part |
 | `signoff/` | sign-off configurations of the seven revisions, the locked limits of the four levels and `pending` |
-| `views/` | the pin order as placed of each level, generated by `flow/finish.tcl` and compared by the sign-off, and the digests of the tile's release 1.1 netlist and the speed grade's release 1.4 netlist |
+| `views/` | the pin order as placed of each level, generated by `flow/finish.tcl` and compared by the sign-off, and the reference digests of the tile's and the speed grade's synthesized netlists |
 | `scripts/` | the own checks, the clock tree and correlation reports, the hand-off checks |
 | `tests/` | unit benches, probing test, scan, four-state and latency benches, bad inputs in `tests/cases/` |
 | `doc/` | specification, interface, DOM converter, design review, integration notes |
@@ -324,70 +329,52 @@ that followed are listed below.
 | a4a39ac | the synchronous reset chain samples the release stage of the reset synchronizer, not its first stage | sign-off crossings check: a reset synchronizer's first stage fed two flops |
 | f2906ff | the derivative irsina_ntt_b2 in files of its own; the tile's elaboration guard takes 2 and 4 and names irsina_ntt_b2 for 2, with the tile's netlist unchanged | the open item num_butterflies_2 of `signoff/pending` |
 | 08734f1 | STATUS flags bit 6, *twiddles loaded*, as a patch in `eco/` applied to a copy of the RTL and bench for the metal revision only; `rtl/` keeps the released files | the specification change of interface section 3.4, made in metal as `irsina_ntt-metal` |
+| 2ddcbee | the randomness buffer (`rtl/rand_buffer.v`, `rtl_lp/rand_buffer.v`) forms the next rand_ready from the occupancy after the edge, counting rand_ready & rand_valid as the transfer; the ring-domain count copy (`rtl/status_copy.v`) takes the hold between a STATUS reply's two count bytes before the clear of a core reset. Every level and revision was laid out again | interface section 7: with one beat held and rand_valid low, rand_ready fell every other cycle; interface section 3.3: a core reset whose flag reached the ring at the edge forming count[15:8] gave the old high byte with a low byte of 0. Both seen at the ports of every level; the unit benches' cases fail before the change (`make unit-benches`) |
 
 The derivative's RTL was frozen at commit f2906ff, and its outline is
 fixed in `flow/settings_b2.mk`.
 
 ## Open items
 
-Release 1.4 is closed (run 25). Release 1.5 is open: its release run
-(run 29) recorded the low-power part and gave SIGNOFF PASS on six of the
-seven revisions, but a full disk ended irsina_ntt_b2-eco's sign-off and
-the tile's hand-off checks in errors, so the run did not exit with 0; a
-clean `make signoff` with at least 45 GB free is still to be made.
-`signoff/pending` holds no row.
+Release 1.4 is closed (run 25). Release 1.5 is open: the derivative is
+not signed off on the mended RTL, and no single clean `make signoff` has
+exited with 0. Run 31 signed off and recorded the speed grade and the
+low-power part; run 32 signed off and recorded the tile's three
+revisions in the project's build folder. `signoff/pending` holds no row.
 
-Open items and weaknesses of the low-power part:
-
-- The speed grade's units' own cost at 75 MHz is not isolated by the
-  sign-off; the other measures are (macro gates -11.70 mW, register gates
-  -3.68 mW, power flow -1.19 mW, `runs/power_measures_run26.rst`, on run
-  26's final build, before the clock structure's nets were spaced).
-- Share 0's load capture and store entries, the read port's addresses and
-  the mask delay line keep their enables: their registers lie across the
-  north macro row in the placed tile, and gated, their trees came out up
-  to 0.45 ns late after routing. The gates are chosen per instance from
-  that placement (parameter GATED), so a different placement could leave
-  a gated group across a row again; the clock structure then builds a
-  tree of its own for it, as for the converter.
-- The macro gates are sdlclkp_2, one size above the kit's smallest, which
-  drove a pin at 0.152 ns at tt in a trial build.
-- The gated SRAM pins' insertion estimate (3.45 ns) was committed after
-  trial trees, not before the first tree.
-- The clock structure's nets keep twice the met3 and met4 spacing by a
-  rule that states no widths; the router takes the layers' own and says
-  so in its log. The worst clock network pin keeps 8.7 ps under the
-  0.25 ns limit at ss_100C_1v60.
-- The macro clock check runs in the project's own bench and random-start
-  runs; the sign-off's bench, gate-level and mutant runs and the
-  four-state runs do not build it in. Its rule rests on the kit's SRAM
-  netlist (chip select registered on the rising edge, wordline enabled in
-  the low phase), which no simulation here shows. The bank wrapper whose
-  reset cleared the previous-cycle select, which the check caught during
-  development, has no bad input of its own.
-- One control mutant survives the sign-off's mutant check of the
-  low-power part: a twiddle bank's `~write_enable` stuck at 0 (survivor
-  104, row M2 of `doc/design_review.rst`). The sign-off's bench is built
-  without the checks bound inside the design; the project's bench runs
-  catch it in all nine cases, and `make bench-mutant-cases` plants it and
-  must fail the bank write check. What the repeated write after a load's
-  last beat does was not traced, because the check ends the run at its
-  first failure.
-- The recovery stage's power recovery was taken back by the layout tool
-  in the first builds, which it judged by area and slack; the gain of
-  the power flow comes mostly from repairs that change failing paths
-  alone.
-- The flow's routed hold figure, timed with scan_en free, lies 55 ps
-  under the low-power part's func-mode sign-off hold (20 ps under its
-  shift mode) and 60 ps under irsina_ntt_b2-eco's in both modes (run
-  29), against the specification's correlation of about 30 ps; the flow
-  is the pessimistic side, and which path sets its figure was not read.
+- irsina_ntt_b2 and irsina_ntt_b2-eco fail the sign-off's antenna check
+  on one met4 net into an SRAM data pin (run 32), which the router's own
+  check had read as clean. The routing stage now checks its result with
+  OpenROAD and adds a diode beside each pin reported (7939369); on a copy
+  of the derivative's build it placed one diode and cleared the net, but
+  the derivative was not signed off again with it.
+- irsina_ntt_b2-eco misses setup by 0.25 ps at sign-off, and the
+  specification's 0.100 ns ECO margin by 0.100 ns: its base at 75 MHz
+  reads -0.030 ns before the ECO (0.690 ns in run 19 on the RTL before
+  the mend), and the ECO's rounds gained nothing past 0.000 ns, its
+  useful skew held by the clock span bound.
+- The low-power part's own checks of run 31 failed in one bad input's
+  generator (the scan target check's off-chain case), mended after the
+  run; the whole own-check set was not run again on that level.
+- The tile's own checks and hand-off of run 32 were still running at
+  this landing; their outcome is not recorded.
+- The pictures are of the layouts before the mend.
+- The low-power part keeps 15 ps under the 3.6 ns insertion bound and
+  0.80 mW under its 115 mW goal; the gated SRAM pins' estimate (3.60 ns)
+  was set after the build that first had the outer repeaters read
+  3.492 ns. Share 1's load capture registers lost their gate on this
+  layout (specification section 15.4).
+- The flow's routed hold figure lies 63 to 72 ps under the tile ECO
+  revision's sign-off hold (run 32), against the specification's
+  correlation of about 30 ps; the flow is the pessimistic side, and which
+  path sets its figure was not read.
+- rand_ready is low for the first core_clk edge after the core reset's
+  release, although the buffer is empty; the interface does not name
+  that cycle. load_ready keeps its allowed one-cycle fall.
+- The STATUS sweep of the controller bench requires the old count or 0
+  and both to occur, not the exact edge at which the reply changes.
 - `make signoff` runs two levels side by side, each signing off one
-  revision at a time: with three levels and two revisions each, the
-  machine's memory ran out in the sign-off's routing check (run 28). A
-  whole run's build folder takes about 40 GB; run 29 began with less
-  free and filled the disk. Nothing in the flow checks the free space
-  before it starts.
+  revision at a time, and stops at once with less than 45 GB free.
 
 Earlier items:
 
@@ -408,31 +395,22 @@ third.
 
 Other weaknesses:
 
-- The 75 MHz revisions hold the 0.100 ns margin by 7.1 ps
-  (irsina_ntt-eco, 0.107 ns) and 6.6 ps (irsina_ntt-metal, 0.107 ns) at
-  sign-off in run 22; the flow's own extraction reads about 1 ps less.
-  The worst paths run from the mask buffer to the butterflies' output
-  registers and the mask reduction, as in release 1.1.
-- The timing ECO's useful skew keeps every core_clk sink within 0.25 ns
-  of the earliest, but by only 3.5 ps in the ECO revision (span
-  0.2465 ns) and 3.3 ps in the metal revision (0.2467 ns, `make
-  clock-tree`, run 22). To hold the margin inside that bound, one butterfly register
-  sits behind a buf_4 and another behind a buf_2, the kit's data buffers,
-  whose delays fall between those of its clock buffers (specification,
-  section 9); the clock tree table counts them as other cells.
+- The tile's 75 MHz revisions hold the 0.100 ns margin by 10 ps at
+  sign-off (0.110 ns, run 32); the flow's own extraction reads 1 ps less.
+  The ECO's one round on this layout put no buffer in front of a flop.
 - No core_clk leaf of the tile is free of delay cells: every ungated
   register sits behind a delay cell that balances its region. The metal
   stage therefore takes a leaf whose delay cells are exactly those of the
   flag's launching registers (specification, section 13.3), where the
   plan asked for none at all.
-- The spare groups hold 868 cells, 2.65% of the logic cells, where the
-  plan expected about 2% (about 500 cells): the 250 um reach over the
-  sparse periphery alone takes 49 groups, and the control registers' 100 um
-  reach 5 more.
+- The spare groups hold 896 cells, 2.75% of the logic cells (run 32),
+  where the plan expected about 2% (about 500 cells): the 250 um reach over the
+  sparse periphery took 49 groups and the control registers' 100 um reach
+  5 more in run 22's layout.
 - The speed grade's placement put the controller 880 um from the clock
   pins, so its test clock mux stands beside the root at the pins, as in
-  the derivative; its spare groups hold 840 cells (2.55%). Its worst
-  path, from a mask copy to a butterfly output register, has 0.922 ns;
+  the derivative; its spare groups hold 854 cells (2.59%, run 31). Its
+  setup slack is 0.829 ns (run 31);
   no margin was spent to make it smaller or faster.
 - The sign-off's comparison of the RTL with the synthesized netlist
   leaves about 300 compare points of the butterflies' multiply partial
