@@ -54,33 +54,33 @@ slew check). The builds that followed, each from the same placement
 unless noted, are listed below; every change answers the cause that the
 build before it showed.
 
-====  ==============================================  ==========================================================
-No.  Change                                          Result at ss_100C_1v60
-====  ==============================================  ==========================================================
-1     none (mended RTL)                               9 pins over, 0.4165 ns at the north branch's loads: a
-                                                      balance round had routed the spaced branch again, and it
-                                                      went down to met2 for 344 um; a single twiddle data flop
-                                                      in the middle band 757 um from its repeater, 0.3085 ns
-2     branch routed again alone, in a session          spaced rule kept 0.422 ns (met2 281 um); rule dropped
-      of its own                                      0.281 ns (met3 and met4); rule on met3 only 0.295 ns
-3     rule dropped on every net routed again, roots   pull 0: 10 pins, 0.315 ns (branch); pull 0.25: 28 pins,
-      pulled 0, 0.25, 0.5 of the way to the channel   0.870 ns (a stray net of 2,717 um); pull 0.5: 3 pins,
-                                                      0.278 ns (the twiddle data flop's repeater)
-4     pull 0.5, strays through two repeaters          16 pins, 0.345 ns (delay chains), branch 0.287 ns
-5     outer bands behind a repeater, delay cells      clock slew within the limit (0.242 ns), but the strays'
-      of two strengths for the repair                 trees set the balance's target: insertion 5.10 ns
-6     strays' one repeater halfway through the        without the outer repeater the branch 0.2576 ns; with
-      channel                                         it, share 1's capture gate 0.2507 ns
-7     repair to 0.24 ns                               the same gate 0.2520 ns, no size helps
-8     share 1's load capture ungated (new             clock within the limits (0.229 ns, span 0.185 ns,
-      placement)                                      gated SRAM pins 3.492 ns); sign-off: two repair nets
-                                                      3.5 mm round the macro row, 1.919 ns, setup -0.177 ns
-9     slew check repeated on its own result           the same net 1.90 ns after three rounds
-10    strays' repeater back at the gate's mouth,      SRAM clock pin at 4.226 ns, span 0.545 ns
-      spacing rule kept
-11    the same at the default spacing                 all own clock checks pass; sign-off slack, electrical,
-                                                      power and clocks pass
-====  ==============================================  ==========================================================
+=====  ==============================================  ==========================================================
+No.    Change                                          Result at ss_100C_1v60
+=====  ==============================================  ==========================================================
+1      none (mended RTL)                               9 pins over, 0.4165 ns at the north branch's loads: a
+                                                       balance round had routed the spaced branch again, and it
+                                                       went down to met2 for 344 um; a single twiddle data flop
+                                                       in the middle band 757 um from its repeater, 0.3085 ns
+2      branch routed again alone, in a session         spaced rule kept 0.422 ns (met2 281 um); rule dropped
+       of its own                                      0.281 ns (met3 and met4); rule on met3 only 0.295 ns
+3      rule dropped on every net routed again, roots   pull 0: 10 pins, 0.315 ns (branch); pull 0.25: 28 pins,
+       pulled 0, 0.25, 0.5 of the way to the channel   0.870 ns (a stray net of 2,717 um); pull 0.5: 3 pins,
+                                                       0.278 ns (the twiddle data flop's repeater)
+4      pull 0.5, strays through two repeaters          16 pins, 0.345 ns (delay chains), branch 0.287 ns
+5      outer bands behind a repeater, delay cells      clock slew within the limit (0.242 ns), but the strays'
+       of two strengths for the repair                 trees set the balance's target: insertion 5.10 ns
+6      strays' one repeater halfway through the        without the outer repeater the branch 0.2576 ns; with
+       channel                                         it, share 1's capture gate 0.2507 ns
+7      repair to 0.24 ns                               the same gate 0.2520 ns, no size helps
+8      share 1's load capture ungated (new             clock within the limits (0.229 ns, span 0.185 ns,
+       placement)                                      gated SRAM pins 3.492 ns); sign-off: two repair nets
+                                                       3.5 mm round the macro row, 1.919 ns, setup -0.177 ns
+9      slew check repeated on its own result           the same net 1.90 ns after three rounds
+10     strays' repeater back at the gate's mouth,      SRAM clock pin at 4.226 ns, span 0.545 ns
+       spacing rule kept
+11     the same at the default spacing                 all own clock checks pass; sign-off slack, electrical,
+                                                       power and clocks pass
+=====  ==============================================  ==========================================================
 
 Build 11 is commit e47aafd. Its figures:
 
