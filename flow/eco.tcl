@@ -519,6 +519,7 @@ set retune_cap [expr {[dict get $span_before earliest] + $::CLOCK_MAX_SKEW - $::
 lappend skew_lines [format "%-24s %8.4f ns" span_retune_cap $retune_cap]
 set skewed 0
 set capped 0
+set refused_sinks {}
 set retuned 0
 set micron [$block getDbUnitsPerMicron]
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
@@ -578,6 +579,7 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1
         incr capped
         set line [format "skew_refused             %s at %.4f ns: %.4f ns with %s, over the cap" \
                       [get_full_name $clock_pin] $arrival $delayed $least]
+        lappend refused_sinks [list $clock_pin $arrival $delayed]
         lappend skew_lines $line
         puts "eco round $round: [string trim $line]"
         continue
@@ -589,6 +591,215 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1
     puts "eco round $round: useful skew at [get_full_name $endpoint] through [get_full_name $buffer] ($kept), [format {%.4f to %.4f ns} $arrival $delayed]"
 }
 puts "eco round $round: $skewed clock pins delayed, $retuned skew buffers sized again, $capped held back by the span bound"
+
+# ---------------------------------------------------------------
+# Raising the span's floor for sinks held back by a few picoseconds
+# ---------------------------------------------------------------
+
+# The clock arrivals of a list of pins in the first mode at the slow
+# corner, with the clock muxes' select arcs left out
+proc floor_arrivals {pins} {
+    set muxes [clock_mux_cells]
+    foreach mux $muxes {
+        set_disable_timing -from S -to X $mux
+    }
+    set values {}
+    foreach pin $pins {
+        lappend values [clock_arrival $pin [scene_of [lindex [dict keys $::ECO_MODES] 0] slow] $::ECO_SPAN_CLOCK]
+    }
+    foreach mux $muxes {
+        unset_disable_timing -from S -to X $mux
+    }
+    return $values
+}
+
+# Why a flop may not come later with its leaf when the floor is raised, or
+# "" if it may. A port register may: the raise moves the earliest sinks
+# toward the mean, and the port registers' offset from the mean is checked
+# against its bound once the leaves are sized.
+proc floor_refusal {flop} {
+    set launched [find_timing_paths -path_delay max -scenes slow -from $flop -sort_by_slack]
+    if {[llength $launched] == 0} {
+        return ""
+    }
+    set launch_slack [expr {[[lindex $launched 0] slack] * 1e9}]
+    if {$launch_slack < $::ECO_SKEW_SLACK} {
+        return [format "its launched paths keep %.3f ns" $launch_slack]
+    }
+    return ""
+}
+
+# A sink that the span bound held back can still take its delay buffer if
+# the earliest sinks come later by as much, as long as the floor moves no
+# more than ECO_SPAN_FLOOR_RAISE over the round's first earliest sink.
+# Every leaf buffer that drives a sink under the needed floor is sized down
+# within its family, one step at a time, until all its sinks reach the
+# floor. The raise is taken only if each of those leaf buffers
+# drives flops alone, whose launched paths keep the skew reserve, none of
+# their sinks passes the span's latest sink, and the port registers stay
+# within PORT_SKEW_SHARE of the period from the flops' mean arrival;
+# otherwise every size goes back. The refused sinks are then tried again
+# under the cap of the raised floor.
+set floor_raised 0
+set floor_pass 0
+set floor_cap $span_cap
+set floor_base [dict get $span_before earliest]
+while {[llength $refused_sinks] > 0 && $floor_pass < $::ECO_SPAN_FLOOR_PASSES} {
+    incr floor_pass
+    set floor_need 0.0
+    foreach refused $refused_sinks {
+        lassign $refused clock_pin arrival delayed
+        set floor_need [expr {max($floor_need, $delayed - $floor_cap)}]
+    }
+    set floor [expr {$floor_base + $floor_need + $::ECO_SPAN_FLOOR_STEP}]
+    if {$floor - [dict get $span_before earliest] > $::ECO_SPAN_FLOOR_RAISE} {
+        set line [format "span_floor               not raised to %.4f ns: %.4f ns over the first earliest sink, the limit is %.3f ns" \
+                      $floor [expr {$floor - [dict get $span_before earliest]}] $::ECO_SPAN_FLOOR_RAISE]
+        lappend skew_lines $line
+        puts "eco round $round: [string trim $line]"
+        break
+    }
+    set groups [clock_sink_groups]
+    set sinks  [concat [dict get $groups flops] [dict get $groups macros]]
+    set drivers {}
+    set why ""
+    foreach pin $sinks value [floor_arrivals $sinks] {
+        if {$value eq "" || $value >= $floor} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            set why "[get_full_name $pin] has no single driver"
+            break
+        }
+        dict set drivers [get_full_name [$driver instance]] 1
+    }
+    set changed {}
+    if {$why eq ""} {
+        foreach name [dict keys $drivers] {
+            set buffer [get_cells $name]
+            set master [get_property $buffer ref_name]
+            if {![regexp {^(.*clkbuf_)([0-9]+)$} $master -> family strength]} {
+                set why "$name is a $master, not a clock buffer"
+                break
+            }
+            set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] \
+                           -filter "direction == input"]
+            foreach load $loads {
+                if {[lsearch -exact [dict get $groups flops] $load] < 0} {
+                    set why "$name drives [get_full_name $load], not a flop's clock pin"
+                    break
+                }
+                set refusal [floor_refusal [$load instance]]
+                if {$refusal ne ""} {
+                    set why "$name drives [get_full_name [$load instance]]: $refusal"
+                    break
+                }
+            }
+            if {$why ne ""} {
+                break
+            }
+            # The tree's cells are held against the repair; the leaf
+            # buffer is released for its own sizing and held again after.
+            set held_buffer [[sta::sta_to_db_inst $buffer] isDoNotTouch]
+            if {$held_buffer} {
+                unset_dont_touch $buffer
+            }
+            set latest [dict get $span_before latest]
+            set fitted ""
+            foreach smaller [lsort -integer -decreasing $::ECO_SPAN_FLOOR_SIZES] {
+                if {$smaller >= $strength} {
+                    continue
+                }
+                replace_cell $buffer ${family}${smaller}
+                set values [lsort -real [floor_arrivals $loads]]
+                if {[lindex $values 0] >= $floor && [lindex $values end] <= $latest} {
+                    set fitted [list ${family}${smaller} [lindex $values 0] [lindex $values end]]
+                    break
+                }
+            }
+            if {$fitted eq ""} {
+                replace_cell $buffer $master
+            }
+            if {$held_buffer} {
+                set_dont_touch $buffer
+            }
+            if {$fitted eq ""} {
+                set why "no smaller size of $name brings its sinks to [format %.4f $floor] ns within the latest sink"
+                break
+            }
+            lappend changed [list $buffer $master {*}$fitted [llength $loads] $held_buffer]
+        }
+    }
+    if {$why eq ""} {
+        set limit [expr {$::PORT_SKEW_SHARE * $::ECO_PERIOD}]
+        set off [dict get [report_clock_arrivals $::ECO_SPAN_CLOCK [scene_of $functional slow]] ports]
+        if {$off > $limit} {
+            set why [format "port registers %.3f ns from the mean, over %.3f ns" $off $limit]
+        }
+    }
+    if {$why ne ""} {
+        foreach change $changed {
+            lassign $change buffer master fitted low high count held_buffer
+            if {$held_buffer} {
+                unset_dont_touch $buffer
+            }
+            replace_cell $buffer $master
+            if {$held_buffer} {
+                set_dont_touch $buffer
+            }
+        }
+        set line [format "span_floor               not raised to %.4f ns: %s" $floor $why]
+        lappend skew_lines $line
+        puts "eco round $round: [string trim $line]"
+        break
+    }
+    incr floor_raised [llength $changed]
+    foreach change $changed {
+        lassign $change buffer master fitted low high count held_buffer
+        set line [format "span_floor               %s %s to %s, %d sinks at %.4f to %.4f ns" \
+                      [get_full_name $buffer] $master $fitted $count $low $high]
+        lappend skew_lines $line
+        puts "eco round $round: [string trim $line]"
+    }
+    # The sized leaves load their parents less, so every arrival is read again.
+    set span_raised [sink_span [scene_of $functional slow] $::ECO_SPAN_CLOCK]
+    set floor_base [dict get $span_raised earliest]
+    set floor_cap [expr {$floor_base + $::CLOCK_MAX_SKEW - $::ECO_SPAN_RESERVE}]
+    set line [format "%-24s %8.4f ns, earliest sink %.4f ns" span_raised_cap $floor_cap $floor_base]
+    lappend skew_lines $line
+    puts "eco round $round: [string trim $line]"
+    set still {}
+    foreach refused $refused_sinks {
+        lassign $refused clock_pin arrival delayed
+        set arrival [skew_arrival $clock_pin]
+        set flop [$clock_pin instance]
+        set name eco_skew_${round}_[expr {$skewed + $capped + 1}]
+        set location [lmap value [[$block findInst [get_full_name $flop]] getLocation] {
+            expr {double($value) / $micron}
+        }]
+        set buffer [insert_buffer -buffer_cell [lindex $::ECO_SKEW_BUFFERS 0] -load_pins $clock_pin \
+                        -location $location -buffer_name $name -net_name ${name}_clock]
+        lassign [fit_skew_buffer $buffer $clock_pin $floor_cap] kept delayed
+        if {$kept eq ""} {
+            set least [lindex $::ECO_SKEW_BUFFERS 0]
+            replace_cell $buffer $least
+            set delayed [skew_arrival $clock_pin]
+            undo_skew_buffer $buffer $clock_pin
+            lappend still [list $clock_pin $arrival $delayed]
+            set line [format "skew_refused_raised      %s at %.4f ns: %.4f ns with %s, over the raised cap" \
+                          [get_full_name $clock_pin] $arrival $delayed $least]
+        } else {
+            incr skewed
+            incr capped -1
+            set line [format "skew                     %s %s from %.4f to %.4f ns, under the raised floor" \
+                          [get_full_name $buffer] $kept $arrival $delayed]
+        }
+        lappend skew_lines $line
+        puts "eco round $round: [string trim $line]"
+    }
+    set refused_sinks $still
+}
 
 # What skew did not close, data-path repair takes on in the same round:
 # the endpoints that the span bound held back, and those whose buffer gave

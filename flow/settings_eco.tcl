@@ -63,6 +63,20 @@ setting ECO_SPAN_RESERVE 0.010
 # routed and extracted by then, so the reserve is smaller.
 setting ECO_SPAN_RETUNE_RESERVE 0.003
 
+# A sink that the span bound holds back may have the earliest sinks' leaf
+# buffers sized down until they come later by what it lacks, if the floor
+# of the span moves by no more than this, a small share of the bound. A
+# leaf buffer of the derivative sized down one step delayed its sinks by
+# 20 to 65 ps at the slow corner; none may pass the latest sink. The floor
+# is set one step of the timer's report beyond what the refused sink needs.
+setting ECO_SPAN_FLOOR_RAISE 0.020
+setting ECO_SPAN_FLOOR_STEP  0.0005
+setting ECO_SPAN_FLOOR_SIZES [list 16 8 4 2 1]
+
+# Sized leaves load their parent buffers less and move their neighbours,
+# so the raise is read again and repeated up to this many times.
+setting ECO_SPAN_FLOOR_PASSES 3
+
 # Extracted parasitics leave less to allow for than the estimates before
 # routing, and each hold buffer counts against the disturbance.
 setting ECO_HOLD_MARGIN  0.05
