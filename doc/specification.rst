@@ -385,6 +385,26 @@ open is closed in the same round by data-path repair and by trying the
 other drive strengths of each cell on the near-miss paths, the launching
 and capturing registers included, each kept only if it gains.
 
+Where the bound holds a flop back by a few picoseconds, the round may
+raise the span's floor instead: the leaf buffers that drive every sink
+under the needed floor are sized down within the clkbuf family, one step
+at a time, until their sinks come that much later, and the flop is then
+tried again under the cap of the raised floor. The floor moves by at most
+0.020 ns over the round's earliest sink. The raise is taken only if each
+of those leaf buffers drives flop clock pins alone, every path launched by
+those flops keeps the 0.5 ns skew reserve, none of their sinks passes the
+span's latest sink, and the port registers stay within 3% of the period
+from the flops' mean arrival; otherwise every size goes back. A sized leaf
+loads its parent less and moves its neighbours, so the floor is read again
+and raised again, at most three times. The derivative's ECO is the one
+that needs it: the span bound held share 1's first_output[10] of butterfly
+1 back by 3.1 ps (3.4073 ns against a cap of 3.4042 ns), five leaves of
+the north band at 3.164 to 3.166 ns were sized from clkbuf_8 to clkbuf_4
+and, a pass later, one from clkbuf_16 to clkbuf_8, and the flop then took
+its clkbuf_1. On a copy of the derivative's routed database (run 33) the round
+went from -0.030 to +0.129 ns with the span at 0.231 ns and hold at
+0.146 ns (fast corner, func).
+
 The SRAM clock pins' spine replaced a tree builder's tree over the same
 pins, which was up to ten single buffers deep over pins 2.2 mm apart and
 set the latency of every other tree through the balance. No net of the

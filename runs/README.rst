@@ -102,6 +102,8 @@ Run  Stage reached                      Period (ns)   WNS         TNS        Hol
 32   whole sign-off, metal: record      13.333        0.110       0.000      0.167      0         0      422,277      0c77f93
 32   irsina_ntt_b2 sign-off: FAIL       13.889        0.526       0.000      0.118      0         0      312,707      0c77f93
 32   irsina_ntt_b2-eco sign-off: FAIL   13.333        -0.000      -0.000     -          0         0      -            0c77f93
+33   b2 base, margin 0.55 (flow)        13.333        1.436       0.000      0.057      -         0      -            3a873ae
+33   b2 ECO, floor raised (flow)        13.333        0.129       0.000      0.146      -         0      -            3934e12
 ===  =================================  ============  ==========  =========  =========  ========  =====  ===========  ========
 
 Records: run01_first_placement.rst, run02_first_route.rst,
@@ -207,5 +209,8 @@ three revisions in the project's build folder with the scan ports from
 the committed pin view and recorded them (excerpts/signoff_*_run32.txt);
 both derivative revisions failed. signoff.csv keeps run 19's rows for the
 derivative.
+Run 33 (run33_derivative_eco.rst) tried the derivative's 75 MHz ECO on
+copies of its build folder: a wider base repair margin, not adopted, and
+the ECO's raised span floor (commit 3934e12), adopted.
 The sign-off command's own figures of the last runs are in signoff.csv,
 which it writes with --record.
