@@ -25,8 +25,13 @@ BUILD ?= build
 # a new placement moves no pin of the hand-off: on the layout of the mended
 # RTL the tile's chains ended elsewhere and its scan ports moved, which the
 # sign-off's pin view check refused. The speed grade and the low-power
-# part name the tile's view in their settings.
-export SCAN_PIN_VIEW ?= views/$(DESIGN_NAME).pins
+# part name the tile's view in their settings. A value that the calling
+# make exported is not taken: make signoff runs each level in a make of its
+# own, and the derivative's took the tile's view from its caller.
+ifneq ($(filter undefined environment,$(origin SCAN_PIN_VIEW)),)
+SCAN_PIN_VIEW = views/$(DESIGN_NAME).pins
+endif
+export SCAN_PIN_VIEW
 
 # The level's revisions and the clock of its base. The tile and the
 # derivative have an ECO revision, and a level with spare cells a metal
