@@ -93,14 +93,14 @@ $$($(1)_COPIES): $$($(1)_FOLDER)/$(1).%: $$($(1)_SOURCE).%
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-# Each mode's constraints, read on the routed database with its parasitics
-# and written out flat
-$$($(1)_SDC): $$($(1)_FOLDER)/$(1).%.sdc: constraints/irsina_ntt_%.sdc $$($(1)_SOURCE).odb \
+# Each mode's constraints, read on the routed netlist with its parasitics
+# in the plain timer and written out flat
+$$($(1)_SDC): $$($(1)_FOLDER)/$(1).%.sdc: constraints/irsina_ntt_%.sdc $$($(1)_SOURCE).v \
         $$(addprefix $$($(1)_SOURCE).,slow.spef fast.spef typ.spef) $(wildcard constraints/*.sdc) \
         scripts/handoff_sdc.tcl flow/settings.tcl flow/settings_late.tcl
 	@mkdir -p $$(dir $$@) $(HANDOFF_CHECKS)/sdc
 	$$(call handoff_session,$$(call handoff_env,$(1)) HANDOFF_LAYOUT=$$($(1)_SOURCE) HANDOFF_MODE_SDC=$$< \
-	    HANDOFF_SDC=$$@ $$(PNR) -exit scripts/handoff_sdc.tcl,$(HANDOFF_CHECKS)/sdc/$(1).$$*.write.log)
+	    HANDOFF_SDC=$$@ $(HANDOFF_STA) scripts/handoff_sdc.tcl,$(HANDOFF_CHECKS)/sdc/$(1).$$*.write.log)
 
 # Each mode timed in a plain timer with the project's SDC and with the
 # written one

@@ -9,20 +9,27 @@ set layout $::env(HANDOFF_LAYOUT)
 set mode_sdc $::env(HANDOFF_MODE_SDC)
 set output $::env(HANDOFF_SDC)
 
-set_thread_count $::THREADS
+set module $::env(HANDOFF_MODULE)
 
 # ---------------------------------------------------------------
-# Corners and routed design
+# Corners and routed netlist
 # ---------------------------------------------------------------
 
-define_corners slow fast typ
-foreach {corner library} [list slow $::SLOW_LIB fast $::FAST_LIB typ $::TYP_LIB] {
+# The constraints are read in the timer that an integrator uses, on the
+# netlist and parasitics of the hand-off, with the corners in the order of
+# the written-constraints check: the port budgets' reference register is
+# the one nearest the mean clock arrival over these corners, and a session
+# on the routed database had picked another, about 1 ps away.
+set corners [list ss_100C_1v60 $::SLOW_LIB ff_n40C_1v95 $::FAST_LIB tt_025C_1v80 $::TYP_LIB]
+define_corners {*}[dict keys $corners]
+dict for {corner library} $corners {
     read_liberty -corner $corner $library
     read_liberty -corner $corner $::SRAM_LIB
 }
-read_db $layout.odb
-foreach corner {slow fast typ} {
-    read_spef -corner $corner $layout.$corner.spef
+read_verilog $layout.v
+link_design $module
+foreach {corner view} {ss_100C_1v60 slow ff_n40C_1v95 fast tt_025C_1v80 typ} {
+    read_spef -corner $corner $layout.$view.spef
 }
 
 # ---------------------------------------------------------------
