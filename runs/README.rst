@@ -104,6 +104,12 @@ Run  Stage reached                      Period (ns)   WNS         TNS        Hol
 32   irsina_ntt_b2-eco sign-off: FAIL   13.333        -0.000      -0.000     -          0         0      -            0c77f93
 33   b2 base, margin 0.55 (flow)        13.333        1.436       0.000      0.057      -         0      -            3a873ae
 33   b2 ECO, floor raised (flow)        13.333        0.129       0.000      0.146      -         0      -            3934e12
+34   whole sign-off, base: PASS         13.889        0.604       0.000      0.050      0         0      422,249      3934e12
+34   whole sign-off, ECO: PASS          13.333        0.110       0.000      0.168      0         0      422,277      3934e12
+34   whole sign-off, metal: PASS        13.333        0.110       0.000      0.167      0         0      422,277      3934e12
+34   irsina_ntt_b2 sign-off: FAIL       13.889        0.495       0.000      0.036      0         0      311,320      3934e12
+34   irsina_ntt_f80 sign-off: PASS      12.500        0.829       0.000      0.127      0         0      423,778      3934e12
+34   irsina_ntt_lp sign-off: PASS       13.333        0.403       0.000      0.061      0         0      424,971      3934e12
 ===  =================================  ============  ==========  =========  =========  ========  =====  ===========  ========
 
 Records: run01_first_placement.rst, run02_first_route.rst,
@@ -212,5 +218,14 @@ derivative.
 Run 33 (run33_derivative_eco.rst) tried the derivative's 75 MHz ECO on
 copies of its build folder: a wider base repair margin, not adopted, and
 the ECO's raised span floor (commit 3934e12), adopted.
+Run 34 (run34_release_attempt.rst), the release run of commit 3934e12,
+gave SIGNOFF PASS on the tile's three revisions, the speed grade and the
+low-power part with their recorded figures unchanged
+(excerpts/signoff_*_run34.txt), but the derivative took the tile's scan
+pin view from its caller and failed the pin view check, and the tile's
+written-constraints check failed by about 1 ps; both were mended
+(0d06316, 715bec9) and the run did not exit with 0. The pictures
+layout.png, clock_tree.png, spares_metal.png, layout_f80.png and
+layout_lp.png are drawn from its build folder.
 The sign-off command's own figures of the last runs are in signoff.csv,
 which it writes with --record.
