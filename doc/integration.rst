@@ -44,14 +44,19 @@ File                            Contents
 ``REV.CORNER.lib``              timing views at the same corners, each written in a
                                 session with that corner alone
 ``REV.MODE.sdc``                constraints of func, shift and capture with every
-                                value written out
+                                value written out, from a plain timer's session on
+                                ``REV.v`` and the three parasitics files
 ``signoff/``                    the sign-off configuration that passed, with the
                                 files it includes
 ==============================  ================================================
 
 The written constraints were read in a plain timer with the folder's files
 and gave the same worst setup and hold slack as the project's constraints
-in every mode at every corner, on every revision. The Liberty views were
+in every mode at every corner, on every revision. The port budgets'
+reference register is the one nearest the mean clock arrival; the
+constraints are written in the same kind of session as that check, since
+a session on the routed database had picked another register, about 1 ps
+away, for the tile's base and ECO revision (run 34). The Liberty views were
 compared with flat timing of the same revision for setup and hold at
 load_data[0], rand_data[0] and ring_in_data[0] and for clock-to-output at
 store_data[0] and ring_out_data[0], rising and falling: every figure lies
@@ -294,7 +299,9 @@ hand-off folders ``build/b2/handoff/irsina_ntt_b2`` and
 ``build/b2/handoff/irsina_ntt_b2-eco`` (``make DESIGN_NAME=irsina_ntt_b2
 handoff``), which hold the same files and passed the same Liberty and
 constraints checks as the tile's. The figures below are from run 19, the
-release run of release 1.2.
+release run of release 1.2, on the RTL before the mend of release 1.5,
+unless they name run 35, which signed off both revisions on the mended
+RTL; the tables were not read again from run 35's views.
 
 The outline is fixed for both revisions, in orientation N with the origin
 at the die's lower-left corner.
@@ -318,8 +325,12 @@ static drop of 0.34% on the base and 0.35% on the ECO revision, fed at
 these pins alone.
 
 The insertion delay at the registers that face the ports is given below,
-in ns, in functional mode. The ECO revision differs by at most 1 ps, as
-its round changed no clock cell.
+in ns, in functional mode (run 19). In run 19 the ECO revision differed
+by at most 1 ps, as its round changed no clock cell. Run 35's ECO round
+sized down six leaf buffers of the north band, whose sinks include load
+port registers, and moved them about 20 to 65 ps later at
+ss_100C_1v60; the sign-off's port skew figure reads 0.078 ns on the ECO
+revision and 0.079 ns on the base.
 
 =========  =========  ======  ======  ======  ======
 Clock      Registers  ss min  ss max  ff min  ff max

@@ -110,6 +110,8 @@ Run  Stage reached                      Period (ns)   WNS         TNS        Hol
 34   irsina_ntt_b2 sign-off: FAIL       13.889        0.495       0.000      0.036      0         0      311,320      3934e12
 34   irsina_ntt_f80 sign-off: PASS      12.500        0.829       0.000      0.127      0         0      423,778      3934e12
 34   irsina_ntt_lp sign-off: PASS       13.333        0.403       0.000      0.061      0         0      424,971      3934e12
+35   irsina_ntt_b2 sign-off: record     13.889        0.526       0.000      0.118      0         0      312,710      715bec9
+35   irsina_ntt_b2-eco: record          13.333        0.129       0.000      0.163      0         0      312,722      715bec9
 ===  =================================  ============  ==========  =========  =========  ========  =====  ===========  ========
 
 Records: run01_first_placement.rst, run02_first_route.rst,
@@ -227,5 +229,9 @@ written-constraints check failed by about 1 ps; both were mended
 (0d06316, 715bec9) and the run did not exit with 0. The pictures
 layout.png, clock_tree.png, spares_metal.png, layout_f80.png and
 layout_lp.png are drawn from its build folder.
+Run 35 (run35_derivative.rst) signed off and recorded both revisions of
+the derivative on the mended RTL in the project's build folder
+(excerpts/signoff_b2_run35.txt, signoff_b2_eco_run35.txt); layout_b2.png
+is drawn from it.
 The sign-off command's own figures of the last runs are in signoff.csv,
 which it writes with --record.

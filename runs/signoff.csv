@@ -43,34 +43,34 @@ irsina_ntt-metal,synth_cells,24697
 irsina_ntt-metal,timed_endpoints,47598
 irsina_ntt-metal,wire_length_um,2.31037e+06
 irsina_ntt_b2,bench_transform_cycles,507
-irsina_ntt_b2,cell_area_um2,311917
+irsina_ntt_b2,cell_area_um2,312710
 irsina_ntt_b2,core_area_um2,4.79084e+06
 irsina_ntt_b2,die_area_um2,4.8382e+06
-irsina_ntt_b2,excepted_endpoints,2134
+irsina_ntt_b2,excepted_endpoints,2136
 irsina_ntt_b2,exceptions,14
-irsina_ntt_b2,hold_slack_ns,0.049989
+irsina_ntt_b2,hold_slack_ns,0.117582
 irsina_ntt_b2,max_delays_ns,103.889
 irsina_ntt_b2,period_ns,13.889
-irsina_ntt_b2,power_mw,111.263
-irsina_ntt_b2,setup_slack_ns,1.24558
-irsina_ntt_b2,synth_cells,17301
-irsina_ntt_b2,timed_endpoints,38939
-irsina_ntt_b2,wire_length_um,1.91541e+06
+irsina_ntt_b2,power_mw,111.504
+irsina_ntt_b2,setup_slack_ns,0.526313
+irsina_ntt_b2,synth_cells,17276
+irsina_ntt_b2,timed_endpoints,38940
+irsina_ntt_b2,wire_length_um,1.94541e+06
 irsina_ntt_b2-eco,bench_transform_cycles,507
-irsina_ntt_b2-eco,cell_area_um2,312508
+irsina_ntt_b2-eco,cell_area_um2,312722
 irsina_ntt_b2-eco,core_area_um2,4.79084e+06
 irsina_ntt_b2-eco,die_area_um2,4.8382e+06
-irsina_ntt_b2-eco,eco_disturbance_pct,0.817564
-irsina_ntt_b2-eco,excepted_endpoints,2134
+irsina_ntt_b2-eco,eco_disturbance_pct,0.0993618
+irsina_ntt_b2-eco,excepted_endpoints,2136
 irsina_ntt_b2-eco,exceptions,14
-irsina_ntt_b2-eco,hold_slack_ns,0.153049
+irsina_ntt_b2-eco,hold_slack_ns,0.16342
 irsina_ntt_b2-eco,max_delays_ns,103.333
 irsina_ntt_b2-eco,period_ns,13.333
-irsina_ntt_b2-eco,power_mw,113.815
-irsina_ntt_b2-eco,setup_slack_ns,0.68958
-irsina_ntt_b2-eco,synth_cells,17301
-irsina_ntt_b2-eco,timed_endpoints,38939
-irsina_ntt_b2-eco,wire_length_um,1.91627e+06
+irsina_ntt_b2-eco,power_mw,114.024
+irsina_ntt_b2-eco,setup_slack_ns,0.129418
+irsina_ntt_b2-eco,synth_cells,17276
+irsina_ntt_b2-eco,timed_endpoints,38940
+irsina_ntt_b2-eco,wire_length_um,1.9455e+06
 irsina_ntt_f80,bench_transform_cycles,283
 irsina_ntt_f80,cell_area_um2,423778
 irsina_ntt_f80,core_area_um2,4.98288e+06

@@ -38,18 +38,16 @@ the layout's repairs change only the paths that fail their margin
 
 ![routed layout of irsina_ntt_lp](runs/layout_lp.png)
 
-The pictures are of the layouts before the mend of release 1.5 and were
-not drawn again from runs 31 and 32. The second marks the spare groups of
-the routed metal revision in blue and the fifteen spares that its change
-used in red, over the logic cells in grey and the SRAMs
-(`scripts/spare_picture.py`, run 21). The third draws core_clk's
-distribution in the routed base, each driver joined by a straight line to
-its loads, from red at the west pin through the trunk and branches to the
-blue leaf trees (`scripts/clock_picture.py`, run 21). The fourth is the
-routed base of the derivative irsina_ntt_b2 of runs 19 to 25, the fifth
-the routed speed grade irsina_ntt_f80 of run 25, and the sixth the routed
-low-power part of run 29; the low-power part's clock structure has since
-gained the outer bands' repeaters (specification section 15.6).
+The first, second, third, fifth and sixth pictures are drawn from the
+build folder of release run 34 (commit 3934e12), whose tile, speed grade
+and low-power part are the signed-off layouts of the mended RTL; the
+fourth is the derivative's routed base of run 35. The second marks the
+spare groups of the routed metal revision in blue and the fifteen spares
+that its change used in red, over the logic cells in grey and the SRAMs
+(`scripts/spare_picture.py`). The third draws core_clk's distribution in
+the routed base, each driver joined by a straight line to its loads,
+from red at the west pin through the trunk and branches to the blue leaf
+trees (`scripts/clock_picture.py`).
 
 **Release 1.3.** Release 1.3 puts spare cells into the tile's base layers
 and makes the first late change in metal. A stage between placement and
@@ -91,17 +89,17 @@ beat held and rand_valid low, rand_ready fell every other cycle
 could carry the old count's high byte with a low byte of 0 (interface
 section 3.3). The mend (commit 2ddcbee, listed under RTL freeze) changes
 every synthesized netlist, so every level was laid out again (run 30).
-The release run of the mended RTL, run 31 on commit e47aafd, gave SIGNOFF
-PASS on the speed grade and the low-power part and recorded them, but the
-tile's pin view check failed: its scan ports had followed the new
-placement. Every level now places its scan ports from its committed pin
-view (fc02ca9). The tile's three revisions were then laid out and signed
-off again in the project's build folder (run 32, SIGNOFF PASS on all
-three, recorded), and so was the derivative, whose base fails the
-sign-off's antenna check on one net into an SRAM data pin. Release 1.5 is
-not closed: the derivative is not signed off on the mended RTL, and no
-single clean `make signoff` has exited with 0 (`runs/run29_release.rst`,
-`runs/run31_release_attempt.rst`, `runs/run32_tile_derivative.rst`).
+Every revision of every level now has SIGNOFF PASS on the mended RTL:
+the tile's three, the speed grade and the low-power part in release run
+34 on commit 3934e12, with figures equal to their recorded rows of runs
+32 and 31, and the derivative's two in run 35 in the project's build
+folder, after its ECO learned to raise the clock span's floor (run 33).
+Release 1.5 is still not closed, since no single clean `make signoff`
+has exited with 0: in run 34 the derivative took the tile's scan pin
+view from the calling make (mended in 0d06316) and the tile's
+written-constraints check failed by about 1 ps (mended in 715bec9, and
+then passed on run 34's build folder); a new release run did not fit in
+the session (`runs/run34_release_attempt.rst`, `runs/run35_derivative.rst`).
 
 **Earlier releases.** Release 1.2 (run 19, commit fef2610) added the
 derivative irsina_ntt_b2. Release 1.1 (run 17, commit 839ebae) replaced
@@ -114,10 +112,13 @@ release 1.0 is run 11 on 67eec0c. The open items are listed at the end.
 The targets are the specification's. Every figure of the tile is from
 run 32 in the project's build folder on the inputs of commit 0c77f93
 (`runs/run32_tile_derivative.rst`), the mended RTL with its committed
-scan ports, recorded in `runs/signoff.csv`, and is the sign-off command's
-unless the last column names one of the project's own checks. Rows marked
-run 22 are own checks of the RTL before the mend that were not read again
-on run 32's layout. Runs are recorded in `runs/`.
+scan ports, recorded in `runs/signoff.csv`; release run 34 on commit
+3934e12 rebuilt the tile from a clean checkout and the sign-off gave the
+same recorded figures (`runs/run34_release_attempt.rst`). A figure is
+the sign-off command's unless the last column names one of the project's
+own checks. Run 34 ran every own check of the tile, and all passed; the
+rows marked run 22 give figures that were not read again from its logs.
+Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -152,25 +153,31 @@ every figure on those paths is an estimate.
 ### The derivative irsina_ntt_b2
 
 The derivative's targets are the tile's, with the transform bound of 600
-cycles and at most 36,000 cells. It is **not signed off on the mended
-RTL**: run 32 laid it out again with its committed scan ports, and its
-base fails the sign-off's antenna check on one net (net717, met4 into
-`u_twiddle_a.u_macro/din0[24]`, side-area ratio 1459 against 400), which
-the flow's own antenna check on the same routed database reads as clean;
-the cause was not traced. Its ECO revision, from that base, is in run
-32's record. The figures below are those of release 1.2's run 19 on
-commit fef2610, on the RTL before the mend, which runs 21 to 25
-repeated; `runs/signoff.csv` keeps that run's rows for both revisions.
+cycles and at most 36,000 cells. Both revisions are signed off on the
+mended RTL in run 35 (`runs/run35_derivative.rst`): `make signoff-level
+SIGNOFF_RECORD=--record` in the project's build folder on the inputs of
+commit 715bec9, recorded in `runs/signoff.csv`. It is not a release run.
+The level's make exited with 0 there: every own check with its bad
+inputs, the hand-off folders with their checks and the hand-off cases
+passed.
+The ECO's round raised the span's floor to give share 1's
+first_output[10] of butterfly 1 its delay buffer (specification section
+9, run 33).
 
-| Target | Specification | Measured (run 19, RTL before the mend) | Source |
+| Target | Specification | Measured (run 35) | Source |
 |---|---|---|---|
-| Base setup, func, ss_100C_1v60 | 13.889 ns, slack >= 0 | 1.246 ns | sign-off, irsina_ntt_b2 |
-| ECO setup, func, ss_100C_1v60 | 13.333 ns, slack >= 0.100 ns | 0.690 ns | sign-off, irsina_ntt_b2-eco |
-| Hold, ff_n40C_1v95 | slack >= 0 | base 0.050 ns, ECO 0.153 ns, all three modes | sign-off |
+| Base setup, func, ss_100C_1v60 | 13.889 ns, slack >= 0 | 0.526 ns | sign-off, irsina_ntt_b2 |
+| ECO setup, func, ss_100C_1v60 | 13.333 ns, slack >= 0.100 ns (the ECO's margin) | 0.129 ns | sign-off, irsina_ntt_b2-eco |
+| Hold, ff_n40C_1v95 | slack >= 0 | base 0.118 ns, ECO 0.163 ns, all three modes | sign-off |
+| ECO disturbance | at most 3% of logic instances over all rounds | 0.099% (11 added, 12 resized, 3 moved), one round | sign-off |
+| Clock span, func, ss_100C_1v60 | all core_clk sinks within 0.25 ns | 0.167 ns base, 0.231 ns ECO; largest insertion 3.332 and 3.405 ns (estimate 3.6 ns) | sign-off, `make clock-tree` |
+| Clock-path transition | 0.25 ns | worst 0.228 ns on the ECO revision, 0 pins over | `make clock-slew` |
 | Transform, start to start | at most 600 cycles | 507 cycles | sign-off bench and goals |
 | Outline | 1.5:1, 45% from its own netlist with scan | die 2691.00 x 1797.92 um (4,838,203 um2, goal 4,838,210), 45.00% at the floorplan, channels 70.5 um | sign-off, `make check-floorplan` |
-| Size | about 18,000 cells planned, at most 36,000 | 17,301 synthesized (17,276 on the mended RTL) | sign-off |
-| Power, sustained workload | none | 111.3 mW base, 113.8 mW ECO | sign-off |
+| Pins | the tile's, on its own outline | equal to `views/irsina_ntt_b2.pins`, the scan ports placed from it | sign-off rebuilt |
+| Static IR drop | 3% | 0.34% base, 0.35% ECO | sign-off |
+| Size | about 18,000 cells planned, at most 36,000 | 17,276 synthesized | sign-off |
+| Power, sustained workload | none | 111.50 mW base, 114.02 mW ECO | sign-off |
 
 ### The speed grade irsina_ntt_f80
 
@@ -179,7 +186,8 @@ The speed grade's targets are the tile's at 12.5 ns with a setup margin of
 on commit e47aafd (`runs/run31_release_attempt.rst`), the mended RTL,
 recorded in `runs/signoff.csv`, and is the sign-off command's unless the
 last column names an own check. Its own checks with their bad inputs and
-its hand-off checks passed in that run.
+its hand-off checks passed in that run. Release run 34 on commit 3934e12
+gave the same recorded figures, and its level exited with 0 there.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -208,8 +216,9 @@ sign-off command's unless the last column names one of the project's own
 checks. Its hand-off checks and its own checks passed in that run but
 one: the scan target check's off-chain bad input could not be built,
 since chain 6 began with a flop without a reset; its generator was mended
-after the run (0c77f93) and passes on run 31's netlist, and the own checks
-were not run again as a whole.
+after the run (0c77f93). Release run 34 on commit 3934e12 gave the same
+recorded figures and ran the whole level again, every own check with its
+bad inputs and the hand-off checks included, and the level exited with 0.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -336,36 +345,33 @@ fixed in `flow/settings_b2.mk`.
 
 ## Open items
 
-Release 1.4 is closed (run 25). Release 1.5 is open: the derivative is
-not signed off on the mended RTL, and no single clean `make signoff` has
-exited with 0. Run 31 signed off and recorded the speed grade and the
-low-power part; run 32 signed off and recorded the tile's three
-revisions in the project's build folder. `signoff/pending` holds no row.
+Release 1.4 is closed (run 25). Release 1.5 is open: every revision has
+SIGNOFF PASS on the mended RTL (run 34 for the tile, the speed grade and
+the low-power part, run 35 for the derivative), but no single clean
+`make signoff` has exited with 0. `signoff/pending` holds no row.
 
-- irsina_ntt_b2 and irsina_ntt_b2-eco fail the sign-off's antenna check
-  on one met4 net into an SRAM data pin (run 32), which the router's own
-  check had read as clean. The routing stage now checks its result with
-  OpenROAD and adds a diode beside each pin reported (7939369); on a copy
-  of the derivative's build it placed one diode and cleared the net, but
-  the derivative was not signed off again with it.
-- irsina_ntt_b2-eco misses setup by 0.25 ps at sign-off, and the
-  specification's 0.100 ns ECO margin by 0.100 ns: its base at 75 MHz
-  reads -0.030 ns before the ECO (0.690 ns in run 19 on the RTL before
-  the mend), and the ECO's rounds gained nothing past 0.000 ns, its
-  useful skew held by the clock span bound.
-- The low-power part's own checks of run 31 failed in one bad input's
-  generator (the scan target check's off-chain case), mended after the
-  run; the whole own-check set was not run again on that level.
-- The tile's own checks and hand-off of run 32 were still running at
-  this landing; their outcome is not recorded.
-- The pictures are of the layouts before the mend.
+- No release run of commit 715bec9 or later has been made. The two
+  faults of run 34 are mended: the derivative's scan pin view (0d06316,
+  after which the derivative was built and signed off on its own, in the
+  project's build folder, run 35) and the tile's written constraints
+  (715bec9, then `make handoff` and `make handoff-cases` passed on run
+  34's build folder). The derivative's level under `make signoff`, with
+  the tile's level beside it, has not been run with the mend.
+- The derivative's ECO holds its 0.100 ns margin by 29 ps (0.129 ns at
+  sign-off), by raising the span's floor 9.6 ps on six north-band leaves;
+  the span reads 0.230 ns against the 0.25 ns bound. Its base, rebuilt
+  from a clean checkout with the wrong scan ports in run 34, read
+  -0.061 ns at 75 MHz and its ECO 0.080 ns, short of the margin, with
+  the floor raise refused (0.135 ns needed against the 0.020 ns limit):
+  the derivative's 75 MHz margin depends on its placement.
 - The low-power part keeps 15 ps under the 3.6 ns insertion bound and
   0.80 mW under its 115 mW goal; the gated SRAM pins' estimate (3.60 ns)
   was set after the build that first had the outer repeaters read
   3.492 ns. Share 1's load capture registers lost their gate on this
   layout (specification section 15.4).
 - The flow's routed hold figure lies 63 to 72 ps under the tile ECO
-  revision's sign-off hold (run 32), against the specification's
+  revision's sign-off hold (runs 32 and 34) and 52 to 61 ps under the
+  derivative's (run 35), against the specification's
   correlation of about 30 ps; the flow is the pessimistic side, and which
   path sets its figure was not read.
 - rand_ready is low for the first core_clk edge after the core reset's
