@@ -370,7 +370,7 @@ the low-power part, run 35 for the derivative), but no single clean
   3.492 ns. Share 1's load capture registers lost their gate on this
   layout (specification section 15.4).
 - The flow's routed hold figure lies 63 to 72 ps under the tile ECO
-  revision's sign-off hold (runs 32 and 34) and 52 to 61 ps under the
+  revision's sign-off hold (run 32) and 52 to 61 ps under the
   derivative's (run 35), against the specification's
   correlation of about 30 ps; the flow is the pessimistic side, and which
   path sets its figure was not read.
@@ -380,7 +380,10 @@ the low-power part, run 35 for the derivative), but no single clean
 - The STATUS sweep of the controller bench requires the old count or 0
   and both to occur, not the exact edge at which the reply changes.
 - `make signoff` runs two levels side by side, each signing off one
-  revision at a time, and stops at once with less than 45 GB free.
+  revision at a time, and stops at once with less than 45 GB free. The
+  derivative's level starts only when another ends: run 34 had taken
+  3 h 10 min when it was stopped in the derivative's ECO revision, so a
+  whole release run takes over four hours.
 
 Earlier items:
 
