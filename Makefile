@@ -69,7 +69,7 @@ include flow/front_end.mk
 include flow/power_measures.mk
 
 
-.PHONY: ci metal-function model-check bench bench-cases bench-enable-cases bench-macro-clock-cases bench-mutant-cases register-groups bench-fault-tile bench-signoff equiv-placed early probing signoff \
+.PHONY: ci metal-function model-check bench bench-cases bench-enable-cases bench-macro-clock-cases bench-mutant-cases bench-ring-count bench-ring-count-cases register-groups bench-fault-tile bench-signoff equiv-placed early probing signoff \
         signoff-base signoff-eco signoff-metal signoff-level own-checks check-shares check-shares-cases scan-shift \
         scan-shift-cases check-latency check-latency-cases check-macro-resets check-macro-resets-cases \
         eco-frozen-cases correlation tile-netlist tile-netlist-cases tile-netlist-reference f80-netlist \
@@ -126,7 +126,21 @@ bench-mutant-cases:
 	$(BENCH_ENV) BENCH_DIR=$(BUILD)/bench_mutant_case BENCH_PATCH=tests/cases/lp_twiddle_port_selected.patch \
 	    BENCH_EXPECT="written twice in one pass" tb/run_bench.sh $(BENCH_PERIOD) +test=transform
 
-LP_CHECKS = bench-macro-clock-cases bench-mutant-cases random-start-clock-cases
+# A ring reset alone keeps the STATUS count (the interface document,
+# section 3.3): a bench at the ports reads it right after ring resets
+# during transforms. An address unit that offers the count at every write
+# (tests/cases/lp_cycles_valid_every_write.patch), which the bench above
+# passes, must fail it.
+RING_COUNT_CASE = tests/cases/lp_cycles_valid_every_write.patch
+
+bench-ring-count:
+	FILES=$(RTL_LIST) OUT=$(BUILD)/ring_reset_count tests/unit/top/run_ring_reset_count.sh $(BENCH_PERIOD)
+
+bench-ring-count-cases:
+	FILES=$(RTL_LIST) OUT=$(BUILD)/ring_reset_count_case PATCH=$(RING_COUNT_CASE) \
+	    EXPECT="right after a ring reset" tests/unit/top/run_ring_reset_count.sh $(BENCH_PERIOD)
+
+LP_CHECKS = bench-macro-clock-cases bench-mutant-cases random-start-clock-cases bench-ring-count bench-ring-count-cases
 
 # Idle edges of every register group in the workload run, on the speed
 # grade's units before any register gate: the table that chose the

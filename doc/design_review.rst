@@ -78,6 +78,19 @@ M2    A twiddle bank's write port is          low       No change to the design.
                                                         The sign-off's bench passed on it, so   lp_twiddle_port_selected.patch) and must
                                                         the repeated writes left every word     fail the bank write check; it runs in CI and
                                                         that a transform reads as loaded        in the own checks
+M3    The ring domain's STATUS count copy     low       No change to the design. The fault      make bench-ring-count (tests/unit/top/
+      stays 0 after a ring reset while a                moves the count's toggle at each        tb_ring_reset_count.sv), at the ports: four
+      transform writes back (the low-power              write, so the ring's copy, emptied by   minimum ring resets in each of eight
+      part's address unit offering the cycle            the ring reset, is refilled only        transforms, each followed by the earliest
+      count at every write, not at the last             between two layers' write-backs. The    STATUS. All 32 counts read 280 on the RTL;
+      alone: a one-line fault that every CI             locked bench judges a STATUS count      with the fault 11 of 32 read 0 at 13.333 ns.
+      test passed)                                      only from the twelfth ring edge after   make bench-ring-count-cases plants it
+                                                        a ring reset and passes with the fault  (tests/cases/
+                                                        in all nine cases                       lp_cycles_valid_every_write.patch) and must
+                                                                                                fail; both run in CI and in the low-power
+                                                                                                part's own checks. The tile's same line,
+                                                                                                planted in a copy of its RTL and run at
+                                                                                                13.889 ns, read 0 in 9 of 32
 ====  ======================================  ========  ======================================  ==============================================
 
 Derivative with two butterflies

@@ -258,7 +258,9 @@ with its reference digest, and for the low-power part the same three, the
 proof, its own bench with the bank write and macro clock checks bound,
 and its cases (the macro gate that follows the select alone, in the
 bench and from random starts, and the sign-off's surviving control
-mutant planted in a twiddle bank). The bank write and enable checks of
+mutant planted in a twiddle bank), and the ring reset count bench at the
+ports with its planted fault (the address unit offering the transform
+cycle count at every write). The bank write and enable checks of
 the bench with their bad inputs, and every other check, run in `make
 signoff`.
 
@@ -273,7 +275,7 @@ Everything else:
 | Command | What it does |
 |---|---|
 | `make signoff` | stops at once with less than 45 GB free under `build/` (`SIGNOFF_FREE_GB`), then for the four levels, two side by side (`SIGNOFF_LEVEL_JOBS`), the tile's first, each in its own build folder with its log in `build/signoff_LEVEL.log` and signing off one revision at a time: rebuilds every revision to GDS (the tile's three, the derivative's two, the speed grade's and the low-power part's one), runs the sign-off command on each, compares the flow's slack with the sign-off's, runs the own checks and builds the hand-off; `SIGNOFF_RECORD=--record` renews the rows of `runs/signoff.csv` of the levels in `RECORD_LEVELS` alone (by default all four, since the mended RTL moved every layout), and every other revision is judged against its rows |
-| `make own-checks` | share separation, scan shift through every chain, scan target on the routed netlists, four-state reset, latencies, memory-control resets, probing test, floorplan, the ECO's frozen grid, macros and clock root, clock tree figures, clock slew, the bench's stand-in tile with its planted faults, each with its bad inputs; for the tile also the spare cells' cases, the metal revision's checks (GDS below mcon, patched bench, the unpatched ECO netlist failing the patched bench's twiddles case on STATUS bit 6 alone, shares, scan, four-state, latency, macro resets) and the random-start runs of both sizes; for the derivative the bank enable count; for the speed grade the spare cells' cases and its own random-start runs, all at 12.5 ns; for the low-power part the spare cells' cases, its random-start runs and its macro clock and mutant cases (`make bench-macro-clock-cases bench-mutant-cases random-start-clock-cases`), at 13.333 ns |
+| `make own-checks` | share separation, scan shift through every chain, scan target on the routed netlists, four-state reset, latencies, memory-control resets, probing test, floorplan, the ECO's frozen grid, macros and clock root, clock tree figures, clock slew, the bench's stand-in tile with its planted faults, each with its bad inputs; for the tile also the spare cells' cases, the metal revision's checks (GDS below mcon, patched bench, the unpatched ECO netlist failing the patched bench's twiddles case on STATUS bit 6 alone, shares, scan, four-state, latency, macro resets) and the random-start runs of both sizes; for the derivative the bank enable count; for the speed grade the spare cells' cases and its own random-start runs, all at 12.5 ns; for the low-power part the spare cells' cases, its random-start runs, its macro clock and mutant cases and the ring reset count bench with its case (`make bench-macro-clock-cases bench-mutant-cases random-start-clock-cases bench-ring-count bench-ring-count-cases`), at 13.333 ns |
 | `make handoff` | the hand-off folders `build/handoff/irsina_ntt`, `irsina_ntt-eco` and `irsina_ntt-metal` with their Liberty and constraints checks (see `doc/integration.rst`); for the speed grade `build/f80/handoff/irsina_ntt_f80` |
 | `make final eco metal` | the base to GDS and its views (spare cells from the `spares` stage on), then the ECO revision, then the metal-only change |
 | `make metal-sources metal-synth metal-bench` | the patched copy of the RTL and bench (`eco/twiddles_loaded.patch`), its synthesized netlist and its bench |
@@ -281,6 +283,7 @@ Everything else:
 | `make clock-tree` / `make clock-slew` | the clock tree figures (insertion delay by sink group, span, balance, skew, network) and the clock slew at every clock network pin of every revision, in every mode at both corners; written to `build/clock_tree/clock_tree.rst` and `build/clock_slew/clock_slew.rst` |
 | `make bench` / `make bench-events` | the top-level bench, with the bank write check, in Verilator / in the event-driven simulator |
 | `make bench-cases` | the bank write check on a planted double write |
+| `make bench-ring-count` / `make bench-ring-count-cases` | the STATUS count read at the ports right after ring resets during eight transforms, each read with the earliest STATUS that the node takes, in the event-driven simulator (`tests/unit/top/tb_ring_reset_count.sv`); the case plants the low-power part's address unit offering the count at every write, which must fail it (design review row M3) |
 | `make path-families` / `make path-families-cases` | the placed setup timing by path family and the cell area with scan against the outline's 46% ceiling (`scripts/path_families.txt`), written to `build/path_families/path_families.rst`; the cases are family lists that must fail; `make path-families-routed` times the same families on the routed base with its tree and extracted parasitics |
 | `make level-comparison` | after `make signoff`: the path families on the routed base and ECO revision of the tile (`make path-families-eco` times the ECO revision at 13.333 ns), the speed grade and the low-power part, then one table of irsina_ntt-eco beside the low-power part with the worst setup paths of each, written to `build/level_comparison.rst` (`scripts/level_comparison.py`), with its bad input; `COMPARISON_REVISIONS` names other revisions, as release 1.4's table did |
 | `make tile-netlist` | the tile's synthesized netlist against its reference digest (`make tile-netlist-reference` writes the digest from commit 2ddcbee, the mended randomness buffer and count copy; releases 1.1 to 1.4 held commit 839ebae's); `make DESIGN_NAME=irsina_ntt_f80 f80-netlist` the speed grade's against its own from the same commit (release 1.4 held f5298d7's) |
@@ -377,6 +380,14 @@ the low-power part, run 35 for the derivative), but no single clean
 - rand_ready is low for the first core_clk edge after the core reset's
   release, although the buffer is empty; the interface does not name
   that cycle. load_ready keeps its allowed one-cycle fall.
+- The locked bench judges a STATUS count only from the twelfth ring edge
+  after a ring reset, so it, and the sign-off's bench and mutant checks
+  that run it, pass an address unit that offers the cycle count at every
+  write; the ring reset count bench catches that fault (design review row
+  M3). That bench instantiates `irsina_ntt`, so it does not run on the
+  derivative, and make runs it on the low-power part alone. Run outside
+  make on the tile at 13.889 ns and on the speed grade at 12.5 ns, it
+  passed, and the tile's same fault read 0 in 9 of its 32 counts.
 - The STATUS sweep of the controller bench requires the old count or 0
   and both to occur, not the exact edge at which the reply changes.
 - `make signoff` runs two levels side by side, each signing off one
